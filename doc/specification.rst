@@ -1,0 +1,805 @@
+=========================
+Manakin-RSP specification
+=========================
+
+Manakin-RSP is the radar cube processor of the imaging-radar baseband chip.
+One instance serves one receive pair, and the chip has eight. It takes the
+two channels' beat samples of a frame, runs range and Doppler transforms in
+place in a radar cube of eight SRAM banks, finds targets with an
+ordered-statistic CFAR, pairs the fine sequence's detections with the coarse
+ones to unfold their velocity, and streams the detections out.
+
+The block was first built on IHP SG13G2 and is ported to sky130hd as a second
+source. The sky130 block is closed flat at 80 MHz, with about 38,000 cells and
+nine SRAM macros. The IHP build of the same RTL is synthesized only and serves
+as the reference, and both must produce the same detection stream cycle for
+cycle. The RTL is the same on both kits above a thin kit layer of memory,
+clock gate and synchronizer wrappers, chosen at build time by file list.
+
+The waveform is the dual ramp-sequence of "Waveform Design with Dual
+Ramp-Sequence for High-Resolution Range-Velocity FMCW Radar" (Section II),
+with a slope ratio of four. The coarse sequence sweeps a quarter of the
+bandwidth with short ramps, so it sees coarse range over the full velocity
+span. The fine sequence sweeps the full bandwidth with ramps four times longer
+and a quarter as many. It resolves range four times finer at the same
+velocity resolution, but its unambiguous velocity span is a quarter as wide.
+The coarse Doppler bin of the same target tells which of the four folds the
+fine Doppler bin lies in.
+
+The ports, the stream formats and the registers are defined in
+``interface.rst``, and the chip team's notes are in ``integration.rst``.
+
+
+Normal operation
+================
+
+Frame
+-----
+
+A frame is a coarse sequence, a gap, a fine sequence and a gap. Samples arrive
+at 5.12 MS/s per channel, so one input beat (both channels) comes every
+80 / 5.12 = 15.625 cycles of clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * -
+     - Coarse
+     - Fine
+   * - samples per ramp (range bins, *K*)
+     - 32
+     - 128
+   * - ramps (Doppler bins, *D*)
+     - 64
+     - 16
+   * - ramp period
+     - 32 x 15.625 = 500 cycles
+     - 128 x 15.625 = 2,000 cycles
+   * - sequence
+     - 64 x 500 = 32,000 cycles
+     - 16 x 2,000 = 32,000 cycles
+   * - gap after the sequence
+     - 16,000 cycles
+     - 16,000 cycles
+
+A frame therefore lasts 96,000 cycles (1.2 ms). Each sequence fills 2,048
+cells of two channels, so both fit the same cube, one after the other.
+
+Data flow
+---------
+
+A sequence passes through the units in this order:
+
+1. ``rsp_input`` takes each beat, multiplies both channels by the range
+   window and writes the two words of the cell into the cube.
+2. When a ramp's last word is in, ``rsp_sequencer`` starts its range
+   transform. ``rsp_fft_agu`` issues the butterflies, which ``rsp_cube`` reads,
+   one ``rsp_butterfly`` per lane computes, and ``rsp_cube`` writes back in
+   place. Meanwhile the input writes the next ramp into the other half of the
+   banks.
+3. After the last ramp's range transform, the AGU runs the Doppler transform
+   of each stored range bin. The first Doppler stage applies the Doppler
+   window.
+4. ``rsp_cfar`` walks the cube one cell a cycle, ranks the power of each cell
+   among its neighbours in range and passes detections on with both
+   channels' words. The cube is then free for the next sequence.
+5. ``rsp_pair`` writes coarse detections into the coarse list (a 256x32
+   macro). Fine detections are merged against the list, and each one that
+   finds a coarse partner becomes a record with its unfolded Doppler bin.
+6. ``rsp_output`` queues the records and sends each as two beats.
+
+The coarse sequence stops after step 5 and leaves only its list. The fine
+sequence uses that list and ends the frame. Configuration comes from
+``rsp_regs`` on pclk and crosses to clk through ``rsp_cdc``, which also
+carries events and the frame report back.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 58 18
+
+   * - Unit
+     - Function
+     - Cells (estimate)
+   * - ``rsp_input``
+     - AXI4-Stream slave, marker checks, counters, range window, skid buffer
+     - 2,500
+   * - ``rsp_sequencer``
+     - frame state machine, phase control, truncation, frame report, events
+     - 1,000
+   * - ``rsp_fft_agu``
+     - butterfly addresses, coefficients and issue order
+     - 2,000
+   * - ``rsp_butterfly``
+     - one radix-2 butterfly a cycle per lane (one or two lanes)
+     - 5,000 each
+   * - ``rsp_twiddle_rom``, ``rsp_window_rom``
+     - quarter-wave twiddles, range and Doppler windows
+     - 2,000
+   * - ``rsp_cube``
+     - eight bank wrappers, read and write crossbars
+     - 5,000
+   * - ``rsp_cfar``
+     - power, sorted 16-entry window, threshold, delay line for the values
+     - 6,000
+   * - ``rsp_pair``
+     - coarse list, merge of fine detections, fold selection
+     - 2,000
+   * - ``rsp_output``
+     - record FIFO and two-beat AXI4-Stream master
+     - 3,000
+   * - ``rsp_regs``, ``rsp_cdc``
+     - APB3 registers and interrupt, configuration and event crossings
+     - 2,500
+   * - kit layer
+     - ``rsp_sram_512x32``, ``rsp_sram_256x32``, ``rsp_clock_gate``,
+       ``rsp_sync``, ``rsp_reset_sync``
+     - 500
+
+The estimates add up to about 36,500 cells before scan, clock tree and
+repair buffers. ``LANES`` is 2 as planned, and the first synthesis decides it:
+we take whichever setting lands nearest 38,000 cells.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Clock
+     - Period
+     - Source
+   * - clk
+     - 12.5 ns (80 MHz)
+     - chip clock generator, enters at the south-west corner
+   * - pclk
+     - 25 ns (40 MHz)
+     - APB, asynchronous to clk
+   * - shift
+     - 40 ns (25 MHz) on clk and pclk
+     - tester, in shift mode only
+
+The setup uncertainty is 3% of each period and the hold uncertainty 50 ps.
+The block has two modes. In functional mode ``test_mode`` and ``scan_en`` are
+0. In shift mode both are 1. Scan is full, with eight chains, chains 0 to 6
+on clk and chain 7 on pclk, so no chain crosses a domain. Clock gates are
+``rsp_clock_gate`` instances in the input window datapath, each lane, the
+CFAR, pairing, the output and the register file. ``test_mode`` enables all of
+them and bypasses the reset synchronizers.
+
+
+Cycle budget
+============
+
+A radix-2 transform of *N* points has log2 *N* stages of *N*/2 butterflies.
+Each lane does one butterfly a cycle. At 2 lanes both channels of a butterfly
+go in the same cycle, and at 1 lane the lane does channel 0 and then
+channel 1, so every transform figure doubles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - 2 lanes
+     - 1 lane
+   * - coarse range, per ramp: 5 x 16
+     - 80
+     - 160
+   * - fine range, per ramp: 7 x 64
+     - 448
+     - 896
+   * - coarse Doppler: 32 bins x 6 x 32
+     - 6,144
+     - 12,288
+   * - fine Doppler: 128 bins x 4 x 8
+     - 4,096
+     - 8,192
+   * - CFAR, either sequence: 2,048 cells
+     - 2,048
+     - 2,048
+
+The CFAR reads one cell a cycle, and its row ends cost no cycles. The window
+is clamped at both ends of a row, so cells 0 to 8 share the window of cells 0
+to 15, and the last eight cells share the window of the last 16. The CFAR
+captures the threshold of each of these two windows once, as the window
+passes, and goes on inserting one power a cycle across the row boundary. If
+it paused instead to fill the window at each row start, a row would cost 16
+more cycles, 1,024 in a coarse sequence. The only extra cycles are the read
+latency and the drain of the delay line at the end of the sequence, about 20.
+
+**Per ramp.** The range transform of ramp *r* writes only bank half
+*r* [0], and ramp *r* + 2 is the next ramp to use that half. Its first beat
+comes one ramp period after ramp *r*'s last beat, so the transform must end
+within 500 cycles (coarse) or 2,000 cycles (fine). A fine ramp takes 448
+cycles at 2 lanes (1,552 to spare) and 896 at 1 lane (1,104 to spare). This
+is the figure that RAMP_CYCLES reports, with a limit of 2,000.
+
+**Per sequence.** After a sequence's last beat the block finishes the last
+range transform, the Doppler transforms and the CFAR. Everything must end
+within the 16,000-cycle gap, because the cube is needed again for the next
+sequence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Sequence
+     - 2 lanes
+     - 1 lane
+   * - coarse
+     - 80 + 6,144 + 2,048 = 8,272 (7,728 to spare)
+     - 160 + 12,288 + 2,048 = 14,496 (1,504 to spare)
+   * - fine
+     - 448 + 4,096 + 2,048 = 6,592 (9,408 to spare)
+     - 896 + 8,192 + 2,048 = 11,136 (4,864 to spare)
+
+Each step adds a few cycles of pipeline fill and drain (the write-back comes
+7 cycles after the last read). This is the figure that SEQUENCE_CYCLES
+reports, with a limit of 16,000. Note that the coarse sequence at 1 lane
+keeps about 9% in hand, and would keep only 480 cycles (3%) if the CFAR
+paused at each row start. The ``make bench-lanes1`` run measures it.
+Pairing and the output run after the fine CFAR but do not hold the cube, so
+they are not in this budget.
+
+
+Radar cube
+==========
+
+Bank mapping
+------------
+
+A cube word is one channel's complex sample, ``{Q[15:0], I[15:0]}``. A cell
+has an 11-bit index *i* = {ramp, bin}, which is {ramp[5:0], bin[4:0]} in the
+coarse sequence and {ramp[3:0], bin[6:0]} in the fine one. The word of
+channel *c* of cell *i* is stored in
+
+- bank {*c*, *p*, *x*} = 4 *c* + 2 *p* + *x*, where *p* is the XOR of all 11
+  bits of *i* and *x* is ramp[0],
+- at the 9-bit address {ramp[5:1], bin[4:1]} (coarse) or {ramp[3:1],
+  bin[6:1]} (fine).
+
+ramp[0] is *x* and bin[0] can be recovered from *p*, so the mapping is one to
+one and each bank holds 512 words of a sequence. Input sample *n* of
+ramp *r* goes to cell {*r*, *n*} of both channels.
+
+The two operands of a radix-2 butterfly differ in a single index bit, so
+they differ in *p*. The two channels differ in *c*. At 2 lanes, lane 0 takes
+channel 0 and lane 1 channel 1 of the same butterfly, so the four reads of a
+cycle fall in four different banks, and so do the four write-backs.
+
+For example, take the coarse range transform of ramp 5, stage 0, butterfly
+*m* = 3, which pairs bins 3 and 19:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Operand
+     - Index *i*
+     - *p*
+     - Banks (ch 0, ch 1)
+     - Address
+   * - *a*: bin 3
+     - 163 = 0b000_1010_0011
+     - 0 (four ones)
+     - 1, 5
+     - 33
+   * - *b*: bin 19
+     - 179 = 0b000_1011_0011
+     - 1 (five ones)
+     - 3, 7
+     - 41
+
+Ramp 5 is odd, so *x* = 1 and all four banks (1, 3, 5 and 7) lie in the odd
+half. In a fine Doppler transform the operands differ in a ramp bit instead.
+Stored bin 37, stage 0, butterfly *m* = 2 pairs ramps 2 and 10 (indices 293
+and 1,317, parities 0 and 1) and reads banks 0, 2, 4 and 6.
+
+Consecutive ramps lie in opposite halves (*x*). While the range transform of
+ramp *r* reads and writes half *r* [0], the input writes ramp *r* + 1 into
+the other half, so at the radar's rate the two do not compete for a write
+port. The input and the transforms meet only when a source runs two ramps
+ahead, and the transform's write goes first.
+
+Banks and crossbars
+-------------------
+
+Each bank is a 1R1W macro behind ``rsp_sram_512x32``. On sky130 this is
+``sky130_sram_2kbyte_1rw1r_32x512_8`` with port 0 for writes and port 1 for
+reads. Its read data appears after the falling edge, and the wrapper
+registers it at the next rising edge. On IHP it is
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` with port A for writes and port B for
+reads, registered in the same way. Both wrappers therefore give read data
+from a register one cycle after the address. The register loads only in the
+cycle after a read, so the data holds until the next read on both kits. This
+matters because the sky130 macro's output goes unknown after each rising edge
+while the IHP macro's holds.
+
+The read crossbar has four 32-bit operand ports, one per (channel, parity),
+each a 4:1 multiplexer. The write crossbar feeds each bank from its lane's
+result or from the input's skid buffer. The CFAR uses read slots 0 and 2 for
+the two channels of its cell.
+
+
+Butterfly pipeline and hazards
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Stage
+   * - 0
+     - bank captures the read address from the AGU
+   * - 1
+     - read data registered in the bank wrapper
+   * - 2
+     - crossbar output registered at the operand port
+   * - 3, 4
+     - two multiply stages (twiddle or window)
+   * - 5
+     - add, subtract, halve, round and saturate
+   * - 6
+     - write crossbar registered
+   * - 7
+     - bank captures the write
+
+A write captured at edge 7 is seen by a read sampled at edge 8 or later. A
+read of a word must therefore be issued at least 8 cycles after the read
+whose write-back produces it. This rule also keeps a read and a write of one
+address apart, because the only read that could meet a write-back at its
+edge is a consumer of that write.
+
+In the issue order (stage by stage, butterflies by group and then by index)
+the shortest distance between a read and the read that produced its word is a
+quarter of the transform length:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Transform
+     - 2 lanes
+     - 1 lane
+   * - 16 points, one at a time
+     - 4
+     - 8
+   * - 16 points, interleaved in pairs
+     - 12
+     - 24
+   * - 32 points
+     - 8
+     - 16
+   * - 64 points
+     - 16
+     - 32
+   * - 128 points
+     - 32
+     - 64
+
+At 2 lanes a stage of a 16-point fine Doppler transform takes only 8 cycles,
+which is too short. The AGU interleaves two transforms stage by stage (bin
+*b0* stage *s*, bin *b1* stage *s*, *b0* stage *s* + 1, and so on). For
+example, stage 1 of *b0* first reads positions 0 and 4, and position 4 came
+from stage 0's fifth butterfly, 16 - 4 = 12 cycles earlier. The pairs give
+at least 12 cycles. The reference model assumes that a write-back takes at
+most 9 cycles, and ours takes 7, two fewer.
+The 32-point coarse range transform meets the rule with no cycle to spare,
+so it needs no stall either. The AGU interleaves the fine Doppler
+transforms at both lane counts, to keep one issue order.
+
+
+Arithmetic
+==========
+
+All arithmetic is bit exact, and the reference model and the RTL must agree.
+
+**Formats.** Samples and cube words are 16-bit two's complement per
+component. Coefficients (twiddles and windows) are Q2.14, in which 1.0 is
+16,384. We use
+
+- mulround(*x*, *w*) = (*x* *w* + 8192) >> 14, with an exact product and an
+  arithmetic (floor) shift,
+- sat16(*x*) = min(max(*x*, -32768), 32767).
+
+Every rounding of a real value below is floor(*v* + 0.5), not rounding to
+even.
+
+**Windows.** All windows are symmetric Hann windows,
+*w_N* [*n*] = floor(16384 sin^2(pi (*n* + 0.5) / *N*) + 0.5) for
+*n* = 0 to *N* - 1. The range windows have *N* = 32 (coarse) and 128 (fine),
+the Doppler windows 64 (coarse) and 16 (fine). The input applies the range
+window to sample *n* of each ramp, I' = sat16(mulround(I, *w_K* [*n*])), and
+Q' likewise.
+
+**Twiddles.** The table holds W_128^k for k = 0 to 63, with
+re = floor(16384 cos(2 pi k / 128) + 0.5) and
+im = floor(-16384 sin(2 pi k / 128) + 0.5). A quarter-wave table of 33
+cosines serves all 64, because sin(2 pi k / 128) = cos(2 pi (32 - k) / 128).
+An *N*-point transform uses W_N^e = W_128^(e x 128 / *N*).
+
+**Transforms.** Both transforms are in-place radix-2 decimation in time, with
+natural order in and bit-reversed order out, multiplying before the add.
+Stage *s* (0 to L - 1, with L = log2 *N*) has span *t* = *N* >> (*s* + 1) and
+groups *g* = 0 to 2^s - 1, each with butterflies *m* = 0 to *t* - 1. A
+butterfly pairs positions *a* = 2 *g* *t* + *m* and *b* = *a* + *t*, with
+twiddle W = W_128^(bitrev_s(*g*) x 128 >> (*s* + 1)), where bitrev_s
+reverses the *s* low bits (stage 0 has W = 1). After the transform, position
+*j* holds frequency bin bitrev_L(*j*).
+
+The range transform of ramp *r* works on the positions {*r*, bin}. The
+Doppler transform of stored bin *b* works on the positions {ramp, *b*}, and
+its stage 0 runs in window mode with the Doppler window of each operand's
+ramp. Stage 0 has a twiddle of 1, so its multipliers are free to apply the
+window, and the Doppler window costs no pass of its own.
+
+**Butterfly, twiddle mode.** With operands *u*, *v* and twiddle (*wr*, *wi*):
+
+- *pr* = *vr* *wr* - *vi* *wi*, *pi* = *vr* *wi* + *vi* *wr*,
+- *t* = ((*pr* + 8192) >> 14, (*pi* + 8192) >> 14),
+- *a'* = *u* + *t*, *b'* = *u* - *t*, exact per component.
+
+**Butterfly, window mode** (first Doppler stage only), with *wa* and *wb* the
+Doppler window values of the ramps at positions *a* and *b*:
+
+- *u'* = (mulround(*ur*, *wa*), mulround(*ui*, *wa*)), *v'* likewise with
+  *wb*,
+- *a'* = *u'* + *v'*, *b'* = *u'* - *v'*.
+
+**Halving and saturation.** In both modes a stage that halves takes
+*y* = (*x* + 1) >> 1 per component, and otherwise *y* = *x*. The result is
+sat16(*y*). SCALING.RANGE_HALVE bit *s* selects halving for range stage *s*,
+and SCALING.DOPPLER_HALVE bit *s* for Doppler stage *s*. Halving at all
+stages, the reset value, scales an *N*-point transform by 1/*N*, so a
+full-scale tone stays in range. Each stage that does not halve needs one more
+bit of headroom, and whatever exceeds it saturates.
+
+**Logical order.** Range bin *k* lies at stored bin bitrev_log2K(*k*) and
+Doppler bin *d* at stored ramp bitrev_log2D(*d*). The CFAR's addressing
+undoes both, so everything after the CFAR sees logical bins.
+
+
+CFAR
+====
+
+**Power.** The power of a cell is P = \|I0\| + \|Q0\| + \|I1\| + \|Q1\| over
+the words of both channels. It is exact and at most 4 x 32,768 = 131,072, so
+it fits 18 bits, and we carry 20. We call it power although it is a sum of
+magnitudes, because it needs no multiplier.
+
+**Order.** The CFAR walks the rows in logical Doppler order *d* = 0 to
+*D* - 1 and the cells of a row in logical range order *c* = 0 to *K* - 1.
+Detections leave in that (*d*, *c*) order.
+
+**Window and row edges.** The reference window of cell *c* is the 16 cells
+*s* to *s* + 15 of the same row, with *s* = min(max(*c* - 8, 0), *K* - 16).
+It is centred as *c* - 8 to *c* + 7 inside the row, is clamped at both ends,
+and always contains *c*. Range does not wrap. In a coarse row (*K* = 32):
+
+- cells 0 to 8 use cells 0 to 15,
+- cell 20 uses cells 12 to 27,
+- cells 24 to 31 use cells 16 to 31.
+
+**Threshold.** *R* is the value at position RANK (0 = smallest) of the 16
+powers sorted in ascending order. The threshold is
+T(*R*) = max(FLOOR, *R* + ((*R* x SCALE) >> 4)), a factor of 1 + SCALE/16 on
+the ranked value. The cell is a detection when P(*c*) > T(*R*), strictly. A
+detection carries *c*, *d*, P(*c*) and both channels' words of the cell,
+which travel with it through a delay line, so nothing after the CFAR reads the
+cube.
+
+**Ranking the cell under test (finding R3).** The usual OS-CFAR leaves the
+cell under test out of its reference. A window that leaves it out changes
+two cells a step, while the sorted array can insert one power a cycle. Ours
+contains the cell, so each step moves it by one cell. This gives the same
+decision as ranking among the 15 other cells of the window, because the
+scale factor is at least 1.0 (SCALE is unsigned), so T(*x*) >= *x*. Let *R'*
+be the value at position RANK of the 15 other cells (RANK <= 14).
+
+- If P(*c*) > *R*, the cell sorts above position RANK, so positions 0 to RANK
+  hold the same values with and without it, and *R* = *R'*. Both thresholds
+  are equal and so are the decisions.
+- If P(*c*) <= *R*, removing one entry from a sorted list can only raise the
+  value at a fixed position, so *R'* >= *R* >= P(*c*). Both thresholds are at
+  least P(*c*), and neither decision detects.
+
+At RANK 15, *R* is the largest power of the window, which is at least
+P(*c*), so no cell is ever detected.
+
+
+Coarse list and pairing
+=======================
+
+**Coarse list.** Coarse detections are written to the 256x32 list in CFAR
+order as {1'b0, P[19:0], *d* [5:0], *k* [4:0]}. Detections past 256 are
+dropped. COARSE_COUNT counts them all, and LIST_OVERFLOW is raised. The list
+holds four runs, one per fold *q* = *d* >> 4, each sorted by
+(*d* mod 16, *k*). The start of each run is recorded.
+
+**Pairing rule.** Both sequences sample at the same rate and the coarse slope
+is a quarter of the fine one, so a target's coarse beat frequency is a
+quarter of its fine one, and coarse bin *k* lies at fine bin 4 *k*. A
+target's coarse peak lies at the nearest coarse bin, not at *f* / 4 rounded
+down. A fine detection (*df*, *f*, P) therefore pairs with each kept coarse
+entry that has (*d* & 15) = *df* and \|4 *k* - *f*\| <= 2. Ties take both
+neighbours. For example, *f* = 23 pairs only with *k* = 6, and *f* = 22 with
+*k* = 5 or 6.
+
+**No wrap at the row end.** *f* = 127 has no coarse partner, and *f* = 126
+pairs with *k* = 31 only. A wrapped rule would pair them with coarse bin 0,
+which is the zero-beat bin at the near end of the range axis, where the
+transmitter leakage collects, and not a neighbour of the far end. We accept
+losing the last fine bin rather than pairing far targets with it.
+
+**Fold.** A fine detection without a partner is dropped and counted in
+FINE_COUNT but not in PAIRED_COUNT. Otherwise the partner with the largest
+coarse power sets the fold *q* (ties go to the lowest *q*, then the lowest
+*k*), and the record carries range *f*, Doppler *df* + 16 *q*, the fine power
+P and both channels' words. For example, a fine detection at *df* = 5,
+*f* = 22 with coarse entries (*d* = 37, *k* = 5, P = 900) and (*d* = 21,
+*k* = 6, P = 1,200) takes *q* = 21 >> 4 = 1 and leaves with Doppler bin 21.
+
+**Merge.** Fine detections come in (*df*, *f*) order, so the list is read as
+a four-way merge. Each run keeps its head and the entry after it, because at
+most two entries of one run can match one fine detection (\|4 *k* - *f*\| <=
+2 holds for at most two *k*). A run advances while its key
+(*d* mod 16, 4 *k* + 2) is below (*df*, *f*). Such an entry cannot match this
+or any later fine detection. Each step advances a run or retires a fine
+detection, so a frame takes at most as many steps as there are coarse and
+fine detections together.
+
+
+Output and back-pressure
+========================
+
+Both channels' words of a detection travel with it from the CFAR, so the
+cube is free as soon as the CFAR ends, whatever the output does. Records wait
+in a FIFO of at least 16 records, and when it is full, pairing and the CFAR
+wait. A source at the radar's rate will not start the next sequence until
+16,000 cycles after the fine sequence, so only a long stall of
+``m_axis_tready`` can hold the fine CFAR that long. In that case the frame is
+truncated when the next sequence-start beat arrives, and the input goes on
+(finding R4). ``interface.rst`` gives the exact rule.
+
+
+Clock-domain crossings
+======================
+
+Only ``rsp_cdc`` and the reset synchronizers cross between clk and pclk. Every
+single-bit crossing goes through ``rsp_sync`` (two flops).
+
+**Configuration.** Software writes SCALING, CFAR_CONTROL and CFAR_FLOOR and
+then commits.
+
+1. On pclk, a holding copy of the three registers follows them at each edge
+   while no handshake is open (req = 0 and the synchronized ack = 0) and the
+   synchronized ``presetn`` is released. ``presetn`` does not clear it.
+2. COMMIT raises req, which freezes the holding copy.
+3. On clk, at a frame start, if the synchronized req is 1 and ack is 0, the
+   shadow loads the holding copy and ack rises (CONFIG_LOADED).
+4. When the synchronized ack rises, req falls. When the clk side sees req
+   fall, ack falls. The request counts as pending until the pclk side sees
+   ack fall.
+
+The holding copy is stable from at least two clk edges before the clk side
+can sample it until the handshake has closed, so its 45 bits cross without
+synchronizers. The constraints bound every path between the two clocks to
+one clk period (12.5 ns) and drop its hold check, with this as the reason.
+The bound keeps the skew across a bus well below the two-flop delay of the
+handshake that holds it. The shadow resets with ``rst_n`` to the
+registers' reset values, and a frame uses it for all its processing.
+
+**Events.** FRAME_DONE, MARKER_ERROR, LIST_OVERFLOW, TRUNCATED and
+CONFIG_LOADED each have a four-phase handshake. The clk side raises a level,
+the pclk side sets the IRQ_STATUS bit at the synchronized rising edge and
+raises its acknowledge, and both return to zero in turn. An event that comes
+before the pclk side has answered merges into the open handshake. One that
+comes after the answer is kept and sent once the handshake has closed. The
+pclk side's synchronizers and acknowledges are not cleared by ``presetn``, so
+an event already taken is not taken again after the reset, and one still in
+flight arrives after the release.
+
+**Frame report.** At a frame end the clk side takes a snapshot of the counts,
+the frame number and the truncated flag and raises FRAME_DONE. The pclk side
+copies the snapshot at the edge that sets the status bit. The snapshot holds
+until the next frame end, and frames are thousands of cycles apart, so it is
+stable while it is copied. The exception is ``presetn`` held across a frame
+end and released within a few cycles of the next one, in which case the copy
+can mix the two reports.
+
+
+Resets
+======
+
+Both resets are asserted asynchronously and released through
+``rsp_reset_sync``, which releases on the second edge of its clock. Every
+unit takes the synchronized reset of its domain as an asynchronous clear.
+Because the port flops are cleared by the synchronized reset, no port accepts
+a transfer while the logic behind it is still held.
+
+**rst_n alone** returns the clk domain to idle. The sequencer, input, AGU,
+CFAR, pairing and output FIFO clear, so the frame in progress is abandoned
+and a record being sent is cut. The shadow takes the reset values and the
+frame number restarts at 0. The event levels and ack clear, so the reset
+itself sends no event, and an open configuration request stays open on the
+pclk side and is loaded at the next frame start. The cube and the coarse list
+are not cleared, because the next frame writes them before it reads them.
+
+**presetn alone** clears the registers, IRQ_STATUS, IRQ_ENABLE, the report
+registers, req and ``irq``. The clk domain runs on with its shadow. The
+holding copy is not cleared, for two reasons found in review (finding R5):
+a value that an asynchronous clear catches halfway could be loaded, and a
+load held back by the reset could slip into the middle of a frame. After the
+release the holding copy follows the reset registers again. A request that
+was open is cancelled unless already loaded, and events in flight are
+delivered after the release.
+
+**Both together**, as at power-up, reset everything. The holding copy is then
+unknown until it first follows the registers, a few pclk edges after the
+release, but nothing samples it before a commit.
+
+``interface.rst`` lists what each reset shows at the ports.
+
+
+Floorplan
+=========
+
+The figures in this section are estimates until the measured cell area fixes
+the outline at RTL freeze.
+
+**Die.** Utilization counts standard cells, taps and macros over the core,
+as the placer's area report does. The macros are eight banks of
+683.10 x 416.54 um and one list of 479.78 x 397.50 um, 2.47 mm2 together.
+With about 0.48 mm2 of cells, 45% gives a core of
+(2.47 + 0.48) / 0.45 = 6.55 mm2, which is about 3,140 x 2,090 um at 3:2.
+Counting cells against the core less the macros would give only 3.5 mm2
+(about 2,300 x 1,535 um), in which a column of four banks (1,666 um) does not
+even fit.
+
+**Banks.** The eight banks stand at the east in two columns of four, one
+column per channel. In R0 a bank's read data (``dout1``) leaves its north
+edge and its write data (``din0``, ``wmask0``) enters its south edge. The read
+port's other pins lie within 97 um of the east corners: ``clk1`` and
+``addr1[0:1]`` on the north edge, ``addr1[7:8]`` on the south edge, and
+``addr1[2:6]`` and ``csb1`` on the east edge. The write port's clock, enables
+and upper address bits (``clk0``, ``csb0``, ``web0``, ``addr0[2:8]``) are on
+the west edge. Rows alternate R0 and MX, so two read edges share one
+horizontal channel and two write edges share the next. The west column is
+R0/MX and the east column MY/R180, so both columns' read pins face the
+central channel between them or its mouths, and the write clocks and
+controls face outward.
+
+**Channels.** The bank stack is 4 x 416.54 = 1,666 um high, which leaves
+about 2,090 - 1,666 = 424 um for the five horizontal channels. We give the
+southern channel 75 um and the other four 85 um each, 415 um in all. (Five
+channels of 90 um would need 2,116 um, more than the core.) An 85 um channel
+has about 125 met3 tracks (0.68 um pitch) and 250 met1 tracks across its
+height, against the 128 read-data wires of the four banks whose read edges
+face it. The wrapper registers sit at the read edges.
+
+**Regions.** From west to east the core is:
+
+- the west region, about 1,370 um wide, with the input logic near the west
+  edge, the sequencer, pairing with the list macro, and the register file
+  under the APB pins at the north-west,
+- the west bank column, 683 um,
+- the central channel, about 300 um, with the operand crossbar, both lanes,
+  the AGU and the CFAR,
+- the east bank column, 683 um,
+- a strip of about 100 um along the east edge with the output stage and
+  ``irq``, their pins toward the south end of the east edge near the clock
+  entry.
+
+The central channel has about 20,000 cells of logic, about 0.25 mm2 at the
+12.6 um2 per cell that the area estimate assumes, in 0.63 mm2 (40%). Macros
+are placed by script on the routing grid, with 10 um halos and 60 um soft
+blockages at the channel mouths, where the bank buses turn. The list macro
+stands in the west region, 250 um west of the west bank column and level with
+the middle of the core.
+
+**Pins and layers.** Pins are placed as in ``integration.rst`` (west for the
+input stream, east for the output stream and ``irq``, north for APB and scan).
+Signals route on met1 to met4 only, so all buses between macros run in the
+channels. Met5 carries the power straps.
+
+
+Clock distribution
+==================
+
+The clock enters at the south-west corner. The farthest sinks are the east
+column's write clocks (``clk0``) near the north-east corner. Along the
+channels that is about 2.2 mm east in the southern channel to the central
+channel, 2.0 mm north, and 0.8 mm east in the northern channel, about 5 mm in
+all. With a stock tree of ``clkbuf_16`` stages at about 0.58 ns/mm
+(ss_100C_1v60 with OCV), 5 mm takes about 2.9 ns before the gates and leaves,
+and the planned route through the centre and back west would take over 4 ns
+(finding R6).
+
+Instead a placed trunk of clock inverter pairs on met3 and met4, with a
+double-width rule, runs along the southern channel and up the central
+channel at about 0.34 ns/mm. Its stages are ``clkinv_16`` cells at most
+1.1 mm apart. It taps the west region before it leaves it and branches
+toward each sink region on its way. The budget at ss_100C_1v60 with
+OCV is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Budget
+   * - clk pin to the farthest trunk tap (about 5 mm x 0.34 ns/mm = 1.7 ns)
+     - 2.2 ns
+   * - clock gate and leaf buffers
+     - 1.0 ns
+   * - insertion delay, total (limit 3.5 ns)
+     - 3.2 ns
+
+Short branches, such as the west region's, are padded so that the skew stays
+under 0.6 ns with every flop and bank clock pin counted, the outer ``clk0``
+pins included. The trunk is placed and timed at floorplan, before placement.
+The per-millimetre figures are estimates until the trunk report at floorplan
+and the insertion and skew script after clock tree synthesis measure them.
+
+**Half-cycle read path.** On sky130 a bank's read data leaves ``dout1`` after
+the falling edge of ``clk1`` and is captured by the wrapper register at the
+next rising edge, so the path has half a period. From 6.25 ns we take 0.375 ns
+of uncertainty, 0.53 ns from the falling edge to ``dout1`` (the largest entry
+of the macro's typical view) and the whole 0.6 ns skew budget, which leaves
+about 4.7 ns for the wire and the register's setup. With those we expect
+about 4.4 ns of slack.
+The bank's clock arrival sits directly in this path, so the wrapper registers
+sit at the read edge on the same branch as ``clk1``. The macro has only a
+typical view, so this slack is an estimate.
+
+
+Power grid and IR drop
+======================
+
+The grid is met1 rails, met4 vertical straps and met5 horizontal straps over
+the whole die, joined to each macro's met4 ring. The met5 straps are the
+block's supply pins (``vccd1`` and ``vssd1``). The macros block met4, so over
+the bank columns only met5 crosses, and it meets the rings at their edges.
+
+The limit is 3% of 1.8 V, 54 mV, on each rail at tt_025C_1v80. The load is
+9 macros at 5 mW each, 45 mW, plus the logic. Until the workload's activity
+gives a figure, we plan with 60 mW for the logic and its clock tree. For
+scale, the typical library charges about 40 fJ a cycle at a flop's clock pin,
+3.2 uW at 80 MHz, so even 10,000 flops clocked in each cycle would draw
+32 mW. The total of 105 mW is 58 mA, about 8.9 mA/mm2 over the 6.55 mm2 core.
+
+The drop is dominated by the long met5 straps. Assume each strap is fed only
+at its two ends, at the west and east edges, and carries the current of a
+band as high as its pitch *p*. With a current density J, a sheet resistance
+*rho* of 0.0285 ohm/sq, a strap width *w* and a die width *W* of 3,140 um,
+the drop at the middle is
+J *rho* *W*\ :sup:`2` (*p* / *w*) / 8. The grid has met5 straps 3.2 um wide
+at a 40.8 um pitch (*p* / *w* = 12.75), which gives about 4.0 mV, less than
+a tenth of the limit. The met4 straps (1.6 um at 27.6 um) between two met5
+straps and the met1 rails between two met4 straps add a few microvolts,
+because their spans are short.
+
+The drop grows with *p* / *w*, so the met5 pitch could be several times wider
+before it reached 54 mV alone. We keep it at about this density because the
+limit must also cover the macros' own grids, which their abstract views do
+not show, and because the chip's drop to the block's straps adds to ours. A
+strap fed at one end only would see four times the drop. The sky130 SRAMs
+have only a typical view, so all IR figures with the macros in them are
+estimates until signoff's IR analysis with the workload's activity.
+
+
+Estimates and measured figures
+==============================
+
+The cell count, the core outline and channel sizes, the clock trunk's delay
+per millimetre, the half-cycle read slack, the logic's power and the IR drop
+above are estimates. The outline is fixed at RTL freeze from the measured
+cell area. Measured figures (cell count, timing, insertion delay, skew, IR
+drop, SEQUENCE_CYCLES and RAMP_CYCLES) are recorded in ``runs/`` with the run
+that produced them.
