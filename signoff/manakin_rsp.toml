@@ -27,3 +27,70 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped at floorplan and stitched after the first global placement"
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 11
+
+[[timing.port]]
+name = "m_axis_tready"
+modes = ["func"]
+input_ns = [0.0, 6.2]
+
+[[timing.port]]
+name = "s_axis_tready"
+modes = ["func"]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 11.0]
+
+[[timing.macro_pin]]
+name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
+reason = "the SRAM tables stop at 0.04 ns, which no cell meets at the slow corner; the SDC holds these pins to 0.15 ns"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode passes both resets straight to every register of their domain in scan"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.config_ack", "u_cdc.config_request", "u_cdc.event_ack", "u_cdc.event_request"]
+reason = "four-phase handshake levels, each into a two-stage rsp_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, released through rsp_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.report_*"]
+reason = "frame report snapshot, held from its frame end until the next; copied on the synchronized FRAME_DONE"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.hold"]
+reason = "holding copy, still while a request is open; loaded into the shadow on the synchronized request"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "scan outputs are tied low until the chains are stitched"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in", "scan_en", "apb_paddr[0]", "apb_paddr[1]", "s_axis_tuser[3]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "byte-address bits, the reserved tuser bit, write-data bits above every register field, and scan inputs before stitching"

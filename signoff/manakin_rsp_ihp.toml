@@ -14,3 +14,23 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 12
+
+[[timing.port]]
+name = "m_axis_tready"
+modes = ["func"]
+input_ns = [0.0, 6.2]
+
+[[timing.port]]
+name = "s_axis_tready"
+modes = ["func"]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 11.0]
