@@ -1,0 +1,67 @@
+# Equivalence rules (eqcheck); needs tools/synth.mk for the kit settings
+
+EQUIV := eqcheck
+EQUIV_WALL_S := 3600
+
+# Checks: name, netlist, scan (1 if the netlist holds stitched scan chains)
+EQUIV_CHECKS := synth place
+synth_EQUIV := build/manakin_rsp/synth/manakin_rsp.v 0
+place_EQUIV := build/manakin_rsp/layout/2_place.v 1
+
+EQUIV_LIBS := $(filter %.lib,$(SKY130_LIBS))
+equiv_comma := ,
+equiv_space := $(subst ,, )
+EQUIV_LIB_LIST := $(subst $(equiv_space),$(equiv_comma) ,$(strip $(patsubst %,'%',$(EQUIV_LIBS))))
+EQUIV_HINTS := build/manakin_rsp/synth/stages
+
+# One check: $(1) name, $(2) netlist, $(3) scan.
+# eqcheck refuses paths through a link and inputs in its own folder, so it
+# runs in the real folder behind build/ with its inputs copied one level down.
+define equiv_check
+$(1)_EQUIV_REF_WORDS := --top manakin_rsp -G LANES=2 -f rtl/files_sky130.f \
+  $$(foreach file,$(EQUIV_LIBS),--lib $$(file)) $(if $(filter 1,$(3)),--remove-port scan_out)
+
+build/manakin_rsp/equiv/$(1)/inputs.sha256: synth-inputs $(2) build/manakin_rsp/synth/manakin_rsp.v
+	@mkdir -p $$(@D)
+	@{ echo '$(SYNTH) $$($(1)_EQUIV_REF_WORDS) $(EQUIV) $(EQUIV_WALL_S)'; $(EQUIV) --version; \
+	   sha256sum tools/eqcheck.mk tools/strip_outputs.py $(2) rtl/files_sky130.f $$(call synth_sources,rtl/files_sky130.f); } \
+	  | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/manakin_rsp/equiv/$(1)/pass: build/manakin_rsp/equiv/$(1)/inputs.sha256
+	rm -rf $$(@D)/in $$(@D)/pass
+	mkdir -p $$(@D)/in
+	$(SYNTH) ref $$($(1)_EQUIV_REF_WORDS) -o $$(@D)/in/ref.v --findings $$(@D)/in/ref.findings > $$(@D)/ref.log 2>&1 \
+	  || { tail -20 $$(@D)/ref.log; exit 1; }
+	@sha256sum --check --quiet build/manakin_rsp/synth/sources.sha256 \
+	  || { echo "equivalence: the RTL differs from the synthesized one; make again"; exit 1; }
+	@grep -v -E '^(wire|module|box|file|memory) ' $$(@D)/in/ref.findings || true
+	$(if $(filter 1,$(3)),python3 tools/strip_outputs.py --top manakin_rsp --port scan_out $(2) $$(@D)/in/net.v,cp $(2) $$(@D)/in/net.v)
+	cp -r $(EQUIV_HINTS) $$(@D)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'manakin_rsp'"; \
+	  echo "verilog_design2_top: 'manakin_rsp'"; \
+	  echo "liberty_files: [$(EQUIV_LIB_LIST)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  $(if $(filter 1,$(3)),echo "constants: {scan_en: 0}";) \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "threads: $(SYNTH_THREADS)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $$(@D)/job.yaml
+	cd $$(realpath $$(@D)) && $(EQUIV) --config job.yaml > verdict.txt 2>&1; \
+	  status=$$$$?; grep -h 'Verdict' verdict.txt; \
+	  if [ $$$$status -ne 0 ]; then tail -20 verdict.txt; echo "equivalence: exit $$$$status"; exit 1; fi
+	touch $$@
+endef
+$(foreach check,$(EQUIV_CHECKS),$(eval $(call equiv_check,$(check),$(word 1,$($(check)_EQUIV)),$(word 2,$($(check)_EQUIV)))))
+
+.PHONY: equiv equiv-place
+equiv: build/manakin_rsp/equiv/synth/pass
+equiv-place: build/manakin_rsp/equiv/place/pass
