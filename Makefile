@@ -1,0 +1,44 @@
+# Manakin-RSP build and checks
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/synth.mk
+include tools/eqcheck.mk
+include tools/layout.mk
+include tools/sim.mk
+
+SIGNOFF := signoff
+SIGNOFF_OUT := build/signoff-runs
+
+.PHONY: help ci model cases roms early function
+help:
+	@echo "make ci            the continuous-integration checks (README)"
+	@echo "make bench         every testbench run on the RTL"
+	@echo "make bench-lanes1  the same at LANES = 1"
+	@echo "make model         the reference model's self-checks"
+	@echo "make cases         regenerate tests/cases from the model"
+	@echo "make synth-all     sky130, IHP and LANES = 1 netlists"
+	@echo "make layout-place  floorplan, scan, clock trunk and placement"
+	@echo "make equiv-place   the placed netlist against the RTL"
+	@echo "make early         early sign-off of both levels"
+
+# Reference model
+model:
+	python3 model/test_model.py
+
+cases:
+	python3 model/make_cases.py
+
+roms:
+	python3 scripts/make_roms.py
+
+# Sign-off: bench and mutants on the RTL, early checks on the layout
+function:
+	$(SIGNOFF) run signoff/manakin_rsp.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run signoff/manakin_rsp_ihp.toml --only lock,design --out $(SIGNOFF_OUT)/function_ihp
+
+early: layout-place synth-ihp
+	$(SIGNOFF) run signoff/manakin_rsp.toml --early $(LAYOUT_DIR)/2_place.def
+	$(SIGNOFF) run signoff/manakin_rsp_ihp.toml --early build/manakin_rsp_ihp/synth/manakin_rsp.v
+
+ci: model function layout-place equiv-place early layout-check
