@@ -1,0 +1,87 @@
+# Placement: global, scan stitching, clock sinks to the trunk, repair, detailed
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+load_stage 1_trunk
+source $flow_dir/layers.tcl
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+
+# conb_1 beside some cells breaks npc.2 in the kit's rules.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Global placement
+source $flow_dir/fanout_trees.tcl
+set held [wide_nets]
+foreach net $held {
+  $net setDoNotTouch 1
+}
+global_placement -timing_driven -density 0.6
+
+# Scan chains and trees
+source $flow_dir/scan_chains.tcl
+foreach net $held {
+  $net setDoNotTouch 0
+  buffer_tree $net
+}
+
+# Clock sinks to the nearest trunk tap
+# Each tap later gets a leaf tree of its own.
+set taps {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clk_tap_* $name] && ![string match *_a $name]} {
+    set box [$inst getBBox]
+    lappend taps [list [[$inst findITerm Y] getNet] \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set clk_net [[$block findBTerm clk] getNet]
+set tap_loads [dict create]
+foreach iterm [$clk_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match clk_trunk_* [$inst getName]]} {
+    continue
+  }
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  } else {
+    set box [$inst getBBox]
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach entry $taps {
+    lassign $entry net tap_x tap_y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  dict incr tap_loads [$best getName]
+}
+dict for {name count} $tap_loads {
+  puts "place: $count clock sinks on $name"
+}
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+source $flow_dir/path_report.tcl
+
+report_design_area
+save_stage 2_place
+write_verilog $layout_dir/2_place.v
