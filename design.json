@@ -33,7 +33,7 @@
   "model": "model/rsp_model.py",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
   "platform": "sky130hd",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/manakin_rsp_func.sdc", "constraints/manakin_rsp_shift.sdc"]},
+  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/manakin_rsp_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": ["Waveform Design with Dual Ramp-Sequence for High-Resolution Range-Velocity FMCW Radar, Section II"]}
 }

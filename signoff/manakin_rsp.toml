@@ -48,6 +48,12 @@ name = "irq"
 modes = ["func"]
 output_ns = [0.0, 11.0]
 
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 6.25]
+output_ns = [0.0, 6.25]
+
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
 reason = "the SRAM tables stop at 0.04 ns, which no cell meets at the slow corner; the SDC holds these pins to 0.15 ns"
