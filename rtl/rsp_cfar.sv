@@ -38,8 +38,8 @@ module rsp_cfar (
 
   // Clock gates
   // The datapath registers load on every edge of their own gated clock, which runs only on steps
-  // and at the start. A start edge moves garbage into the window and the line, which is harmless
-  // because the valid bits are cleared at the same edge.
+  // and at the start. A start edge moves garbage into the line, which is harmless because the valid
+  // bits are cleared at the same edge.
   logic gated_clk;
   logic step_clk;
   logic running;
@@ -271,6 +271,8 @@ module rsp_cfar (
     end
   end
 
+  // Only a valid cell enters the window. The power captured at the start edge can be unknown in
+  // simulation, and inserting it gives every entry the same age, which spoils the first rows.
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 16; i++) begin
@@ -278,7 +280,7 @@ module rsp_cfar (
         window_age[i] <= 4'(i);
       end
       insert_age <= '0;
-    end else begin
+    end else if (new_valid) begin
       for (int i = 0; i < 16; i++) begin
         if (kept_below[i]) begin
           window_power[i] <= kept_power[i];
