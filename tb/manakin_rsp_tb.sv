@@ -1,0 +1,1611 @@
+// Self-checking top-level testbench of manakin_rsp, one test per run (+test=NAME)
+`timescale 1ns/1ps
+
+module manakin_rsp_tb;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID           = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL      = 12'h004;
+  localparam logic [11:0] ADDR_SCALING      = 12'h008;
+  localparam logic [11:0] ADDR_CFAR_CONTROL = 12'h00C;
+  localparam logic [11:0] ADDR_CFAR_FLOOR   = 12'h010;
+  localparam logic [11:0] ADDR_IRQ_STATUS   = 12'h014;
+  localparam logic [11:0] ADDR_IRQ_ENABLE   = 12'h018;
+  localparam logic [11:0] ADDR_FRAME_COUNT  = 12'h01C;
+  localparam logic [11:0] ADDR_DETECTIONS   = 12'h020;
+  localparam logic [11:0] ADDR_RECORDS      = 12'h024;
+  localparam logic [11:0] ADDR_PERF         = 12'h028;
+  localparam logic [11:0] ADDR_FRAME_STATUS = 12'h02C;
+  localparam logic [11:0] ADDR_FIRST_UNUSED = 12'h030;
+
+  localparam logic [31:0] ID_VALUE           = 32'h52535001;
+  localparam logic [31:0] SCALING_RESET      = 32'h00003F7F;
+  localparam logic [31:0] CFAR_CONTROL_RESET = 32'h0000100B;
+  localparam logic [31:0] CFAR_FLOOR_RESET   = 32'h00000100;
+
+  localparam logic [31:0] IRQ_FRAME_DONE    = 32'h01;
+  localparam logic [31:0] IRQ_MARKER_ERROR  = 32'h02;
+  localparam logic [31:0] IRQ_LIST_OVERFLOW = 32'h04;
+  localparam logic [31:0] IRQ_TRUNCATED     = 32'h08;
+  localparam logic [31:0] IRQ_CONFIG_LOADED = 32'h10;
+
+  // Test data
+  localparam int IN_DEPTH   = 32768;
+  localparam int OUT_DEPTH  = 16384;
+  localparam int LIST_DEPTH = 64;
+
+  // Ramp scheduler: a sequence spans 32,000 cycles and is followed by a 16,000-cycle gap
+  localparam int SEQUENCE_SLOT = 48000;
+  localparam int FRAME_SLOT    = 2 * SEQUENCE_SLOT;
+
+  // Goals of the workload
+  localparam int SEQUENCE_CYCLES_GOAL = 16000;
+  localparam int RAMP_CYCLES_GOAL     = 2000;
+
+  // The tready-low gap seen at the port and PERF.SEQUENCE_CYCLES may differ by flop stages
+  localparam int GAP_TOLERANCE = 3;
+
+  localparam int READY_LOW    = 0;
+  localparam int READY_HIGH   = 1;
+  localparam int READY_RANDOM = 2;
+
+  // Clocks and resets
+  real  period_ns = 12.5;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+
+  // Ports
+  logic [63:0] s_axis_tdata = '0;
+  logic [3:0]  s_axis_tuser = '0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tlast = 1'b0;
+  logic        s_axis_tready;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tlast;
+  logic        m_axis_tready = 1'b1;
+  logic        irq;
+  logic [11:0] apb_paddr = '0;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  manakin_rsp dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .irq           (irq),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Clock generation
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 12.5;
+    end
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // pclk is 40 MHz with an offset that keeps its edges off the clk grid.
+  initial begin
+    #7.3;
+    forever #12.5 pclk = ~pclk;
+  end
+
+  longint clk_edges = 0;
+  longint pclk_edges = 0;
+  longint rst_rise_edge = 0;
+  longint presetn_rise_edge = 0;
+
+  always @(posedge clk) clk_edges++;
+  always @(posedge pclk) pclk_edges++;
+
+  // Error bookkeeping
+  int    error_count = 0;
+  string first_error = "";
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count == 1) begin
+      first_error = message;
+    end
+    if (error_count <= 40) begin
+      $display("ERROR cycle %0d (%0.1f ns): %s", clk_edges, $realtime, message);
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("INFO  cycle %0d: %s", clk_edges, message);
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
+    end
+    $finish;
+  endtask
+
+  longint watchdog_cycles = 400000;
+
+  always @(posedge clk) begin
+    if (clk_edges > watchdog_cycles) begin
+      $display("BENCH FAIL: watchdog after %0d cycles (%0d errors before)", clk_edges, error_count);
+      $finish;
+    end
+  end
+
+  // Case files
+  logic [71:0] in_beats [IN_DEPTH];
+  logic [71:0] out_beats [OUT_DEPTH];
+  logic [71:0] out_b_beats [OUT_DEPTH];
+  logic [43:0] cfg_lines [LIST_DEPTH];
+  logic [43:0] cfg_b_lines [LIST_DEPTH];
+  logic [43:0] regs_lines [LIST_DEPTH];
+  logic [43:0] regs_b_lines [LIST_DEPTH];
+
+  string case_name = "";
+  int    in_count;
+  int    out_count;
+  int    out_b_count;
+  int    cfg_count;
+  int    cfg_b_count;
+  int    regs_count;
+  int    regs_b_count;
+  bit    has_variant_b;
+  bit    seq_first [IN_DEPTH];
+  bit    seq_last [IN_DEPTH];
+  int    seq_starts [$];
+  int    frame_starts [$];
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return 1'b0;
+    end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  // The files carry no end marker, so we fill with ones and stop at the first all-ones word.
+  task automatic read_beats(input string path, output int count, input int which);
+    count = 0;
+    if (!file_exists(path)) begin
+      fail($sformatf("missing test data file %s", path));
+      return;
+    end
+    case (which)
+      0: begin
+        for (int i = 0; i < IN_DEPTH; i++) in_beats[i] = '1;
+        $readmemh(path, in_beats);
+        while (count < IN_DEPTH && in_beats[count] !== '1) count++;
+      end
+      1: begin
+        for (int i = 0; i < OUT_DEPTH; i++) out_beats[i] = '1;
+        $readmemh(path, out_beats);
+        while (count < OUT_DEPTH && out_beats[count] !== '1) count++;
+      end
+      default: begin
+        for (int i = 0; i < OUT_DEPTH; i++) out_b_beats[i] = '1;
+        $readmemh(path, out_b_beats);
+        while (count < OUT_DEPTH && out_b_beats[count] !== '1) count++;
+      end
+    endcase
+  endtask
+
+  task automatic read_list(input string path, output int count, input int which);
+    count = 0;
+    if (!file_exists(path)) begin
+      fail($sformatf("missing test data file %s", path));
+      return;
+    end
+    case (which)
+      0: begin
+        for (int i = 0; i < LIST_DEPTH; i++) cfg_lines[i] = '1;
+        $readmemh(path, cfg_lines);
+        while (count < LIST_DEPTH && cfg_lines[count] !== '1) count++;
+      end
+      1: begin
+        for (int i = 0; i < LIST_DEPTH; i++) cfg_b_lines[i] = '1;
+        $readmemh(path, cfg_b_lines);
+        while (count < LIST_DEPTH && cfg_b_lines[count] !== '1) count++;
+      end
+      2: begin
+        for (int i = 0; i < LIST_DEPTH; i++) regs_lines[i] = '1;
+        $readmemh(path, regs_lines);
+        while (count < LIST_DEPTH && regs_lines[count] !== '1) count++;
+      end
+      default: begin
+        for (int i = 0; i < LIST_DEPTH; i++) regs_b_lines[i] = '1;
+        $readmemh(path, regs_b_lines);
+        while (count < LIST_DEPTH && regs_b_lines[count] !== '1) count++;
+      end
+    endcase
+  endtask
+
+  task automatic load_case(input string name);
+    string stem;
+    stem = {"tests/cases/", name};
+    case_name = name;
+    read_beats({stem, ".in.hex"}, in_count, 0);
+    read_beats({stem, ".out.hex"}, out_count, 1);
+    read_list({stem, ".cfg.hex"}, cfg_count, 0);
+    read_list({stem, ".regs.hex"}, regs_count, 2);
+    has_variant_b = file_exists({stem, ".cfgB.hex"});
+    out_b_count = 0;
+    cfg_b_count = 0;
+    regs_b_count = 0;
+    if (has_variant_b) begin
+      read_list({stem, ".cfgB.hex"}, cfg_b_count, 1);
+      read_list({stem, ".B.regs.hex"}, regs_b_count, 3);
+      read_beats({stem, ".B.out.hex"}, out_b_count, 2);
+    end
+
+    // Sequence and frame boundaries
+    seq_starts.delete();
+    frame_starts.delete();
+    for (int i = 0; i < in_count; i++) begin
+      seq_first[i] = (in_beats[i][65:64] == 2'b11);
+      if (seq_first[i]) begin
+        seq_starts.push_back(i);
+        if (!in_beats[i][66]) begin
+          frame_starts.push_back(i);
+        end
+      end
+    end
+    for (int i = 0; i < in_count; i++) begin
+      seq_last[i] = (i == in_count - 1) || seq_first[i + 1];
+    end
+    note($sformatf("case %s: %0d input beats, %0d sequences, %0d output beats, %0d register writes",
+                   name, in_count, seq_starts.size(), out_count, cfg_count));
+    if (has_variant_b) note($sformatf("case %s variant B: %0d output beats", name, out_b_count));
+  endtask
+
+  // Beats of the file's first frame
+  function automatic int first_frame_beats(input bit use_b);
+    int count;
+    count = use_b ? out_b_count : out_count;
+    for (int i = 0; i < count; i++) begin
+      if (use_b ? out_b_beats[i][64] : out_beats[i][64]) return i + 1;
+    end
+    return count;
+  endfunction
+
+  function automatic int count_frames(input bit use_b);
+    int frames;
+    int count;
+    frames = 0;
+    count = use_b ? out_b_count : out_count;
+    for (int i = 0; i < count; i++) begin
+      if (use_b ? out_b_beats[i][64] : out_beats[i][64]) frames++;
+    end
+    return frames;
+  endfunction
+
+  // Expected beat with the frame number moved on by the frames that ran before this playback
+  function automatic logic [64:0] expected_beat(input bit use_b, input int index, input int frame_base);
+    logic [64:0] beat;
+    beat = use_b ? out_b_beats[index][64:0] : out_beats[index][64:0];
+    if (index % 2 == 0) begin
+      beat[40:33] = beat[40:33] + frame_base[7:0];
+    end
+    return beat;
+  endfunction
+
+  function automatic logic [64:0] marker_beat(input int frame_number, input bit truncated);
+    logic [64:0] beat;
+    beat = '0;
+    beat[63] = 1'b1;
+    beat[62] = truncated;
+    beat[40:33] = frame_number[7:0];
+    return beat;
+  endfunction
+
+  // Output monitor, checker and m_axis_tready
+  logic [64:0] expect_q [$];
+  logic [64:0] got_q [$];
+  longint      got_edge_q [$];
+  bit          check_queue = 1'b1;
+  int          ready_mode = READY_HIGH;
+  int          ready_percent = 60;
+  logic [31:0] random_state = 32'h1234_5678;
+  bit          monitors_on = 1'b0;
+  bit          held_valid = 1'b0;
+  logic [64:0] held_beat;
+  int          mismatch_count = 0;
+
+  // Ready levels seen at the falling edges, for the stimulus checks
+  logic        s_ready_sample = 1'b0;
+  logic        pready_sample = 1'b0;
+
+  // Input window and tready-gap measurement
+  bit          rate_check = 1'b0;
+  bit          tready_seen_high = 1'b0;
+  bit          tready_low_reported = 1'b0;
+  bit          in_sequence = 1'b0;
+  bit          gap_active = 1'b0;
+  bit          gap_saw_low = 1'b0;
+  longint      gap_start_edge = 0;
+  longint      gap_q [$];
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  always @(negedge clk) begin
+    bit          in_reset;
+    logic [64:0] beat;
+    logic [64:0] expected;
+
+    in_reset = !rst_n || (clk_edges - rst_rise_edge <= 2);
+    beat = {m_axis_tlast, m_axis_tdata};
+    s_ready_sample = s_axis_tready;
+
+    // The value set here is the one sampled at the coming edge, so transfers below are judged with it.
+    case (ready_mode)
+      READY_LOW:  m_axis_tready = 1'b0;
+      READY_HIGH: m_axis_tready = 1'b1;
+      default:    m_axis_tready = (next_random() % 100) < ready_percent;
+    endcase
+
+    if (monitors_on) begin
+      // Ports held off through reset and its synchronizer
+      if (in_reset) begin
+        if (s_axis_tready !== 1'b0) fail($sformatf("s_axis_tready is %b in reset", s_axis_tready));
+        if (m_axis_tvalid !== 1'b0) fail($sformatf("m_axis_tvalid is %b in reset", m_axis_tvalid));
+        gap_active = 1'b0;
+      end else begin
+        if ($isunknown(s_axis_tready)) fail("s_axis_tready unknown");
+        if ($isunknown(m_axis_tvalid)) fail("m_axis_tvalid unknown");
+        if (m_axis_tvalid === 1'b1 && $isunknown(beat)) fail($sformatf("m_axis beat unknown: %h", beat));
+      end
+
+      // AXI4-Stream master rules; rst_n is the one way out of a stalled beat
+      if (held_valid && rst_n) begin
+        if (m_axis_tvalid !== 1'b1) begin
+          fail("m_axis_tvalid fell without a transfer");
+        end else if (beat !== held_beat) begin
+          fail($sformatf("m_axis beat changed while stalled: %h to %h", held_beat, beat));
+        end
+      end
+
+      if (rst_n && m_axis_tvalid === 1'b1 && m_axis_tready) begin
+        if (check_queue) begin
+          if (expect_q.size() == 0) begin
+            fail($sformatf("unexpected output beat %0d at cycle %0d: %h", got_q.size(), clk_edges + 1, beat));
+          end else begin
+            expected = expect_q.pop_front();
+            if (beat !== expected) begin
+              mismatch_count++;
+              fail($sformatf("output beat %0d at cycle %0d: expected %h, got %h",
+                             got_q.size(), clk_edges + 1, expected, beat));
+            end
+          end
+        end
+        got_q.push_back(beat);
+        got_edge_q.push_back(clk_edges + 1);
+      end
+      held_valid = rst_n && (m_axis_tvalid === 1'b1) && !m_axis_tready;
+      held_beat = beat;
+
+      // At the real sample rate the input is never held off once it has left reset
+      if (rate_check && !in_reset) begin
+        if (s_axis_tready === 1'b1) begin
+          tready_seen_high = 1'b1;
+          tready_low_reported = 1'b0;
+        end else if (tready_seen_high && !tready_low_reported) begin
+          if (in_sequence) fail("s_axis_tready fell inside a sequence at the real sample rate");
+          else fail("s_axis_tready fell between sequences at the real sample rate");
+          tready_low_reported = 1'b1;
+        end
+      end
+
+      // Gap after a sequence: the end of the first tready-low stretch that starts within two cycles
+      if (gap_active) begin
+        if (s_axis_tready !== 1'b1) begin
+          gap_saw_low = 1'b1;
+        end else if (gap_saw_low || clk_edges + 1 - gap_start_edge >= 3) begin
+          gap_q.push_back(gap_saw_low ? clk_edges + 1 - gap_start_edge : 1);
+          gap_active = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Stimulus rules, checked at rising edges where the bench's own signals are settled
+  bit          s_held = 1'b0;
+  logic [68:0] s_held_word;
+  bit          apb_last_setup = 1'b0;
+  bit          apb_held = 1'b0;
+  logic [44:0] apb_held_word;
+
+  always @(posedge clk) begin
+    if (monitors_on && rst_n) begin
+      if (s_held && (s_axis_tvalid !== 1'b1 || {s_axis_tlast, s_axis_tuser, s_axis_tdata} !== s_held_word)) begin
+        fail("s_axis beat withdrawn or changed before it was taken");
+      end
+    end
+    s_held = rst_n && s_axis_tvalid && !s_ready_sample;
+    s_held_word = {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+  end
+
+  always @(posedge pclk) begin
+    if (monitors_on) begin
+      if (apb_penable && !apb_psel) fail("APB penable without psel");
+      if (apb_last_setup && !(apb_psel && apb_penable)) fail("APB setup phase not followed by an access phase");
+      if ((apb_last_setup || apb_held) && {apb_pwrite, apb_paddr, apb_pwdata} !== apb_held_word) begin
+        fail("APB address or data changed inside a transfer");
+      end
+    end
+    apb_last_setup = apb_psel && !apb_penable;
+    apb_held = apb_psel && apb_penable && pready_sample !== 1'b1;
+    apb_held_word = {apb_pwrite, apb_paddr, apb_pwdata};
+  end
+
+  // APB monitor
+  longint irq_rise_edge = -1;
+  logic   irq_last = 1'b0;
+
+  always @(negedge pclk) begin
+    bit in_reset;
+    in_reset = !presetn || (pclk_edges - presetn_rise_edge <= 2);
+    pready_sample = apb_pready;
+    if (monitors_on) begin
+      if (in_reset) begin
+        if (apb_pready !== 1'b0) fail($sformatf("apb_pready is %b in reset", apb_pready));
+        if (!presetn && irq !== 1'b0) fail($sformatf("irq is %b during presetn", irq));
+      end else begin
+        if ($isunknown(apb_pready) || $isunknown(irq)) fail("apb_pready or irq unknown");
+        if (apb_pready !== 1'b1) fail("apb_pready low out of reset");
+        if (apb_psel && apb_penable && apb_pready === 1'b1 && $isunknown({apb_pslverr, apb_prdata})) begin
+          fail("apb_prdata or apb_pslverr unknown in an access phase");
+        end
+      end
+      if (irq === 1'b1 && irq_last !== 1'b1) irq_rise_edge = pclk_edges;
+    end
+    irq_last = irq;
+  end
+
+  // Reset control: edges move 1/8 period after a rising clock edge, well clear of the sampling points.
+  task automatic assert_clk_reset();
+    @(posedge clk);
+    #(period_ns / 8.0);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic release_clk_reset();
+    @(posedge clk);
+    #(period_ns / 8.0);
+    rst_n = 1'b1;
+    rst_rise_edge = clk_edges;
+  endtask
+
+  task automatic pulse_clk_reset(input int cycles);
+    assert_clk_reset();
+    repeat (cycles) @(posedge clk);
+    release_clk_reset();
+  endtask
+
+  task automatic assert_apb_reset();
+    @(posedge pclk);
+    #1;
+    presetn = 1'b0;
+  endtask
+
+  task automatic release_apb_reset();
+    @(posedge pclk);
+    #1;
+    presetn = 1'b1;
+    presetn_rise_edge = pclk_edges;
+  endtask
+
+  task automatic pulse_apb_reset(input int cycles);
+    assert_apb_reset();
+    repeat (cycles) @(posedge pclk);
+    release_apb_reset();
+  endtask
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_pclk(input int cycles);
+    repeat (cycles) @(negedge pclk);
+  endtask
+
+  // APB master. Signals change at falling edges; start_edge >= 0 places the setup phase at that rising edge.
+  longint apb_done_edge;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic slverr, input longint start_edge = -1);
+    longint wait_start;
+    @(negedge pclk);
+    if (start_edge >= 0) begin
+      if (pclk_edges > start_edge - 1) begin
+        fail($sformatf("APB setup edge %0d already passed", start_edge));
+      end
+      while (pclk_edges < start_edge - 1) @(negedge pclk);
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    wait_start = pclk_edges;
+    while (apb_pready !== 1'b1) begin
+      if (pclk_edges - wait_start > 5000) begin
+        fail($sformatf("APB access to %h never completed", address));
+        break;
+      end
+      @(negedge pclk);
+    end
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    apb_done_edge = pclk_edges + 1;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+
+    if (address >= ADDR_FIRST_UNUSED) begin
+      if (slverr !== 1'b1) fail($sformatf("no pslverr at unmapped address %h", address));
+      if (!write && rdata !== 32'h0) fail($sformatf("unmapped address %h reads %h", address, rdata));
+    end else if (slverr !== 1'b0) begin
+      fail($sformatf("pslverr %b at mapped address %h", slverr, address));
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic        slverr;
+    apb_access(1'b1, address, data, rdata, slverr);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic slverr;
+    apb_access(1'b0, address, 32'h0, data, slverr);
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+    end
+  endtask
+
+  function automatic string register_name(input logic [11:0] address);
+    case (address)
+      ADDR_ID:           return "ID";
+      ADDR_CONTROL:      return "CONTROL";
+      ADDR_SCALING:      return "SCALING";
+      ADDR_CFAR_CONTROL: return "CFAR_CONTROL";
+      ADDR_CFAR_FLOOR:   return "CFAR_FLOOR";
+      ADDR_IRQ_STATUS:   return "IRQ_STATUS";
+      ADDR_IRQ_ENABLE:   return "IRQ_ENABLE";
+      ADDR_FRAME_COUNT:  return "FRAME_COUNT";
+      ADDR_DETECTIONS:   return "DETECTIONS";
+      ADDR_RECORDS:      return "RECORDS";
+      ADDR_PERF:         return "PERF";
+      ADDR_FRAME_STATUS: return "FRAME_STATUS";
+      default:           return $sformatf("%h", address);
+    endcase
+  endfunction
+
+  // Configuration: the file's last write is the commit
+  task automatic apply_config(input bit use_b, input bit commit);
+    int count;
+    logic [43:0] line;
+    count = use_b ? cfg_b_count : cfg_count;
+    for (int i = 0; i < count; i++) begin
+      line = use_b ? cfg_b_lines[i] : cfg_lines[i];
+      if (line[43:32] == ADDR_CONTROL && !commit) continue;
+      apb_write(line[43:32], line[31:0]);
+    end
+  endtask
+
+  // A commit reaches the clk side within a few cycles; this margin keeps it ahead of the next frame start.
+  task automatic configure(input bit use_b);
+    apply_config(use_b, 1'b1);
+    wait_clk(40);
+  endtask
+
+  task automatic wait_commit_idle();
+    logic [31:0] control;
+    for (int i = 0; i < 200; i++) begin
+      apb_read(ADDR_CONTROL, control);
+      if (control[0] == 1'b0) return;
+    end
+    fail("CONTROL.COMMIT still pending");
+  endtask
+
+  function automatic bit config_is_reset(input bit use_b);
+    int count;
+    logic [43:0] line;
+    count = use_b ? cfg_b_count : cfg_count;
+    for (int i = 0; i < count; i++) begin
+      line = use_b ? cfg_b_lines[i] : cfg_lines[i];
+      case (line[43:32])
+        ADDR_SCALING:      if ((line[31:0] & 32'h3F7F) != SCALING_RESET) return 1'b0;
+        ADDR_CFAR_CONTROL: if ((line[31:0] & 32'hFF0F) != CFAR_CONTROL_RESET) return 1'b0;
+        ADDR_CFAR_FLOOR:   if ((line[31:0] & 32'hFFFFF) != CFAR_FLOOR_RESET) return 1'b0;
+        default: ;
+      endcase
+    end
+    return 1'b1;
+  endfunction
+
+  // Input driver. Every call starts and ends at a falling clk edge.
+  bit     stream_abort = 1'b0;
+  int     beats_accepted = 0;
+  int     last_accepted = -1;
+  longint last_accept_edge = 0;
+  longint first_accept_edge = 0;
+
+  task automatic drive_word(input logic [71:0] word);
+    s_axis_tdata = word[63:0];
+    s_axis_tuser = word[67:64];
+    s_axis_tlast = word[68];
+    s_axis_tvalid = 1'b1;
+  endtask
+
+  // Holds the word until it is taken; returns 0 when the stream is aborted.
+  task automatic hold_until_taken(input bit real_rate, output bit taken);
+    bit late_reported;
+    late_reported = 1'b0;
+    taken = 1'b0;
+    forever begin
+      if (stream_abort && !rst_n) begin
+        s_axis_tvalid = 1'b0;
+        return;
+      end
+      if (rst_n && s_axis_tready === 1'b1) break;
+      if (real_rate && !late_reported) begin
+        fail("input beat held off at the real sample rate");
+        late_reported = 1'b1;
+      end
+      @(negedge clk);
+    end
+    taken = 1'b1;
+    beats_accepted++;
+    last_accept_edge = clk_edges + 1;
+    @(negedge clk);
+  endtask
+
+  task automatic offer_beat(input int index, input bit real_rate);
+    bit taken;
+    drive_word(in_beats[index]);
+    if (seq_first[index]) in_sequence = 1'b1;
+    hold_until_taken(real_rate, taken);
+    if (!taken) return;
+    last_accepted = index;
+    if (index == 0) first_accept_edge = last_accept_edge;
+    if (seq_last[index]) begin
+      in_sequence = 1'b0;
+      gap_start_edge = last_accept_edge;
+      gap_saw_low = 1'b0;
+      gap_active = 1'b1;
+    end
+  endtask
+
+  // One beat a cycle whenever the port takes it
+  task automatic play_stream(input int first, input int last);
+    @(negedge clk);
+    for (int i = first; i <= last; i++) begin
+      if (stream_abort && !rst_n) break;
+      offer_beat(i, 1'b0);
+    end
+    s_axis_tvalid = 1'b0;
+  endtask
+
+  // Sequence j starts at start_edge + 48,000 j; beat n of a sequence is taken at edge floor(15.625 n).
+  task automatic play_real_rate(input longint start_edge);
+    longint target;
+    int     first;
+    int     last;
+    @(negedge clk);
+    for (int j = 0; j < seq_starts.size(); j++) begin
+      first = seq_starts[j];
+      last = (j + 1 < seq_starts.size()) ? seq_starts[j + 1] - 1 : in_count - 1;
+      for (int i = first; i <= last; i++) begin
+        target = start_edge + longint'(j) * SEQUENCE_SLOT + (longint'(i - first) * 125) / 8;
+        if (clk_edges >= target) begin
+          fail($sformatf("input beat %0d late for edge %0d", i, target));
+        end
+        while (clk_edges < target - 1) @(negedge clk);
+        offer_beat(i, 1'b1);
+        s_axis_tvalid = 1'b0;
+      end
+    end
+  endtask
+
+  // Stray beat between sequences: taken, dropped and counted as a marker error
+  task automatic offer_stray_beat();
+    bit taken;
+    drive_word({3'b000, 1'b0, 4'b0000, 64'h0123_4567_89AB_CDEF});
+    hold_until_taken(1'b0, taken);
+    s_axis_tvalid = 1'b0;
+  endtask
+
+  // Output bookkeeping
+  task automatic clear_output();
+    expect_q.delete();
+    got_q.delete();
+    got_edge_q.delete();
+    mismatch_count = 0;
+    beats_accepted = 0;
+  endtask
+
+  task automatic expect_case(input bit use_b, input int frame_base);
+    int count;
+    count = use_b ? out_b_count : out_count;
+    for (int i = 0; i < count; i++) expect_q.push_back(expected_beat(use_b, i, frame_base));
+  endtask
+
+  task automatic wait_beats(input int count, input int max_cycles, input string what);
+    for (int i = 0; i < max_cycles && got_q.size() < count; i++) @(negedge clk);
+    if (got_q.size() < count) begin
+      fail($sformatf("%s: %0d of %0d output beats after %0d cycles", what, got_q.size(), count, max_cycles));
+    end
+  endtask
+
+  function automatic int first_tlast(input int from);
+    for (int i = from; i < got_q.size(); i++) begin
+      if (got_q[i][64]) return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_tlast(input int from, input int max_cycles, output int index);
+    index = -1;
+    for (int i = 0; i < max_cycles; i++) begin
+      index = first_tlast(from);
+      if (index >= 0) return;
+      @(negedge clk);
+    end
+    fail($sformatf("no tlast after beat %0d within %0d cycles", from, max_cycles));
+  endtask
+
+  // All expected beats, then a quiet spell with nothing extra
+  task automatic finish_compare(input int max_cycles, input string what);
+    int expected_total;
+    expected_total = got_q.size() + expect_q.size();
+    wait_beats(expected_total, max_cycles, what);
+    wait_clk(300);
+    if (got_q.size() > expected_total) begin
+      fail($sformatf("%s: %0d output beats, expected %0d", what, got_q.size(), expected_total));
+    end
+    expect_q.delete();
+    note($sformatf("%s: %0d output beats compared, %0d mismatches", what, expected_total, mismatch_count));
+  endtask
+
+  // Compares got_q[from..] with the first count beats of the expected file; a length mismatch counts as one difference.
+  function automatic int compare_captured(input int from, input bit use_b, input int frame_base, input int count);
+    int differences;
+    differences = 0;
+    if (got_q.size() - from != count) differences++;
+    for (int i = 0; i < count && from + i < got_q.size(); i++) begin
+      if (got_q[from + i] !== expected_beat(use_b, i, frame_base)) differences++;
+    end
+    return differences;
+  endfunction
+
+  // Registers after the last frame report
+  task automatic wait_frame_count(input int expected, input string what);
+    logic [31:0] value;
+    for (int i = 0; i < 3000; i++) begin
+      apb_read(ADDR_FRAME_COUNT, value);
+      if (value == expected) return;
+      wait_pclk(4);
+    end
+    fail($sformatf("%s: FRAME_COUNT is %0d, expected %0d", what, value, expected));
+  endtask
+
+  task automatic check_case_regs(input bit use_b, input int extra_reports, input int frame_base);
+    int          count;
+    int          reports;
+    logic [43:0] line;
+    logic [31:0] expected;
+    logic [31:0] value;
+    count = use_b ? regs_b_count : regs_count;
+    reports = count_frames(use_b);
+    for (int i = 0; i < count; i++) begin
+      line = use_b ? regs_b_lines[i] : regs_lines[i];
+      if (line[43:32] == ADDR_FRAME_COUNT) reports = line[31:0];
+    end
+    wait_frame_count(reports + extra_reports, {case_name, " report"});
+    for (int i = 0; i < count; i++) begin
+      line = use_b ? regs_b_lines[i] : regs_lines[i];
+      expected = line[31:0];
+      if (line[43:32] == ADDR_FRAME_COUNT) expected = expected + extra_reports;
+      if (line[43:32] == ADDR_FRAME_STATUS) expected[7:0] = expected[7:0] + frame_base[7:0];
+      apb_read(line[43:32], value);
+      if (value !== expected) begin
+        fail($sformatf("%s: %s reads %h, expected %h", case_name, register_name(line[43:32]), value, expected));
+      end
+    end
+  endtask
+
+  // Common start: both resets, then release
+  task automatic start_up();
+    #1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    monitors_on = 1'b1;
+    repeat (8) @(posedge clk);
+    fork
+      release_clk_reset();
+      release_apb_reset();
+    join
+    wait_clk(8);
+  endtask
+
+  // Compare run of one case at one beat a cycle
+  task automatic run_compare_case(input string name, input int max_cycles);
+    load_case(name);
+    configure(1'b0);
+    clear_output();
+    check_queue = 1'b1;
+    expect_case(1'b0, 0);
+    play_stream(0, in_count - 1);
+    finish_compare(max_cycles, name);
+    check_case_regs(1'b0, 0, 0);
+  endtask
+
+  // 1. Workload at the real sample rate
+  task automatic test_workload();
+    longint      start_edge;
+    logic [31:0] perf;
+
+    watchdog_cycles = 140000;
+    load_case("frame_targets");
+    configure(1'b0);
+    clear_output();
+    expect_case(1'b0, 0);
+    rate_check = 1'b1;
+    start_edge = clk_edges + 20;
+    play_real_rate(start_edge);
+    finish_compare(20000, "workload");
+
+    // Let the frame's closing gap run out
+    while (clk_edges < start_edge + longint'(seq_starts.size() / 2) * FRAME_SLOT) @(negedge clk);
+    rate_check = 1'b0;
+    check_case_regs(1'b0, 0, 0);
+
+    apb_read(ADDR_PERF, perf);
+    $display("FIGURE sequence_cycles %0d", perf[15:0]);
+    $display("FIGURE ramp_cycles %0d", perf[31:16]);
+    if (perf[15:0] > SEQUENCE_CYCLES_GOAL) fail($sformatf("sequence_cycles %0d over %0d", perf[15:0], SEQUENCE_CYCLES_GOAL));
+    if (perf[31:16] > RAMP_CYCLES_GOAL) fail($sformatf("ramp_cycles %0d over %0d", perf[31:16], RAMP_CYCLES_GOAL));
+    if (perf[15:0] == 0 || perf[31:16] == 0) fail("PERF reads zero after a frame");
+  endtask
+
+  // 2. One beat a cycle against random output back-pressure
+  task automatic test_backpressure();
+    int          seed;
+    logic [31:0] perf;
+    longint      longest_gap;
+    longint      sequence_cycles;
+
+    watchdog_cycles = 120000;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 32'h9E37_79B9 ^ seed;
+    if (random_state == 0) random_state = 32'h1;
+    ready_percent = 40 + (seed % 3) * 15;
+    note($sformatf("seed %0d, m_axis_tready high %0d%% of cycles", seed, ready_percent));
+
+    load_case("frame_targets");
+    configure(1'b0);
+    clear_output();
+    gap_q.delete();
+    expect_case(1'b0, 0);
+    ready_mode = READY_RANDOM;
+    play_stream(0, in_count - 1);
+    finish_compare(60000, "backpressure");
+    check_case_regs(1'b0, 0, 0);
+
+    apb_read(ADDR_PERF, perf);
+    longest_gap = 0;
+    foreach (gap_q[i]) begin
+      note($sformatf("tready gap after sequence %0d: %0d cycles", i, gap_q[i]));
+      if (gap_q[i] > longest_gap) longest_gap = gap_q[i];
+    end
+    note($sformatf("PERF.SEQUENCE_CYCLES %0d, RAMP_CYCLES %0d", perf[15:0], perf[31:16]));
+    if (gap_q.size() != seq_starts.size()) begin
+      fail($sformatf("%0d tready gaps measured for %0d sequences", gap_q.size(), seq_starts.size()));
+    end
+    sequence_cycles = perf[15:0];
+    if (longest_gap - sequence_cycles > GAP_TOLERANCE || sequence_cycles - longest_gap > GAP_TOLERANCE) begin
+      fail($sformatf("SEQUENCE_CYCLES %0d against a longest tready gap of %0d (tolerance %0d)",
+                     sequence_cycles, longest_gap, GAP_TOLERANCE));
+    end
+    ready_mode = READY_HIGH;
+  endtask
+
+  // APB traffic that must carry on while the clk domain is in reset
+  bit apb_traffic_on = 1'b0;
+
+  task automatic apb_traffic();
+    logic [31:0] pattern;
+    logic [31:0] value;
+    int          round;
+    round = 0;
+    while (apb_traffic_on) begin
+      pattern = 32'h15 ^ round;
+      apb_write(ADDR_IRQ_ENABLE, pattern);
+      apb_read(ADDR_IRQ_ENABLE, value);
+      if (value !== (pattern & 32'h1F)) fail($sformatf("IRQ_ENABLE reads %h after %h during rst_n", value, pattern));
+      apb_read(ADDR_ID, value);
+      if (value !== ID_VALUE) fail($sformatf("ID reads %h during rst_n", value));
+      if (irq !== 1'b0) fail("irq set with IRQ_STATUS clear");
+      round++;
+    end
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  task automatic clear_irq_status(input string what);
+    logic [31:0] value;
+    apb_write(ADDR_IRQ_STATUS, 32'h1F);
+    apb_read(ADDR_IRQ_STATUS, value);
+    if (value !== 32'h0) fail($sformatf("%s: IRQ_STATUS reads %h after clearing", what, value));
+  endtask
+
+  // rst_n pulse while APB traffic runs; nothing may reach IRQ_STATUS
+  task automatic clk_reset_with_traffic(input string what);
+    logic [31:0] value;
+    apb_traffic_on = 1'b1;
+    fork
+      apb_traffic();
+      begin
+        wait_pclk(3);
+        assert_clk_reset();
+        stream_abort = 1'b1;
+        repeat (12) @(posedge clk);
+        release_clk_reset();
+        wait_clk(60);
+        apb_traffic_on = 1'b0;
+      end
+    join
+    stream_abort = 1'b0;
+    wait_pclk(20);
+    apb_read(ADDR_IRQ_STATUS, value);
+    if (value !== 32'h0) fail($sformatf("%s: IRQ_STATUS reads %h after rst_n alone", what, value));
+  endtask
+
+  // 3. rst_n alone in mid-frame and in mid-output
+  task automatic test_reset_clk();
+    int          taken_before;
+    logic [31:0] reports_before;
+
+    watchdog_cycles = 300000;
+    load_case("frame_targets");
+    configure(1'b0);
+
+    // Mid-frame, inside the fine sequence
+    clear_output();
+    check_queue = 1'b1;
+    fork
+      play_stream(0, in_count - 1);
+      begin
+        while (beats_accepted < in_count * 3 / 4) @(negedge clk);
+        clear_irq_status("before mid-frame rst_n");
+        clk_reset_with_traffic("mid-frame");
+      end
+    join
+    if (got_q.size() != 0) fail($sformatf("%0d output beats from the abandoned frame", got_q.size()));
+
+    // A clean frame, numbered 0 again
+    wait_commit_idle();
+    configure(1'b0);
+    clear_output();
+    expect_case(1'b0, 0);
+    play_stream(0, in_count - 1);
+    finish_compare(60000, "frame after mid-frame rst_n");
+    check_case_regs(1'b0, 0, 0);
+
+    // Mid-output: a few beats out, then the port stalls with a record in flight
+    clear_output();
+    check_queue = 1'b0;
+    ready_mode = READY_LOW;
+    play_stream(0, in_count - 1);
+    for (int i = 0; i < 60000 && m_axis_tvalid !== 1'b1; i++) @(negedge clk);
+    if (m_axis_tvalid !== 1'b1) fail("no output before the mid-output rst_n");
+    ready_mode = READY_HIGH;
+    while (got_q.size() < 3 && got_q.size() < out_count) @(negedge clk);
+    ready_mode = READY_LOW;
+    wait_clk(400);
+    clear_irq_status("before mid-output rst_n");
+    if (m_axis_tvalid !== 1'b1) fail("m_axis_tvalid low just before the mid-output rst_n");
+    taken_before = got_q.size();
+    clk_reset_with_traffic("mid-output");
+    ready_mode = READY_HIGH;
+    wait_clk(300);
+    if (got_q.size() != taken_before) fail($sformatf("%0d beats sent after rst_n emptied the output", got_q.size() - taken_before));
+    if (got_q.size() >= out_count) fail("the whole frame left before the mid-output rst_n");
+    for (int i = 0; i < got_q.size(); i++) begin
+      if (got_q[i] !== expected_beat(1'b0, i, 1)) fail($sformatf("beat %0d before rst_n: expected %h, got %h", i, expected_beat(1'b0, i, 1), got_q[i]));
+    end
+
+    // Recovery; the stalled frame may or may not have reported before the reset
+    apb_read(ADDR_FRAME_COUNT, reports_before);
+    wait_commit_idle();
+    configure(1'b0);
+    clear_output();
+    check_queue = 1'b1;
+    expect_case(1'b0, 0);
+    play_stream(0, in_count - 1);
+    finish_compare(60000, "frame after mid-output rst_n");
+    check_case_regs(1'b0, reports_before, 0);
+  endtask
+
+  // Software restores its registers after presetn
+  task automatic restore_registers(input bit use_b, input logic [31:0] irq_enable);
+    apply_config(use_b, 1'b0);
+    apb_write(ADDR_IRQ_ENABLE, irq_enable);
+  endtask
+
+  task automatic check_apb_reset_values(input string what);
+    expect_read(ADDR_CONTROL, 32'h0, what);
+    expect_read(ADDR_SCALING, SCALING_RESET, what);
+    expect_read(ADDR_CFAR_CONTROL, CFAR_CONTROL_RESET, what);
+    expect_read(ADDR_CFAR_FLOOR, CFAR_FLOOR_RESET, what);
+    expect_read(ADDR_IRQ_ENABLE, 32'h0, what);
+    expect_read(ADDR_FRAME_COUNT, 32'h0, what);
+    expect_read(ADDR_DETECTIONS, 32'h0, what);
+    expect_read(ADDR_RECORDS, 32'h0, what);
+    expect_read(ADDR_PERF, 32'h0, what);
+    expect_read(ADDR_FRAME_STATUS, 32'h0, what);
+  endtask
+
+  // presetn pulse whose assertion lands offset cycles after clk edge anchor
+  task automatic apb_reset_at(input longint anchor, input int offset, input int pclk_cycles);
+    while (clk_edges < anchor + offset) @(posedge clk);
+    #(period_ns / 8.0);
+    presetn = 1'b0;
+    repeat (pclk_cycles) @(posedge pclk);
+    release_apb_reset();
+  endtask
+
+  // 4. presetn alone: mid-frame, swept across the configuration load, and held across a frame start
+  task automatic test_reset_apb();
+    int          offsets [$];
+    bit          shadow_b;
+    bit          target_b;
+    int          frame_base;
+    int          result_a;
+    int          result_b;
+    int          tlast_index;
+    int          frame_a_beats;
+    int          frame_b_beats;
+    string       outcome;
+    string       config_name [2];
+    longint      anchor;
+    logic [31:0] value;
+
+    watchdog_cycles = 700000;
+    load_case("frame_targets");
+    configure(1'b0);
+    apb_write(ADDR_IRQ_ENABLE, 32'h1F);
+
+    // Mid-frame pulses: in the coarse sequence and when the first record leaves
+    clear_output();
+    check_queue = 1'b1;
+    expect_case(1'b0, 0);
+    fork
+      play_stream(0, in_count - 1);
+      begin
+        while (beats_accepted < 1000) @(negedge clk);
+        pulse_apb_reset(4);
+        wait_pclk(1);
+        if (irq !== 1'b0) fail("irq set after presetn");
+        check_apb_reset_values("after mid-frame presetn");
+        restore_registers(1'b0, 32'h1F);
+        while (got_q.size() == 0) @(negedge clk);
+        pulse_apb_reset(3);
+        restore_registers(1'b0, 32'h1F);
+      end
+    join
+    finish_compare(60000, "frame with presetn pulses");
+    wait_frame_count(1, "report after presetn");
+    apb_read(ADDR_IRQ_STATUS, value);
+    if ((value & IRQ_FRAME_DONE) == 0) fail($sformatf("FRAME_DONE missing after presetn, IRQ_STATUS %h", value));
+    apb_read(ADDR_FRAME_STATUS, value);
+    if (value !== 32'h0) fail($sformatf("FRAME_STATUS reads %h after frame 0", value));
+
+    // Sweep: commit the other configuration, then presetn near the frame's first beat.
+    // The -40 entry holds presetn from before the frame start until well after it.
+    // The config case plays its first frame only; A and B differ in every frame.
+    load_case("config");
+    if (!has_variant_b || frame_starts.size() < 1) begin
+      fail("the config case has no variant B, so the load sweep cannot run");
+      return;
+    end
+    config_name = '{"A", "B"};
+    frame_a_beats = first_frame_beats(1'b0);
+    frame_b_beats = first_frame_beats(1'b1);
+    offsets = '{-40, -3, -2, -1, 0, 1, 2, 40};
+    shadow_b = 1'b0;
+    frame_base = 1;
+    foreach (offsets[k]) begin
+      wait_commit_idle();
+      clear_irq_status("sweep");
+      target_b = !shadow_b;
+      configure(target_b);
+      clear_output();
+      check_queue = 1'b0;
+      anchor = clk_edges + 60;
+      fork
+        begin
+          while (clk_edges < anchor - 2) @(negedge clk);
+          play_stream(0, (frame_starts.size() > 1 ? frame_starts[1] : in_count) - 1);
+        end
+        begin
+          apb_reset_at(anchor, offsets[k], offsets[k] < -20 ? 100 : 4);
+          restore_registers(target_b, 32'h0);
+        end
+      join
+      wait_tlast(0, 60000, tlast_index);
+      wait_clk(300);
+      result_a = compare_captured(0, 1'b0, frame_base, frame_a_beats);
+      result_b = compare_captured(0, 1'b1, frame_base, frame_b_beats);
+      if (first_accept_edge != anchor) fail($sformatf("first beat taken at edge %0d, not %0d", first_accept_edge, anchor));
+      outcome = (result_a == 0) ? "A" : (result_b == 0) ? "B" : "neither";
+      note($sformatf("presetn at offset %0d: output %s (shadow %s, committed %s)", offsets[k], outcome,
+                     config_name[shadow_b], config_name[target_b]));
+      if (result_a != 0 && result_b != 0) begin
+        fail($sformatf("presetn at offset %0d: frame matches neither configuration (%0d and %0d beats differ)",
+                       offsets[k], result_a, result_b));
+      end else begin
+        if (offsets[k] < -20 && (result_b == 0) != shadow_b) fail("presetn held across the frame start did not keep the previous configuration");
+        if (offsets[k] > 20 && (result_b == 0) != target_b) fail("presetn after the frame start undid the configuration load");
+        if ((result_b == 0) == shadow_b) begin
+          apb_read(ADDR_IRQ_STATUS, value);
+          if ((value & IRQ_CONFIG_LOADED) != 0) fail($sformatf("CONFIG_LOADED set without a load at offset %0d", offsets[k]));
+        end
+        shadow_b = (result_b == 0);
+      end
+      wait_frame_count(1, "report after swept presetn");
+      apb_read(ADDR_FRAME_STATUS, value);
+      if (value[7:0] !== frame_base[7:0]) fail($sformatf("FRAME_STATUS reads %h in frame %0d", value, frame_base));
+      frame_base++;
+    end
+  endtask
+
+  // 5. Accesses in the first three cycles after each reset
+  task automatic test_reset_access();
+    string       access_case;
+    longint      accept_edge;
+    bit          taken;
+    logic [31:0] rdata;
+    logic        slverr;
+
+    watchdog_cycles = 300000;
+
+    // The shadow restarts at reset values and the first beat is offered before a commit could land,
+    // so the frame must be one whose outcome does not depend on the configuration.
+    load_case("frame_targets");
+    access_case = config_is_reset(1'b0) ? "frame_targets" : "empty";
+    if (access_case != "frame_targets") load_case(access_case);
+    note($sformatf("frames after rst_n use %s", access_case));
+
+    for (int k = 1; k <= 3; k++) begin
+      clear_output();
+      check_queue = 1'b1;
+      expect_case(1'b0, 0);
+      assert_clk_reset();
+      wait_clk(5);
+      release_clk_reset();
+      while (clk_edges < rst_rise_edge + k - 1) @(negedge clk);
+      drive_word(in_beats[0]);
+      in_sequence = 1'b0;
+      hold_until_taken(1'b0, taken);
+      accept_edge = last_accept_edge - rst_rise_edge;
+      note($sformatf("beat offered at edge %0d after rst_n rose was taken at edge %0d", k, accept_edge));
+      if (accept_edge <= 3) fail($sformatf("beat taken at edge %0d, before the synchronized release", accept_edge));
+      for (int i = 1; i < in_count; i++) offer_beat(i, 1'b0);
+      s_axis_tvalid = 1'b0;
+      finish_compare(60000, $sformatf("frame started %0d edges after rst_n", k));
+    end
+
+    // APB: a write and a read with the setup phase at edge k after presetn rises
+    for (int k = 1; k <= 3; k++) begin
+      assert_apb_reset();
+      wait_pclk(4);
+      release_apb_reset();
+      apb_access(1'b1, ADDR_CFAR_FLOOR, 32'h0000_1230 + k, rdata, slverr, presetn_rise_edge + k);
+      note($sformatf("write set up at pclk edge %0d after presetn rose completed at edge %0d", k, apb_done_edge - presetn_rise_edge));
+      if (apb_done_edge - presetn_rise_edge <= 3) fail("APB write completed before the synchronized release");
+      expect_read(ADDR_CFAR_FLOOR, 32'h0000_1230 + k, "write right after presetn");
+
+      assert_apb_reset();
+      wait_pclk(4);
+      release_apb_reset();
+      apb_access(1'b0, ADDR_ID, 32'h0, rdata, slverr, presetn_rise_edge + k);
+      if (apb_done_edge - presetn_rise_edge <= 3) fail("APB read completed before the synchronized release");
+      if (rdata !== ID_VALUE) fail($sformatf("ID read set up at edge %0d after presetn reads %h", k, rdata));
+      expect_read(ADDR_CFAR_FLOOR, CFAR_FLOOR_RESET, "CFAR_FLOOR after presetn");
+    end
+  endtask
+
+  // 8. Truncation. First both frames back to back with the output ready: the FIFO never fills, so neither
+  // frame may be cut. Then the output stalls in the middle of frame 0 and frame 1 is offered only once the
+  // CFAR has had time to fill the FIFO and wait on it.
+  task automatic test_truncation();
+    int          frame0_beats;
+    int          kept_beats;
+    int          frame1_start;
+    int          stall_after;
+    int          tlast_index;
+    int          end_index;
+    int          got_index;
+    logic [31:0] value;
+
+    watchdog_cycles = 300000;
+    load_case("truncation");
+    configure(1'b0);
+    if (frame_starts.size() < 2) begin
+      fail("truncation case has fewer than two frames");
+      return;
+    end
+    frame0_beats = first_frame_beats(1'b0);
+    kept_beats = frame0_beats;
+    if (kept_beats >= 2 && out_beats[kept_beats - 2][63] && out_beats[kept_beats - 2][62]) kept_beats -= 2;
+    frame1_start = frame_starts[1];
+
+    // Back to back, output ready
+    clear_output();
+    check_queue = 1'b0;
+    ready_mode = READY_HIGH;
+    play_stream(0, in_count - 1);
+    wait_tlast(0, 60000, tlast_index);
+    if (tlast_index >= 0) begin
+      end_index = tlast_index + 1 + out_count - frame0_beats;
+      wait_beats(end_index, 60000, "back-to-back frames");
+      wait_clk(300);
+      if (tlast_index + 1 != frame0_beats) begin
+        fail($sformatf("back-to-back frame 0 with the output ready: %0d beats ending in %h, expected %0d beats ending in %h",
+                       tlast_index + 1, got_q[tlast_index - 1], frame0_beats, expected_beat(1'b0, frame0_beats - 2, 0)));
+      end
+      for (int i = 0; i < frame0_beats && i <= tlast_index; i++) begin
+        if (got_q[i] !== expected_beat(1'b0, i, 0)) begin
+          fail($sformatf("back-to-back frame 0 beat %0d at cycle %0d: expected %h, got %h", i, got_edge_q[i],
+                         expected_beat(1'b0, i, 0), got_q[i]));
+          break;
+        end
+      end
+      for (int i = frame0_beats; i < out_count; i++) begin
+        got_index = tlast_index + 1 + i - frame0_beats;
+        if (got_index >= got_q.size() || got_q[got_index] !== expected_beat(1'b0, i, 0)) begin
+          fail($sformatf("back-to-back frame 1 beat %0d: expected %h, got %h", i - frame0_beats,
+                         expected_beat(1'b0, i, 0), got_index < got_q.size() ? got_q[got_index] : 65'h0));
+          break;
+        end
+      end
+    end
+    wait_frame_count(2, "back-to-back frames");
+
+    // Stalled output across frame 1's start; these frames are numbered 2 and 3
+    clear_irq_status("before the truncation");
+    clear_output();
+    stall_after = 2 * (kept_beats / 4);
+    note($sformatf("frame 0 has %0d expected records; the port stalls after %0d", kept_beats / 2, stall_after / 2));
+    fork
+      begin
+        play_stream(0, frame1_start - 1);
+        while (ready_mode != READY_LOW) @(negedge clk);
+        wait_clk(3000);
+        play_stream(frame1_start, in_count - 1);
+      end
+      begin
+        while (got_q.size() < stall_after && first_tlast(0) < 0) @(negedge clk);
+        ready_mode = READY_LOW;
+        for (int i = 0; i < 60000 && last_accepted < frame1_start + 2; i++) @(negedge clk);
+        if (last_accepted < frame1_start + 2) fail("frame 1 never started while the output was stalled");
+        wait_clk(200);
+        ready_mode = READY_HIGH;
+      end
+    join
+
+    // Frame 0: a prefix of its records, then the truncation marker
+    wait_tlast(0, 60000, tlast_index);
+    if (tlast_index < 0) return;
+    apb_read(ADDR_FRAME_STATUS, value);
+    if (value !== 32'h102) fail($sformatf("FRAME_STATUS reads %h after the truncated frame 2", value));
+    if (tlast_index % 2 != 1) fail($sformatf("frame 0 ends on beat %0d, inside a record", tlast_index));
+    if (tlast_index + 1 > kept_beats) fail("frame 0 was not truncated");
+    for (int i = 0; i + 2 <= tlast_index; i++) begin
+      if (i < kept_beats && got_q[i] !== expected_beat(1'b0, i, 2)) begin
+        fail($sformatf("truncated frame beat %0d at cycle %0d: expected %h, got %h", i, got_edge_q[i],
+                       expected_beat(1'b0, i, 2), got_q[i]));
+      end
+    end
+    if (tlast_index >= 1) begin
+      if (got_q[tlast_index - 1] !== marker_beat(2, 1'b1)) fail($sformatf("truncation marker beat 0 is %h", got_q[tlast_index - 1]));
+      if (got_q[tlast_index] !== {1'b1, 64'h0}) fail($sformatf("truncation marker beat 1 is %h", got_q[tlast_index]));
+    end
+    note($sformatf("frame 0 sent %0d of %0d records before its truncation marker", (tlast_index - 1) / 2, kept_beats / 2));
+
+    // Frame 1 exactly
+    end_index = tlast_index + 1 + (out_count - frame0_beats);
+    wait_beats(end_index, 60000, "frame after the truncation");
+    wait_clk(300);
+    if (got_q.size() != end_index) begin
+      fail($sformatf("%0d output beats after the truncated frame, expected %0d", got_q.size() - tlast_index - 1, out_count - frame0_beats));
+    end
+    for (int i = frame0_beats; i < out_count; i++) begin
+      got_index = tlast_index + 1 + i - frame0_beats;
+      if (got_index < got_q.size() && got_q[got_index] !== expected_beat(1'b0, i, 2)) begin
+        fail($sformatf("output beat %0d (file beat %0d): expected %h, got %h", got_index, i,
+                       expected_beat(1'b0, i, 2), got_q[got_index]));
+      end
+    end
+
+    apb_read(ADDR_IRQ_STATUS, value);
+    if ((value & IRQ_TRUNCATED) == 0) fail($sformatf("IRQ_STATUS.TRUNCATED not set (%h)", value));
+    check_case_regs(1'b0, 2, 2);
+  endtask
+
+  // 9 to 11. Cases with their own extra checks
+  task automatic test_markers();
+    logic [31:0] value;
+    watchdog_cycles = 300000;
+    run_compare_case("markers", 60000);
+    apb_read(ADDR_RECORDS, value);
+    note($sformatf("MARKER_ERRORS %0d", value[27:16]));
+    if (value[27:16] == 0) fail("MARKER_ERRORS is zero after the markers case");
+    apb_read(ADDR_IRQ_STATUS, value);
+    if ((value & IRQ_MARKER_ERROR) == 0) fail($sformatf("IRQ_STATUS.MARKER_ERROR not set (%h)", value));
+  endtask
+
+  task automatic test_overflow();
+    logic [31:0] value;
+    watchdog_cycles = 300000;
+    run_compare_case("overflow", 60000);
+    apb_read(ADDR_DETECTIONS, value);
+    note($sformatf("COARSE_COUNT %0d", value[11:0]));
+    if (value[11:0] <= 256) fail($sformatf("COARSE_COUNT %0d does not exceed the list", value[11:0]));
+    apb_read(ADDR_IRQ_STATUS, value);
+    if ((value & IRQ_LIST_OVERFLOW) == 0) fail($sformatf("IRQ_STATUS.LIST_OVERFLOW not set (%h)", value));
+  endtask
+
+  task automatic test_empty();
+    watchdog_cycles = 150000;
+    run_compare_case("empty", 60000);
+    if (out_count != 2) fail($sformatf("empty case expects %0d beats, not one marker record", out_count));
+    if (got_q.size() != 2) begin
+      fail($sformatf("empty frame sent %0d beats", got_q.size()));
+    end else begin
+      if (got_q[0] !== marker_beat(0, 1'b0)) fail($sformatf("empty frame beat 0 is %h", got_q[0]));
+      if (got_q[1] !== {1'b1, 64'h0}) fail($sformatf("empty frame beat 1 is %h", got_q[1]));
+    end
+  endtask
+
+  // 12. Registers
+  task automatic check_read_write(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] reset_value);
+    logic [31:0] patterns [4];
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    foreach (patterns[i]) begin
+      apb_write(address, patterns[i]);
+      expect_read(address, patterns[i] & mask, register_name(address));
+    end
+    apb_write(address, reset_value);
+  endtask
+
+  // One stray beat against a W1C clear placed clear_offset pclk edges after the beat; returns the set edge seen on irq.
+  task automatic marker_error_race(input int clear_offset, output int set_offset, output logic status_bit);
+    longint      base_edge;
+    logic [31:0] rdata;
+    logic        slverr;
+    logic [31:0] value;
+
+    wait_pclk(40);
+    clear_irq_status("race");
+    wait_pclk(4);
+    irq_rise_edge = -1;
+    @(negedge pclk);
+    base_edge = pclk_edges;
+    fork
+      begin
+        @(negedge clk);
+        offer_stray_beat();
+      end
+      begin
+        if (clear_offset >= 0) apb_access(1'b1, ADDR_IRQ_STATUS, IRQ_MARKER_ERROR, rdata, slverr, base_edge + clear_offset - 1);
+      end
+    join
+    wait_pclk(30);
+    set_offset = (irq_rise_edge < 0) ? -1000 : int'(irq_rise_edge - 1 - base_edge);
+    apb_read(ADDR_IRQ_STATUS, value);
+    status_bit = value[1];
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    int          set_offset;
+    int          calibrated;
+    logic        status_bit;
+    bit          same_cycle_seen;
+    logic [11:0] unmapped [5];
+    longint      enable_edge;
+
+    watchdog_cycles = 150000;
+
+    // Reset values
+    check_apb_reset_values("reset value");
+    expect_read(ADDR_ID, ID_VALUE, "ID");
+    expect_read(ADDR_IRQ_STATUS, 32'h0, "reset value");
+    expect_read(ADDR_ID + 12'h3, ID_VALUE, "ID with address bits [1:0] set");
+    expect_read(ADDR_SCALING + 12'h1, SCALING_RESET, "SCALING with address bits [1:0] set");
+
+    // Read and write
+    check_read_write(ADDR_SCALING, 32'h0000_3F7F, SCALING_RESET);
+    check_read_write(ADDR_CFAR_CONTROL, 32'h0000_FF0F, CFAR_CONTROL_RESET);
+    check_read_write(ADDR_CFAR_FLOOR, 32'h000F_FFFF, CFAR_FLOOR_RESET);
+    check_read_write(ADDR_IRQ_ENABLE, 32'h0000_001F, 32'h0);
+
+    // Read-only registers ignore writes
+    apb_write(ADDR_ID, 32'h0);
+    apb_write(ADDR_FRAME_COUNT, 32'hFFFF_FFFF);
+    apb_write(ADDR_DETECTIONS, 32'hFFFF_FFFF);
+    apb_write(ADDR_RECORDS, 32'hFFFF_FFFF);
+    apb_write(ADDR_PERF, 32'hFFFF_FFFF);
+    apb_write(ADDR_FRAME_STATUS, 32'hFFFF_FFFF);
+    apb_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+    expect_read(ADDR_ID, ID_VALUE, "ID after a write");
+    check_apb_reset_values("read-only after a write");
+    expect_read(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after writing ones");
+
+    // Unmapped addresses: pslverr, zero data, no aliasing
+    unmapped = '{12'h030, 12'h034, 12'h0FC, 12'h400, 12'hFFC};
+    foreach (unmapped[i]) begin
+      apb_write(unmapped[i], 32'hFFFF_FFFF);
+      apb_read(unmapped[i], value);
+    end
+    check_apb_reset_values("after unmapped writes");
+
+    // Commit stays pending until a frame start loads it
+    load_case("empty");
+    apply_config(1'b0, 1'b0);
+    apb_write(ADDR_CONTROL, 32'h1);
+    expect_read(ADDR_CONTROL, 32'h1, "CONTROL after COMMIT");
+    wait_pclk(100);
+    expect_read(ADDR_CONTROL, 32'h1, "CONTROL with no frame start");
+    apb_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    expect_read(ADDR_CONTROL, 32'h1, "CONTROL after writing other bits");
+    expect_read(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS before the frame");
+
+    // A frame: loads the configuration, reports, counts
+    clear_output();
+    check_queue = 1'b1;
+    expect_case(1'b0, 0);
+    fork
+      play_stream(0, in_count - 1);
+      begin
+        while (beats_accepted < 64) @(negedge clk);
+        expect_read(ADDR_CONTROL, 32'h0, "CONTROL after the load");
+        expect_read(ADDR_IRQ_STATUS, IRQ_CONFIG_LOADED, "IRQ_STATUS after the load");
+      end
+    join
+    finish_compare(60000, "registers frame");
+    check_case_regs(1'b0, 0, 0);
+    expect_read(ADDR_FRAME_COUNT, 32'h1, "FRAME_COUNT after a frame");
+
+    // irq follows IRQ_STATUS and IRQ_ENABLE one pclk later
+    apb_read(ADDR_IRQ_STATUS, value);
+    if (value[0] !== 1'b1) fail($sformatf("IRQ_STATUS.FRAME_DONE not set after a frame (%h)", value));
+    wait_pclk(2);
+    if (irq !== 1'b0) fail("irq with IRQ_ENABLE clear");
+    irq_rise_edge = -1;
+    apb_write(ADDR_IRQ_ENABLE, IRQ_FRAME_DONE);
+    enable_edge = apb_done_edge;
+    wait_pclk(2);
+    if (irq !== 1'b1) fail("irq low with FRAME_DONE enabled and set");
+    if (irq_rise_edge != enable_edge + 1) fail($sformatf("irq rose %0d pclk edges after the IRQ_ENABLE write", irq_rise_edge - enable_edge));
+    apb_write(ADDR_IRQ_STATUS, IRQ_CONFIG_LOADED);
+    wait_pclk(2);
+    if (irq !== 1'b1) fail("irq fell when another bit was cleared");
+    expect_read(ADDR_IRQ_STATUS, IRQ_FRAME_DONE, "IRQ_STATUS after clearing CONFIG_LOADED");
+    apb_write(ADDR_IRQ_STATUS, 32'h0);
+    expect_read(ADDR_IRQ_STATUS, IRQ_FRAME_DONE, "IRQ_STATUS after writing zero");
+    apb_write(ADDR_IRQ_STATUS, IRQ_FRAME_DONE);
+    wait_pclk(2);
+    if (irq !== 1'b0) fail("irq still high after clearing FRAME_DONE");
+    expect_read(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
+
+    // RW1C: a clear in the same pclk cycle as a MARKER_ERROR set must leave the bit set
+    apb_write(ADDR_IRQ_ENABLE, IRQ_MARKER_ERROR);
+    marker_error_race(-1, calibrated, status_bit);
+    note($sformatf("MARKER_ERROR sets IRQ_STATUS %0d pclk edges after the stray beat", calibrated));
+    if (calibrated < 0 || status_bit !== 1'b1) begin
+      fail("stray beat raised no MARKER_ERROR");
+    end else begin
+      same_cycle_seen = 1'b0;
+      for (int offset = calibrated - 2; offset <= calibrated + 2; offset++) begin
+        if (offset < 3) continue;
+        marker_error_race(offset, set_offset, status_bit);
+        if (set_offset < 0) begin
+          fail($sformatf("MARKER_ERROR lost with a clear at edge %0d", offset));
+        end else begin
+          if (offset == set_offset) same_cycle_seen = 1'b1;
+          if (status_bit !== (offset <= set_offset)) begin
+            fail($sformatf("clear at edge %0d, set at edge %0d: IRQ_STATUS.MARKER_ERROR reads %b", offset, set_offset, status_bit));
+          end
+        end
+      end
+      if (!same_cycle_seen) fail("the sweep never put a clear in the set cycle");
+    end
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+
+    // presetn returns every register to reset
+    apb_write(ADDR_IRQ_ENABLE, 32'h1F);
+    apb_write(ADDR_SCALING, 32'h0);
+    pulse_apb_reset(3);
+    check_apb_reset_values("after presetn");
+    expect_read(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after presetn");
+  endtask
+
+  // Test selection
+  initial begin
+    string test_name;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    start_up();
+    note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
+    case (test_name)
+      "workload":     test_workload();
+      "backpressure": test_backpressure();
+      "reset_clk":    test_reset_clk();
+      "reset_apb":    test_reset_apb();
+      "reset_access": test_reset_access();
+      "pairing":      begin watchdog_cycles = 300000; run_compare_case("pairing", 60000); end
+      "cfar_edges":   begin watchdog_cycles = 300000; run_compare_case("cfar_edges", 60000); end
+      "truncation":   test_truncation();
+      "markers":      test_markers();
+      "overflow":     test_overflow();
+      "empty":        test_empty();
+      "registers":    test_registers();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_clk(10);
+    note($sformatf("test %s ran %0d clk cycles", test_name, clk_edges));
+    finish_run();
+  end
+
+endmodule
