@@ -358,12 +358,12 @@ Records wait in an output FIFO of at least 16 records. When it is full,
 pairing and the fine CFAR wait, and the cube stays in use.
 
 If a sequence-start beat that can start a sequence waits at the input while
-the fine CFAR is running, the frame is truncated. At the radar's rate the
-next sequence starts 16,000 cycles after the fine one, so this happens only
-when a full FIFO has held up the fine CFAR. Note that a source sending frames
-back to back at one beat per cycle truncates every fine CFAR in the same way,
-so it must leave a gap after each fine sequence (the fine sequence's
-SEQUENCE_CYCLES is enough). A truncation goes as follows:
+the fine CFAR is running and the output FIFO refuses a record, the frame is
+truncated. At the radar's rate the next sequence starts 16,000 cycles after
+the fine one, so this happens only when the output has been held back for a
+long time. A source that sends frames back to back at one beat per cycle with
+the output ready is not truncated: its start beat simply waits until the cube
+is free. A truncation goes as follows:
 
 1. The CFAR stops at once and the frame's remaining detections are dropped.
 2. The records already in the FIFO are sent as usual, without ``tlast``.
