@@ -15,10 +15,30 @@ foreach lef [glob $macro_views/*.lef] {
   read_lef $lef
 }
 
-# Timing views, slow corner
-read_liberty $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
-foreach lib [glob $macro_views/*.lib] {
-  read_liberty $lib
+# Timing views
+# A stage times the slow corner unless it names its corners in
+# timing_corners before sourcing this file. The SRAMs have a typical view
+# only, which serves every corner.
+set corner_libs {
+  slow sky130_fd_sc_hd__ss_100C_1v60.lib
+  typical sky130_fd_sc_hd__tt_025C_1v80.lib
+  fast sky130_fd_sc_hd__ff_n40C_1v95.lib
+}
+if {![info exists timing_corners]} {
+  set timing_corners slow
+}
+set corner_option {}
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+foreach corner $timing_corners {
+  if {[llength $timing_corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  read_liberty {*}$corner_option $cell_libs/[dict get $corner_libs $corner]
+  foreach lib [glob $macro_views/*.lib] {
+    read_liberty {*}$corner_option $lib
+  }
 }
 
 proc load_stage {name} {

@@ -1,0 +1,105 @@
+# Clock insertion delay and skew at ss_100C_1v60 over every flop and macro clock pin
+
+set layout_dir $::env(LAYOUT_DIR)
+set def_file [expr {[info exists ::env(CLOCK_DEF)] ? $::env(CLOCK_DEF) : "$layout_dir/3_cts.def"}]
+set max_insertion [expr {[info exists ::env(MAX_INSERTION)] ? $::env(MAX_INSERTION) : 3.5}]
+set max_skew [expr {[info exists ::env(MAX_SKEW)] ? $::env(MAX_SKEW) : 0.6}]
+
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+foreach lef [glob $layout_dir/views/*.lef] {
+  read_lef $lef
+}
+read_liberty $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+foreach lib [glob $layout_dir/views/*.lib] {
+  read_liberty $lib
+}
+read_def $def_file
+set db [ord::get_db]
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+# Routed wires are extracted with the kit's max rules, as sign-off does at
+# this corner. Placement estimates of the clock nets read about 1 ns later
+# than extraction on this block.
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock -layers {met3 met4}
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+} else {
+  estimate_parasitics -placement
+}
+puts "parasitics: [expr {$routed ? "extracted" : "placement estimate"}] from [file tail $def_file]"
+
+# Arrivals are the late rising edge with the SDC's derates, counted from the
+# clock port and so including its driving cell.
+set failures 0
+puts [format "%-6s %6s %6s %9s %9s %9s %9s %8s  %s" clock flops macros early_ns mean_ns latest_ns skew_ns slew_ns result]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set flops 0
+  set macros 0
+  set arrivals {}
+  set slew 0.0
+  set earliest ""
+  set latest ""
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival > 1e6} {
+      continue
+    }
+    set master [$db findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {[$master isBlock]} {
+      incr macros
+    } else {
+      incr flops
+    }
+    lappend arrivals $arrival
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+      set earliest [list $arrival [get_full_name $pin]]
+    }
+    if {$latest eq "" || $arrival > [lindex $latest 0]} {
+      set latest [list $arrival [get_full_name $pin]]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    puts "FAIL $name: no clock pin is reached"
+    incr failures
+    continue
+  }
+  set insertion [lindex $latest 0]
+  set skew [expr {$insertion - [lindex $earliest 0]}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set problems {}
+  if {$insertion > $max_insertion} {
+    lappend problems "insertion over $max_insertion ns"
+  }
+  if {$skew > $max_skew} {
+    lappend problems "skew over $max_skew ns"
+  }
+  set result [expr {[llength $problems] ? "FAIL [join $problems {, }]" : "PASS"}]
+  puts [format "%-6s %6d %6d %9.3f %9.3f %9.3f %9.3f %8.3f  %s" $name $flops $macros \
+    [lindex $earliest 0] $mean $insertion $skew $slew $result]
+  puts "       earliest [lindex $earliest 1]"
+  puts "       latest   [lindex $latest 1]"
+  if {[llength $problems]} {
+    incr failures
+  }
+}
+
+puts "[expr {$failures ? "FAIL" : "PASS"}]: insertion at most $max_insertion ns, skew at most $max_skew ns, $failures clocks failed"
+if {$failures} {
+  exit 1
+}
