@@ -1,4 +1,4 @@
-# Layout rules (laypnr): floorplan, scan swap, clock trunk and placement
+# Layout rules (laypnr): floorplan through routing, GDS and hand-off views
 
 LAYOUT := laypnr
 LAYOUT_THREADS := 8
@@ -44,6 +44,55 @@ $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl flow/pdn.tcl,$(LAYOUT_
 $(eval $(call layout_stage,1_scan,flow/scan.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,1_trunk,flow/clock_trunk.tcl,$(LAYOUT_DIR)/1_scan.odb $(LAYOUT_SDC) /opt/signoff/sdc.tcl))
 $(eval $(call layout_stage,2_place,flow/place.tcl flow/fanout_trees.tcl flow/scan_chains.tcl flow/path_report.tcl,$(LAYOUT_DIR)/1_trunk.odb $(LAYOUT_SDC) /opt/signoff/sdc.tcl))
+$(eval $(call layout_stage,3_cts,flow/cts.tcl,$(LAYOUT_DIR)/2_place.odb $(LAYOUT_SDC) /opt/signoff/sdc.tcl))
+$(eval $(call layout_stage,4_route,flow/route.tcl,$(LAYOUT_DIR)/3_cts.odb $(LAYOUT_SDC) /opt/signoff/sdc.tcl))
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/4_route.odb
+	@test -f $@
+
+# GDS: the routed DEF with the cells' and SRAMs' own layouts
+LAYOUT_GDS_INPUTS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+
+$(LAYOUT_DIR)/final.gds: flow/gds.py $(LAYOUT_DIR)/final.def
+	python3 flow/gds.py --def $(LAYOUT_DIR)/final.def --top manakin_rsp \
+	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  $(foreach lef,$(wildcard $(LAYOUT_DIR)/views/*.lef),--lef $(lef)) \
+	  $(foreach gds,$(LAYOUT_GDS_INPUTS),--gds $(gds)) \
+	  --out $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
+
+# Hand-off views, one session for the netlist, SDC and LEF and one a corner
+HANDOFF_DIR := build/manakin_rsp/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_RUN := $(LAYOUT_RUN) HANDOFF_DIR=$(HANDOFF_DIR) MODEL_SDC=$(HANDOFF_DIR)/model.sdc
+
+$(HANDOFF_DIR)/model.sdc: $(LAYOUT_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF_DIR)/stamp: flow/handoff.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/model.sdc
+	@mkdir -p $(@D)
+	$(HANDOFF_RUN) FREE_TEST_CONTROLS=0 HANDOFF_VIEW=common $(LAYOUT) -exit flow/handoff.tcl \
+	  > $(HANDOFF_DIR)/common.log 2>&1 || { tail -20 $(HANDOFF_DIR)/common.log; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_RUN) FREE_TEST_CONTROLS=0 HANDOFF_VIEW=$$corner $(LAYOUT) -exit flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/manakin_rsp.gds
+	@touch $@
+
+# Clock and utilization reports
+$(LAYOUT_DIR)/reports/clocks_%.txt: scripts/clock_report.tcl $(LAYOUT_DIR)/%.def
+	$(LAYOUT_RUN) CLOCK_DEF=$(LAYOUT_DIR)/$*.def $(LAYOUT_VIEWER) -exit scripts/clock_report.tcl > $@.log 2>&1; \
+	  status=$$?; grep -E '^(parasitics|clock|clk|pclk| |PASS|FAIL)' $@.log > $@.new; cat $@.new; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
+
+$(LAYOUT_DIR)/reports/utilization.txt: scripts/utilization.tcl $(LAYOUT_DIR)/final.def
+	$(LAYOUT_RUN) $(LAYOUT_VIEWER) -exit scripts/utilization.tcl > $@.log 2>&1; \
+	  status=$$?; grep -E '^(kind|cells|taps|macros|fill|core|PASS|FAIL)' $@.log > $@.new; cat $@.new; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
 
 # Floorplan and scan check, and the picture
 $(LAYOUT_DIR)/reports/check.txt: scripts/check_floorplan.tcl $(LAYOUT_DIR)/2_place.odb
@@ -55,10 +104,17 @@ $(LAYOUT_DIR)/manakin_rsp.png: scripts/layout_image.tcl $(LAYOUT_DIR)/2_place.od
 	$(LAYOUT_RUN) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit scripts/layout_image.tcl \
 	  > $(LAYOUT_DIR)/logs/image.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/image.log; exit 1; }
 
-.PHONY: layout-floorplan layout-scan layout-trunk layout-place layout-check layout-image layout-inputs
+.PHONY: layout-floorplan layout-scan layout-trunk layout-place layout-cts layout-route layout-gds handoff \
+  layout-clocks layout-utilization layout-check layout-image layout-inputs
 layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 layout-scan: $(LAYOUT_DIR)/1_scan.odb
 layout-trunk: $(LAYOUT_DIR)/1_trunk.odb
 layout-place: $(LAYOUT_DIR)/2_place.odb
+layout-cts: $(LAYOUT_DIR)/3_cts.odb
+layout-route: $(LAYOUT_DIR)/final.odb
+layout-gds: $(LAYOUT_DIR)/final.gds
+handoff: $(HANDOFF_DIR)/stamp
+layout-clocks: $(LAYOUT_DIR)/reports/clocks_3_cts.txt $(LAYOUT_DIR)/reports/clocks_final.txt
+layout-utilization: $(LAYOUT_DIR)/reports/utilization.txt
 layout-check: $(LAYOUT_DIR)/reports/check.txt
 layout-image: $(LAYOUT_DIR)/manakin_rsp.png
