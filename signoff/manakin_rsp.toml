@@ -18,9 +18,13 @@ sdc = ["constraints/manakin_rsp_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# run-time copy with antenna gate areas on the inputs
+lef = "build/manakin_rsp/layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# run-time copy with antenna gate areas on the inputs
+lef = "build/manakin_rsp/layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }
