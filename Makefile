@@ -35,10 +35,13 @@ roms:
 # Sign-off: bench and mutants on the RTL, early checks on the layout
 function:
 	$(SIGNOFF) run signoff/manakin_rsp.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
-	$(SIGNOFF) run signoff/manakin_rsp_ihp.toml --only lock,design --out $(SIGNOFF_OUT)/function_ihp
+	$(SIGNOFF) run signoff/manakin_rsp_ihp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_ihp
 
 early: layout-place synth-ihp
 	$(SIGNOFF) run signoff/manakin_rsp.toml --early $(LAYOUT_DIR)/2_place.def
 	$(SIGNOFF) run signoff/manakin_rsp_ihp.toml --early build/manakin_rsp_ihp/synth/manakin_rsp.v
 
-ci: model function layout-place equiv-place early layout-check
+# Every step stops make on a failure, so reaching the end means all passed
+CI_STEPS := model function layout-place equiv-place early layout-check
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
