@@ -6,6 +6,7 @@ include tools/synth.mk
 include tools/eqcheck.mk
 include tools/layout.mk
 include tools/sim.mk
+include tools/checks.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff-runs

@@ -1,0 +1,229 @@
+Netlist and reference checks
+============================
+
+These runs put the sky130 netlists of Manakin-RSP and the IHP SG13G2
+reference through the project's own netlist checks (``tools/checks.mk``,
+with the scripts in ``scripts/`` and the benches in ``tests/``). All
+simulations are zero-delay netlist simulations in four states with the kits'
+cell and SRAM models, and every check ends in a one-line verdict and a
+non-zero exit on failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Netlist
+     - What is checked
+   * - ``check-reset``
+     - sky130 (placed, later final)
+     - From an unknown start, both resets low for eight clk cycles with both
+       clocks running, then 64 clk cycles after the release: ``s_axis_tready``,
+       ``m_axis_tvalid``, ``m_axis_tlast``, ``apb_pready``, ``apb_pslverr``,
+       ``irq`` and ``scan_out`` (functional mode) must never be unknown.
+   * - ``check-scan``
+     - sky130 (placed, later final)
+     - ``test_mode`` and ``scan_en`` high, both clocks at 40 ns, a
+       pseudo-random pattern into all eight chains for 2,400 cycles. Each
+       chain must give its pattern back at ``scan_out`` after exactly the
+       number of flops that the layout's chain report gives, with every bit
+       intact.
+   * - ``check-ihp-timing``
+     - IHP after synthesis
+     - OpenSTA at slow_1p08V_125C with ``manakin_rsp_ihp_func.sdc``, ideal
+       clocks and no wires. Fails on negative setup slack in either clock.
+   * - ``check-streams``
+     - IHP and sky130
+     - ``tests/trace_tb.sv`` drives ``frame_targets`` at one beat a cycle with
+       ``m_axis_tready`` high in 50% of the cycles (seed 7) and prints every
+       output beat with its cycle. The two traces must be equal beat for beat
+       and cycle for cycle, and carry the model's beats.
+   * - ``check-ihp-bench``
+     - IHP after synthesis
+     - The top-level testbench, all twelve runs of ``design.json`` with
+       ``+period_ns=12.5`` added, judged as sign-off judges a run.
+   * - ``checks-faults``
+     - faulty copies
+     - Each check above on a faulty input, where it must give its own failing
+       verdict.
+
+Results
+-------
+
+The first round ran on the netlists of the RTL before the CFAR window fix
+(cec8f05), the second on those of cec8f05 itself, built from a clean copy of
+that commit with ``make synth synth-ihp layout-place``, and on the routed
+``final.v`` that layout later wrote from the same synthesis netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First netlists (sky130 5dcb776c, IHP 69d63146)
+     - cec8f05 (sky130 placed 6605946d, routed 1f0b9381, IHP 57688451)
+     - Time
+   * - Reset from X
+     - FAIL, ``scan_out[6:0]`` unknown
+     - FAIL, ``scan_out[6:0]`` unknown (placed and routed)
+     - 3 s
+   * - Scan shift
+     - PASS, 7,543 flops in chains of 262 to 1,041
+     - PASS (placed and routed)
+     - 4 s
+   * - IHP setup slack, clk and pclk
+     - +3.376 ns, +10.803 ns
+     - +3.572 ns, +11.098 ns
+     - 5 s
+   * - Streams, flops from X
+     - FAIL, both netlists unknown from cycle 25,783
+     - PASS, 114 beats, cycles 25,831 to 28,493 (placed and routed)
+     - 14 s
+   * - Streams, flops from a random start
+     - PASS, 114 beats
+     - not run
+     - 12 s
+   * - IHP testbench
+     - 12 of 12 from a random start, 236 s
+     - 12 of 12 from X, 265 s
+     - 4.5 min
+
+In the first round the trace of both netlists went unknown at the first
+output beat when every flop started unknown, while starts of all zeros, all
+ones and two random seeds gave the model's stream. The RTL passed from X, so
+we ran the first round's frame checks from a random start. The CFAR window
+fix in cec8f05 removed that unknown, and since then every frame run starts
+from X, which is the stricter test.
+
+The IHP testbench runs on the cec8f05 netlist, each from X:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - clk cycles
+     - Seconds
+   * - workload
+     - 96,136
+     - 10
+   * - backpressure
+     - 28,834
+     - 9
+   * - reset_clk
+     - 101,504
+     - 35
+   * - reset_apb
+     - 257,376
+     - 86
+   * - reset_access
+     - 84,104
+     - 32
+   * - pairing
+     - 28,178
+     - 10
+   * - cfar_edges
+     - 28,652
+     - 12
+   * - truncation
+     - 115,684
+     - 31
+   * - markers
+     - 28,496
+     - 12
+   * - overflow
+     - 33,894
+     - 9
+   * - empty
+     - 28,080
+     - 8
+   * - registers
+     - 30,034
+     - 11
+
+The workload run printed ``FIGURE sequence_cycles 8325`` and
+``FIGURE ramp_cycles 460``, as the RTL does.
+
+Scan outputs after reset
+------------------------
+
+The reset check fails on every sky130 netlist so far, and not on a fault of
+the check. Seven of the eight chains end on flops that no reset clears, for
+example::
+
+    0      clk      1040  u_agu.u_window_rom_b.value\[10\]$_DFF_P_ g_lane\[1\].g_used.u_butterfly.product_high\[39\]$_DFF_P_
+
+so ``scan_out[0]`` to ``scan_out[6]`` stay unknown in functional mode until
+those datapath registers are first loaded. Chain 7 ends on
+``u_pclk_reset.u_stage2`` (``u_regs.cfg_floor[16]`` in the first round), which
+``presetn`` clears, and its output is known. Every other control output is
+known from the first sampled cycle after the release, and the IHP netlist,
+whose scan outputs are still tied low, passes. The stitching could end each
+chain on a flop that a reset clears, as it already moves a synchronizer's
+first stage away from the end, or the scan outputs could be gated with
+``test_mode``. We left the check as it is until one of these is chosen.
+
+IHP timing
+----------
+
+The worst setup paths run from ``u_cfar.ranked[16]`` to
+``u_cfar.head_threshold[22]`` on clk and from ``apb_paddr[6]`` into the
+configuration registers on pclk. With no wires the slack is optimistic.
+Synthesis's own estimate with wires and buffers gives 0.006 ns for the same
+netlist. The library's wire-load models are no help at this size (the 5k
+model gives -2.44 ns on clk, the 50k model -18.09 ns), because synthesis
+leaves high-fanout nets unbuffered for layout.
+
+Recovery is reported beside setup but not judged, for the same reason.
+The clk reset leaves ``u_clk_reset.u_bypass`` unbuffered on 1,004 reset
+pins, which gives a 33 ns slew and a recovery slack of -18.82 ns::
+
+     1004    5.333   33.091   24.390   24.641 ^ u_clk_reset.u_bypass/X (sg13g2_mux2_1)
+
+The pclk reset has +20.18 ns. Since the IHP build is never placed, its reset
+tree is never built, and this figure stands for what it is.
+
+Faulty inputs
+-------------
+
+``scripts/netlist_fault.py`` writes a copy of a netlist with one pin of one
+instance tied or left open. Each check failed on its faulty input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Faulty input
+     - Verdict
+   * - Reset from X
+     - ``RESET_B`` of ``u_output.m_axis_tvalid`` tied high
+     - ``reset: FAIL, unknown after the release: m_axis_tvalid (64 cycles from 10), scan_out[6] ...``
+   * - Scan shift
+     - ``SCD`` of that flop left open
+     - ``scan shift: FAIL, chain 4: pattern not seen at scan_out[4], unknown from cycle 1040``
+   * - Scan shift
+     - that flop bypassed (its ``SCD`` on the net before its predecessor)
+     - ``scan shift: FAIL, chain 5: 1039 flops, report gives 1040`` (first netlists)
+   * - IHP timing
+     - clk period 8.0 ns in a copy of the SDC
+     - ``ihp timing: FAIL, setup clk -0.928 ns at slow_1p08V_125C, ideal clocks``
+   * - Streams
+     - back-pressure seed 8 on the IHP side
+     - ``streams: FAIL, beat 0 differs: reference cycle 25830 ..., candidate cycle 25831 ...``
+   * - Streams
+     - the sky130 trace with every beat from the 61st one cycle later
+     - ``streams: FAIL, beat 60 differs: reference cycle 27215 ..., candidate cycle 27216 ...`` (first netlists)
+   * - IHP testbench
+     - ``RESET_B`` of ``u_output.m_axis_tvalid`` tied high, run reset_clk
+     - ``ERROR cycle 72250 (903125.0 ns): m_axis_tvalid is 1 in reset``
+
+``make checks-faults`` repeats all but the bypass and the shifted trace in
+about a minute. Its testbench run starts from a random state, because from X
+the unknown ``m_axis_tvalid`` made the same run take 741 s.
+
+Not checked
+-----------
+
+The checks time no hold and no paths of the sky130 netlist, which sign-off
+does. The stream comparison covers ``frame_targets`` under one back-pressure
+seed only. The shift check does not count the scan flops of the netlist
+against the chain report, so a scan flop left out of every chain would go
+unseen. The sky130 netlists were not run through the top-level testbench
+here, since sign-off runs it on the final netlist.
