@@ -1,0 +1,115 @@
+# Netlist checks (poppy): reset from X, scan shift, IHP reference
+
+CHECK_SIM := poppy sim
+CHECK_THREADS ?= 4
+CHECK_DIR := build/checks
+PDK_ROOT ?= /opt/pdk
+
+# Netlists under check. The names of the logs follow the file names, so a
+# faulty copy logs beside the real one.
+SKY130_NETLIST ?= build/manakin_rsp/layout/2_place.v
+SCAN_CHAINS ?= build/manakin_rsp/layout/reports/2_place_chains.rpt
+IHP_NETLIST ?= build/manakin_rsp_ihp/synth/manakin_rsp.v
+SKY130_LOGS = $(CHECK_DIR)/$(basename $(notdir $(SKY130_NETLIST)))
+IHP_LOGS = $(CHECK_DIR)/ihp_$(basename $(notdir $(IHP_NETLIST)))
+
+# Cell and memory models
+CHECK_SKY130_MODELS := -DFUNCTIONAL -DUNIT_DELAY= \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+CHECK_IHP_MODELS := \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# A netlist runs from X with specify blocks off. CHECK_INIT (0, 1 or
+# random:SEED) gives the flops of the frame runs a start state instead. The
+# sky130 memory models print every access, which we drop.
+CHECK_INIT ?=
+CHECK_START = $(if $(CHECK_INIT),-initreg $(CHECK_INIT))
+CHECK_SIM_SKY130 = $(CHECK_SIM) --threads $(CHECK_THREADS) -nospecify $(CHECK_SKY130_MODELS) $(SKY130_NETLIST)
+CHECK_SIM_IHP = $(CHECK_SIM) --threads $(CHECK_THREADS) -nospecify $(CHECK_IHP_MODELS) $(IHP_NETLIST)
+CHECK_QUIET := grep -v -e ' Reading ' -e ' Writing '
+
+.PHONY: check-reset check-scan check-ihp-timing check-streams check-ihp-bench
+check-reset: $(SKY130_NETLIST) tests/reset_tb.sv
+	@mkdir -p $(SKY130_LOGS)
+	$(CHECK_SIM_SKY130) tests/reset_tb.sv --top reset_tb 2>&1 | $(CHECK_QUIET) > $(SKY130_LOGS)/reset.log
+	@python3 scripts/check_reset.py $(SKY130_LOGS)/reset.log
+
+SCAN_CYCLES ?= 2400
+check-scan: $(SKY130_NETLIST) $(SCAN_CHAINS) tests/scan_shift_tb.sv
+	@mkdir -p $(SKY130_LOGS)
+	$(CHECK_SIM_SKY130) tests/scan_shift_tb.sv --top scan_shift_tb +cycles=$(SCAN_CYCLES) 2>&1 \
+	  | $(CHECK_QUIET) > $(SKY130_LOGS)/scan_shift.log
+	@python3 scripts/check_scan_shift.py $(SCAN_CHAINS) $(SKY130_LOGS)/scan_shift.log
+
+# IHP timing after synthesis, in OpenSTA
+IHP_SDC ?= constraints/manakin_rsp_ihp_func.sdc
+STA := sta -no_init -no_splash -exit
+check-ihp-timing: $(IHP_NETLIST) $(IHP_SDC) scripts/ihp_timing.tcl
+	@mkdir -p $(IHP_LOGS)
+	@set -o pipefail; PDK_ROOT=$(PDK_ROOT) IHP_NETLIST=$(IHP_NETLIST) IHP_SDC=$(IHP_SDC) \
+	  IHP_TIMING_REPORT=$(IHP_LOGS)/timing.rpt $(STA) scripts/ihp_timing.tcl 2>&1 \
+	  | tee $(IHP_LOGS)/timing.log | grep '^ihp timing:'
+
+# Stream comparison: the same trace on the IHP reference and the sky130
+# netlist, under one seed of output back-pressure
+TRACE_SEED ?= 7
+IHP_TRACE_SEED ?= $(TRACE_SEED)
+check-streams: $(SKY130_NETLIST) $(IHP_NETLIST) tests/trace_tb.sv
+	@mkdir -p $(SKY130_LOGS) $(IHP_LOGS)
+	$(CHECK_SIM_IHP) $(CHECK_START) tests/trace_tb.sv --top trace_tb +seed=$(IHP_TRACE_SEED) \
+	  > $(IHP_LOGS)/trace_seed$(IHP_TRACE_SEED).log 2>&1
+	$(CHECK_SIM_SKY130) $(CHECK_START) tests/trace_tb.sv --top trace_tb +seed=$(TRACE_SEED) 2>&1 \
+	  | $(CHECK_QUIET) > $(SKY130_LOGS)/trace_seed$(TRACE_SEED).log
+	@python3 scripts/compare_streams.py $(IHP_LOGS)/trace_seed$(IHP_TRACE_SEED).log $(SKY130_LOGS)/trace_seed$(TRACE_SEED).log \
+	  --expected tests/cases/frame_targets.out.hex
+
+# The top-level testbench on the IHP netlist, every run of design.json, each
+# with the first clock's period last as sign-off adds it
+CHECK_BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('design.json'))['bench']['plusargs']))")
+check-ihp-bench: $(IHP_NETLIST) tb/manakin_rsp_tb.sv
+	@mkdir -p $(IHP_LOGS)/bench
+	@rm -f $(IHP_LOGS)/bench/*.log
+	@for run in $(CHECK_BENCH_RUNS); do \
+	  name=$$(echo $$run | tr -d '+'); start=$$(date +%s); \
+	  $(CHECK_SIM_IHP) $(CHECK_START) tb/manakin_rsp_tb.sv --top manakin_rsp_tb \
+	    $$(echo $$run | tr ',' ' ') +period_ns=12.5 > $(IHP_LOGS)/bench/$$name.log 2>&1; \
+	  echo "RUN SECONDS $$(( $$(date +%s) - start ))" >> $(IHP_LOGS)/bench/$$name.log; \
+	done
+	@python3 scripts/bench_verdict.py $(IHP_LOGS)/bench
+
+.PHONY: checks checks-faults
+checks: check-reset check-scan check-ihp-timing check-streams check-ihp-bench
+
+# Every check once on a faulty copy of its input, where it must give its
+# own failing verdict. The reset check must also name the output whose flop
+# lost its reset, since it fails on scan_out today. The testbench run on the
+# faulty IHP netlist starts from a random state, because from X the unknown
+# m_axis_tvalid slows it to over ten minutes.
+FAULT_DIR := $(CHECK_DIR)/faults
+FAULT_FLOP := u_output.m_axis_tvalid$$_DFFE_PN0P_
+CHECK_MAKE = $(MAKE) -s -f $(firstword $(MAKEFILE_LIST))
+checks-faults: $(SKY130_NETLIST) $(IHP_NETLIST) $(IHP_SDC)
+	@mkdir -p $(FAULT_DIR)
+	@python3 scripts/netlist_fault.py $(SKY130_NETLIST) $(FAULT_DIR)/tvalid_no_reset.v '$(FAULT_FLOP)' RESET_B "1'b1"
+	@python3 scripts/netlist_fault.py $(SKY130_NETLIST) $(FAULT_DIR)/scan_cut.v '$(FAULT_FLOP)' SCD
+	@python3 scripts/netlist_fault.py $(IHP_NETLIST) $(FAULT_DIR)/ihp_tvalid_no_reset.v '$(FAULT_FLOP)' RESET_B "1'b1"
+	@sed 's/-name clk -period 12.5/-name clk -period 8.0/' $(IHP_SDC) > $(FAULT_DIR)/ihp_clk_8ns.sdc
+	@$(CHECK_MAKE) check-reset SKY130_NETLIST=$(FAULT_DIR)/tvalid_no_reset.v 2>/dev/null \
+	  | tee /dev/stderr | grep -q '^reset: FAIL.*m_axis_tvalid '
+	@$(CHECK_MAKE) check-scan SKY130_NETLIST=$(FAULT_DIR)/scan_cut.v 2>/dev/null \
+	  | tee /dev/stderr | grep -q '^scan shift: FAIL'
+	@$(CHECK_MAKE) check-ihp-timing IHP_SDC=$(FAULT_DIR)/ihp_clk_8ns.sdc 2>/dev/null \
+	  | tee /dev/stderr | grep -q '^ihp timing: FAIL'
+	@$(CHECK_MAKE) check-streams IHP_TRACE_SEED=$$(( $(TRACE_SEED) + 1 )) 2>/dev/null \
+	  | tee /dev/stderr | grep -q '^streams: FAIL'
+	@$(CHECK_MAKE) check-ihp-bench IHP_NETLIST=$(FAULT_DIR)/ihp_tvalid_no_reset.v CHECK_BENCH_RUNS=+test=reset_clk \
+	  CHECK_INIT=random:1 2>/dev/null \
+	  | tee /dev/stderr | grep -q '^bench: FAIL'
+	@echo "faults: PASS, every check failed on its faulty input"
