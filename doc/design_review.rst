@@ -11,11 +11,10 @@ specification describes the fixed design. Later changes to the architecture
 get the same review and add rows here.
 
 The last column names the test or run that covers each finding. The bench
-runs are runs of the top-level testbench ``tb/manakin_rsp_tb.sv``. Signoff
+runs are runs of the top-level testbench ``tb/manakin_rsp_tb.sv``. Sign-off
 and ``make bench`` run it at ``LANES`` = 2 and ``make bench-lanes1`` at
-``LANES`` = 1 (both make targets planned). Entries marked planned do not
-exist yet. This table records
-no results. Those are kept in ``runs/`` with the run that produced them.
+``LANES`` = 1. This table records no results. Those are kept in ``runs/``
+with the run that produced them.
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +95,9 @@ no results. Those are kept in ``runs/`` with the run that produced them.
        region first and branches on its way. Budget 2.2 ns to the farthest
        tap and 1.0 ns for gates and leaves, timed at floorplan.
      - Clock trunk report at floorplan, each trunk tap's arrival against
-       the 2.2 ns budget. Insertion and skew script after clock tree
-       synthesis, every flop and bank clock pin counted (planned).
+       the 2.2 ns budget. Insertion and skew script
+       ``scripts/clock_report.tcl`` (``make layout-clocks``) after clock tree
+       synthesis, every flop and bank clock pin counted.
    * - R7
      - The ports were held off only while the reset pins were asserted. A
        beat offered at the first edge after ``rst_n`` rose, or an APB write
@@ -114,16 +114,18 @@ no results. Those are kept in ``runs/`` with the run that produced them.
        would differ between the kits whenever a stage sampled it late.
      - minor
      - The wrapper register loads only in the cycle after a read.
-     - Bench run backpressure on the sky130 and IHP netlists, with the two
-       output streams compared.
+     - ``make check-streams``: ``tests/trace_tb.sv`` drives frame_targets
+       at one beat per cycle under output back-pressure on the sky130 and
+       IHP netlists, and the two streams are compared cycle for cycle.
    * - R9
      - Five channels of up to 90 um beside the 1,666 um bank stack need
        2,116 um, more than the 2,090 um core.
      - minor
      - The southern channel gets about 75 um and the others 85 um, derived
        from the stack.
-     - ``scripts/check_floorplan`` in CI: channel widths, keep-outs and
-       macro orientation (planned).
+     - ``scripts/check_floorplan.tcl`` (``make layout-check``) in CI:
+       utilization, keep-outs, channel mouths, pin sides and macro
+       orientation.
    * - R10
      - The plan had all the read port's clock and address pins facing the
        central channel. In the LEF only ``addr1[2:6]`` and ``csb1`` do.
@@ -133,5 +135,5 @@ no results. Those are kept in ``runs/`` with the run that produced them.
      - minor
      - The specification lists the real pin faces, and the clock budget
        counts the outer ``clk0`` pins.
-     - ``scripts/check_floorplan`` (macro orientation) and the insertion and
-       skew script (planned).
+     - ``scripts/check_floorplan.tcl`` (macro orientation) and
+       ``scripts/clock_report.tcl`` (every ``clk0`` and ``clk1`` pin counted).
