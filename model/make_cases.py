@@ -255,6 +255,11 @@ def case_cfar_edges():
     samples = frame_samples(targets, seed=404)
     _, reports = write_case("cfar_edges", frame_beats(samples), MAIN_CONFIG)
     level_summary(samples, MAIN_CONFIG, targets)
+
+    # Variant B ranks low in the window (RANK 1, factor 16.9), so the bottom entries of the sorted
+    # window decide, where variant A's RANK 11 reads near the top.
+    config_b = dict(MAIN_CONFIG, CFAR_CONTROL=0xFF01)
+    write_case("cfar_edges", frame_beats(samples), config_b, variant="B")
     report = reports[0]
     for sequence in ("coarse", "fine"):
         edge = [(e.d, e.k) for e in report[f"{sequence}_detections"] if e.k in (0, 31 if sequence == "coarse" else 127)]
@@ -313,8 +318,12 @@ def case_markers():
         20 * 32: lambda tuser, tlast: (4, 1),
         30 * 32 + 3: lambda tuser, tlast: (tuser | 8, tlast),
         40 * 32: lambda tuser, tlast: (tuser | 2, tlast),
+        # At one beat a cycle a start marker on the second beat comes while the start itself is still
+        # being taken. It must not restart the sequence.
+        1: lambda tuser, tlast: (tuser | 3, tlast),
     }
     fine_faults = {
+        1: lambda tuser, tlast: (3, tlast),  # coarse start marker
         3 * 128: lambda tuser, tlast: (tuser & ~1, tlast),
         5 * 128 + 77: lambda tuser, tlast: (tuser & ~4, tlast),
         9 * 128 + 127: lambda tuser, tlast: (tuser, 0),

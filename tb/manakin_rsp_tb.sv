@@ -42,6 +42,19 @@ module manakin_rsp_tb;
   localparam int SEQUENCE_CYCLES_GOAL = 16000;
   localparam int RAMP_CYCLES_GOAL     = 2000;
 
+  // Cycle budget at 2 lanes; one lane doubles the transform work
+  localparam int FINE_RANGE_WORK     = 7 * 64;
+  localparam int COARSE_RANGE_WORK   = 5 * 16;
+  localparam int COARSE_DOPPLER_WORK = 32 * 6 * 32;
+  localparam int CFAR_WORK           = 2048;
+  localparam int WRITE_BACK_CYCLES   = 7;
+
+  // Allowances for the few cycles that the budget leaves open. A ramp's last beat passes the skid
+  // buffer and the window pipeline before its transform can start. A sequence adds to that the CFAR's
+  // read latency and drain (about 20, we allow 24) and the starts of the Doppler transforms and the CFAR.
+  localparam int RAMP_ENTRY_CYCLES     = 12;
+  localparam int SEQUENCE_EXTRA_CYCLES = RAMP_ENTRY_CYCLES + 24 + 2 * 8;
+
   // The tready-low gap seen at the port and PERF.SEQUENCE_CYCLES may differ by flop stages
   localparam int GAP_TOLERANCE = 3;
 
@@ -894,6 +907,9 @@ module manakin_rsp_tb;
   task automatic test_workload();
     longint      start_edge;
     logic [31:0] perf;
+    int          lane_factor;
+    int          ramp_least;
+    int          sequence_least;
 
     watchdog_cycles = 140000;
     load_case("frame_targets");
@@ -916,6 +932,21 @@ module manakin_rsp_tb;
     if (perf[15:0] > SEQUENCE_CYCLES_GOAL) fail($sformatf("sequence_cycles %0d over %0d", perf[15:0], SEQUENCE_CYCLES_GOAL));
     if (perf[31:16] > RAMP_CYCLES_GOAL) fail($sformatf("ramp_cycles %0d over %0d", perf[31:16], RAMP_CYCLES_GOAL));
     if (perf[15:0] == 0 || perf[31:16] == 0) fail("PERF reads zero after a frame");
+
+    // The lane count does not show at the ports, so the ramp figure picks the budget and the
+    // sequence figure must then agree with it.
+    lane_factor = (perf[31:16] >= 2 * FINE_RANGE_WORK) ? 2 : 1;
+    ramp_least = lane_factor * FINE_RANGE_WORK + WRITE_BACK_CYCLES;
+    sequence_least = lane_factor * (COARSE_RANGE_WORK + COARSE_DOPPLER_WORK) + CFAR_WORK + 2 * WRITE_BACK_CYCLES;
+    note($sformatf("budget at %0d lane(s): RAMP_CYCLES %0d to %0d, SEQUENCE_CYCLES %0d to %0d", 3 - lane_factor,
+                   ramp_least, ramp_least + RAMP_ENTRY_CYCLES, sequence_least, sequence_least + SEQUENCE_EXTRA_CYCLES));
+    if (perf[31:16] < ramp_least || perf[31:16] > ramp_least + RAMP_ENTRY_CYCLES) begin
+      fail($sformatf("RAMP_CYCLES %0d outside the budget of %0d to %0d", perf[31:16], ramp_least, ramp_least + RAMP_ENTRY_CYCLES));
+    end
+    if (perf[15:0] < sequence_least || perf[15:0] > sequence_least + SEQUENCE_EXTRA_CYCLES) begin
+      fail($sformatf("SEQUENCE_CYCLES %0d outside the budget of %0d to %0d", perf[15:0], sequence_least,
+                     sequence_least + SEQUENCE_EXTRA_CYCLES));
+    end
   endtask
 
   // 2. One beat a cycle against random output back-pressure
@@ -1104,7 +1135,7 @@ module manakin_rsp_tb;
     release_apb_reset();
   endtask
 
-  // 4. presetn alone: mid-frame, swept across the configuration load, and held across a frame start
+  // 4. presetn alone: mid-frame, swept across the configuration load, and held across a frame start or end
   task automatic test_reset_apb();
     int          offsets [$];
     bit          shadow_b;
@@ -1207,6 +1238,31 @@ module manakin_rsp_tb;
       if (value[7:0] !== frame_base[7:0]) fail($sformatf("FRAME_STATUS reads %h in frame %0d", value, frame_base));
       frame_base++;
     end
+
+    // presetn from just after a FRAME_DONE is taken until after the next frame end. The first
+    // handshake is still closing when the reset falls, so the second report has to wait for it
+    // and must arrive after the release.
+    wait_commit_idle();
+    clear_irq_status("before presetn across a frame end");
+    apb_write(ADDR_IRQ_ENABLE, IRQ_FRAME_DONE);
+    clear_output();
+    check_queue = 1'b0;
+    fork
+      play_stream(0, in_count - 1);
+      begin
+        while (irq !== 1'b1) @(negedge pclk);
+        #1;
+        presetn = 1'b0;
+        wait_tlast(0, 60000, tlast_index);
+        if (tlast_index >= 0) wait_tlast(tlast_index + 1, 60000, tlast_index);
+        wait_clk(200);
+        release_apb_reset();
+      end
+    join
+    wait_pclk(40);
+    expect_read(ADDR_FRAME_COUNT, 32'h1, "FRAME_COUNT after presetn across a frame end");
+    expect_read(ADDR_IRQ_STATUS, IRQ_FRAME_DONE, "IRQ_STATUS after presetn across a frame end");
+    expect_read(ADDR_FRAME_STATUS, 32'(frame_base + 1), "FRAME_STATUS after presetn across a frame end");
   endtask
 
   // 5. Accesses in the first three cycles after each reset
@@ -1263,6 +1319,22 @@ module manakin_rsp_tb;
       if (rdata !== ID_VALUE) fail($sformatf("ID read set up at edge %0d after presetn reads %h", k, rdata));
       expect_read(ADDR_CFAR_FLOOR, CFAR_FLOOR_RESET, "CFAR_FLOOR after presetn");
     end
+  endtask
+
+  // 7. CFAR row ends at the case's rank, then the same frame ranked low in the window
+  task automatic test_cfar_edges();
+    watchdog_cycles = 300000;
+    run_compare_case("cfar_edges", 60000);
+    if (!has_variant_b) begin
+      fail("the cfar_edges case has no variant B");
+      return;
+    end
+    configure(1'b1);
+    clear_output();
+    expect_case(1'b1, 1);
+    play_stream(0, in_count - 1);
+    finish_compare(60000, "cfar_edges variant B");
+    check_case_regs(1'b1, 1, 1);
   endtask
 
   // 8. Truncation. First both frames back to back with the output ready: the FIFO never fills, so neither
@@ -1595,7 +1667,7 @@ module manakin_rsp_tb;
       "reset_apb":    test_reset_apb();
       "reset_access": test_reset_access();
       "pairing":      begin watchdog_cycles = 300000; run_compare_case("pairing", 60000); end
-      "cfar_edges":   begin watchdog_cycles = 300000; run_compare_case("cfar_edges", 60000); end
+      "cfar_edges":   test_cfar_edges();
       "truncation":   test_truncation();
       "markers":      test_markers();
       "overflow":     test_overflow();
