@@ -46,3 +46,16 @@ early: layout-place synth-ihp
 CI_STEPS := model function layout-place equiv-place early layout-check
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# Whole sign-off: every level rebuilt from its sources, then the project's own
+# checks. Every step runs, and the target fails if any of them failed.
+# RECORD=1 writes the run's figures to runs/signoff.csv.
+OWN_CHECKS := checks layout-clocks layout-utilization layout-check
+.PHONY: signoff
+signoff: layout-gds synth-ihp
+	@status=0; \
+	$(SIGNOFF) run signoff/manakin_rsp.toml $(if $(RECORD),--record) || status=1; \
+	$(SIGNOFF) run signoff/manakin_rsp_ihp.toml --only design,bench,size --out $(SIGNOFF_OUT)/ihp || status=1; \
+	$(SIGNOFF) run signoff/manakin_rsp_ihp.toml --early build/manakin_rsp_ihp/synth/manakin_rsp.v || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status

@@ -7,3 +7,16 @@ layout_trunk,floorplan,,,,,,,,4dd2c9a-dirty,27 clkinv_16 stages 1.1 mm apart; fa
 layout_place_repair,place,-0.295,-0.476,0.444,,,,,4dd2c9a-dirty,netlist 869e6ede; ideal clocks; clk reset left to repair became a 52-buffer chain; recovery from test_mode -0.181 ns
 layout_place,place,1.017,0.00,0.486,0.0985,,2952567,35882,4dd2c9a-dirty,ideal clocks; balanced trees on scan_en and the clk reset; 8 chains stitched; cells without taps; equal to the RTL with scan_en low
 layout_place_b3d69eff,place,1.264,0.00,0.519,0.0988,,2946531,35270,42d4f18-dirty,netlist b3d69eff after an RTL change; same flow and outline; cells without taps; equal to the RTL with scan_en low
+layout_cts_one_call,cts,,,,,,,,d5e3379-dirty,netlist b3d69eff; tap and gate nets in one tree call; gated branches 1.8 ns after free registers; latest sink 4.418 ns; not kept
+layout_cts,cts,1.246,0.00,0.100,,,2966539,,d5e3379-dirty,netlist b3d69eff; gated trees then tap trees; 21 pad cells; ss insertion 4.273 skew 0.317 by placement estimate (insertion over 3.5); hold is ff with 0.1 margin
+layout_route_adj_high,route,0.958,0.00,0.101,6284,0,,,d5e3379-dirty,netlist b3d69eff; adjustments 0.6/0.45/0.2/0.15; overflow column is gcell edges over the held-back capacity (all with free tracks); off-track warning; router clean
+layout_route,route,0.958,0.00,0.101,1177,0,2969005,36919,d5e3379-dirty,netlist b3d69eff; adjustments 0.3/0.2/0.1/0.05; 0 antennas; extracted with platform rules; cells without taps and fill
+signoff_layout_1,signoff,1.051,,-0.017,,0,,36919,d5e3379-dirty,netlist b3d69eff final.def; fail hold ff -0.017 ns (6 endpoints) slew 2 pins 1.023 ns port_buffers 33 ports; clocks routing antenna placement macros grid pass
+layout_route_27900,route,0.834,0.00,0.115,858,0,,37507,d5e3379-dirty,new netlist 27900 cells; buffer_ports; hold margin 0.15; repair_design -slew_margin 30; extracted clk insertion 3.290 ns skew 1.404 ns (pads set on estimates overshoot)
+signoff_layout_2,signoff,,,-0.035,,0,,37507,d5e3379-dirty,netlist 27900 final.def; fail hold ff -0.035 ns (90 endpoints) tt -0.008; slew 2 pins 1.144 ns behind a router antenna buffer; port_buffers pass; clocks routing antenna placement macros grid pass
+reference_checks,synthesis,3.572,0.00,,,,,39763,cec8f05,IHP netlist 57688451 at slow_1p08V_125C in OpenSTA; ideal clocks and no wires; pclk +11.098; clk reset recovery -18.82 unbuffered and not judged; streams equal to sky130 6605946d and routed 1f0b9381; IHP bench 12 of 12 from X; reset check fails on scan_out[6:0]
+clock_report_spef,clocks,,,,,,,,cc587ad-dirty,routed final.def of layout_route_27900; clock report had timed pins only (39465 unannotated drivers) and sign-off's SPEF dropped 386 nets named like their drivers (trunk taps scan_en reset trees); all nets annotated: clk 3.134 to 3.902 ns
+layout_eco_1,eco,0.614,0.00,0.134,,0,,,cc587ad-dirty,router's timer at ss/tt/ff with kit max/nom/min rules; 392 nets renamed; tap pads redone with the tree stage's thresholds; 103 hold buffers; clk 3.284 to 3.906 ns skew 0.622 (overshoot on two taps)
+signoff_eco_1,signoff,1.040,,0.095,,0,,,cc587ad-dirty,layout_eco_1 final.def; slack clocks routing antenna placement macros grid pass; fail slew 2 pins 1.144 ns at antbuf18168/A (router's timer reads 0.58 ns there)
+layout_eco,eco,0.614,0.00,0.134,,0,440840,37629,cc587ad-dirty,pads at the front of each chain by measured gains; SRAM clock pins padded; repair_design -slew_margin 30; 27 pads 9 slew and 102 hold buffers; router 0 markers 0 antennas; clk 3.223 to 3.720 ns skew 0.497 insertion over 3.5; 45.19%; final.v equal to the RTL with scan_en low
+signoff_eco,signoff,1.065,,0.111,,0,440840,37629,cc587ad-dirty,layout_eco final.def; slack electrical clocks placement routing antenna macros grid all pass; hold ss 0.458 tt 0.248 ff 0.111 in func and shift

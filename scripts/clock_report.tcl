@@ -23,8 +23,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 # Routed wires are extracted with the kit's max rules, as sign-off does at
-# this corner. Placement estimates of the clock nets read about 1 ns later
-# than extraction on this block.
+# this corner. The extraction reaches the timer only through a SPEF file.
 source $platform_dir/setRC.tcl
 set_wire_rc -signal -layers {met2 met3}
 set_wire_rc -clock -layers {met3 met4}
@@ -37,6 +36,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+  set spef_file $layout_dir/reports/clocks_[file rootname [file tail $def_file]].spef
+  write_spef $spef_file
+  read_spef $spef_file
+  report_parasitic_annotation
 } else {
   estimate_parasitics -placement
 }
