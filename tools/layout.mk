@@ -1,4 +1,4 @@
-# Layout rules (laypnr): floorplan through routing, GDS and hand-off views
+# Layout rules (laypnr): floorplan through routing and the post-route round, GDS and hand-off views
 
 LAYOUT := laypnr
 LAYOUT_THREADS := 8
@@ -46,7 +46,8 @@ $(eval $(call layout_stage,1_trunk,flow/clock_trunk.tcl,$(LAYOUT_DIR)/1_scan.odb
 $(eval $(call layout_stage,2_place,flow/place.tcl flow/fanout_trees.tcl flow/scan_chains.tcl flow/path_report.tcl,$(LAYOUT_DIR)/1_trunk.odb $(LAYOUT_SDC) /opt/signoff/sdc.tcl))
 $(eval $(call layout_stage,3_cts,flow/cts.tcl,$(LAYOUT_DIR)/2_place.odb $(LAYOUT_SDC) /opt/signoff/sdc.tcl))
 $(eval $(call layout_stage,4_route,flow/route.tcl,$(LAYOUT_DIR)/3_cts.odb $(LAYOUT_SDC) /opt/signoff/sdc.tcl))
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/4_route.odb
+$(eval $(call layout_stage,5_eco,flow/eco.tcl,$(LAYOUT_DIR)/4_route.odb $(LAYOUT_SDC) /opt/signoff/sdc.tcl))
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/5_eco.odb
 	@test -f $@
 
 # GDS: the routed DEF with the cells' and SRAMs' own layouts
@@ -86,7 +87,7 @@ $(HANDOFF_DIR)/stamp: flow/handoff.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/fin
 # Clock and utilization reports
 $(LAYOUT_DIR)/reports/clocks_%.txt: scripts/clock_report.tcl $(LAYOUT_DIR)/%.def
 	$(LAYOUT_RUN) CLOCK_DEF=$(LAYOUT_DIR)/$*.def $(LAYOUT_VIEWER) -exit scripts/clock_report.tcl > $@.log 2>&1; \
-	  status=$$?; grep -E '^(parasitics|clock|clk|pclk| |PASS|FAIL)' $@.log > $@.new; cat $@.new; \
+	  status=$$?; grep -E '^(parasitics|Found|clock|clk|pclk| |PASS|FAIL)' $@.log > $@.new; cat $@.new; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
 
 $(LAYOUT_DIR)/reports/utilization.txt: scripts/utilization.tcl $(LAYOUT_DIR)/final.def
@@ -104,14 +105,15 @@ $(LAYOUT_DIR)/manakin_rsp.png: scripts/layout_image.tcl $(LAYOUT_DIR)/2_place.od
 	$(LAYOUT_RUN) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit scripts/layout_image.tcl \
 	  > $(LAYOUT_DIR)/logs/image.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/image.log; exit 1; }
 
-.PHONY: layout-floorplan layout-scan layout-trunk layout-place layout-cts layout-route layout-gds handoff \
+.PHONY: layout-floorplan layout-scan layout-trunk layout-place layout-cts layout-route layout-eco layout-gds handoff \
   layout-clocks layout-utilization layout-check layout-image layout-inputs
 layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 layout-scan: $(LAYOUT_DIR)/1_scan.odb
 layout-trunk: $(LAYOUT_DIR)/1_trunk.odb
 layout-place: $(LAYOUT_DIR)/2_place.odb
 layout-cts: $(LAYOUT_DIR)/3_cts.odb
-layout-route: $(LAYOUT_DIR)/final.odb
+layout-route: $(LAYOUT_DIR)/4_route.odb
+layout-eco: $(LAYOUT_DIR)/final.odb
 layout-gds: $(LAYOUT_DIR)/final.gds
 handoff: $(HANDOFF_DIR)/stamp
 layout-clocks: $(LAYOUT_DIR)/reports/clocks_3_cts.txt $(LAYOUT_DIR)/reports/clocks_final.txt
