@@ -96,11 +96,6 @@ from = ["u_cdc.hold"]
 reason = "holding copy, still while a request is open; loaded into the shadow on the synchronized request"
 
 [[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "scan outputs are tied low until the chains are stitched"
-
-[[allow]]
 what = "unread_input"
-names = ["scan_in", "scan_en", "apb_paddr[0]", "apb_paddr[1]", "s_axis_tuser[3]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "byte-address bits, the reserved tuser bit, write-data bits above every register field, and scan inputs before stitching"
+names = ["apb_paddr[0]", "apb_paddr[1]", "s_axis_tuser[3]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "byte-address bits, the reserved tuser bit, and write-data bits above every register field"
