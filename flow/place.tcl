@@ -9,8 +9,11 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 
-# conb_1 beside some cells breaks npc.2 in the kit's rules.
+# The kit's npc.2 fails where conb_1 or and2_0 abuts some cells (o21ai_0,
+# buf_1, and3_1). Mirrored cells swap their sides, so every stage that
+# legalizes keeps a site free on both sides of either.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
 
 # Global placement
 source $flow_dir/fanout_trees.tcl

@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
 
 proc timing_report {file} {
   set report [open $file w]

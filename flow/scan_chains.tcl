@@ -93,6 +93,50 @@ proc first_stage {inst} {
   return [regexp {(^|\.)u_stage1$} [string map {\\ {}} [$inst getName]]]
 }
 
+# A flop that the reset clears, so that scan_out is known after reset in
+# functional mode. A datapath flop at the end leaves the port unknown.
+proc cleared_by_reset {inst} {
+  if {[first_stage $inst]} {
+    return 0
+  }
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match *__conb_* [[[$other getInst] getMaster] getName]]} {
+        return 0
+      }
+    }
+    return 1
+  }
+  return 0
+}
+
+# The flop of the chain that the reset clears and that lies nearest its last
+# flop moves to the end.
+proc end_on_reset {chain} {
+  lassign [[lindex $chain end] getLocation] x0 y0
+  set best -1
+  for {set k 0} {$k < [llength $chain]} {incr k} {
+    set inst [lindex $chain $k]
+    if {![cleared_by_reset $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $k
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} {
+    error "scan chains: no flop that the reset clears in a chain ending on [[lindex $chain end] getName]"
+  }
+  return [linsert [lreplace $chain $best $best] end [lindex $chain $best]]
+}
+
 set chains {}
 set clk_order [serpentine [dict get $flops clk]]
 set total [llength $clk_order]
@@ -111,9 +155,7 @@ for {set i 0} {$i < [llength $chains]} {incr i} {
   if {[llength $chain] < 2} {
     error "scan chains: chain $i is empty"
   }
-  if {[first_stage [lindex $chain end]]} {
-    set chain [linsert [lrange $chain 0 end-2] end [lindex $chain end] [lindex $chain end-1]]
-  }
+  set chain [end_on_reset $chain]
   set previous [chain_port_net scan_in\[$i\]]
   foreach inst $chain {
     set scan_data [$inst findITerm SCD]

@@ -20,3 +20,7 @@ layout_eco_1,eco,0.614,0.00,0.134,,0,,,cc587ad-dirty,router's timer at ss/tt/ff 
 signoff_eco_1,signoff,1.040,,0.095,,0,,,cc587ad-dirty,layout_eco_1 final.def; slack clocks routing antenna placement macros grid pass; fail slew 2 pins 1.144 ns at antbuf18168/A (router's timer reads 0.58 ns there)
 layout_eco,eco,0.614,0.00,0.134,,0,440840,37629,cc587ad-dirty,pads at the front of each chain by measured gains; SRAM clock pins padded; repair_design -slew_margin 30; 27 pads 9 slew and 102 hold buffers; router 0 markers 0 antennas; clk 3.223 to 3.720 ns skew 0.497 insertion over 3.5; 45.19%; final.v equal to the RTL with scan_en low
 signoff_eco,signoff,1.065,,0.111,,0,440840,37629,cc587ad-dirty,layout_eco final.def; slack electrical clocks placement routing antenna macros grid all pass; hold ss 0.458 tt 0.248 ff 0.111 in func and shift
+layout_closing_clusters_left,cts,0.809,0.00,0.139,,0,,,18e3b50-dirty,and2_0 padded on its left only; gated trees with clusters of 40 sinks and 250 um; central_3 latest unpadded 3.986 ns by the round's timer on extracted wires; not kept
+layout_closing_builder_clusters,eco,1.245,0.00,0.135,,0,,,18e3b50-dirty,conb_1 and and2_0 padded on both sides; builder's own gated clusters; placement moved central_3 latest unpadded to 4.122 ns (from 3.734); round's timer insertion 4.122 skew 0.387; not kept
+layout_closing,eco,1.245,0.00,0.135,,0,446864,38595,18e3b50-dirty,conb_1 and and2_0 padded on both sides in every legalizing stage; chains end on reset flops; gated clusters of 40 sinks and 250 um; clk insertion 4.096 skew 0.427 (over 3.5; placement moved central_3 later); 45.28%; final.v equal to the RTL with scan_en low
+signoff_closing,signoff,0.568,,0.133,,0,446864,38595,18e3b50-dirty,layout_closing final.def; slack electrical clocks placement routing antenna pass; clk mean 3.713 skew 0.402 at ss; hold ss 0.470 tt 0.244 ff 0.133; DRC and LVS not run
