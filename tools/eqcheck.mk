@@ -4,9 +4,10 @@ EQUIV := eqcheck
 EQUIV_WALL_S := 3600
 
 # Checks: name, netlist, scan (1 if the netlist holds stitched scan chains)
-EQUIV_CHECKS := synth place
+EQUIV_CHECKS := synth place final
 synth_EQUIV := build/manakin_rsp/synth/manakin_rsp.v 0
 place_EQUIV := build/manakin_rsp/layout/2_place.v 1
+final_EQUIV := build/manakin_rsp/layout/final.v 1
 
 EQUIV_LIBS := $(filter %.lib,$(SKY130_LIBS))
 equiv_comma := ,
@@ -62,6 +63,7 @@ build/manakin_rsp/equiv/$(1)/pass: build/manakin_rsp/equiv/$(1)/inputs.sha256
 endef
 $(foreach check,$(EQUIV_CHECKS),$(eval $(call equiv_check,$(check),$(word 1,$($(check)_EQUIV)),$(word 2,$($(check)_EQUIV)))))
 
-.PHONY: equiv equiv-place
+.PHONY: equiv equiv-place equiv-final
 equiv: build/manakin_rsp/equiv/synth/pass
 equiv-place: build/manakin_rsp/equiv/place/pass
+equiv-final: build/manakin_rsp/equiv/final/pass
