@@ -1,4 +1,4 @@
-# Picture of the placed block for the README
+# Picture of a layout stage for the README (IMAGE_STAGE, default the placed one)
 
 set layout_dir $::env(LAYOUT_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
@@ -7,7 +7,8 @@ read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 foreach lef [glob $layout_dir/views/*.lef] {
   read_lef $lef
 }
-read_def $layout_dir/2_place.def
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "2_place"}]
+read_def $layout_dir/$stage.def
 
 # Cells, macros, blockages and the clock trunk; no supply wiring or rows
 set options {}
@@ -25,4 +26,4 @@ foreach {control visible} {
 }
 
 set die [[ord::get_db_block] getDieArea]
-save_image -width 1000 {*}$options [file normalize $layout_dir/manakin_rsp.png]
+save_image -width 1000 {*}$options [file normalize $layout_dir/$stage.png]
