@@ -101,9 +101,9 @@ $(LAYOUT_DIR)/reports/check.txt: scripts/check_floorplan.tcl $(LAYOUT_DIR)/2_pla
 	  || { cat $@.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $@.log > $@; cat $@
 
-$(LAYOUT_DIR)/manakin_rsp.png: scripts/layout_image.tcl $(LAYOUT_DIR)/2_place.odb
-	$(LAYOUT_RUN) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit scripts/layout_image.tcl \
-	  > $(LAYOUT_DIR)/logs/image.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/image.log; exit 1; }
+$(LAYOUT_DIR)/%.png: scripts/layout_image.tcl $(LAYOUT_DIR)/%.odb
+	$(LAYOUT_RUN) IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit scripts/layout_image.tcl \
+	  > $(LAYOUT_DIR)/logs/image_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/image_$*.log; exit 1; }
 
 .PHONY: layout-floorplan layout-scan layout-trunk layout-place layout-cts layout-route layout-eco layout-gds handoff \
   layout-clocks layout-utilization layout-check layout-image layout-inputs
@@ -119,4 +119,4 @@ handoff: $(HANDOFF_DIR)/stamp
 layout-clocks: $(LAYOUT_DIR)/reports/clocks_3_cts.txt $(LAYOUT_DIR)/reports/clocks_final.txt
 layout-utilization: $(LAYOUT_DIR)/reports/utilization.txt
 layout-check: $(LAYOUT_DIR)/reports/check.txt
-layout-image: $(LAYOUT_DIR)/manakin_rsp.png
+layout-image: $(LAYOUT_DIR)/2_place.png $(LAYOUT_DIR)/final.png
