@@ -35,7 +35,7 @@ roms:
 
 # Sign-off: bench and mutants on the RTL, early checks on the layout
 function:
-	$(SIGNOFF) run signoff/manakin_rsp.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run signoff/manakin_rsp.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 	$(SIGNOFF) run signoff/manakin_rsp_ihp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_ihp
 
 early: layout-place synth-ihp

@@ -803,3 +803,23 @@ above are estimates. The outline is fixed at RTL freeze from the measured
 cell area. Measured figures (cell count, timing, insertion delay, skew, IR
 drop, SEQUENCE_CYCLES and RAMP_CYCLES) are recorded in ``runs/`` with the run
 that produced them.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit cec8f05 ("Insert only valid cells into the CFAR
+window"), the last change to ``rtl/``. In the whole sign-off run recorded in
+``runs/signoff.rst`` the top-level testbench passes all twelve runs on the
+RTL and on both netlists, coverage is 98.5% of lines and 97.9% of branches,
+the mutation check catches 28 of 30 mutants and 20 of 20 in control logic
+(the two survivors change no port), and the final netlist is proved equal to
+the RTL. Any later change to the RTL needs a reason from a report, a review
+finding or a failing test, and its commit names that reason.
+
+The outline that the measured cell area gives at RTL freeze comes from
+``runs/layout_closing.rst``: 446,864 um2 of standard cells after placement,
+clock tree and repair, 65,694 um2 of taps and 2,467,020 um2 of macros, so
+45% utilization at 3:2 needs a core of about 6.62 mm2 (3,150 x 2,100 um).
+The core in use is 3,141.8 x 2,094.4 um inside a die of 3,163.88 x
+2,116.16 um.
