@@ -24,3 +24,4 @@ layout_closing_clusters_left,cts,0.809,0.00,0.139,,0,,,18e3b50-dirty,and2_0 padd
 layout_closing_builder_clusters,eco,1.245,0.00,0.135,,0,,,18e3b50-dirty,conb_1 and and2_0 padded on both sides; builder's own gated clusters; placement moved central_3 latest unpadded to 4.122 ns (from 3.734); round's timer insertion 4.122 skew 0.387; not kept
 layout_closing,eco,1.245,0.00,0.135,,0,446864,38595,18e3b50-dirty,conb_1 and and2_0 padded on both sides in every legalizing stage; chains end on reset flops; gated clusters of 40 sinks and 250 um; clk insertion 4.096 skew 0.427 (over 3.5; placement moved central_3 later); 45.28%; final.v equal to the RTL with scan_en low
 signoff_closing,signoff,0.568,,0.133,,0,446864,38595,18e3b50-dirty,layout_closing final.def; slack electrical clocks placement routing antenna pass; clk mean 3.713 skew 0.402 at ss; hold ss 0.470 tt 0.244 ff 0.133; DRC and LVS not run
+signoff,signoff,0.568,0.00,0.133,0,0,446864,38595,d99ab7a,whole sign-off SIGNOFF PASS; DRC 0 LVS clean; clk mean 3.713 skew 0.402 (registers); own clock report insertion 4.096 over 3.5; IR 0.052%; power 101.5 mW
