@@ -227,3 +227,23 @@ seed only. The shift check does not count the scan flops of the netlist
 against the chain report, so a scan flop left out of every chain would go
 unseen. The sky130 netlists were not run through the top-level testbench
 here, since sign-off runs it on the final netlist.
+
+Rerun on the final layout
+-------------------------
+
+After the chains were made to end on reset flops (commit 96244a4) and the
+bench gained the checks that answer the mutant survivors (commit 462d5d1,
+which lengthened reset_apb to 313,796 cycles and cfar_edges to 57,232), all
+five checks were run again on the final routed netlist and the same IHP
+netlist (``make -k checks SKY130_NETLIST=build/manakin_rsp/layout/final.v``,
+at commit d99ab7a)::
+
+    reset: PASS, 7 control outputs known in all 64 cycles after the release
+    scan shift: PASS, 8 chains of 7543 flops shift intact at their reported lengths (262 to 1041), 2400 cycles
+    ihp timing: PASS, worst setup slack clk +3.572 ns (recovery -18.822 ns), pclk +11.098 ns (recovery +20.183 ns) at slow_1p08V_125C, ideal clocks
+    streams: PASS, 114 beats equal cycle for cycle, cycles 25831 to 28493, and equal to the expected beats
+    bench: PASS, all 12 runs in 269 s
+
+The clk reset recovery of the IHP netlist (-18.822 ns) is reported and not
+judged: synthesis leaves that reset unbuffered on 1,004 pins, and the IHP
+build is never placed, so its reset tree is never built.
