@@ -58,7 +58,6 @@ module manakin_rsp #(
 
   // Input stream
   logic        seq_allow;
-  logic        start_waiting;
   logic        in_valid;
   logic [10:0] in_index;
   logic [31:0] in_data0;
@@ -83,7 +82,6 @@ module manakin_rsp #(
     .s_axis_tlast   (s_axis_tlast),
     .s_axis_tready  (s_axis_tready),
     .seq_allow      (seq_allow),
-    .start_waiting  (start_waiting),
     .in_valid       (in_valid),
     .in_index       (in_index),
     .in_data0       (in_data0),
@@ -110,7 +108,6 @@ module manakin_rsp #(
   logic        cfar_phase;
   logic        cfar_done;
   logic        abort;
-  logic        output_full;
   logic        frame_start;
   logic [7:0]  frame_number;
   logic        pair_done;
@@ -144,7 +141,6 @@ module manakin_rsp #(
     .last_beat              (last_beat),
     .ramp_last_beat         (ramp_last_beat),
     .marker_error           (marker_error),
-    .start_waiting          (start_waiting),
     .seq_allow              (seq_allow),
     .fine                   (fine),
     .range_start            (range_start),
@@ -154,7 +150,6 @@ module manakin_rsp #(
     .cfar_start             (cfar_start),
     .cfar_phase             (cfar_phase),
     .cfar_done              (cfar_done),
-    .output_full            (output_full),
     .abort                  (abort),
     .frame_start            (frame_start),
     .frame_number           (frame_number),
@@ -376,8 +371,6 @@ module manakin_rsp #(
   );
 
   // Output stream
-  assign output_full = rec_valid & ~rec_ready;
-
   rsp_output u_output (
     .clk           (clk),
     .rst_n         (rst_sync_n),

@@ -124,6 +124,9 @@ module rsp_cdc (
 
   assign load = frame_start & config_request_clk & ~config_ack;
 
+  hold_stable : assert property (@(posedge clk) disable iff (!rst_n)
+    (config_request_clk && !config_ack) |-> $stable(hold));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_ack <= 1'b0;

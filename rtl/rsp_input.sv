@@ -16,7 +16,6 @@ module rsp_input (
   output logic        s_axis_tready,
 
   input  logic        seq_allow,
-  output logic        start_waiting,
 
   output logic        in_valid,
   output logic [10:0] in_index,
@@ -187,13 +186,11 @@ module rsp_input (
       last_beat <= 1'b0;
       ramp_last_beat <= 1'b0;
       marker_error <= 1'b0;
-      start_waiting <= 1'b0;
     end else begin
       seq_start <= take_start;
       last_beat <= take_beat & sequence_end;
       ramp_last_beat <= write_beat & expect_last;
       marker_error <= discard | (write_beat & markers_wrong);
-      start_waiting <= head_valid & ~in_sequence & start_usable & ~take_start;
     end
   end
 

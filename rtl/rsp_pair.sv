@@ -2,8 +2,11 @@
 // Coarse detections are written to the list in CFAR order, which leaves one run per fold, each sorted
 // by (Doppler bin mod 16, range bin). For each fine detection we advance every run past the entries
 // that can no longer match, then pick the strongest matching coarse entry among the four heads and
-// their next entries, and its fold unfolds the Doppler bin. One record is held back so that the
-// frame's last record can carry the last flag; frame closes (normal or truncated) wait in a queue.
+// their next entries, and its fold unfolds the Doppler bin. Range wraps at the row end, so each run
+// also keeps the last entry at coarse bin 0 that it passed, which fine bins 126 and 127 of the same
+// row still match. One record is held back so that the frame's last record can carry the last flag;
+// frame closes (normal or truncated) wait in a queue, and each close gives the frame report as it
+// leaves the queue, so reports stay in frame order.
 module rsp_pair (
   input  logic        clk,
   input  logic        rst_n,
@@ -51,6 +54,8 @@ module rsp_pair (
   localparam logic [2:0] MERGE_SELECT = 3'd2;
   localparam logic [2:0] MERGE_EMIT   = 3'd3;
 
+  localparam int CLOSES = 4;
+
   // Clock gate
   logic       gated_clk;
   logic       fine_open;
@@ -58,7 +63,7 @@ module rsp_pair (
   logic       read_request;
   logic [1:0] read_pipe;
   logic [2:0] merge_state;
-  logic [1:0] close_valid;
+  logic [CLOSES-1:0] close_valid;
 
   rsp_clock_gate u_clock_gate (
     .clk         (clk),
@@ -167,6 +172,9 @@ module rsp_pair (
   logic [19:0] next_power [4];
   logic [3:0]  next_row [4];
   logic [4:0]  next_cell [4];
+  logic        zero_valid [4];
+  logic [19:0] zero_power [4];
+  logic [3:0]  zero_row [4];
   logic [8:0]  fetch_pointer [4];
   logic [1:0]  read_run;
   logic [3:0]  refill;
@@ -212,6 +220,8 @@ module rsp_pair (
   logic [1:0]  select_run;
   logic        head_match;
   logic        next_match;
+  logic        zero_match;
+  logic [19:0] near_power;
   logic [19:0] run_power;
   logic        best_valid;
   logic [19:0] best_power;
@@ -221,8 +231,14 @@ module rsp_pair (
                     & near(head_cell[select_run], det_range);
   assign next_match = next_valid[select_run] & (next_row[select_run] == det_doppler[3:0])
                     & near(next_cell[select_run], det_range);
-  assign run_power = (next_match & (!head_match | (next_power[select_run] > head_power[select_run])))
-                   ? next_power[select_run] : head_power[select_run];
+  assign near_power = (next_match & (!head_match | (next_power[select_run] > head_power[select_run])))
+                    ? next_power[select_run] : head_power[select_run];
+
+  // The entry at coarse bin 0 counts as bin 32 at the row end.
+  assign zero_match = zero_valid[select_run] & (zero_row[select_run] == det_doppler[3:0])
+                    & (det_range[6:1] == 6'd63);
+  assign run_power = (zero_match & (!(head_match | next_match) | (zero_power[select_run] > near_power)))
+                   ? zero_power[select_run] : near_power;
 
   // Held record and close queue
   logic        held_valid;
@@ -235,16 +251,18 @@ module rsp_pair (
   logic [11:0] fine_count;
   logic [11:0] paired_count;
 
-  logic        close_truncated [2];
-  logic [7:0]  close_frame [2];
-  logic [11:0] close_coarse [2];
-  logic [11:0] close_fine [2];
-  logic [11:0] close_paired [2];
+  logic        close_truncated [CLOSES];
+  logic        close_silent [CLOSES];
+  logic [7:0]  close_frame [CLOSES];
+  logic [11:0] close_coarse [CLOSES];
+  logic [11:0] close_fine [CLOSES];
+  logic [11:0] close_paired [CLOSES];
 
   logic        emit_push;
   logic        emit_done;
   logic        close_push;
   logic        close_final;
+  logic        close_pop;
   logic        close_request;
   logic        close_as_truncated;
   logic        close_merged;
@@ -253,8 +271,8 @@ module rsp_pair (
   assign emit_push = (merge_state == MERGE_EMIT) & best_valid & held_valid & !close_valid[0] & !abort;
   assign emit_done = (merge_state == MERGE_EMIT) & !abort
                    & (!best_valid | (!close_valid[0] & (!held_valid | rec_ready)));
-  assign close_push = close_valid[0];
-  assign close_final = close_valid[0] & !(held_valid & close_truncated[0]);
+  assign close_push = close_valid[0] & !close_silent[0];
+  assign close_final = close_push & !(held_valid & close_truncated[0]);
 
   assign rec_valid = emit_push | close_push;
   assign rec_range = held_valid ? held_range : 7'd0;
@@ -264,10 +282,10 @@ module rsp_pair (
   assign rec_value0 = held_valid ? held_words[31:0] : 32'd0;
   assign rec_value1 = held_valid ? held_words[63:32] : 32'd0;
   assign rec_last = close_final;
-  assign rec_marker = close_valid[0] & !held_valid;
-  assign rec_truncated = close_valid[0] & !held_valid & close_truncated[0];
+  assign rec_marker = close_push & !held_valid;
+  assign rec_truncated = close_push & !held_valid & close_truncated[0];
 
-  assign pair_done = close_final & rec_ready;
+  assign pair_done = close_pop;
   assign report_frame = close_frame[0];
   assign report_truncated = close_truncated[0];
   assign report_coarse_count = close_coarse[0];
@@ -276,11 +294,21 @@ module rsp_pair (
 
   assign det_ready = fine_open ? emit_done : 1'b1;
 
-  // Frame closes: a truncation while another waits in the queue adds no marker.
+  // Frame closes: a truncation while another truncation marker waits in the queue adds no marker.
+  // It still queues a silent close, which sends nothing and gives only the frame's report. A CFAR
+  // that finishes in the cycle of the deadline still closes as truncated, because the sequencer has
+  // already raised the event.
   assign close_request = fine_open & (cfar_done | abort);
-  assign close_as_truncated = !cfar_done;
-  assign close_merged = close_as_truncated
-                      & ((close_valid[0] & close_truncated[0]) | (close_valid[1] & close_truncated[1]));
+  assign close_as_truncated = abort;
+
+  always_comb begin
+    close_merged = 1'b0;
+    for (int e = 0; e < CLOSES; e++) begin
+      if (close_valid[e] & close_truncated[e] & !close_silent[e]) begin
+        close_merged = close_as_truncated;
+      end
+    end
+  end
 
   // Merge and fetch control
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -301,6 +329,7 @@ module rsp_pair (
       for (int q = 0; q < 4; q++) begin
         head_valid[q] <= 1'b0;
         next_valid[q] <= 1'b0;
+        zero_valid[q] <= 1'b0;
         fetch_pointer[q] <= '0;
       end
     end else begin
@@ -320,6 +349,7 @@ module rsp_pair (
         for (int q = 0; q < 4; q++) begin
           head_valid[q] <= 1'b0;
           next_valid[q] <= 1'b0;
+          zero_valid[q] <= 1'b0;
           fetch_pointer[q] <= run_start[q];
         end
       end else if (close_request || cfar_start) begin
@@ -353,6 +383,9 @@ module rsp_pair (
               if (advance) begin
                 head_valid[advance_run] <= next_valid[advance_run];
                 next_valid[advance_run] <= 1'b0;
+                if (head_cell[advance_run] == 5'd0) begin
+                  zero_valid[advance_run] <= 1'b1;
+                end
               end else begin
                 merge_state <= MERGE_SELECT;
                 select_run <= 2'd0;
@@ -361,7 +394,7 @@ module rsp_pair (
             end
           end
           MERGE_SELECT: begin
-            if ((head_match | next_match) & (!best_valid | (run_power > best_power))) begin
+            if ((head_match | next_match | zero_match) & (!best_valid | (run_power > best_power))) begin
               best_valid <= 1'b1;
               best_power <= run_power;
               best_run <= select_run;
@@ -431,6 +464,25 @@ module rsp_pair (
     assign next_power[q] = next_entry[28:9];
     assign next_row[q] = next_entry[8:5];
     assign next_cell[q] = next_entry[4:0];
+
+    // Passed entry at coarse bin 0
+    logic zero_clk;
+
+    rsp_clock_gate u_zero_gate (
+      .clk         (clk),
+      .enable      (shift & (head_cell[q] == 5'd0)),
+      .test_enable (test_mode),
+      .gated_clk   (zero_clk)
+    );
+
+    logic [23:0] zero_entry;
+
+    always_ff @(posedge zero_clk) begin
+      zero_entry <= head_entry[28:5];
+    end
+
+    assign zero_power[q] = zero_entry[23:4];
+    assign zero_row[q] = zero_entry[3:0];
   end
 
   // Held record
@@ -462,45 +514,50 @@ module rsp_pair (
   end
 
   // Close queue
-  logic close_pop;
+  // A close pops when its last record or marker is taken, and a silent close pops as soon as it
+  // reaches the head. Only the head pops, so there is at most one frame report a cycle.
+  logic [CLOSES-1:0] close_kept;
+  logic [CLOSES-1:0] close_enter;
 
-  assign close_pop = close_final & rec_ready;
+  assign close_pop = (close_final & rec_ready) | (close_valid[0] & close_silent[0]);
+  assign close_kept = close_pop ? (close_valid >> 1) : close_valid;
+
+  // a close that finds the queue full is dropped
+  assign close_enter = close_request ? (~close_kept & {close_kept[CLOSES-2:0], 1'b1}) : '0;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       close_valid <= '0;
-      for (int e = 0; e < 2; e++) begin
+      for (int e = 0; e < CLOSES; e++) begin
         close_truncated[e] <= 1'b0;
+        close_silent[e] <= 1'b0;
         close_frame[e] <= '0;
         close_coarse[e] <= '0;
         close_fine[e] <= '0;
         close_paired[e] <= '0;
       end
     end else begin
+      close_valid <= close_kept | close_enter;
+
       if (close_pop) begin
-        close_valid <= {1'b0, close_valid[1]};
-        close_truncated[0] <= close_truncated[1];
-        close_frame[0] <= close_frame[1];
-        close_coarse[0] <= close_coarse[1];
-        close_fine[0] <= close_fine[1];
-        close_paired[0] <= close_paired[1];
+        for (int e = 0; e < CLOSES - 1; e++) begin
+          close_truncated[e] <= close_truncated[e + 1];
+          close_silent[e] <= close_silent[e + 1];
+          close_frame[e] <= close_frame[e + 1];
+          close_coarse[e] <= close_coarse[e + 1];
+          close_fine[e] <= close_fine[e + 1];
+          close_paired[e] <= close_paired[e + 1];
+        end
       end
-      if (close_request && !close_merged) begin
-        // a third close while two wait is dropped
-        if (!close_valid[0] || (close_pop && !close_valid[1])) begin
-          close_valid[0] <= 1'b1;
-          close_truncated[0] <= close_as_truncated;
-          close_frame[0] <= frame_latched;
-          close_coarse[0] <= coarse_count;
-          close_fine[0] <= fine_count;
-          close_paired[0] <= paired_count;
-        end else if (!close_valid[1] || close_pop) begin
-          close_valid[1] <= 1'b1;
-          close_truncated[1] <= close_as_truncated;
-          close_frame[1] <= frame_latched;
-          close_coarse[1] <= coarse_count;
-          close_fine[1] <= fine_count;
-          close_paired[1] <= paired_count;
+
+      for (int e = 0; e < CLOSES; e++) begin
+        if (close_enter[e]) begin
+          close_truncated[e] <= close_as_truncated;
+          close_silent[e] <= close_merged;
+          close_frame[e] <= frame_latched;
+          close_coarse[e] <= coarse_count;
+          close_fine[e] <= fine_count;
+          close_paired[e] <= paired_count;
         end
       end
     end

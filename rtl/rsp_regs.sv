@@ -105,7 +105,9 @@ module rsp_regs (
     end
   end
 
-  assign commit = write_access & (word_address == ADDR_CONTROL) & apb_pwdata[0];
+  // pslverr, registered in the setup phase, marks a refused commit, because nothing else sets it
+  // for CONTROL.
+  assign commit = write_access & (word_address == ADDR_CONTROL) & apb_pwdata[0] & ~apb_pslverr;
 
   // Interrupt status, a set wins over a clear in the same cycle
   logic [4:0] status_clear;
@@ -161,11 +163,13 @@ module rsp_regs (
   // was still low after presetn is captured again in its access phase.
   logic [31:0] read_value;
   logic        address_error;
+  logic        commit_refused;
   logic        read_capture;
 
   assign read_capture = apb_psel & ~(apb_penable & apb_pready);
 
   assign address_error = apb_paddr >= 12'h030;
+  assign commit_refused = apb_pwrite & (word_address == ADDR_CONTROL) & apb_pwdata[0] & commit_pending;
 
   always_comb begin
     read_value = '0;
@@ -195,7 +199,7 @@ module rsp_regs (
       apb_pready <= 1'b1;
       if (read_capture) begin
         apb_prdata <= read_value;
-        apb_pslverr <= address_error;
+        apb_pslverr <= address_error | commit_refused;
       end
     end
   end

@@ -2,9 +2,9 @@
 // The cube passes through four phases per sequence: filling (range transforms
 // of each written ramp, one ramp queued at most), Doppler, CFAR, and free for
 // the next sequence. We also keep the frame number, truncate a fine CFAR that
-// holds up the next sequence, and take the frame report at each frame end.
-// A fine CFAR is truncated only while the output FIFO is full, so a start beat
-// that arrives early, during the fine Doppler transforms, just waits.
+// has not finished by its deadline, and take the frame report at each frame end.
+// The deadline is 15,900 cycles after the fine sequence's last beat, so the cube
+// is free for the next sequence within 16,000 however long the output stalls.
 module rsp_sequencer (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,7 +17,6 @@ module rsp_sequencer (
   input  logic        last_beat,
   input  logic        ramp_last_beat,
   input  logic        marker_error,
-  input  logic        start_waiting,
   output logic        seq_allow,
 
   output logic        fine,
@@ -29,7 +28,6 @@ module rsp_sequencer (
   output logic        cfar_start,
   output logic        cfar_phase,
   input  logic        cfar_done,
-  input  logic        output_full,
   output logic        abort,
 
   output logic        frame_start,
@@ -112,8 +110,6 @@ module rsp_sequencer (
     !(ramp_written && pending_valid && range_running && !agu_done));
 
   // Phase control
-  assign truncate = (phase == CFAR) & fine & start_waiting & output_full & ~cfar_done;
-
   always_comb begin
     phase_next = phase;
     case (phase)
@@ -230,14 +226,19 @@ module rsp_sequencer (
       sequence_longest <= '0;
     end else begin
       // The count starts at 4 for the edges between the port and last_beat
-      // and between seq_allow and the port taking the next start beat.
+      // and between seq_allow and the port taking the next start beat. It
+      // runs on while the cube is in use, also after an earlier frame's end
+      // has stopped the measurement, because the truncation deadline uses it.
+      if (last_beat) begin
+        sequence_count <= 16'd4;
+      end else if (~seq_allow & ~&sequence_count) begin
+        sequence_count <= sequence_count + 16'd1;
+      end
+
       if (last_beat) begin
         sequence_counting <= 1'b1;
-        sequence_count <= 16'd4;
       end else if (sequence_counting & (seq_allow | pair_done)) begin
         sequence_counting <= 1'b0;
-      end else if (sequence_counting & ~&sequence_count) begin
-        sequence_count <= sequence_count + 16'd1;
       end
 
       if (measure_clear) begin
@@ -247,6 +248,11 @@ module rsp_sequencer (
       end
     end
   end
+
+  // Truncation deadline
+  localparam logic [15:0] DEADLINE = 16'd15900;
+
+  assign truncate = (phase == CFAR) & fine & ~cfar_done & (sequence_count >= DEADLINE);
 
   // Fine ramp latency measurement, one counter per ramp parity
   logic             ramp_parity;
