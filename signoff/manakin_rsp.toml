@@ -18,13 +18,17 @@ sdc = ["constraints/manakin_rsp_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-# run-time copy with antenna gate areas on the inputs
+# run-time copies: antenna gate areas on the inputs, and the read data's
+# unknown state after each rising edge of clk1 as a timing arc
 lef = "build/manakin_rsp/layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "build/manakin_rsp/layout/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-# run-time copy with antenna gate areas on the inputs
+# run-time copies: antenna gate areas on the inputs, and the read data's
+# unknown state after each rising edge of clk1 as a timing arc
 lef = "build/manakin_rsp/layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = "build/manakin_rsp/layout/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
 
 [[inserted]]
 hold = { scan_en = 0 }
