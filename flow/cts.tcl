@@ -24,21 +24,119 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates split among their registers
+# A gate with many registers got three or four tree levels of its own below it,
+# and those set the clk insertion. Such a gate is cloned for each group of at
+# most gate_group registers within gate_span, and each copy is placed at its
+# group's centre and hangs on the tap nearest to it, as the registers did at
+# placement. A clone has the gate's inputs, so every register keeps its enable.
+set tap_points {}
+dict for {name net} $taps {
+  set box [[$block findInst clk_tap_$name] getBBox]
+  lappend tap_points [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc nearest_tap {x y} {
+  set best ""
+  foreach point $::tap_points {
+    lassign $point net tap_x tap_y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set gate_group 24
+set gate_span [expr {250 * [$block getDbUnitsPerMicron]}]
+proc sink_groups {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $::gate_group && $width + $height <= $::gate_span)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
+}
+
+set clones {}
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set groups [sink_groups $sinks]
+  if {[llength $groups] == 1} {
+    continue
+  }
+  set clock_net [[$gate findITerm CLK] getNet]
+  set on_tap [expr {[lsearch -exact [dict values $taps] $clock_net] >= 0}]
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set driver $gate
+      set net $gated_net
+    } else {
+      set driver [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+      foreach pin {CLK GATE SCE} {
+        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_$index"]
+      $net setSigType CLOCK
+      [$driver findITerm GCLK] connect $net
+      lappend clones $driver
+    }
+    set x 0
+    set y 0
+    foreach sink $group {
+      lassign $sink iterm sink_x sink_y
+      if {$index > 0} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    if {$on_tap} {
+      set clock_pin [$driver findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect [nearest_tap $x $y]
+    }
+    incr index
+  }
+}
+puts "cts: [llength $clones] clock gate clones"
+lappend gates {*}$clones
+detailed_placement
+
 # Gated trees first
 # The builder then sees each gate's own tree as insertion delay and puts the
 # gates near the root of their tap's tree. Built in one call with the taps,
 # the gated branches came 1.8 ns after the other registers.
-# Wide clusters take the u_output entry gates (108 registers each) from four
-# tree levels to three. Their latest register sets the clk insertion, which
-# came 0.04 ns earlier on extracted wires.
 set gated_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
 clock_tree_synthesis -clk_nets $gated_nets -max_slew 0.2 \
   -sink_clustering_size 40 -sink_clustering_max_diameter 250
 
 # Tap trees and pclk
+# With the gates split, a tap clocks a hundred or more gates spread over its
+# region, and the builder's own clusters gave it four levels. Clusters as wide
+# as the gated trees' took the latest tap's sinks 0.28 ns earlier.
 set tree_nets [lmap net [dict values $taps] {$net getName}]
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
-clock_tree_synthesis -clk_nets $tree_nets -max_slew 0.2
+clock_tree_synthesis -clk_nets $tree_nets -max_slew 0.2 \
+  -sink_clustering_size 40 -sink_clustering_max_diameter 250
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

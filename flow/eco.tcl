@@ -89,21 +89,37 @@ proc tap_of {net} {
   return $tap
 }
 
-# Earliest and latest clk arrival at the slow corner, by tap
-proc tap_windows {} {
+# Earliest and latest clk arrival at the slow corner, by tap. With flops set,
+# a tap's window counts its flops only, or its SRAM pins if it has no flop,
+# and ::macro_taps lists the taps of the second kind.
+proc tap_windows {{flops 0}} {
   set ::tap_cache [dict create]
+  set ::macro_taps {}
   set windows [dict create]
+  set macro_windows [dict create]
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival > 1e6} {
       continue
     }
-    set tap [tap_of [[sta::sta_to_db_pin $pin] getNet]]
-    if {![dict exists $windows $tap]} {
-      dict set windows $tap [list $arrival $arrival]
+    set iterm [sta::sta_to_db_pin $pin]
+    set tap [tap_of [$iterm getNet]]
+    if {$flops && [[[$iterm getInst] getMaster] isBlock]} {
+      set window_set macro_windows
+    } else {
+      set window_set windows
     }
-    lassign [dict get $windows $tap] early late
-    dict set windows $tap [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+    if {![dict exists [set $window_set] $tap]} {
+      dict set $window_set $tap [list $arrival $arrival]
+    }
+    lassign [dict get [set $window_set] $tap] early late
+    dict set $window_set $tap [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+  }
+  dict for {tap window} $macro_windows {
+    if {![dict exists $windows $tap]} {
+      dict set windows $tap $window
+      lappend ::macro_taps $tap
+    }
   }
   return $windows
 }
@@ -156,7 +172,8 @@ report_windows unpadded
 # Pads go in at the front of a pin's chain, so that the last pad keeps its
 # load. The gains were measured on extracted wires at the slow corner: a pad
 # in front of a clkinv_16 input is slower than one that drives a pad or a
-# 7 fF SRAM pin. A pad is added only where it overshoots by 0.05 ns at most.
+# 7 fF SRAM pin. A pad is added only where it does not overshoot, because an
+# overshoot on any tap raises the insertion delay.
 set pad_gains {
   sink {{1.16 sky130_fd_sc_hd__clkdlybuf4s50_2} {0.59 sky130_fd_sc_hd__clkdlybuf4s15_2} {0.41 sky130_fd_sc_hd__clkbuf_2}}
   chain {{0.95 sky130_fd_sc_hd__clkdlybuf4s50_2} {0.41 sky130_fd_sc_hd__clkdlybuf4s15_2} {0.22 sky130_fd_sc_hd__clkbuf_2}}
@@ -179,7 +196,7 @@ proc pad_pin {pin gap label {kind sink}} {
   }
   foreach entry [dict get $::pad_gains $kind] {
     lassign $entry gain master
-    if {$gain <= $gap + 0.05} {
+    if {$gain <= $gap} {
       set name clk_pad_${label}_[incr ::pad_count]
       set load [get_pins [[$front getInst] getName]/[[$front getMTerm] getName]]
       insert_buffer -load_pins $load -buffer_cell $master -buffer_name $name -net_name ${name}_net
@@ -189,26 +206,31 @@ proc pad_pin {pin gap label {kind sink}} {
   return 0
 }
 
-set windows [tap_windows]
+# Taps are padded by their flops. A tap that clocks only SRAMs is padded as
+# the SRAM pins below are.
+set macro_margin 0.25
+set windows [tap_windows 1]
 set target [tcl::mathfunc::max {*}[lmap window [dict values $windows] {lindex $window 1}]]
 puts [format "eco: padding target %.3f ns" $target]
 for {set round 0} {$round < 12} {incr round} {
   set padded 0
   dict for {tap window} $windows {
     if {$tap ne "port"} {
-      incr padded [pad_pin clk_tap_$tap/A [expr {$target - [lindex $window 1]}] $tap]
+      set tap_target [expr {$tap in $::macro_taps ? $target - $macro_margin : $target}]
+      incr padded [pad_pin clk_tap_$tap/A [expr {$tap_target - [lindex $window 1]}] $tap]
     }
   }
   if {$padded == 0} {
     break
   }
-  set windows [tap_windows]
+  set windows [tap_windows 1]
 }
 
 # Early macro clock pins
 # The SRAM clock pins hang near the root of their tap's tree and come up to
-# 0.6 ns before the registers, so each gets pads of its own up to 0.1 ns
-# short of the target.
+# 0.6 ns before the registers, so each gets pads of its own up to 0.25 ns
+# short of the target. That keeps them inside the registers' window for the
+# skew without setting the insertion delay.
 for {set round 0} {$round < 8} {incr round} {
   set padded 0
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
@@ -216,7 +238,7 @@ for {set round 0} {$round < 8} {incr round} {
     if {![[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
-    set gap [expr {$target - 0.1 - [get_property $pin arrival_max_rise]}]
+    set gap [expr {$target - $macro_margin - [get_property $pin arrival_max_rise]}]
     if {$gap > 0.17} {
       set label [string map {\\ {} [ {} ] {} . _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
       incr padded [pad_pin [get_full_name $pin] $gap $label chain]

@@ -72,6 +72,29 @@ dict for {name count} $tap_loads {
   puts "place: $count clock sinks on $name"
 }
 
+# Taps that got no sink are taken out, with their front inverter
+foreach entry $taps {
+  set net [lindex $entry 0]
+  if {[dict exists $tap_loads [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inverter [$iterm getInst]
+  }
+  set name [$inverter getName]
+  set input_net [[$inverter findITerm A] getNet]
+  puts "place: $name has no sink and is removed"
+  $inverter setDoNotTouch 0
+  odb::dbInst_destroy $inverter
+  odb::dbNet_destroy $net
+  set front [$block findInst ${name}_a]
+  if {[llength [$input_net getITerms]] == 1 && $front ne "NULL"} {
+    $front setDoNotTouch 0
+    odb::dbInst_destroy $front
+    odb::dbNet_destroy $input_net
+  }
+}
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design

@@ -1,22 +1,19 @@
 # Clock insertion delay and skew at ss_100C_1v60 over every flop and macro clock pin
 
 set layout_dir $::env(LAYOUT_DIR)
-set def_file [expr {[info exists ::env(CLOCK_DEF)] ? $::env(CLOCK_DEF) : "$layout_dir/3_cts.def"}]
+set db_file [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$layout_dir/3_cts.odb"}]
 set max_insertion [expr {[info exists ::env(MAX_INSERTION)] ? $::env(MAX_INSERTION) : 3.5}]
 set max_skew [expr {[info exists ::env(MAX_SKEW)] ? $::env(MAX_SKEW) : 0.6}]
 
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
-read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
-foreach lef [glob $layout_dir/views/*.lef] {
-  read_lef $lef
-}
 read_liberty $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach lib [glob $layout_dir/views/*.lib] {
   read_liberty $lib
 }
-read_def $def_file
+# The database, not its DEF, is read, as the layout flow and sign-off do. The
+# DEF read back gave clock arrivals up to 0.1 ns earlier on the same layout.
+read_db $db_file
 set db [ord::get_db]
 
 set ::clock_tree_built 1
@@ -36,14 +33,14 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-  set spef_file $layout_dir/reports/clocks_[file rootname [file tail $def_file]].spef
+  set spef_file $layout_dir/reports/clocks_[file rootname [file tail $db_file]].spef
   write_spef $spef_file
   read_spef $spef_file
   report_parasitic_annotation
 } else {
   estimate_parasitics -placement
 }
-puts "parasitics: [expr {$routed ? "extracted" : "placement estimate"}] from [file tail $def_file]"
+puts "parasitics: [expr {$routed ? "extracted" : "placement estimate"}] from [file tail $db_file]"
 
 # Arrivals are the late rising edge with the SDC's derates, counted from the
 # clock port and so including its driving cell.
