@@ -85,8 +85,8 @@ $(HANDOFF_DIR)/stamp: flow/handoff.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/fin
 	@touch $@
 
 # Clock and utilization reports
-$(LAYOUT_DIR)/reports/clocks_%.txt: scripts/clock_report.tcl $(LAYOUT_DIR)/%.def
-	$(LAYOUT_RUN) CLOCK_DEF=$(LAYOUT_DIR)/$*.def $(LAYOUT_VIEWER) -exit scripts/clock_report.tcl > $@.log 2>&1; \
+$(LAYOUT_DIR)/reports/clocks_%.txt: scripts/clock_report.tcl $(LAYOUT_DIR)/%.odb
+	$(LAYOUT_RUN) CLOCK_DB=$(LAYOUT_DIR)/$*.odb $(LAYOUT) -exit scripts/clock_report.tcl > $@.log 2>&1; \
 	  status=$$?; grep -E '^(parasitics|Found|clock|clk|pclk| |PASS|FAIL)' $@.log > $@.new; cat $@.new; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
 
