@@ -25,16 +25,21 @@ MAIN_CONFIG = {"SCALING": 0x3E7E, "CFAR_CONTROL": 0x100B, "CFAR_FLOOR": 64}
 # f0 in fine range bins (real), u0 in coarse Doppler bins (0..63), amplitude in LSB
 Target = namedtuple("Target", "range doppler amplitude")
 
+# A pulse in the middle of every ramp fills the whole range row of Doppler bin u0 with cells of equal
+# size, about amplitude per component at the main scaling.
+Pulse = namedtuple("Pulse", "doppler amplitude")
+
 
 # Stimulus synthesis
 
-def frame_samples(targets, seed, noise=NOISE):
+def frame_samples(targets, seed, noise=NOISE, pulses=()):
     """Coarse and fine ramps of one frame, as process_sequence takes them.
 
     Each target has its own phase per channel, kept across both sequences.
     """
     generator = np.random.default_rng(seed)
     phases = generator.uniform(0, 2 * math.pi, (len(targets), 2))
+    pulse_phases = generator.uniform(0, 2 * math.pi, (len(pulses), 2)) if pulses else []
     sequences = []
     for fine in (False, True):
         bins, ramps = rsp.FINE_SHAPE if fine else rsp.COARSE_SHAPE
@@ -49,6 +54,12 @@ def frame_samples(targets, seed, noise=NOISE):
                 else:
                     cycles = target.range / 4 * n / 32 + target.doppler * m / 64
                 signal += target.amplitude * np.exp(1j * (2 * math.pi * cycles + phase[channel]))
+
+            # The pulse sits at sample K/2, so its range spectrum alternates in sign and every cell of
+            # the row sees the same |I| + |Q|.
+            for pulse, phase in zip(pulses, pulse_phases):
+                cycles = pulse.doppler * (4 if fine else 1) * m[:, 0] / 64
+                signal[:, bins // 2] += pulse.amplitude * bins / 2 * np.exp(1j * (2 * math.pi * cycles + phase[channel]))
             signal += noise * (generator.normal(size=signal.shape) + 1j * generator.normal(size=signal.shape))
             real = np.clip(np.round(signal.real), -32768, 32767).astype(int)
             imag = np.clip(np.round(signal.imag), -32768, 32767).astype(int)
@@ -170,14 +181,89 @@ def case_frame_targets():
     report_targets(reports[0], targets)
 
 
+def config_word(settings):
+    """The 45 configuration bits that cross to the clk domain, as one integer."""
+    fields = (settings.range_halve, settings.doppler_halve, settings.rank, settings.scale, settings.floor)
+    word = 0
+    for value, width in zip(fields, (7, 6, 4, 8, 20)):
+        word = (word << width) | value
+    return word
+
+
+def settings_of(word):
+    values = []
+    for width in (20, 8, 4, 6, 7):
+        values.append(word & ((1 << width) - 1))
+        word >>= width
+    floor, scale, rank, doppler_halve, range_halve = values
+    return rsp.Settings(range_halve, doppler_halve, rank, scale, floor)
+
+
+def frame_records(samples, settings, cache):
+    """Records of one frame, with the transforms and sorted windows kept per scaling."""
+    key = (settings.range_halve, settings.doppler_halve)
+    if key not in cache:
+        sequences = []
+        for fine, ramps in ((False, samples[0]), (True, samples[1])):
+            cells = rsp.process_sequence(ramps, fine, settings)
+            powers = np.array([[rsp.cell_power(*cell) for cell in row] for row in cells], dtype=np.int64)
+            bins = powers.shape[1]
+            starts = np.clip(np.arange(bins) - 8, 0, bins - 16)
+            windows = np.sort(powers[:, starts[:, None] + np.arange(16)[None, :]], axis=2)
+            sequences.append((cells, powers, windows))
+        cache[key] = sequences
+    detections = []
+    for cells, powers, windows in cache[key]:
+        ranked = windows[:, :, settings.rank]
+        thresholds = np.maximum(settings.floor, ranked + ((ranked * settings.scale) >> 4))
+        found = np.argwhere(powers > thresholds)
+        detections.append([rsp.Detection(int(d), int(k), int(powers[d, k]), *cells[d][k]) for d, k in found])
+    coarse, fine = detections
+    kept = coarse[:rsp.LIST_ENTRIES]
+    records = []
+    for row in range(16):
+        records += rsp.pair_frame([e for e in kept if (e.d & 15) == row], [e for e in fine if e.d == row])[0]
+    return records
+
+
+def check_mixtures(samples, allowed, others):
+    """Every bitwise mixture of the configurations gives other records than each allowed one.
+
+    A frame that loaded a configuration caught while it changed, or the reset values, would
+    carry such a mixture, so the records alone tell the bench which configuration a frame used.
+    """
+    words = [config_word(rsp.decode_config(config)) for config in allowed + others]
+    varying = [bit for bit in range(45) if len({(word >> bit) & 1 for word in words}) > 1]
+    cache = {}
+    reference = {word: frame_records(samples, settings_of(word), cache) for word in words[:len(allowed)]}
+    for choice in range(1 << len(varying)):
+        word = words[0]
+        for index, bit in enumerate(varying):
+            word = (word & ~(1 << bit)) | (((choice >> index) & 1) << bit)
+        if word in reference:
+            continue
+        records = frame_records(samples, settings_of(word), cache)
+        for known, expected in reference.items():
+            assert records != expected, f"mixture {word:012x} gives the records of {known:012x}"
+    print(f"  {(1 << len(varying)) - len(reference)} mixtures of {len(varying)} varying bits all give other records")
+
+
 def case_config():
     targets = [Target(9, 14, 500), Target(44, 30, 250), Target(70, 47, 180), Target(99, 62, 1200)]
     samples = frame_samples(targets, seed=202)
     beats = frame_beats(samples) * 2
-    config_b = {"SCALING": 0x3F7F, "CFAR_CONTROL": 0x2808, "CFAR_FLOOR": 40}
-    write_case("config", beats, MAIN_CONFIG)
+
+    # Both thresholds sit in the noise and each floor binds on part of the cells, so every field, and
+    # every bit in which the two or the reset values differ, changes the records.
+    config_a = {"SCALING": 0x3E7E, "CFAR_CONTROL": 0x0409, "CFAR_FLOOR": 48}
+    config_b = {"SCALING": 0x3E7C, "CFAR_CONTROL": 0x040B, "CFAR_FLOOR": 80}
+    _, reports = write_case("config", beats, config_a)
     write_case("config", beats, config_b, variant="B")
     level_summary(samples, config_b, targets)
+
+    # the fast path must agree with the model before it can vouch for the mixtures
+    assert frame_records(samples, rsp.decode_config(config_a), {}) == reports[0]["records"]
+    check_mixtures(samples, [config_a, config_b], [{}])
 
 
 def coarse_ratios(samples, settings, targets):
@@ -188,21 +274,50 @@ def coarse_ratios(samples, settings, targets):
         row = [rsp.cell_power(*cell) for cell in cells[target.doppler]]
         thresholds = rsp.cfar_thresholds(row, settings.rank, settings.scale, settings.floor)
         low = int(target.range) // 4
-        ratios.append({k: row[k] / thresholds[k] for k in (low, low + 1)})
+        ratios.append({k % 32: row[k % 32] / thresholds[k % 32] for k in (low, low + 1)})
     return ratios
 
 
 def nearest_ratio(target, ratios):
     low = int(target.range) // 4
     nearest = [low, low + 1] if target.range % 4 == 2 else [round(target.range / 4)]
-    return max(ratios[k] for k in nearest)
+    return max(ratios[k % 32] for k in nearest)
+
+
+def pair_without_wrap(report):
+    """Records of a frame if the range axis did not wrap, for comparison."""
+    kept = report["coarse_detections"][:rsp.LIST_ENTRIES]
+    records = []
+    for fine in report["fine_detections"]:
+        candidates = [e for e in kept if (e.d & 15) == fine.d and abs(4 * e.k - fine.k) <= 2]
+        if candidates:
+            best = min(candidates, key=lambda e: (-e.power, e.d >> 4, e.k))
+            records.append((fine.k, fine.d + 16 * (best.d >> 4)))
+    return records
+
+
+def add_samples(first, second):
+    """Sum of two frames of samples, saturated like the converter."""
+    def clip(x):
+        return min(max(x, -32768), 32767)
+    return [[[tuple((clip(a[0] + b[0]), clip(a[1] + b[1])) for a, b in zip(x, y)) for x, y in zip(ramp_a, ramp_b)]
+             for ramp_a, ramp_b in zip(sequence_a, sequence_b)] for sequence_a, sequence_b in zip(first, second)]
 
 
 def case_pairing():
-    # fine bins 4k..4k+3 for k = 5 and 18, each in its own fine Doppler row, two rows apart
+    # Fine bins 4k..4k+3 for k = 5 and 18 sit in the odd fine Doppler rows, two rows apart
     positions = [20, 21, 22, 23, 72, 73, 74, 75]
     dopplers = [1, 19, 37, 55, 9, 27, 45, 63]
     seed = 303
+
+    # The even rows hold the row end. f0 126 and 127 have their coarse peaks at k = 31 and 0, and
+    # f0 2 (u0 50) gives the row of f0 126 a stronger k = 0 entry in another fold. f0 62 is the same
+    # tie inside the row. These are added without noise, so the first eight keep their samples.
+    row_end_positions = [126, 127, 62, 2]
+    row_end_dopplers = [18, 36, 6, 50]
+    row_end_goal = 10 ** (6 / 20)
+    row_end = len(positions)
+    strong = len(positions) + row_end_positions.index(2)
 
     # The floor lies well above the noise threshold (near 80), so both sequences detect against the same
     # threshold of 200 and the fine cell, which has no scalloping loss, is detected with the coarse one.
@@ -210,20 +325,30 @@ def case_pairing():
     settings = rsp.decode_config(config)
     goal = 10 ** (2 / 20)
 
-    # amplitude search by bisection, all targets at once (their rows do not interact)
-    low = [0.0] * len(positions)
-    high = [400.0] * len(positions)
+    def make_samples(amplitudes):
+        targets = [Target(f, u, a) for f, u, a in zip(positions + row_end_positions, dopplers + row_end_dopplers,
+                                                      amplitudes)]
+        noisy = frame_samples(targets[:len(positions)], seed)
+        quiet = frame_samples(targets[len(positions):], seed + 1, noise=0.0)
+        return targets, add_samples(noisy, quiet)
+
+    # amplitude search by bisection, all targets at once (their rows do not interact);
+    # the k = 0 target in the other fold follows at twice the f0 126 target
+    count = len(positions) + len(row_end_positions)
+    low = [0.0] * count
+    high = [400.0] * count
     for _ in range(18):
         middle = [(a + b) / 2 for a, b in zip(low, high)]
-        targets = [Target(f, u, a) for f, u, a in zip(positions, dopplers, middle)]
-        ratios = coarse_ratios(frame_samples(targets, seed), settings, targets)
+        middle[strong] = 2 * middle[row_end]
+        targets, samples = make_samples(middle)
+        ratios = coarse_ratios(samples, settings, targets)
         for index, target in enumerate(targets):
-            if nearest_ratio(target, ratios[index]) < goal:
+            if nearest_ratio(target, ratios[index]) < (goal if index < row_end else row_end_goal):
                 low[index] = middle[index]
             else:
                 high[index] = middle[index]
-    targets = [Target(f, u, round(a, 2)) for f, u, a in zip(positions, dopplers, high)]
-    samples = frame_samples(targets, seed)
+    high[strong] = 2 * high[row_end]
+    targets, samples = make_samples([round(a, 2) for a in high])
 
     _, reports = write_case("pairing", frame_beats(samples), config)
     level_summary(samples, config, targets)
@@ -240,6 +365,16 @@ def case_pairing():
         fine_seen = (target.doppler % 16, target.range) in fine_cells
         print(f"  f0 {target.range} u0 {target.doppler} amplitude {target.amplitude}: {text}; "
               f"fine {'detected' if fine_seen else 'not detected'}, record Doppler {record}")
+
+    # Both row-end targets must leave differently than they would without the wrap
+    wrapped = [(r.range, r.doppler) for r in report["records"]]
+    unwrapped = pair_without_wrap(report)
+    changed = sorted(set(wrapped) ^ set(unwrapped))
+    print(f"  records that the wrap changes (f, Doppler): {changed}")
+    assert (127, 36) in wrapped and (127, 36) not in unwrapped
+    assert (126, 50) in wrapped and (126, 18) in unwrapped
+    assert (62, 6) in wrapped and (62, 6) in unwrapped
+    assert all(f >= 126 for f, _ in changed)
 
 
 def case_cfar_edges():
@@ -277,11 +412,9 @@ def case_overflow():
     kept = coarse_all[:rsp.LIST_ENTRIES]
     with_kept = without_partner = dropped_only = 0
     for fine in report["fine_detections"]:
-        def matches(entries):
-            return [e for e in entries if (e.d & 15) == fine.d and abs(4 * e.k - fine.k) <= 2]
-        if matches(kept):
+        if rsp.partners(kept, fine):
             with_kept += 1
-        elif matches(coarse_all):
+        elif rsp.partners(coarse_all, fine):
             dropped_only += 1
         else:
             without_partner += 1
@@ -348,13 +481,24 @@ def case_markers():
 
 
 def case_truncation():
+    # Three frames: quiet, busy, quiet. RANK 0 with a factor of 1.0 detects every cell above the floor
+    # that is not the smallest of its window, so the pulse row of the busy frame (the last fine row,
+    # u0 47) gives a record on nearly every cell at the very end of the fine CFAR. Its Doppler
+    # neighbours, at half the level, stay under the floor.
+    config = {"SCALING": 0x3E7E, "CFAR_CONTROL": 0x0000, "CFAR_FLOOR": 500}
     busy = [Target(8 + 12 * i, (7 * i + 3) % 64, 500 + 40 * i) for i in range(10)]
+    pulses = [Pulse(47, 300)]
     quiet = [Target(40, 18, 400), Target(95, 44, 400)]
-    first = frame_samples(busy, seed=808)
-    second = frame_samples(quiet, seed=809)
-    _, reports = write_case("truncation", frame_beats(first) + frame_beats(second), MAIN_CONFIG)
-    level_summary(first, MAIN_CONFIG, busy)
-    assert reports[0]["paired_count"] > 20
+    frames = [frame_samples(quiet, seed=809), frame_samples(busy, seed=808, pulses=pulses),
+              frame_samples(quiet, seed=810)]
+    _, reports = write_case("truncation", sum((frame_beats(f) for f in frames), []), config)
+    level_summary(frames[1], config, busy)
+
+    records = reports[1]["records"]
+    last_row = sum(1 for r in records if r.doppler % 16 == 15)
+    print(f"  busy frame: {len(records) - last_row} records in fine rows 0 to 14, {last_row} in row 15")
+    assert last_row >= 96 and len(records) - last_row >= 40
+    assert all(len(reports[i]["records"]) < 16 for i in (0, 2))
 
 
 def main():

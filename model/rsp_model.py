@@ -238,6 +238,20 @@ def coarse_list(coarse_detections):
     return [(e.power << 11) | (e.d << 5) | e.k for e in coarse_detections[:LIST_ENTRIES]]
 
 
+def range_match(k, f):
+    """Coarse bin k is a range partner of fine bin f.
+
+    Coarse bin k lies at fine bin 4k, and the range axis is circular, so
+    k = 0 also lies at fine bin 128 and partners f = 126 and 127.
+    """
+    return abs(4 * k - f) <= 2 or (k == 0 and abs(128 - f) <= 2)
+
+
+def partners(entries, fine):
+    """Coarse entries that a fine detection can pair with."""
+    return [e for e in entries if (e.d & 15) == fine.d and range_match(e.k, fine.k)]
+
+
 def pair_frame(coarse_detections, fine_detections):
     """Unfold the fine detections against the coarse list.
 
@@ -248,7 +262,7 @@ def pair_frame(coarse_detections, fine_detections):
     kept = coarse_detections[:LIST_ENTRIES]
     records = []
     for fine in fine_detections:
-        candidates = [e for e in kept if (e.d & 15) == fine.d and abs(4 * e.k - fine.k) <= 2]
+        candidates = partners(kept, fine)
         if not candidates:
             continue
         best = min(candidates, key=lambda e: (-e.power, e.d >> 4, e.k))

@@ -297,11 +297,44 @@ def paired(records):
 
 def test_pairing_range_rule():
     coarse_list = [coarse(3, 0, 50), coarse(3, 1, 50), coarse(3, 31, 50)]
-    fine_list = [fine(3, f) for f in (0, 1, 2, 3, 4, 6, 7, 122, 123, 124, 126, 127)]
+    fine_list = [fine(3, f) for f in (0, 1, 2, 3, 4, 6, 7, 122, 123, 124, 125, 126, 127)]
     records, fine_count, paired_count = rsp.pair_frame(coarse_list, fine_list)
-    assert paired(records) == [(f, 3) for f in (0, 1, 2, 3, 4, 6, 122, 123, 124, 126)]
-    assert (fine_count, paired_count) == (12, 10)
+    assert paired(records) == [(f, 3) for f in (0, 1, 2, 3, 4, 6, 122, 123, 124, 125, 126, 127)]
+    assert (fine_count, paired_count) == (13, 12)
     assert records[0].word0 == 3000 and records[0].word1 == 7 and records[0].power == 1000
+
+
+def test_pairing_wrap():
+    # k = 0 stands at fine bin 128 as well as at 0
+    assert [f for f in range(128) if rsp.range_match(0, f)] == [0, 1, 2, 126, 127]
+    assert [f for f in range(128) if rsp.range_match(31, f)] == [122, 123, 124, 125, 126]
+    assert [k for k in range(32) if rsp.range_match(k, 126)] == [0, 31]
+    assert [k for k in range(32) if rsp.range_match(k, 127)] == [0]
+    assert [k for k in range(32) if rsp.range_match(k, 125)] == [31]
+
+    # f = 127 pairs with k = 0 alone, and only in its own Doppler row
+    records, _, _ = rsp.pair_frame([coarse(36, 0, 70), coarse(20, 31, 90), coarse(5, 0, 99)], [fine(4, 127)])
+    assert paired(records) == [(127, 36)]
+    records, _, _ = rsp.pair_frame([coarse(20, 31, 90), coarse(4, 1, 99)], [fine(4, 127)])
+    assert paired(records) == []
+
+    # f = 126 takes the stronger of k = 31 and k = 0, whatever their folds
+    records, _, _ = rsp.pair_frame([coarse(18, 31, 40), coarse(50, 0, 41)], [fine(2, 126)])
+    assert paired(records) == [(126, 50)]
+    records, _, _ = rsp.pair_frame([coarse(18, 31, 42), coarse(50, 0, 41)], [fine(2, 126)])
+    assert paired(records) == [(126, 18)]
+
+    # equal power: lowest fold, then lowest k, where k = 0 counts as 0
+    records, _, _ = rsp.pair_frame([coarse(50, 31, 40), coarse(18, 0, 40)], [fine(2, 126)])
+    assert paired(records) == [(126, 18)]
+    records, _, _ = rsp.pair_frame([coarse(34, 0, 40), coarse(34, 31, 40)], [fine(2, 126)])
+    assert paired(records) == [(126, 34)]
+    records, _, _ = rsp.pair_frame([coarse(2, 31, 40), coarse(34, 0, 40)], [fine(2, 126)])
+    assert paired(records) == [(126, 2)]
+
+    # the entry at k = 0 still serves f = 0..2 of its row
+    records, _, _ = rsp.pair_frame([coarse(41, 0, 10)], [fine(9, 0), fine(9, 2), fine(9, 3), fine(9, 126), fine(9, 127)])
+    assert paired(records) == [(0, 41), (2, 41), (126, 41), (127, 41)]
 
 
 def test_pairing_doppler_rule():
@@ -341,21 +374,30 @@ def test_pairing_list_limit():
 
 
 def merge_pairing(coarse_detections, fine_detections):
-    """Four-run merge with two entries per run head, as the pairing hardware walks the list."""
+    """Four-run merge with two entries per run head, as the pairing hardware walks the list.
+
+    A run that passes the k = 0 entry of a row keeps it aside, to serve
+    f = 126 and 127 of that row at 4k = 128.
+    """
     kept = coarse_detections[:rsp.LIST_ENTRIES]
     runs = [[e for e in kept if e.d >> 4 == q] for q in range(4)]
     heads = [0] * 4
+    row_start = [None] * 4
     records = []
     for det in fine_detections:
         best = None
         for q in range(4):
             run = runs[q]
             while heads[q] < len(run) and (run[heads[q]].d & 15, 4 * run[heads[q]].k + 2) < (det.d, det.k):
+                if run[heads[q]].k == 0:
+                    row_start[q] = run[heads[q]]
                 heads[q] += 1
-            for e in run[heads[q]:heads[q] + 2]:
-                if (e.d & 15) == det.d and abs(4 * e.k - det.k) <= 2:
-                    if best is None or e.power > best.power:
-                        best = e
+            candidates = [e for e in run[heads[q]:heads[q] + 2] if (e.d & 15) == det.d and abs(4 * e.k - det.k) <= 2]
+            if row_start[q] is not None and (row_start[q].d & 15) == det.d and det.k >= 126:
+                candidates.insert(0, row_start[q])
+            for e in candidates:
+                if best is None or e.power > best.power:
+                    best = e
         if best is not None:
             records.append(rsp.Record(det.k, det.d + 16 * (best.d >> 4), det.power, det.word0, det.word1))
     return records

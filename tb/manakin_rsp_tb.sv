@@ -373,6 +373,7 @@ module manakin_rsp_tb;
   bit          gap_saw_low = 1'b0;
   longint      gap_start_edge = 0;
   longint      gap_q [$];
+  longint      gap_start_q [$];
 
   function automatic logic [31:0] next_random();
     random_state ^= random_state << 13;
@@ -455,6 +456,7 @@ module manakin_rsp_tb;
           gap_saw_low = 1'b1;
         end else if (gap_saw_low || clk_edges + 1 - gap_start_edge >= 3) begin
           gap_q.push_back(gap_saw_low ? clk_edges + 1 - gap_start_edge : 1);
+          gap_start_q.push_back(gap_start_edge);
           gap_active = 1'b0;
         end
       end
@@ -563,10 +565,13 @@ module manakin_rsp_tb;
   endtask
 
   // APB master. Signals change at falling edges; start_edge >= 0 places the setup phase at that rising edge.
+  // Without check_slverr the caller judges apb_pslverr itself.
   longint apb_done_edge;
+  longint apb_setup_clk_edge;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic slverr, input longint start_edge = -1);
+                            output logic [31:0] rdata, output logic slverr, input longint start_edge = -1,
+                            input bit check_slverr = 1'b1);
     longint wait_start;
     @(negedge pclk);
     if (start_edge >= 0) begin
@@ -580,6 +585,7 @@ module manakin_rsp_tb;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = wdata;
+    apb_setup_clk_edge = clk_edges + 1;
     @(negedge pclk);
     apb_penable = 1'b1;
     wait_start = pclk_edges;
@@ -598,6 +604,7 @@ module manakin_rsp_tb;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
 
+    if (!check_slverr) return;
     if (address >= ADDR_FIRST_UNUSED) begin
       if (slverr !== 1'b1) fail($sformatf("no pslverr at unmapped address %h", address));
       if (!write && rdata !== 32'h0) fail($sformatf("unmapped address %h reads %h", address, rdata));
@@ -691,6 +698,8 @@ module manakin_rsp_tb;
   int     beats_accepted = 0;
   int     last_accepted = -1;
   longint last_accept_edge = 0;
+  int     watch_index = -1;
+  longint watch_edge = 0;
   longint first_accept_edge = 0;
 
   task automatic drive_word(input logic [71:0] word);
@@ -731,6 +740,7 @@ module manakin_rsp_tb;
     if (!taken) return;
     last_accepted = index;
     if (index == 0) first_accept_edge = last_accept_edge;
+    if (index == watch_index) watch_edge = last_accept_edge;
     if (seq_last[index]) begin
       in_sequence = 1'b0;
       gap_start_edge = last_accept_edge;
@@ -1126,18 +1136,31 @@ module manakin_rsp_tb;
     expect_read(ADDR_FRAME_STATUS, 32'h0, what);
   endtask
 
-  // presetn pulse whose assertion lands offset cycles after clk edge anchor
-  task automatic apb_reset_at(input longint anchor, input int offset, input int pclk_cycles);
-    while (clk_edges < anchor + offset) @(posedge clk);
-    #(period_ns / 8.0);
+  // presetn pulse that falls half_offset half cycles after clk edge anchor (1/8 period after the edge,
+  // or 5/8 for an odd half_offset). It lasts pclk_cycles rising pclk edges, or 2 ns for 0, which
+  // lets no pclk edge pass.
+  task automatic apb_reset_at(input longint anchor, input int half_offset, input int pclk_cycles);
+    while (clk_edges < anchor + (half_offset >>> 1) - 1) @(negedge clk);
+    @(posedge clk);
+    #(period_ns / 8.0 + ((half_offset & 1) != 0 ? period_ns / 2.0 : 0.0));
     presetn = 1'b0;
-    repeat (pclk_cycles) @(posedge pclk);
-    release_apb_reset();
+    if (pclk_cycles == 0) begin
+      #2;
+      presetn = 1'b1;
+      presetn_rise_edge = pclk_edges;
+    end else begin
+      repeat (pclk_cycles) @(posedge pclk);
+      release_apb_reset();
+    end
   endtask
 
   // 4. presetn alone: mid-frame, swept across the configuration load, and held across a frame start or end
   task automatic test_reset_apb();
-    int          offsets [$];
+    int          half_offsets [$];
+    int          widths [$];
+    string       width_name;
+    string       outcomes;
+    bit          loaded;
     bit          shadow_b;
     bit          target_b;
     int          frame_base;
@@ -1147,11 +1170,12 @@ module manakin_rsp_tb;
     int          frame_a_beats;
     int          frame_b_beats;
     string       outcome;
-    string       config_name [2];
+    string       config_name [3];
+    int          shadow_index;
     longint      anchor;
     logic [31:0] value;
 
-    watchdog_cycles = 700000;
+    watchdog_cycles = 1600000;
     load_case("frame_targets");
     configure(1'b0);
     apb_write(ADDR_IRQ_ENABLE, 32'h1F);
@@ -1181,21 +1205,27 @@ module manakin_rsp_tb;
     apb_read(ADDR_FRAME_STATUS, value);
     if (value !== 32'h0) fail($sformatf("FRAME_STATUS reads %h after frame 0", value));
 
-    // Sweep: commit the other configuration, then presetn near the frame's first beat.
-    // The -40 entry holds presetn from before the frame start until well after it.
-    // The config case plays its first frame only; A and B differ in every frame.
+    // Sweep: commit the other configuration, then pulse presetn near the frame's first beat, in half-cycle
+    // steps so that both clk phases are hit. The request may be loaded or cancelled, but the frame must
+    // run on exactly the committed or the previous configuration. The case generator has checked that
+    // the reset values and every bitwise mixture of the two and the reset values give other records.
+    // The first entry, well after the frame start, must load and so sets a known shadow. The -80 entry
+    // holds presetn from well before the frame start until well after it.
     load_case("config");
     if (!has_variant_b || frame_starts.size() < 1) begin
       fail("the config case has no variant B, so the load sweep cannot run");
       return;
     end
-    config_name = '{"A", "B"};
+    config_name = '{"A", "B", "the earlier case's"};
     frame_a_beats = first_frame_beats(1'b0);
     frame_b_beats = first_frame_beats(1'b1);
-    offsets = '{-40, -3, -2, -1, 0, 1, 2, 40};
+    half_offsets = '{80, -80, -3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 1, -2, 2};
+    widths       = '{ 4, 100,  0,  0,  0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1,  4, 4};
     shadow_b = 1'b0;
+    shadow_index = 2;
     frame_base = 1;
-    foreach (offsets[k]) begin
+    outcomes = "";
+    foreach (half_offsets[k]) begin
       wait_commit_idle();
       clear_irq_status("sweep");
       target_b = !shadow_b;
@@ -1209,7 +1239,7 @@ module manakin_rsp_tb;
           play_stream(0, (frame_starts.size() > 1 ? frame_starts[1] : in_count) - 1);
         end
         begin
-          apb_reset_at(anchor, offsets[k], offsets[k] < -20 ? 100 : 4);
+          apb_reset_at(anchor, half_offsets[k], widths[k]);
           restore_registers(target_b, 32'h0);
         end
       join
@@ -1218,26 +1248,34 @@ module manakin_rsp_tb;
       result_a = compare_captured(0, 1'b0, frame_base, frame_a_beats);
       result_b = compare_captured(0, 1'b1, frame_base, frame_b_beats);
       if (first_accept_edge != anchor) fail($sformatf("first beat taken at edge %0d, not %0d", first_accept_edge, anchor));
+      width_name = (widths[k] == 0) ? "2 ns" : $sformatf("%0d pclk", widths[k]);
       outcome = (result_a == 0) ? "A" : (result_b == 0) ? "B" : "neither";
-      note($sformatf("presetn at offset %0d: output %s (shadow %s, committed %s)", offsets[k], outcome,
-                     config_name[shadow_b], config_name[target_b]));
+      note($sformatf("presetn for %s at %0.1f cycles from the frame start: output %s (shadow %s, committed %s)",
+                     width_name, half_offsets[k] / 2.0, outcome, config_name[shadow_index], config_name[target_b]));
       if (result_a != 0 && result_b != 0) begin
-        fail($sformatf("presetn at offset %0d: frame matches neither configuration (%0d and %0d beats differ)",
-                       offsets[k], result_a, result_b));
+        fail($sformatf("presetn for %s at %0.1f cycles: frame matches neither configuration (%0d and %0d beats differ), so it ran on the reset values or a mixture",
+                       width_name, half_offsets[k] / 2.0, result_a, result_b));
       end else begin
-        if (offsets[k] < -20 && (result_b == 0) != shadow_b) fail("presetn held across the frame start did not keep the previous configuration");
-        if (offsets[k] > 20 && (result_b == 0) != target_b) fail("presetn after the frame start undid the configuration load");
-        if ((result_b == 0) == shadow_b) begin
-          apb_read(ADDR_IRQ_STATUS, value);
-          if ((value & IRQ_CONFIG_LOADED) != 0) fail($sformatf("CONFIG_LOADED set without a load at offset %0d", offsets[k]));
+        loaded = ((result_b == 0) == target_b);
+        outcomes = {outcomes, loaded ? "L" : "-"};
+        if (half_offsets[k] < -40 && loaded) fail("presetn held across the frame start did not keep the previous configuration");
+        if (half_offsets[k] > 40 && !loaded) fail("presetn after the frame start undid the configuration load");
+        apb_read(ADDR_IRQ_STATUS, value);
+        if (!loaded && (value & IRQ_CONFIG_LOADED) != 0) fail($sformatf("CONFIG_LOADED set without a load at %0.1f cycles", half_offsets[k] / 2.0));
+
+        // A load after presetn fell raises an event that the reset cannot have cleared
+        if (loaded && half_offsets[k] < 0 && (value & IRQ_CONFIG_LOADED) == 0) begin
+          fail($sformatf("load at the frame start after presetn fell (%0.1f cycles) raised no CONFIG_LOADED", half_offsets[k] / 2.0));
         end
         shadow_b = (result_b == 0);
+        shadow_index = shadow_b;
       end
       wait_frame_count(1, "report after swept presetn");
       apb_read(ADDR_FRAME_STATUS, value);
       if (value[7:0] !== frame_base[7:0]) fail($sformatf("FRAME_STATUS reads %h in frame %0d", value, frame_base));
       frame_base++;
     end
+    note($sformatf("sweep outcomes in order, L for a load: %s", outcomes));
 
     // presetn from just after a FRAME_DONE is taken until after the next frame end. The first
     // handshake is still closing when the reset falls, so the second report has to wait for it
@@ -1337,122 +1375,420 @@ module manakin_rsp_tb;
     check_case_regs(1'b1, 1, 1);
   endtask
 
-  // 8. Truncation. First both frames back to back with the output ready: the FIFO never fills, so neither
-  // frame may be cut. Then the output stalls in the middle of frame 0 and frame 1 is offered only once the
-  // CFAR has had time to fill the FIFO and wait on it.
-  task automatic test_truncation();
-    int          frame0_beats;
-    int          kept_beats;
-    int          frame1_start;
-    int          stall_after;
-    int          tlast_index;
-    int          end_index;
-    int          got_index;
-    logic [31:0] value;
+  // 8. Truncation at the fine deadline. The case has a quiet, a busy and a quiet frame, and the busy
+  // frame ends its fine CFAR with a record on nearly every cell of the last row.
+  localparam int FINE_GAP            = 16000;
+  localparam int TRUNCATION_DEADLINE = 15900;
+  localparam int RELEASE_LEAD        = 50;
+  localparam int STALL_AFTER         = 8;
 
-    watchdog_cycles = 300000;
-    load_case("truncation");
-    configure(1'b0);
-    if (frame_starts.size() < 2) begin
-      fail("truncation case has fewer than two frames");
+  // First beat and beat count of a frame of the expected output
+  task automatic file_frame(input int frame, output int first, output int count);
+    int seen;
+    first = 0;
+    count = 0;
+    seen = 0;
+    for (int i = 0; i < out_count; i++) begin
+      if (out_beats[i][64]) begin
+        if (seen == frame) begin
+          count = i + 1 - first;
+          return;
+        end
+        seen++;
+        first = i + 1;
+      end
+    end
+  endtask
+
+  function automatic int tlast_count();
+    int count;
+    count = 0;
+    foreach (got_q[i]) if (got_q[i][64]) count++;
+    return count;
+  endfunction
+
+  // Compares the frame that starts at got_q[got_from] with a frame of the expected output
+  task automatic check_frame(input int got_from, input int frame, input int frame_base, input string what,
+                             output int got_next);
+    int first;
+    int count;
+    int tlast_index;
+    file_frame(frame, first, count);
+    tlast_index = first_tlast(got_from);
+    got_next = (tlast_index < 0) ? got_q.size() : tlast_index + 1;
+    if (tlast_index < 0) begin
+      fail($sformatf("%s: no tlast", what));
       return;
     end
-    frame0_beats = first_frame_beats(1'b0);
-    kept_beats = frame0_beats;
-    if (kept_beats >= 2 && out_beats[kept_beats - 2][63] && out_beats[kept_beats - 2][62]) kept_beats -= 2;
-    frame1_start = frame_starts[1];
+    if (tlast_index >= 1 && got_q[tlast_index - 1][63] && got_q[tlast_index - 1][62]) begin
+      fail($sformatf("%s: truncated after %0d of %0d records", what,
+                     (got_next - got_from - 2) / 2, count / 2));
+    end else if (got_next - got_from != count) begin
+      fail($sformatf("%s: %0d beats, expected %0d", what, got_next - got_from, count));
+    end
+    for (int i = 0; i < count && got_from + i < got_next; i++) begin
+      if (got_q[got_from + i] !== expected_beat(1'b0, first + i, frame_base)) begin
+        fail($sformatf("%s: beat %0d at cycle %0d: expected %h, got %h", what, i, got_edge_q[got_from + i],
+                       expected_beat(1'b0, first + i, frame_base), got_q[got_from + i]));
+        break;
+      end
+    end
+  endtask
 
-    // Back to back, output ready
+  task automatic test_truncation();
+    int          busy_first;
+    int          busy_beats;
+    int          busy_from;
+    int          got_index;
+    int          tlast_index;
+    int          end_index;
+    int          quiet_first;
+    int          quiet_beats;
+    int          queued;
+    int          burst;
+    int          longest_burst;
+    int          sent;
+    bit          truncated;
+    longint      quiet_gap;
+    longint      busy_gap;
+    longint      cube_free;
+    longint      release_edge;
+    longint      fine_last_edge;
+    longint      target;
+    longint      stall_edge;
+    longint      first_set;
+    longint      last_clear;
+    logic [31:0] full_detections;
+    logic [31:0] full_records;
+    logic [31:0] detections;
+    logic [31:0] records;
+    logic [31:0] status;
+    logic [31:0] perf;
+    logic [31:0] value;
+    logic [31:0] irq_status;
+    int          reports_before;
+    int          reports_after;
+    int          markers;
+
+    watchdog_cycles = 700000;
+    load_case("truncation");
+    configure(1'b0);
+    if (frame_starts.size() < 3) begin
+      fail("truncation case has fewer than three frames");
+      return;
+    end
+    file_frame(1, busy_first, busy_beats);
+    file_frame(2, quiet_first, quiet_beats);
+
+    // Frames 0 to 2 back to back at one beat a cycle with the output ready. Nothing may be cut, however
+    // long the start beats wait.
     clear_output();
     check_queue = 1'b0;
     ready_mode = READY_HIGH;
-    play_stream(0, in_count - 1);
-    wait_tlast(0, 60000, tlast_index);
-    if (tlast_index >= 0) begin
-      end_index = tlast_index + 1 + out_count - frame0_beats;
-      wait_beats(end_index, 60000, "back-to-back frames");
-      wait_clk(300);
-      if (tlast_index + 1 != frame0_beats) begin
-        fail($sformatf("back-to-back frame 0 with the output ready: %0d beats ending in %h, expected %0d beats ending in %h",
-                       tlast_index + 1, got_q[tlast_index - 1], frame0_beats, expected_beat(1'b0, frame0_beats - 2, 0)));
-      end
-      for (int i = 0; i < frame0_beats && i <= tlast_index; i++) begin
-        if (got_q[i] !== expected_beat(1'b0, i, 0)) begin
-          fail($sformatf("back-to-back frame 0 beat %0d at cycle %0d: expected %h, got %h", i, got_edge_q[i],
-                         expected_beat(1'b0, i, 0), got_q[i]));
-          break;
-        end
-      end
-      for (int i = frame0_beats; i < out_count; i++) begin
-        got_index = tlast_index + 1 + i - frame0_beats;
-        if (got_index >= got_q.size() || got_q[got_index] !== expected_beat(1'b0, i, 0)) begin
-          fail($sformatf("back-to-back frame 1 beat %0d: expected %h, got %h", i - frame0_beats,
-                         expected_beat(1'b0, i, 0), got_index < got_q.size() ? got_q[got_index] : 65'h0));
-          break;
-        end
-      end
-    end
-    wait_frame_count(2, "back-to-back frames");
-
-    // Stalled output across frame 1's start; these frames are numbered 2 and 3
-    clear_irq_status("before the truncation");
-    clear_output();
-    stall_after = 2 * (kept_beats / 4);
-    note($sformatf("frame 0 has %0d expected records; the port stalls after %0d", kept_beats / 2, stall_after / 2));
+    gap_q.delete();
+    gap_start_q.delete();
     fork
+      play_stream(0, in_count - 1);
       begin
-        play_stream(0, frame1_start - 1);
-        while (ready_mode != READY_LOW) @(negedge clk);
-        wait_clk(3000);
-        play_stream(frame1_start, in_count - 1);
+        while (tlast_count() < 2) @(negedge clk);
+        wait_frame_count(2, "busy frame report");
+        apb_read(ADDR_DETECTIONS, full_detections);
+        apb_read(ADDR_RECORDS, full_records);
+        expect_read(ADDR_FRAME_STATUS, 32'h1, "FRAME_STATUS after the busy frame");
       end
+    join
+    wait_beats(out_count, 60000, "back-to-back frames");
+    wait_clk(300);
+    check_frame(0, 0, 0, "back-to-back frame 0", busy_from);
+    check_frame(busy_from, 1, 0, "back-to-back frame 1", got_index);
+    check_frame(got_index, 2, 0, "back-to-back frame 2", end_index);
+    if (got_q.size() != out_count) fail($sformatf("back-to-back frames: %0d output beats, expected %0d", got_q.size(), out_count));
+    if (full_records[11:0] != busy_beats / 2) fail($sformatf("busy frame: PAIRED_COUNT %0d, expected %0d", full_records[11:0], busy_beats / 2));
+    wait_frame_count(3, "back-to-back frames");
+
+    // How far the output FIFO filled on its own. Pairing may be slower than the output, in which
+    // case it never fills here, so the next part holds the output back.
+    busy_gap = 0;
+    if (gap_q.size() < 4) begin
+      fail($sformatf("%0d tready gaps measured for %0d sequences", gap_q.size(), seq_starts.size()));
+    end else begin
+      quiet_gap = gap_q[1];
+      busy_gap = gap_q[3];
+      cube_free = gap_start_q[3] + gap_q[3];
+      queued = 0;
+      longest_burst = 0;
+      burst = 0;
+      for (int i = busy_from; i < got_index; i++) begin
+        if (got_edge_q[i] >= cube_free) queued++;
+        burst = (i > busy_from && got_edge_q[i] == got_edge_q[i - 1] + 1) ? burst + 1 : 1;
+        if (burst > longest_burst) longest_burst = burst;
+      end
+      note($sformatf("output ready: fine gap %0d cycles after the quiet frame and %0d after the busy frame", quiet_gap, busy_gap));
+      note($sformatf("output ready: %0d records of the busy frame left after its cube was free, longest run of back-to-back beats %0d",
+                     queued / 2, longest_burst));
+    end
+
+    // Frames 1 and 2 again, as frames 3 and 4, with the output stalled from the last 40 records of the
+    // busy frame until 500 cycles after its CFAR had ended with the output ready. Only a full FIFO can
+    // hold the CFAR past the release, and the frame must still not be cut. The stall starts late so
+    // that slow pairing drains the rest well before the deadline, also at one lane.
+    clear_irq_status("before the stalled frames");
+    clear_output();
+    gap_q.delete();
+    gap_start_q.delete();
+    watch_index = frame_starts[2] - 1;
+    watch_edge = 0;
+    release_edge = 0;
+    fork
+      play_stream(frame_starts[1], in_count - 1);
       begin
-        while (got_q.size() < stall_after && first_tlast(0) < 0) @(negedge clk);
+        while (got_q.size() < busy_beats - 80) @(negedge clk);
         ready_mode = READY_LOW;
-        for (int i = 0; i < 60000 && last_accepted < frame1_start + 2; i++) @(negedge clk);
-        if (last_accepted < frame1_start + 2) fail("frame 1 never started while the output was stalled");
-        wait_clk(200);
+        while (watch_edge == 0) @(negedge clk);
+        release_edge = watch_edge + busy_gap + 500;
+        while (clk_edges < release_edge) @(negedge clk);
         ready_mode = READY_HIGH;
       end
     join
+    wait_beats(busy_beats + quiet_beats, 60000, "stalled frames");
+    wait_clk(300);
+    check_frame(0, 1, 2, "stalled frame 3", got_index);
+    check_frame(got_index, 2, 2, "frame 4 after the stalled frame", end_index);
+    if (got_q.size() != busy_beats + quiet_beats) fail($sformatf("stalled frames: %0d output beats, expected %0d", got_q.size(), busy_beats + quiet_beats));
+    if (gap_q.size() < 2) begin
+      fail($sformatf("%0d tready gaps measured after the stalled frame", gap_q.size()));
+    end else begin
+      note($sformatf("output stalled until %0d cycles after the fine last beat; the cube was free after %0d",
+                     release_edge - watch_edge, gap_q[1]));
+      if (gap_start_q[1] + gap_q[1] <= release_edge) begin
+        fail($sformatf("the stalled frame's cube was free %0d cycles after the fine last beat, before the output was released at %0d",
+                       gap_q[1], release_edge - watch_edge));
+      end
+    end
+    apb_read(ADDR_IRQ_STATUS, value);
+    if ((value & IRQ_TRUNCATED) != 0) fail($sformatf("TRUNCATED set by the stalled frames (IRQ_STATUS %h)", value));
+    wait_frame_count(5, "stalled frames");
 
-    // Frame 0: a prefix of its records, then the truncation marker
+    // Frames 1 and 2 once more, as frames 5 and 6. The output stalls early in the fine CFAR and is
+    // released shortly before the real-rate gap ends. The frame must be cut at the deadline, before the
+    // release, and frame 6 must start on time with its first ramp at the real rate.
+    clear_irq_status("before the truncation");
+    clear_output();
+    watch_index = -1;
+    first_set = -1;
+    last_clear = -1;
+    fine_last_edge = 0;
+    fork
+      begin
+        play_stream(frame_starts[1], frame_starts[2] - 1);
+        fine_last_edge = last_accept_edge;
+        wait_clk(16);
+        tready_seen_high = 1'b0;
+        tready_low_reported = 1'b0;
+        rate_check = 1'b1;
+        for (int i = frame_starts[2]; i < frame_starts[2] + 32; i++) begin
+          target = fine_last_edge + FINE_GAP + (longint'(i - frame_starts[2]) * 125) / 8;
+          while (clk_edges < target - 1) @(negedge clk);
+          offer_beat(i, 1'b1);
+          s_axis_tvalid = 1'b0;
+        end
+        rate_check = 1'b0;
+        play_stream(frame_starts[2] + 32, in_count - 1);
+      end
+      begin
+        while (got_q.size() < STALL_AFTER) @(negedge clk);
+        ready_mode = READY_LOW;
+        stall_edge = clk_edges;
+        while (fine_last_edge == 0) @(negedge clk);
+        while (clk_edges < fine_last_edge + FINE_GAP - RELEASE_LEAD) @(negedge clk);
+        ready_mode = READY_HIGH;
+      end
+      begin
+        while (fine_last_edge == 0) @(negedge clk);
+        while (clk_edges < fine_last_edge + TRUNCATION_DEADLINE - 200) @(negedge pclk);
+        while (clk_edges < fine_last_edge + FINE_GAP - RELEASE_LEAD - 8) begin
+          apb_read(ADDR_IRQ_STATUS, value);
+          if ((value & IRQ_TRUNCATED) == 0) last_clear = apb_setup_clk_edge - fine_last_edge;
+          else if (first_set < 0) first_set = apb_setup_clk_edge - fine_last_edge;
+        end
+        wait_frame_count(6, "truncated frame report");
+        apb_read(ADDR_FRAME_STATUS, status);
+        apb_read(ADDR_DETECTIONS, detections);
+        apb_read(ADDR_RECORDS, records);
+        apb_read(ADDR_PERF, perf);
+      end
+    join
+
+    // Frame 5 sends a prefix of its records, then the truncation marker
     wait_tlast(0, 60000, tlast_index);
     if (tlast_index < 0) return;
-    apb_read(ADDR_FRAME_STATUS, value);
-    if (value !== 32'h102) fail($sformatf("FRAME_STATUS reads %h after the truncated frame 2", value));
-    if (tlast_index % 2 != 1) fail($sformatf("frame 0 ends on beat %0d, inside a record", tlast_index));
-    if (tlast_index + 1 > kept_beats) fail("frame 0 was not truncated");
-    for (int i = 0; i + 2 <= tlast_index; i++) begin
-      if (i < kept_beats && got_q[i] !== expected_beat(1'b0, i, 2)) begin
-        fail($sformatf("truncated frame beat %0d at cycle %0d: expected %h, got %h", i, got_edge_q[i],
-                       expected_beat(1'b0, i, 2), got_q[i]));
-      end
+    truncated = tlast_index >= 1 && got_q[tlast_index - 1][63] && got_q[tlast_index - 1][62];
+    sent = truncated ? (tlast_index - 1) / 2 : (tlast_index + 1) / 2;
+    note($sformatf("output stalled %0d cycles after the busy frame's fine last beat, after %0d records",
+                   stall_edge - fine_last_edge, STALL_AFTER / 2));
+    note($sformatf("IRQ_STATUS.TRUNCATED clear at %0d and set at %0d cycles after the fine last beat; %0d of %0d records sent",
+                   last_clear, first_set, sent, busy_beats / 2));
+    note($sformatf("truncated frame report: DETECTIONS %h, RECORDS %h, SEQUENCE_CYCLES %0d (full frame DETECTIONS %h)",
+                   detections, records, perf[15:0], full_detections));
+    if (first_set < 0) begin
+      fail($sformatf("TRUNCATED not raised by %0d cycles after the fine sequence's last beat, when the output was released",
+                     FINE_GAP - RELEASE_LEAD));
+    end else if (first_set < TRUNCATION_DEADLINE - 10) begin
+      fail($sformatf("TRUNCATED raised %0d cycles after the fine sequence's last beat, before the deadline", first_set));
     end
-    if (tlast_index >= 1) begin
-      if (got_q[tlast_index - 1] !== marker_beat(2, 1'b1)) fail($sformatf("truncation marker beat 0 is %h", got_q[tlast_index - 1]));
+    if (status !== 32'h105) fail($sformatf("FRAME_STATUS reads %h after the truncated frame 5", status));
+    if (tlast_index % 2 != 1) fail($sformatf("frame 5 ends on beat %0d, inside a record", tlast_index));
+    if (!truncated) begin
+      fail($sformatf("frame 5 was not truncated: it ended with a detection record after %0d of %0d records", sent, busy_beats / 2));
+    end else begin
+      if (got_q[tlast_index - 1] !== marker_beat(5, 1'b1)) fail($sformatf("truncation marker beat 0 is %h", got_q[tlast_index - 1]));
       if (got_q[tlast_index] !== {1'b1, 64'h0}) fail($sformatf("truncation marker beat 1 is %h", got_q[tlast_index]));
+      if (sent >= busy_beats / 2) fail($sformatf("frame 5 sent all %0d records before its truncation marker", sent));
     end
-    note($sformatf("frame 0 sent %0d of %0d records before its truncation marker", (tlast_index - 1) / 2, kept_beats / 2));
-
-    // Frame 1 exactly
-    end_index = tlast_index + 1 + (out_count - frame0_beats);
-    wait_beats(end_index, 60000, "frame after the truncation");
-    wait_clk(300);
-    if (got_q.size() != end_index) begin
-      fail($sformatf("%0d output beats after the truncated frame, expected %0d", got_q.size() - tlast_index - 1, out_count - frame0_beats));
-    end
-    for (int i = frame0_beats; i < out_count; i++) begin
-      got_index = tlast_index + 1 + i - frame0_beats;
-      if (got_index < got_q.size() && got_q[got_index] !== expected_beat(1'b0, i, 2)) begin
-        fail($sformatf("output beat %0d (file beat %0d): expected %h, got %h", got_index, i,
-                       expected_beat(1'b0, i, 2), got_q[got_index]));
+    for (int i = 0; i < 2 * sent && i < busy_beats; i++) begin
+      if (got_q[i] !== expected_beat(1'b0, busy_first + i, 4) && !(i == tlast_index && !truncated)) begin
+        fail($sformatf("truncated frame beat %0d at cycle %0d: expected %h, got %h", i, got_edge_q[i],
+                       expected_beat(1'b0, busy_first + i, 4), got_q[i]));
+        break;
       end
     end
+    if (records[11:0] != sent) fail($sformatf("truncated frame: PAIRED_COUNT %0d, but %0d records sent", records[11:0], sent));
+    if (detections[27:16] < records[11:0] || detections[27:16] > full_detections[27:16]) begin
+      fail($sformatf("truncated frame: FINE_COUNT %0d outside %0d to %0d", detections[27:16], records[11:0], full_detections[27:16]));
+    end
+    if (detections[11:0] != full_detections[11:0]) begin
+      fail($sformatf("truncated frame: COARSE_COUNT %0d, the full frame's is %0d", detections[11:0], full_detections[11:0]));
+    end
+    if (perf[15:0] > SEQUENCE_CYCLES_GOAL) fail($sformatf("SEQUENCE_CYCLES %0d over %0d in the truncated frame", perf[15:0], SEQUENCE_CYCLES_GOAL));
+
+    // Frame 6 exactly
+    wait_beats(tlast_index + 1 + quiet_beats, 60000, "frame after the truncation");
+    check_frame(tlast_index + 1, 2, 4, "frame 6 after the truncation", end_index);
+    wait_clk(300);
+    if (got_q.size() != end_index) fail($sformatf("%0d output beats after frame 6", got_q.size() - end_index));
 
     apb_read(ADDR_IRQ_STATUS, value);
     if ((value & IRQ_TRUNCATED) == 0) fail($sformatf("IRQ_STATUS.TRUNCATED not set (%h)", value));
-    check_case_regs(1'b0, 2, 2);
+    check_case_regs(1'b0, 4, 4);
+
+    // Frames 1, 2 and 2 again, as frames 7 to 9, at one beat a cycle with the output held low until
+    // frame 8 has been cut. Frame 7 is cut at its deadline and its marker waits at the full FIFO.
+    // Frame 8 then stalls on its first record and is cut at its own deadline without a marker. We take
+    // the end of the input gap after a fine sequence as the cut, because the port accepts the next start
+    // beat into the skid buffer well before the cube is free.
+    apb_read(ADDR_FRAME_COUNT, value);
+    reports_before = value[15:0];
+    clear_irq_status("before the merged truncation");
+    clear_output();
+    gap_q.delete();
+    gap_start_q.delete();
+    ready_mode = READY_LOW;
+    tlast_index = -1;
+    fork
+      begin
+        @(negedge clk);
+        for (int i = frame_starts[1]; i < in_count; i++) offer_beat(i, 1'b0);
+        for (int i = frame_starts[2]; i < in_count; i++) offer_beat(i, 1'b0);
+        s_axis_tvalid = 1'b0;
+      end
+      begin
+        // Frame 7 cut
+        while (gap_q.size() < 2) @(negedge clk);
+        wait_pclk(20);
+        apb_read(ADDR_IRQ_STATUS, value);
+        if ((value & IRQ_TRUNCATED) == 0) fail($sformatf("frame 7 raised no TRUNCATED (IRQ_STATUS %h)", value));
+        apb_write(ADDR_IRQ_STATUS, IRQ_TRUNCATED);
+        apb_read(ADDR_IRQ_STATUS, value);
+        if ((value & IRQ_TRUNCATED) != 0) fail($sformatf("IRQ_STATUS.TRUNCATED still set after clearing (%h)", value));
+
+        // Frame 8 cut, then release
+        while (gap_q.size() < 4) @(negedge clk);
+        ready_mode = READY_HIGH;
+        wait_tlast(0, 2000, tlast_index);
+
+        // The second report can come in a separate handshake after the first has closed, so we allow
+        // 40 pclk cycles after FRAME_DONE before reading the report.
+        irq_status = 0;
+        for (int i = 0; i < 200 && (irq_status & IRQ_FRAME_DONE) == 0; i++) apb_read(ADDR_IRQ_STATUS, irq_status);
+        if ((irq_status & IRQ_FRAME_DONE) == 0) fail("no FRAME_DONE after the merged truncation");
+        wait_pclk(40);
+        apb_read(ADDR_FRAME_STATUS, status);
+        apb_read(ADDR_DETECTIONS, detections);
+        apb_read(ADDR_RECORDS, records);
+        apb_read(ADDR_FRAME_COUNT, value);
+        reports_after = value[15:0];
+        apb_read(ADDR_IRQ_STATUS, irq_status);
+      end
+    join
+
+    // Frame 7's prefix and marker
+    if (tlast_index < 1) return;
+    sent = (tlast_index - 1) / 2;
+    note($sformatf("merged truncation: frames 7 and 8 cut %0d and %0d cycles after their fine last beats, %0d of %0d records of frame 7 sent",
+                   gap_q[1], gap_q[3], sent, busy_beats / 2));
+    note($sformatf("merged truncation: FRAME_STATUS %h, DETECTIONS %h, RECORDS %h, FRAME_COUNT %0d to %0d",
+                   status, detections, records, reports_before, reports_after));
+    if (tlast_index % 2 != 1 || got_q[tlast_index - 1] !== marker_beat(7, 1'b1) || got_q[tlast_index] !== {1'b1, 64'h0}) begin
+      fail($sformatf("frame 7 ends on beat %0d with %h %h, not with its truncation marker", tlast_index,
+                     got_q[tlast_index - 1], got_q[tlast_index]));
+    end
+    for (int i = 0; i < 2 * sent; i++) begin
+      if (got_q[i] !== expected_beat(1'b0, busy_first + i, 6)) begin
+        fail($sformatf("frame 7 beat %0d at cycle %0d: expected %h, got %h", i, got_edge_q[i],
+                       expected_beat(1'b0, busy_first + i, 6), got_q[i]));
+        break;
+      end
+    end
+
+    // Report of frame 8. It comes one cycle after frame 7's, and when the two FRAME_DONE events merge
+    // FRAME_COUNT counts one for both, so we accept one or two.
+    if (status !== 32'h108) fail($sformatf("FRAME_STATUS reads %h after the merged truncation, expected 00000108", status));
+    if (records[11:0] != 0) fail($sformatf("merged truncation: PAIRED_COUNT %0d, frame 8 sent no record", records[11:0]));
+    if (detections[27:16] < records[11:0]) begin
+      fail($sformatf("merged truncation: FINE_COUNT %0d below PAIRED_COUNT %0d", detections[27:16], records[11:0]));
+    end
+    if (reports_after != reports_before + 1 && reports_after != reports_before + 2) begin
+      fail($sformatf("FRAME_COUNT went from %0d to %0d over frames 7 and 8", reports_before, reports_after));
+    end
+    if ((irq_status & IRQ_TRUNCATED) == 0) fail($sformatf("frame 8 raised no TRUNCATED (IRQ_STATUS %h)", irq_status));
+
+    // Frame 9 exactly, after a single marker
+    wait_beats(tlast_index + 1 + quiet_beats, 60000, "frame after the merged truncation");
+    check_frame(tlast_index + 1, 2, 7, "frame 9 after the merged truncation", end_index);
+    wait_clk(300);
+    if (got_q.size() != end_index) fail($sformatf("%0d output beats after frame 9", got_q.size() - end_index));
+    markers = 0;
+    for (int i = 0; i < got_q.size(); i += 2) if (got_q[i][63] && got_q[i][62]) markers++;
+    if (markers != 1) fail($sformatf("%0d truncation markers for frames 7 and 8, expected one", markers));
+    wait_frame_count(reports_after + 1, "frame 9 report");
+    expect_read(ADDR_FRAME_STATUS, 32'h009, "FRAME_STATUS after frame 9");
+  endtask
+
+  // 6. Pairing, with the records at fine bins 126 and 127 checked one by one
+  task automatic test_pairing();
+    int wrapped;
+    int arrived;
+    bit found;
+
+    watchdog_cycles = 300000;
+    run_compare_case("pairing", 60000);
+    wrapped = 0;
+    arrived = 0;
+    for (int i = 0; i + 1 < out_count; i += 2) begin
+      if (out_beats[i][63] || out_beats[i][6:0] < 7'd126) continue;
+      wrapped++;
+      found = 1'b0;
+      for (int j = 0; j + 1 < got_q.size(); j += 2) begin
+        if (got_q[j] === out_beats[i][64:0] && got_q[j + 1] === out_beats[i + 1][64:0]) found = 1'b1;
+      end
+      if (found) begin
+        arrived++;
+      end else begin
+        fail($sformatf("record at fine bin %0d, Doppler %0d (row end) missing", out_beats[i][6:0], out_beats[i][12:7]));
+      end
+    end
+    note($sformatf("%0d of %0d records at fine bins 126 and 127 arrived", arrived, wrapped));
+    if (wrapped == 0) fail("the pairing case has no record at fine bins 126 and 127");
   endtask
 
   // 9 to 11. Cases with their own extra checks
@@ -1529,6 +1865,164 @@ module manakin_rsp_tb;
     status_bit = value[1];
   endtask
 
+  // CONTROL write whose apb_pslverr is the result rather than an error
+  task automatic commit_write(input logic [31:0] data, output logic slverr, input longint start_edge = -1);
+    logic [31:0] rdata;
+    apb_access(1'b1, ADDR_CONTROL, data, rdata, slverr, start_edge, 1'b0);
+  endtask
+
+  // First frame of the config case, compared with variant A or B. CONTROL.COMMIT is read all along. It
+  // must read pending until the frame start and then clear within a few cycles for good.
+  task automatic play_config_frame(input bit use_b, input int frame_number, input bit pending, input string what);
+    int          last;
+    longint      start_pclk;
+    logic [31:0] value;
+
+    last = (frame_starts.size() > 1 ? frame_starts[1] : in_count) - 1;
+    clear_irq_status(what);
+    clear_output();
+    check_queue = 1'b1;
+    for (int i = 0; i < first_frame_beats(use_b); i++) expect_q.push_back(expected_beat(use_b, i, frame_number));
+    fork
+      play_stream(0, last);
+      begin
+        while (beats_accepted == 0) begin
+          apb_read(ADDR_CONTROL, value);
+          if (beats_accepted == 0 && value[0] !== pending) fail($sformatf("%s: CONTROL reads %h before the frame start", what, value));
+        end
+        start_pclk = pclk_edges;
+        if (pending) begin
+          do apb_read(ADDR_CONTROL, value);
+          while (value[0] === 1'b1 && pclk_edges - start_pclk < 40);
+          note($sformatf("%s: CONTROL.COMMIT cleared %0d pclk cycles after the frame start", what, pclk_edges - start_pclk));
+        end
+        repeat (8) begin
+          apb_read(ADDR_CONTROL, value);
+          if (value !== 32'h0) begin
+            fail($sformatf("%s: CONTROL reads %h %0d pclk cycles after the frame start", what, value, pclk_edges - start_pclk));
+            break;
+          end
+        end
+      end
+    join
+    finish_compare(60000, what);
+    apb_read(ADDR_IRQ_STATUS, value);
+    if (((value & IRQ_CONFIG_LOADED) != 0) != pending) fail($sformatf("%s: IRQ_STATUS reads %h", what, value));
+  endtask
+
+  // A fresh clk domain, an open commit and one frame start, then a CONTROL access set up at pclk edge
+  // offset after the start. A read returns whether the request was pending at that edge. A commit
+  // returns its apb_pslverr and whether it left a new request open. The frame stops after its first
+  // beat and the next rst_n drops it.
+  task automatic commit_probe(input int offset, input bit write, output logic seen, output logic slverr,
+                              output logic opened);
+    logic [31:0] value;
+    bit          taken;
+    longint      start_pclk;
+
+    wait_commit_idle();
+    pulse_clk_reset(4);
+    wait_clk(8);
+    apb_write(ADDR_CONTROL, 32'h1);
+    wait_pclk(4);
+
+    // The start beat is taken at the same clk edge after a pclk edge every time
+    @(posedge pclk);
+    @(negedge clk);
+    drive_word(in_beats[0]);
+    hold_until_taken(1'b1, taken);
+    s_axis_tvalid = 1'b0;
+    start_pclk = pclk_edges;
+
+    if (write) begin
+      commit_write(32'h1, slverr, start_pclk + offset);
+      wait_pclk(30);
+      apb_read(ADDR_CONTROL, value);
+      opened = value[0];
+      seen = 1'bx;
+    end else begin
+      apb_access(1'b0, ADDR_CONTROL, 32'h0, value, slverr, start_pclk + offset);
+      seen = value[0];
+      opened = 1'b0;
+    end
+
+    // A request left open is loaded here, so the next probe starts idle
+    if (opened === 1'b1) begin
+      pulse_clk_reset(4);
+      wait_clk(8);
+      drive_word(in_beats[0]);
+      hold_until_taken(1'b1, taken);
+      s_axis_tvalid = 1'b0;
+      wait_commit_idle();
+    end
+  endtask
+
+  // A commit while a request is pending ends with apb_pslverr and has no other effect
+  task automatic test_commit_refusal();
+    logic        slverr;
+    logic        seen;
+    logic        opened;
+    logic        pending [int];
+    int          first_closed;
+    logic [31:0] value;
+
+    load_case("config");
+    if (!has_variant_b) begin
+      fail("the config case has no variant B");
+      return;
+    end
+
+    // COMMIT = 0 with no request pending
+    apb_write(ADDR_CONTROL, 32'h0);
+    expect_read(ADDR_CONTROL, 32'h0, "CONTROL after writing COMMIT = 0");
+
+    // A is committed, B is written, and a second commit is refused
+    apply_config(1'b0, 1'b1);
+    expect_read(ADDR_CONTROL, 32'h1, "CONTROL after committing A");
+    apply_config(1'b1, 1'b0);
+    commit_write(32'h1, slverr);
+    if (slverr !== 1'b1) fail($sformatf("commit while a request is pending completed with apb_pslverr %b, expected 1", slverr));
+    expect_read(ADDR_CONTROL, 32'h1, "CONTROL after the refused commit");
+    commit_write(32'h0, slverr);
+    if (slverr !== 1'b0) fail($sformatf("CONTROL write of COMMIT = 0 while pending completed with apb_pslverr %b", slverr));
+    expect_read(ADDR_CONTROL, 32'h1, "CONTROL after writing COMMIT = 0 while pending");
+    expect_read(ADDR_CFAR_FLOOR, cfg_b_lines[2][31:0], "CFAR_FLOOR written during the request");
+
+    // Frame 1 runs on A, and the refused commit leaves nothing for frame 2
+    play_config_frame(1'b0, 1, 1'b1, "frame after a refused commit");
+    play_config_frame(1'b0, 2, 1'b0, "next frame without a commit");
+
+    // A commit after the handshake has closed is taken and loads B
+    commit_write(32'h1, slverr);
+    if (slverr !== 1'b0) fail("commit with no request pending completed with apb_pslverr 1");
+    expect_read(ADDR_CONTROL, 32'h1, "CONTROL after committing B");
+    wait_clk(40);
+    play_config_frame(1'b1, 3, 1'b1, "frame after a later commit");
+
+    // The refusal is decided at the setup edge, so the pending state and a commit are probed at each
+    // edge around the close of the handshake. They must agree, also where the request closes between
+    // the setup and the access edge.
+    first_closed = -1;
+    for (int offset = 2; offset <= 20; offset++) begin
+      commit_probe(offset, 1'b0, seen, slverr, opened);
+      pending[offset] = seen;
+      if (seen === 1'b0 && first_closed < 0) first_closed = offset;
+      commit_probe(offset, 1'b1, seen, slverr, opened);
+      if (slverr !== pending[offset]) begin
+        fail($sformatf("commit set up %0d pclk edges after the frame start: apb_pslverr %b, but CONTROL.COMMIT read %b at that edge",
+                       offset, slverr, pending[offset]));
+      end
+      if (opened !== !slverr) begin
+        fail($sformatf("commit set up %0d pclk edges after the frame start: apb_pslverr %b, and CONTROL.COMMIT reads %b afterwards",
+                       offset, slverr, opened));
+      end
+    end
+    note($sformatf("the request reads closed from setup edge %0d after the frame start", first_closed));
+    if (first_closed <= 2 || pending[20] !== 1'b0) fail("the commit sweep did not cross the close of the request");
+    pulse_clk_reset(4);
+    wait_clk(8);
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     int          set_offset;
@@ -1538,7 +2032,7 @@ module manakin_rsp_tb;
     logic [11:0] unmapped [5];
     longint      enable_edge;
 
-    watchdog_cycles = 150000;
+    watchdog_cycles = 400000;
 
     // Reset values
     check_apb_reset_values("reset value");
@@ -1646,6 +2140,8 @@ module manakin_rsp_tb;
     end
     apb_write(ADDR_IRQ_ENABLE, 32'h0);
 
+    test_commit_refusal();
+
     // presetn returns every register to reset
     apb_write(ADDR_IRQ_ENABLE, 32'h1F);
     apb_write(ADDR_SCALING, 32'h0);
@@ -1666,7 +2162,7 @@ module manakin_rsp_tb;
       "reset_clk":    test_reset_clk();
       "reset_apb":    test_reset_apb();
       "reset_access": test_reset_access();
-      "pairing":      begin watchdog_cycles = 300000; run_compare_case("pairing", 60000); end
+      "pairing":      test_pairing();
       "cfar_edges":   test_cfar_edges();
       "truncation":   test_truncation();
       "markers":      test_markers();
