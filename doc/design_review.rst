@@ -45,8 +45,8 @@ with the run that produced them.
        is listed at bin 6 only, and its fine detection (key 5) was dropped.
        A quarter of the range positions lose such targets.
      - serious
-     - Pair when \|4 *k* - *f*\| <= 2, with both neighbours on a tie and no
-       wrap at the row end. Each run head keeps two entries.
+     - Pair when \|4 *k* - *f*\| <= 2, with both neighbours on a tie. Each
+       run head keeps two entries. The wrap at the row end came later (S2).
      - Bench run pairing: a target swept through fine bins 4 *k* to
        4 *k* + 3 at 2 dB over the threshold, against the model.
    * - R3
@@ -70,7 +70,7 @@ with the run that produced them.
      - Both channels' words travel with the detection from the CFAR, so the
        cube is free when the CFAR ends. A FIFO of at least 16 records, and a
        truncation of the frame when the next sequence starts while the CFAR
-       still waits.
+       still waits, later replaced by a deadline (S1).
      - Bench run truncation: ``m_axis_tready`` held low across the next
        frame's start, with the drop counted and the stream closed.
    * - R5
@@ -137,3 +137,87 @@ with the run that produced them.
        counts the outer ``clk0`` pins.
      - ``scripts/check_floorplan.tcl`` (macro orientation) and
        ``scripts/clock_report.tcl`` (every ``clk0`` and ``clk1`` pin counted).
+
+Second review
+-------------
+
+A second reading of the plan and the requirements, again with nothing run,
+raised five more cases. All five hold for the plan as written. Each was then
+run on the design as frozen at commit a56ea68, by a new or extended bench run
+or, for S3, by sign-off's timing, before anything was changed. The column
+"Frozen design" gives that result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 15 22 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Frozen design
+     - Fix
+     - Covered by
+   * - S1
+     - The truncation fired only while a start beat waited and the output
+       FIFO was full. With ``m_axis_tready`` low from cell 100 of the fine
+       CFAR until cycle 15,950 after the fine sequence, the CFAR was running
+       again when the next start beat came at 16,000, so about 1,900 cells
+       still held the cube and a real-rate source lost about 120 beats. At
+       one beat per cycle, a brief FIFO-full could cut a frame with over
+       10,000 cycles left.
+     - serious
+     - Failed: the source was held, SEQUENCE_CYCLES read 19,127, and a
+       briefly stalled back-to-back frame was cut after 149 of 172 records.
+     - A deadline. A fine CFAR still running 15,900 cycles after the fine
+       sequence's last beat is truncated, waiting or not. Earlier start beats
+       wait.
+     - Bench run truncation: release at 15,950 with the next frame at the
+       real rate, back-to-back frames with the output ready, and with a
+       brief stall that fills the FIFO.
+   * - S2
+     - Coarse bin 0 is also bin 32, so a target at fine bin 127 peaks at
+       *k* = 0, which the forward-only merge had already passed. Targets at
+       fine bin 127 were always lost, and bin 126 lost one of its two tied
+       partners.
+     - serious
+     - Failed: the pairing run's records at fine bins 126 and 127 were
+       missing or had the wrong fold.
+     - Pair *k* = 0 with *f* = 126 and 127 as 4 *k* = 128. Each merge run
+       keeps the last *k* = 0 entry that it passed.
+     - Bench run pairing: targets at fine bins 126 and 127 with their coarse
+       peaks at *k* = 0, against the model.
+   * - S3
+     - The bank's read data goes unknown after the rising edge at which the
+       wrapper register captures it. A register clocked later than its
+       bank's ``clk1`` can capture corrupt data at any frequency, while the
+       timer saw only the half-cycle setup path.
+     - serious
+     - Failed: bank 2's wrapper registers missed the check by 0.028 ns
+       (ss), 0.066 ns (tt) and 0.058 ns (ff).
+     - The run-time SRAM views carry a zero-delay arc from the rising edge
+       of ``clk1`` to ``dout1``, which the flow repairs and sign-off times.
+     - Sign-off's hold slack at every corner and mode, with those views.
+   * - S4
+     - ``presetn`` alone during an open request clears the request, after
+       which the holding copy follows the registers again, while the clk
+       side may still load it for two clk cycles.
+     - serious
+     - Held: the copy follows only after the synchronized release, at
+       least 50 ns after ``presetn`` falls, and the clk side stops loading
+       within 37.5 ns.
+     - None needed. The specification gives the margin, and an assertion
+       in ``rsp_cdc`` checks that the copy is stable whenever the clk side
+       can load it.
+     - Bench run reset_apb: 17 ``presetn`` pulses, down to 2 ns, swept
+       across a frame start with a commit pending, each frame checked to run
+       on the committed or the previous configuration.
+   * - S5
+     - A second commit while a request was open was ignored without a sign,
+       so the registers read back values that no frame used.
+     - minor
+     - Failed: the second commit completed without ``apb_pslverr``.
+     - The commit is refused with ``apb_pslverr`` and no effect.
+       CONTROL.COMMIT reads 1 while a request is open.
+     - Bench run registers: a second commit while pending, a sweep of
+       commits across the close of a request, and a later commit that
+       loads.

@@ -242,3 +242,15 @@ Both SRAM wrappers register the read data and load that register only in the
 cycle after a read, so both kits give the same read latency and hold the data
 until the next read. On IHP the BIST inputs are tied off and the delay trims
 (``A_DLY``, ``B_DLY``) are tied to 1.
+
+The sky130 SRAM views that the layout and sign-off read are run-time copies
+(``scripts/macro_views.py``). Besides the antenna gate areas and the pin slew
+limit, they add a zero-delay arc from the rising edge of ``clk1`` to
+``dout1``, because the macro's read data goes unknown after that edge. Any
+timing of the block at the top level should use the same copies, or the hold
+check of the wrapper registers against their bank's next read is lost.
+
+Clock gates with more than 24 registers are copied by the layout flow, one
+copy for each group of nearby registers, so the final netlist holds more
+``sdlclkp_4`` cells than the synthesized one. Each copy has the original's
+inputs and its instance name with a numeric suffix.

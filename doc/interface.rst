@@ -294,7 +294,7 @@ long enough and a ramp lasts longer than its transform. A source that sends
 one beat per cycle meets both.
 
 ``s_axis_tready`` depends on ``m_axis_tready`` only in that a full output FIFO
-keeps the cube in use (see the truncation rule below).
+keeps the cube in use, at most until the truncation deadline below.
 
 
 Output stream
@@ -357,13 +357,17 @@ Back-pressure and truncation
 Records wait in an output FIFO of at least 16 records. When it is full,
 pairing and the fine CFAR wait, and the cube stays in use.
 
-If a sequence-start beat that can start a sequence waits at the input while
-the fine CFAR is running and the output FIFO refuses a record, the frame is
-truncated. At the radar's rate the next sequence starts 16,000 cycles after
-the fine one, so this happens only when the output has been held back for a
-long time. A source that sends frames back to back at one beat per cycle with
-the output ready is not truncated: its start beat simply waits until the cube
-is free. A truncation goes as follows:
+The fine CFAR has a deadline. If it has not finished 15,900 clk cycles after
+the input took the fine sequence's last beat, counted as SEQUENCE_CYCLES is
+counted (see `Frame report`_), the frame is truncated. It does not matter
+whether the CFAR is then waiting on a full FIFO or walking, nor whether a
+sequence-start beat is waiting. At the radar's rate the next sequence starts
+16,000 cycles after the fine one, and the cube is free a few cycles after the
+deadline, so a source at that rate is never held, however long
+``m_axis_tready`` stays low. A start beat that comes earlier, as from a source
+that sends one beat per cycle, waits until the cube is free. Nothing else
+truncates a frame, and a coarse sequence is never truncated. A truncation
+goes as follows:
 
 1. The CFAR stops at once and the frame's remaining detections are dropped.
 2. The records already in the FIFO are sent as usual, without ``tlast``.
@@ -377,9 +381,13 @@ is free. A truncation goes as follows:
 
 The records that a truncated frame sends are therefore the first records of
 the full frame, in order, followed by the marker. If a frame is truncated
-while the truncation marker of an earlier frame is still in the FIFO, no
-second marker is added, but that frame's TRUNCATED event and report still
-occur.
+while the truncation marker of an earlier frame still waits to enter the
+output FIFO, no second marker is added, but that frame's TRUNCATED event and
+frame report still occur. Its report follows the earlier frame's by one
+cycle, and its SEQUENCE_CYCLES, RAMP_CYCLES and MARKER_ERRORS read 0, because
+the earlier report covers that time. Up to four frame ends can wait this way
+while the output is stalled. A fifth is lost with its marker or last record
+and its report, which takes a stall of about five frames.
 
 
 Registers
@@ -397,7 +405,8 @@ at the edge that completes the access phase.
 
 Unused bits read 0 and ignore writes. Writes to read-only registers are
 ignored without an error. An access at address 0x030 or above completes with
-``apb_pslverr = 1``, reads 0 and writes nothing.
+``apb_pslverr = 1``, reads 0 and writes nothing. A refused commit (see
+`Configuration and commit`_) also completes with ``apb_pslverr = 1``.
 
 Register map
 ------------
@@ -421,7 +430,7 @@ Register map
      - RW
      - 0x00000000
      - [0] COMMIT. Write 1 to request a configuration load. Reads 1
-       while the request is pending.
+       while the request is pending (commit busy).
    * - 0x008
      - SCALING
      - RW
@@ -506,8 +515,12 @@ later one at the next. The load raises CONFIG_LOADED. CONTROL.COMMIT reads 1
 from the commit until the clk domain's acknowledge has returned after the
 load, a few cycles of each clock after the frame start.
 
-A write of COMMIT = 1 while CONTROL.COMMIT reads 1 is ignored. Writing 0 has
-no effect.
+A write of COMMIT = 1 while CONTROL.COMMIT reads 1 is refused. It completes
+with ``apb_pslverr = 1`` and has no effect, so the registers may then hold
+values that no request carries. Software should wait for CONTROL.COMMIT to
+read 0 and commit again. The refusal is decided at the edge that ends the
+setup phase, together with ``apb_pslverr``, so a request that closes during
+the access phase does not change it. Writing 0 has no effect and no error.
 
 Events and interrupt
 --------------------
@@ -661,8 +674,9 @@ resource, and the outcome.
      - The CFAR and pairing wait, and the cube stays in use. (Coarse
        detections go to the coarse list and do not wait.)
    * - Sequence-start beat and a running fine CFAR
-     - The frame is truncated.
-   * - Second truncation while a truncation marker waits in the FIFO
+     - The beat waits until the CFAR has finished, or until the deadline
+       truncates the frame.
+   * - Second truncation while a truncation marker waits to enter the FIFO
      - No second marker. TRUNCATED and the frame report still occur.
    * - Sequence-start beat and a cube still in use
      - The beat waits at the head of the skid buffer, and
@@ -676,7 +690,7 @@ resource, and the outcome.
        the value is not part of the open request and goes with the next
        commit.
    * - COMMIT write and a pending request
-     - The write is ignored.
+     - The write is refused with ``apb_pslverr`` and has no effect.
    * - Commit in flight and a frame start
      - Loaded at that frame start if it crossed before it, otherwise at the
        next. A frame does not mix two configurations.

@@ -243,8 +243,15 @@ Each step adds a few cycles of pipeline fill and drain (the write-back comes
 reports, with a limit of 16,000. Note that the coarse sequence at 1 lane
 keeps about 9% in hand, and would keep only 480 cycles (3%) if the CFAR
 paused at each row start. The ``make bench-lanes1`` run measures it.
-Pairing and the output run after the fine CFAR but do not hold the cube, so
-they are not in this budget.
+Pairing runs beside the fine CFAR, and the CFAR waits while the merge
+retires a fine detection, which takes about 11 cycles. A fine frame of *N*
+detections therefore holds the cube about 11 *N* cycles longer. The bench
+measured 7,047 cycles for a quiet fine frame at 2 lanes and 8,915 for one of
+178 detections. Against the 15,900-cycle deadline a fine frame finishes at
+2 lanes with up to about 800 detections and at 1 lane with up to about 390.
+A denser frame is truncated even with the output ready, and the bench's
+overflow case (507 fine detections) is truncated at 1 lane. The output runs
+after pairing and does not hold the cube.
 
 
 Radar cube
@@ -531,11 +538,13 @@ entry that has (*d* & 15) = *df* and \|4 *k* - *f*\| <= 2. Ties take both
 neighbours. For example, *f* = 23 pairs only with *k* = 6, and *f* = 22 with
 *k* = 5 or 6.
 
-**No wrap at the row end.** *f* = 127 has no coarse partner, and *f* = 126
-pairs with *k* = 31 only. A wrapped rule would pair them with coarse bin 0,
-which is the zero-beat bin at the near end of the range axis, where the
-transmitter leakage collects, and not a neighbour of the far end. We accept
-losing the last fine bin rather than pairing far targets with it.
+**Wrap at the row end.** The samples are complex, so both spectra are
+circular and coarse bin 0 is also coarse bin 32, at fine bin 128. A target at
+fine bin 127 lies a quarter of a coarse bin below it, and its coarse peak is
+at *k* = 0, not at *k* = 31 (4 x 31 = 124 is three fine bins away). The rule
+therefore also pairs a fine detection with the entry at *k* = 0 when
+\|128 - *f*\| <= 2: *f* = 127 pairs with *k* = 0, and *f* = 126 with *k* = 31
+and *k* = 0. No other fine bin reaches across the wrap (finding S2).
 
 **Fold.** A fine detection without a partner is dropped and counted in
 FINE_COUNT but not in PAIRED_COUNT. Otherwise the partner with the largest
@@ -550,9 +559,11 @@ a four-way merge. Each run keeps its head and the entry after it, because at
 most two entries of one run can match one fine detection (\|4 *k* - *f*\| <=
 2 holds for at most two *k*). A run advances while its key
 (*d* mod 16, 4 *k* + 2) is below (*df*, *f*). Such an entry cannot match this
-or any later fine detection. Each step advances a run or retires a fine
-detection, so a frame takes at most as many steps as there are coarse and
-fine detections together.
+or any later fine detection, except that an entry at *k* = 0 still matches
+*f* = 126 and 127 of its row. Each run therefore keeps the last *k* = 0 entry
+that it passed, with its row, and compares it as 4 *k* = 128. Each step
+advances a run or retires a fine detection, so a frame takes at most as many
+steps as there are coarse and fine detections together.
 
 
 Output and back-pressure
@@ -561,11 +572,15 @@ Output and back-pressure
 Both channels' words of a detection travel with it from the CFAR, so the
 cube is free as soon as the CFAR ends, whatever the output does. Records wait
 in a FIFO of at least 16 records, and when it is full, pairing and the CFAR
-wait. A source at the radar's rate will not start the next sequence until
-16,000 cycles after the fine sequence, so only a long stall of
-``m_axis_tready`` can hold the fine CFAR that long. In that case the frame is
-truncated when the next sequence-start beat arrives, and the input goes on
-(finding R4). ``interface.rst`` gives the exact rule.
+wait. A source at the radar's rate starts the next sequence 16,000 cycles
+after the fine sequence, so the fine CFAR has a deadline just before that. If
+it has not finished 15,900 cycles after the fine sequence's last beat, the
+frame is truncated, whether the CFAR is waiting or walking, and the input goes
+on (findings R4 and S1). A start beat that comes earlier waits. A deadline
+and not the start beat decides, because a late CFAR that is running again
+once the output drains would still hold a real-rate source, while a source
+that sends one beat per cycle would see its frames cut at the first brief
+FIFO-full with most of the gap left. ``interface.rst`` gives the exact rule.
 
 
 Clock-domain crossings
@@ -639,6 +654,16 @@ load held back by the reset could slip into the middle of a frame. After the
 release the holding copy follows the reset registers again. A request that
 was open is cancelled unless already loaded, and events in flight are
 delivered after the release.
+
+The clk side sees the cancelled request only through its synchronizer, so a
+frame start shortly after ``presetn`` falls can still load the holding copy
+(finding S4). The copy is stable until then. ``presetn`` clears req at once,
+and the clk side can load for at most three more clk edges, 37.5 ns, one of
+them for a first stage that resolves late. The copy first follows the
+registers at the third pclk edge after ``presetn`` rises, at least 50 ns after
+it fell, because the synchronized release comes at the second edge and the
+copy's enable includes it. An assertion in ``rsp_cdc`` checks at every clk
+edge at which a load can happen that the copy does not change.
 
 **Both together**, as at power-up, reset everything. The holding copy is then
 unknown until it first follows the registers, a few pclk edges after the
@@ -747,6 +772,22 @@ pins included. The trunk is placed and timed at floorplan, before placement.
 The per-millimetre figures are estimates until the trunk report at floorplan
 and the insertion and skew script after clock tree synthesis measure them.
 
+**Gates and leaves.** Synthesis gives one clock gate to each enable, so a
+gate can clock thousands of registers (the CFAR's step gate has about 2,200),
+and the tree below such a gate took three or four levels after the gate's
+own 0.5 ns. Before the trees are built, each gate with more than 24 registers
+or a spread of more than 250 um is therefore copied, once for each group of
+registers that lie together. Each copy has the gate's inputs, sits at its
+group's centre and hangs on the trunk tap nearest to it. The trees below the
+taps and below the gates are built with clusters of up to 40 sinks and
+250 um. Taps that get no sink at placement are removed.
+
+**Padding.** After routing, every tap is padded on the extracted wires until
+its latest flop comes as close to the latest flop of the block as a pad step
+allows, never past it. Bank and list clock pins, which hang near the roots of
+their trees, are padded to 0.25 ns short of that, which keeps them inside the
+flops' window for the skew without setting the insertion delay.
+
 **Half-cycle read path.** On sky130 a bank's read data leaves ``dout1`` after
 the falling edge of ``clk1`` and is captured by the wrapper register at the
 next rising edge, so the path has half a period. From 6.25 ns we take 0.375 ns
@@ -755,8 +796,22 @@ of the macro's typical view) and the whole 0.6 ns skew budget, which leaves
 about 4.7 ns for the wire and the register's setup. With those we expect
 about 4.4 ns of slack.
 The bank's clock arrival sits directly in this path, so the wrapper registers
-sit at the read edge on the same branch as ``clk1``. The macro has only a
-typical view, so this slack is an estimate.
+sit at the read edge. The macro has only a typical view, so this slack is an
+estimate.
+
+**Read capture.** The macro's read data goes unknown again after the next
+rising edge of ``clk1``, and that is the edge at which the wrapper register
+captures it. The register must therefore capture before its bank starts the
+next read, which is a hold check between the two clock pins with the data's
+way from ``dout1`` to ``D`` in between. The macro's timing view has no arc for
+it, so the layout flow and sign-off read a run-time copy of the view
+(``scripts/macro_views.py``) that adds a zero-delay arc from the rising edge
+of ``clk1`` to ``dout1``. Every wrapper register then gets an ordinary hold
+check against its bank's clock, with OCV and common-path credit, at every
+corner, and hold repair pads the read data where it misses. Zero is the worst
+case for the macro's own output hold, which its view does not give. The
+coarse list macro gets the same arc. The setup side loses what the padding
+adds, and the half-cycle path has room for it.
 
 
 Power grid and IR drop
@@ -808,18 +863,24 @@ that produced them.
 RTL freeze
 ==========
 
-The RTL is frozen at commit cec8f05 ("Insert only valid cells into the CFAR
-window"), the last change to ``rtl/``. In the whole sign-off run recorded in
-``runs/signoff.rst`` the top-level testbench passes all twelve runs on the
-RTL and on both netlists, coverage is 98.5% of lines and 97.9% of branches,
-the mutation check catches 28 of 30 mutants and 20 of 20 in control logic
-(the two survivors change no port), and the final netlist is proved equal to
-the RTL. Any later change to the RTL needs a reason from a report, a review
-finding or a failing test, and its commit names that reason.
+The RTL was frozen at commit cec8f05 ("Insert only valid cells into the CFAR
+window"). It changed once since, at commit 4746759, for the five cases of the
+second review (``doc/design_review.rst``): the truncation deadline, the range
+wrap in pairing, the refused commit, and a frame report for a truncation
+behind a waiting marker, which the new truncation checks found missing. Any
+later change to the RTL needs a reason from a report, a review finding or a
+failing test, and its commit names that reason.
 
-The outline that the measured cell area gives at RTL freeze comes from
+In the whole sign-off run recorded in ``runs/signoff.rst`` the top-level
+testbench passes all twelve runs on the RTL and on both netlists, coverage is
+99.1% of lines and 98.2% of branches, and the mutation check catches 27 of
+30 mutants and 19 of 20 in control logic. The final netlist is proved equal
+to the synthesized one, but the comparison with the RTL leaves 23 registers
+of the pairing merge different, which is open.
+
+The outline follows the measured cell area. At the freeze it came from
 ``runs/layout_closing.rst``: 446,864 um2 of standard cells after placement,
 clock tree and repair, 65,694 um2 of taps and 2,467,020 um2 of macros, so
 45% utilization at 3:2 needs a core of about 6.62 mm2 (3,150 x 2,100 um).
-The core in use is 3,141.8 x 2,094.4 um inside a die of 3,163.88 x
-2,116.16 um.
+After the second review's changes the core is 3,145.48 x 2,097.12 um inside a
+die of 3,167.56 x 2,118.88 um, at 45.41%.

@@ -25,3 +25,8 @@ layout_closing_builder_clusters,eco,1.245,0.00,0.135,,0,,,18e3b50-dirty,conb_1 a
 layout_closing,eco,1.245,0.00,0.135,,0,446864,38595,18e3b50-dirty,conb_1 and and2_0 padded on both sides in every legalizing stage; chains end on reset flops; gated clusters of 40 sinks and 250 um; clk insertion 4.096 skew 0.427 (over 3.5; placement moved central_3 later); 45.28%; final.v equal to the RTL with scan_en low
 signoff_closing,signoff,0.568,,0.133,,0,446864,38595,18e3b50-dirty,layout_closing final.def; slack electrical clocks placement routing antenna pass; clk mean 3.713 skew 0.402 at ss; hold ss 0.470 tt 0.244 ff 0.133; DRC and LVS not run
 signoff,signoff,0.568,0.00,0.133,0,0,446864,38595,d99ab7a,whole sign-off SIGNOFF PASS; DRC 0 LVS clean; clk mean 3.713 skew 0.402 (registers); own clock report insertion 4.096 over 3.5; IR 0.052%; power 101.5 mW
+review_read_capture,signoff,0.568,,-0.058,,,446864,38595,7985316,a56ea68 final layout timed with the SRAM views' rising-edge arc; bank 2 wrapper registers miss hold by 0.028 (ss) 0.066 (tt) 0.058 (ff)
+clock_gates_same_netlist,eco,0.898,0.00,0.118,,,,,7259fb7,a56ea68 netlist; gates split among their registers and hung on the nearest tap; taps padded without overshoot; clk insertion 3.597 skew 0.516 (database read); not kept (netlist superseded)
+clock_gates_builder_clusters,eco,1.076,0.00,0.117,,,,,7259fb7,netlist of 4746759; 396 gate copies; builder's tap clusters; clk insertion 3.826 skew 0.427; not kept
+clock_gates,eco,1.239,0.00,0.111,,0,462647,38925,7259fb7,netlist of 4746759; gate copies and tap trees with clusters of 40 sinks and 250 um; clk insertion 3.543 skew 0.512 (over 3.5 by 0.043); 45.41%
+signoff_review,signoff,1.495,0.00,0.114,0,0,462647,38925,6b38d8f,whole sign-off SIGNOFF FAIL: 28 passed, rtl fails (23 registers of the pairing merge); DRC 0 LVS clean; clk mean 3.040 skew 0.485 (registers); own clock report insertion 3.543 over 3.5; IR 0.052%; power 103.8 mW
