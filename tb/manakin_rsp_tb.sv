@@ -1469,6 +1469,8 @@ module manakin_rsp_tb;
     int          reports_before;
     int          reports_after;
     int          markers;
+    int          queued_from;
+    logic [64:0] busy_expected [$];
 
     watchdog_cycles = 700000;
     load_case("truncation");
@@ -1762,6 +1764,48 @@ module manakin_rsp_tb;
     if (markers != 1) fail($sformatf("%0d truncation markers for frames 7 and 8, expected one", markers));
     wait_frame_count(reports_after + 1, "frame 9 report");
     expect_read(ADDR_FRAME_STATUS, 32'h009, "FRAME_STATUS after frame 9");
+
+    // Frame 1 once more as frame 10, with the output held low until well after three frames of the
+    // empty case (11 to 13) have ended. Frame 10 is cut and its marker waits at the full FIFO, so the
+    // three normal closes queue behind it and frame 13's takes the last of the four slots. Each of
+    // them must still end with a plain marker.
+    clear_output();
+    ready_mode = READY_LOW;
+    play_stream(frame_starts[1], frame_starts[2] - 1);
+    for (int i = 0; i < busy_beats; i++) busy_expected.push_back(expected_beat(1'b0, busy_first + i, 9));
+    load_case("empty");
+    for (int frame = 11; frame <= 13; frame++) play_stream(0, in_count - 1);
+    fine_last_edge = last_accept_edge;
+    while (clk_edges < fine_last_edge + TRUNCATION_DEADLINE + 200) @(negedge clk);
+    ready_mode = READY_HIGH;
+    for (int i = 0; i < 5000 && tlast_count() < 4; i++) @(negedge clk);
+    wait_clk(300);
+
+    tlast_index = first_tlast(0);
+    sent = (tlast_index - 1) / 2;
+    note($sformatf("queued closes: frame 10 sent %0d of %0d records before its marker, %0d beats in all",
+                   sent, busy_beats / 2, got_q.size()));
+    if (tlast_index < 1 || tlast_count() != 4 || got_q.size() != tlast_index + 7) begin
+      fail($sformatf("queued closes: %0d beats with %0d tlast, expected frame 10's prefix and four markers",
+                     got_q.size(), tlast_count()));
+    end else begin
+      if (got_q[tlast_index - 1] !== marker_beat(10, 1'b1) || got_q[tlast_index] !== {1'b1, 64'h0}) begin
+        fail($sformatf("frame 10 ends with %h %h, not with its truncation marker", got_q[tlast_index - 1], got_q[tlast_index]));
+      end
+      for (int i = 0; i < 2 * sent; i++) begin
+        if (got_q[i] !== busy_expected[i]) begin
+          fail($sformatf("frame 10 beat %0d at cycle %0d: expected %h, got %h", i, got_edge_q[i], busy_expected[i], got_q[i]));
+          break;
+        end
+      end
+      for (int frame = 11; frame <= 13; frame++) begin
+        queued_from = tlast_index + 1 + 2 * (frame - 11);
+        if (got_q[queued_from] !== marker_beat(frame, 1'b0) || got_q[queued_from + 1] !== {1'b1, 64'h0}) begin
+          fail($sformatf("empty frame %0d queued behind frame 10 ends with %h %h, not with a plain marker", frame,
+                         got_q[queued_from], got_q[queued_from + 1]));
+        end
+      end
+    end
   endtask
 
   // 6. Pairing, with the records at fine bins 126 and 127 checked one by one
