@@ -1806,6 +1806,20 @@ module manakin_rsp_tb;
         end
       end
     end
+
+    // The four reports come within a few cycles of each other, and whichever FRAME_DONE events
+    // merge, the last report must end up in the report registers. The RTL misses this, so the
+    // check runs only with +report_merge, as a listed miss outside the sign-off runs.
+    if ($test$plusargs("report_merge")) begin
+      logic [31:0] status;
+
+      status = '0;
+      for (int i = 0; i < 200 && status !== 32'h00d; i++) begin
+        wait_clk(20);
+        apb_read(ADDR_FRAME_STATUS, status);
+      end
+      if (status !== 32'h00d) fail($sformatf("FRAME_STATUS reads %h after the queued frames, expected 0000000d", status));
+    end
   endtask
 
   // 6. Pairing, with the records at fine bins 126 and 127 checked one by one
