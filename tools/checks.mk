@@ -84,8 +84,17 @@ check-ihp-bench: $(IHP_NETLIST) tb/manakin_rsp_tb.sv
 	done
 	@python3 scripts/bench_verdict.py $(IHP_LOGS)/bench
 
-.PHONY: checks checks-faults
-checks: check-reset check-scan check-ihp-timing check-streams check-ihp-bench
+# Frame reports drained back to back after a long output stall: the truncation
+# run with its report check, which the RTL misses (signoff/pending)
+check-report-merge: tb/manakin_rsp_tb.sv rtl/files_sky130.f
+	@mkdir -p $(CHECK_DIR)/rtl
+	$(SIM) sim --threads $(CHECK_THREADS) $(SIM_CELLS) -f rtl/files_sky130.f tb/manakin_rsp_tb.sv --top manakin_rsp_tb \
+	  +test=truncation +report_merge +period_ns=12.5 2>&1 | $(CHECK_QUIET) > $(CHECK_DIR)/rtl/report_merge.log
+	@grep -E 'BENCH (PASS|FAIL)' $(CHECK_DIR)/rtl/report_merge.log | tail -1 | sed 's/^/report merge: /'
+	@grep -q 'BENCH PASS' $(CHECK_DIR)/rtl/report_merge.log
+
+.PHONY: checks checks-faults check-report-merge
+checks: check-reset check-scan check-ihp-timing check-streams check-ihp-bench check-report-merge
 
 # Every check once on a faulty copy of its input, where it must give its
 # own failing verdict. The reset check must also name the output whose flop
