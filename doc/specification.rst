@@ -873,8 +873,9 @@ failing test, and its commit names that reason.
 
 In the whole sign-off run recorded in ``runs/signoff.rst`` the top-level
 testbench passes all twelve runs on the RTL and on both netlists, coverage is
-99.1% of lines and 98.2% of branches, and the mutation check catches 27 of
-30 mutants and 19 of 20 in control logic. The final netlist is proved equal
+99.1% of lines and 98.2% of branches, and the mutation check catches 28 of
+30 mutants and 19 of 20 in control logic after a check added for one
+survivor. The final netlist is proved equal
 to the synthesized one, but the comparison with the RTL leaves 23 registers
 of the pairing merge different, which is open.
 

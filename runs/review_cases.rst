@@ -71,6 +71,22 @@ Found on the way
   detections) passes the deadline with the output ready and is truncated, so
   ``make bench-lanes1`` fails its overflow run. It is listed in
   ``signoff/pending``. A faster merge would close it.
+- The whole sign-off run left mutants 19 (the truncated flag of a close that
+  enters the close queue stuck at 1) and 28 (``u_agu.done`` without reset)
+  alive. The truncation run now cuts a frame with the output stalled and
+  queues three frames without detections behind it, which kills mutant 19
+  (``empty frame 13 queued behind frame 10 ends with 0c000001a00000000
+  10000000000000000, not with a plain marker``). Mutant 28 changes no port:
+  ``done`` copies a flop that is reset, and the reset synchronizer always
+  gives it one edge inside the reset, so no ``rst_n`` timing leaves it stale.
+- Polling FRAME_STATUS after those four queued closes drain found frame 12's
+  report where frame 13's belongs, on the RTL and on the IHP netlist. A report
+  that comes after the register file has copied the previous one, but before
+  the acknowledge is back on the clk side, merges into the open FRAME_DONE
+  handshake and is never copied. The check runs as ``make
+  check-report-merge`` and fails. It is listed in ``signoff/pending`` and kept
+  out of the sign-off runs, whose coverage and mutation checks stop on a
+  failing run.
 - With the output ready, the FIFO cannot fill on this design, because pairing
   is slower than the output. The back-to-back check therefore also stalls the
   output briefly, and shows that the FIFO filled by the cube staying busy past

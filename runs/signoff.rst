@@ -95,10 +95,26 @@ in ``signoff/pending``.
 
 Mutant survivors: 17 (``u_cfar.rd_valid`` stuck at 1 during the CFAR, which
 changes no port, as before), 19 (the truncated flag of a close entering the
-close queue) and 28 (``u_agu.done`` without reset).
+close queue) and 28 (``u_agu.done`` without reset). The truncation run then
+gained a check that kills 19 (``runs/review_cases.rst``), and the function
+checks were run again on commit 5def94f (``signoff run ... --only
+lock,design,bench,coverage,mutants,gatesim``): bench, gatesim and coverage
+pass as before, and the mutation check catches 28 of 30 and 19 of 20. Its
+survivors are 17, 28 (which changes no port, since ``done`` copies a reset
+flop and always gets an edge inside the reset) and 104 in control logic
+(``u_pair.close_pop`` stuck at 0 in the shift of the queued closes'
+coarse counts), which needs a check of a queued frame's COARSE_COUNT. Such a
+check reads the reports of frames that drain back to back, where the report
+registers miss a report today (``make check-report-merge``, pending).
+
+The IHP netlist bench in this run's own checks read the testbench while the
+truncation run was being edited and failed on a check that was later taken
+out. ``make check-ihp-bench`` on the committed testbench then passed all
+twelve runs in 582 s.
 
 The project's own checks ran on the same final netlist. The clock report
 reads 3.543 ns insertion (limit 3.5 ns, the open item) and 0.512 ns skew.
-Reset from an unknown state, the scan shift through all eight chains, the IHP
-timing (+3.212 ns at slow_1p08V_125C, no wires), utilization and the floorplan
+Reset from an unknown state, the scan shift through all eight chains, the
+IHP timing (+3.212 ns at slow_1p08V_125C, no wires), the stream comparison
+(114 beats equal cycle for cycle), utilization (45.41%) and the floorplan
 check passed.
