@@ -70,3 +70,10 @@ max = 16000
 [[goal]]
 figure = "bench_ramp_cycles"
 max = 2000
+
+# Outline at 45% utilization with the macros counted, 3:2: a core of about
+# 6.62 mm2 and its ring (die 6.71 mm2 at the frozen RTL).
+[[goal]]
+figure = "die_area_um2"
+min = 6550000
+max = 6900000
