@@ -36,11 +36,103 @@ if {$routed} {
   set spef_file $layout_dir/reports/clocks_[file rootname [file tail $db_file]].spef
   write_spef $spef_file
   read_spef $spef_file
-  report_parasitic_annotation
+  sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 } else {
   estimate_parasitics -placement
 }
 puts "parasitics: [expr {$routed ? "extracted" : "placement estimate"}] from [file tail $db_file]"
+
+# Clock network: every net from a clock port to a register clock pin, back
+# through buffers, inverters, clock gates and padding
+set db_block [ord::get_db_block]
+set clock_nets [dict create]
+proc clock_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    lappend path [list $net $driver]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[$inst getFirstInput] getNet]
+    }
+  }
+  return $path
+}
+foreach pin [all_registers -clock_pins] {
+  foreach step [clock_path [sta::sta_to_db_pin $pin]] {
+    lassign $step net driver
+    if {$driver ne ""} {
+      dict set clock_nets [$net getName] "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    }
+  }
+}
+
+# Extracted wires must reach every clock net. Drivers without parasitics are
+# allowed only off the clock network, where they are unused outputs and tie
+# cells that have no wire.
+if {$routed} {
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    puts "FAIL: the parasitic annotation report could not be read"
+    exit 1
+  }
+  set listed [regexp -all -inline -line {^ (\S+)$} $annotation]
+  set listed [lmap {line name} $listed {set name}]
+  if {[llength $listed] != $unannotated} {
+    puts "FAIL: $unannotated unannotated drivers reported, [llength $listed] listed"
+    exit 1
+  }
+  set clock_drivers [dict values $clock_nets]
+  set missing [lmap name $listed {expr {[lsearch -exact $clock_drivers $name] >= 0 ? $name : [continue]}}]
+  puts "parasitics: [dict size $clock_nets] clock nets, [llength $missing] without parasitics;\
+    $unannotated unannotated drivers in all, off the clock network"
+  if {[llength $missing]} {
+    puts "FAIL: clock nets without parasitics: [join [lrange $missing 0 9] { }]"
+    exit 1
+  }
+}
+
+# Stages from the clock port to one clock pin: cell, fanout, load, slew and
+# arrival at each driver's output, on the edge that reaches the pin rising
+proc stage_table {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set rows {}
+  set edge rise
+  foreach step [clock_path $iterm] {
+    lassign $step net driver
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set name "[$inst getName]/[[$driver getMTerm] getName]"
+    set sta_pin [get_pins $name]
+    sta::with_output_to_variable net_report { report_net -digits 3 [$net getName] }
+    set load ""
+    regexp {Total capacitance: *([0-9.]+)} $net_report -> load
+    set sinks [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? 1 : [continue]}}]]
+    set master [[$inst getMaster] getName]
+    lappend rows [format "       %-44s %-26s %4d %7s %7.3f %8.3f" [$inst getName] \
+      [string map {sky130_fd_sc_hd__ {}} $master] $sinks $load \
+      [get_property $sta_pin slew_max] [get_property $sta_pin arrival_max_$edge]]
+    if {[string match *inv* $master]} {
+      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    }
+  }
+  puts [format "       %-44s %-26s %4s %7s %7s %8s" stage cell sinks load_pf slew_ns late_ns]
+  foreach row [lreverse $rows] {
+    puts $row
+  }
+}
 
 # Arrivals are the late rising edge with the SDC's derates, counted from the
 # clock port and so including its driving cell.
@@ -94,6 +186,7 @@ foreach clock [all_clocks] {
     [lindex $earliest 0] $mean $insertion $skew $slew $result]
   puts "       earliest [lindex $earliest 1]"
   puts "       latest   [lindex $latest 1]"
+  stage_table [get_pins [lindex $latest 1]]
   if {[llength $problems]} {
     incr failures
   }
