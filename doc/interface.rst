@@ -548,11 +548,13 @@ Events and interrupt
 An event crosses from clk to pclk by a handshake and sets its IRQ_STATUS
 bit within 8 pclk cycles. The time is counted from the event, or from the
 release of ``presetn`` if the event occurs during that reset, or from the
-close of the previous handshake of the same kind. An event that occurs
-before the pclk domain has taken the previous event of its kind merges with
-it and sets the bit once. One that occurs later is held and delivered after
-the handshake has closed. Events of one kind that are more than 16 pclk
-cycles apart are delivered separately.
+close of the previous handshake of the same kind. An event that occurs while
+the handshake of its kind is open is held and delivered by a new handshake
+after that one has closed. The handshake is open from the clk edge that
+raises its request until the clk domain has seen the acknowledge fall, which
+takes up to 8 pclk and 8 clk cycles (300 ns at 40 and 80 MHz). Events that
+are held together are delivered once and set the bit once. Events of one kind
+that are more than 16 pclk cycles apart are delivered separately.
 
 Writing 1 to a bit clears it. When an event sets a bit at the same edge at
 which a write clears it, the bit stays set.
@@ -568,9 +570,7 @@ At each frame end the clk domain takes a report of the frame, and the report
 registers (FRAME_COUNT to FRAME_STATUS) take it over at the pclk edge that
 sets IRQ_STATUS.FRAME_DONE, all at that edge. FRAME_COUNT counts up by one at
 the same edge. Software should read the report after FRAME_DONE is set and
-before the next frame ends, since a later report replaces it. A report whose
-FRAME_DONE merged with an earlier one replaces that one, and FRAME_COUNT then
-counts one for both.
+before the next frame ends, since a later report replaces it.
 
 .. list-table::
    :header-rows: 1
@@ -607,6 +607,15 @@ In a truncated frame FINE_COUNT counts the fine detections passed to pairing
 before the stop, so it is at least PAIRED_COUNT and at most the full frame's
 count. The specification's limits are SEQUENCE_CYCLES at most 16,000 and
 RAMP_CYCLES at most 2,000 at the radar's rate.
+
+A frame that ends while the FRAME_DONE handshake of an earlier one is open
+has its report held back with its event. If further frames end before that
+handshake closes, only the newest report is kept, and the registers take it
+with the next handshake. FRAME_COUNT counts one for every report that the
+registers take, so it counts one for all the reports that were held together.
+For example, when the closes of frames 10 to 13 leave the close queue within
+a few cycles of each other, the registers take frame 10's report and then
+frame 13's, and FRAME_COUNT counts up by two.
 
 
 Resets
@@ -697,7 +706,12 @@ resource, and the outcome.
    * - Event setting an IRQ_STATUS bit and a write clearing it, same edge
      - The bit stays set.
    * - Event and an open handshake of the same kind
-     - Merged into the open handshake. The bit is set once.
+     - Held and delivered after the open handshake has closed. Events held
+       together set the bit once.
+   * - Frame end and an open FRAME_DONE handshake
+     - The report is held back with its event, and a later report replaces
+       it. The registers take the newest after the open handshake has
+       closed.
    * - Frame report and an APB read of the report registers
      - The report registers all change at one edge. A read returns the
        value before its setup-phase edge.

@@ -614,19 +614,28 @@ registers' reset values, and a frame uses it for all its processing.
 CONFIG_LOADED each have a four-phase handshake. The clk side raises a level,
 the pclk side sets the IRQ_STATUS bit at the synchronized rising edge and
 raises its acknowledge, and both return to zero in turn. An event that comes
-before the pclk side has answered merges into the open handshake. One that
-comes after the answer is kept and sent once the handshake has closed. The
-pclk side's synchronizers and acknowledges are not cleared by ``presetn``, so
-an event already taken is not taken again after the reset, and one still in
-flight arrives after the release.
+while the handshake is open, even before the pclk side has answered, is kept
+and sent with a new handshake once the open one has closed. The clk side
+cannot tell whether the pclk side has already taken the open event until the
+acknowledge arrives, so an event is never merged into an open handshake.
+Events kept during one handshake go out together. The pclk side's
+synchronizers and acknowledges are not cleared by ``presetn``, so an event
+already taken is not taken again after the reset, and one still in flight
+arrives after the release.
 
 **Frame report.** At a frame end the clk side takes a snapshot of the counts,
-the frame number and the truncated flag and raises FRAME_DONE. The pclk side
-copies the snapshot at the edge that sets the status bit. The snapshot holds
-until the next frame end, and frames are thousands of cycles apart, so it is
-stable while it is copied. The exception is ``presetn`` held across a frame
-end and released within a few cycles of the next one, in which case the copy
-can mix the two reports.
+the frame number and the truncated flag (89 bits) and raises FRAME_DONE. The
+pclk side does not read the snapshot itself, because frame closes that drain
+back to back from the pairing close queue change it every few cycles.
+Instead, ``rsp_cdc`` loads a report hold from the snapshot at the clk edge
+that raises a FRAME_DONE request, and the pclk side copies the hold at the
+edge that sets the status bit. The hold changes only when a new FRAME_DONE
+handshake opens, so, like the configuration's holding copy, it is stable from
+two pclk edges before the copy until the handshake has closed, also when
+``presetn`` delays the copy. A frame that ends during the handshake leaves
+its report in the snapshot, where a later one replaces it, and the newest
+goes out with the next handshake. FRAME_COUNT therefore counts the reports
+that cross, not the frames.
 
 
 Resets

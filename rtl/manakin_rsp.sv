@@ -401,6 +401,14 @@ module manakin_rsp #(
   logic        commit;
   logic        commit_pending;
   logic [4:0]  event_arrived;
+  logic [11:0] held_coarse_count;
+  logic [11:0] held_fine_count;
+  logic [11:0] held_paired_count;
+  logic [11:0] held_marker_errors;
+  logic [15:0] held_sequence_cycles;
+  logic [15:0] held_ramp_cycles;
+  logic [7:0]  held_frame_number;
+  logic        held_truncated;
 
   rsp_regs u_regs (
     .pclk                   (pclk),
@@ -423,19 +431,19 @@ module manakin_rsp #(
     .commit                 (commit),
     .commit_pending         (commit_pending),
     .event_arrived          (event_arrived),
-    .report_coarse_count    (report_coarse_count),
-    .report_fine_count      (report_fine_count),
-    .report_paired_count    (report_paired_count),
-    .report_marker_errors   (report_marker_errors),
-    .report_sequence_cycles (report_sequence_cycles),
-    .report_ramp_cycles     (report_ramp_cycles),
-    .report_frame_number    (report_frame_number),
-    .report_truncated       (report_truncated)
+    .report_coarse_count    (held_coarse_count),
+    .report_fine_count      (held_fine_count),
+    .report_paired_count    (held_paired_count),
+    .report_marker_errors   (held_marker_errors),
+    .report_sequence_cycles (held_sequence_cycles),
+    .report_ramp_cycles     (held_ramp_cycles),
+    .report_frame_number    (held_frame_number),
+    .report_truncated       (held_truncated)
   );
 
-  // Clock-domain crossing. The report snapshot goes straight to the register
-  // file, which copies it when FRAME_DONE arrives. It changes only at the next
-  // frame end, thousands of cycles after that handshake has closed.
+  // Clock-domain crossing. The register file copies the frame report from a
+  // hold in u_cdc, not from the snapshot, because frame closes that drain back
+  // to back from the close queue change the snapshot within a few cycles.
   rsp_cdc u_cdc (
     .clk                 (clk),
     .rst_n               (rst_sync_n),
@@ -458,7 +466,11 @@ module manakin_rsp #(
     .event_frame_done    (event_frame_done),
     .event_marker_error  (event_marker_error),
     .event_list_overflow (event_list_overflow),
-    .event_truncated     (event_truncated)
+    .event_truncated     (event_truncated),
+    .report              ({report_truncated, report_frame_number, report_ramp_cycles, report_sequence_cycles,
+                           report_marker_errors, report_paired_count, report_fine_count, report_coarse_count}),
+    .report_hold         ({held_truncated, held_frame_number, held_ramp_cycles, held_sequence_cycles,
+                           held_marker_errors, held_paired_count, held_fine_count, held_coarse_count})
   );
 
 endmodule

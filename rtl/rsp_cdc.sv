@@ -2,8 +2,10 @@
 // Configuration goes through a holding copy that follows the registers while
 // no request is open, and a four-phase request that the clk side answers only
 // at a frame start, by loading its shadow. Events come back through one
-// four-phase handshake each. Synchronizers and handshake state that must
-// survive the other domain's reset are not reset by their own domain's reset.
+// four-phase handshake each, and the frame report through a hold that only the
+// opening of a FRAME_DONE handshake loads. Synchronizers and handshake state
+// that must survive the other domain's reset are not reset by their own
+// domain's reset.
 module rsp_cdc (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,7 +30,9 @@ module rsp_cdc (
   input  logic        event_frame_done,
   input  logic        event_marker_error,
   input  logic        event_list_overflow,
-  input  logic        event_truncated
+  input  logic        event_truncated,
+  input  logic [88:0] report,
+  output logic [88:0] report_hold
 );
 
   localparam int EVENTS = 5;
@@ -147,12 +151,13 @@ module rsp_cdc (
     end
   end
 
-  // Event handshakes, clk side. An event during an open request merges into
-  // it. One that comes after the pclk side has answered is kept and sent once
-  // the handshake has closed.
+  // Event handshakes, clk side. An event while its handshake is open is kept
+  // and sent with a new handshake once the open one has closed. It must not
+  // merge into the open one, because the pclk side may already have taken it.
   logic [EVENTS-1:0] event_in;
   logic [EVENTS-1:0] event_request;
   logic [EVENTS-1:0] event_waiting;
+  logic [EVENTS-1:0] event_launch;
   logic [EVENTS-1:0] event_ack;
   logic [EVENTS-1:0] event_ack_clk;
   logic [EVENTS-1:0] event_request_pclk;
@@ -182,18 +187,20 @@ module rsp_cdc (
       .q     (event_ack_clk[index])
     );
 
+    assign event_launch[index] = events_settled & ~event_request[index] & ~event_ack_clk[index];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         event_request[index] <= 1'b0;
         event_waiting[index] <= 1'b0;
-      end else if (events_settled & ~event_request[index] & ~event_ack_clk[index]) begin
+      end else if (event_launch[index]) begin
         event_request[index] <= event_in[index] | event_waiting[index];
         event_waiting[index] <= 1'b0;
       end else begin
         if (event_request[index] & event_ack_clk[index]) begin
           event_request[index] <= 1'b0;
         end
-        if (event_in[index] & (event_ack_clk[index] | ~events_settled)) begin
+        if (event_in[index]) begin
           event_waiting[index] <= 1'b1;
         end
       end
@@ -218,5 +225,23 @@ module rsp_cdc (
 
     assign event_arrived[index] = presetn & event_request_pclk[index] & ~event_ack[index];
   end
+
+  // Frame report hold, loaded from the snapshot when a FRAME_DONE handshake
+  // opens and stable until it has closed, so the register file can copy it
+  // without synchronizers. Reports that end meanwhile wait in the snapshot,
+  // where the newest replaces the others. The hold has no reset, so that
+  // rst_n cannot change it during a copy.
+  logic report_load;
+
+  assign report_load = event_launch[0] & (event_in[0] | event_waiting[0]);
+
+  always_ff @(posedge clk) begin
+    if (report_load) begin
+      report_hold <= report;
+    end
+  end
+
+  report_hold_stable : assert property (@(posedge clk) disable iff (!rst_n)
+    event_request[0] |=> $stable(report_hold));
 
 endmodule

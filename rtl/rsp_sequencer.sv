@@ -310,8 +310,8 @@ module rsp_sequencer (
     end
   end
 
-  // Frame report. The snapshot has no reset: the register file copies it only
-  // when FRAME_DONE arrives, and a clk reset must not change it during a copy.
+  // Frame report. The snapshot has no reset, because it is read only when a
+  // FRAME_DONE handshake opens, and a frame end has loaded it by then.
   always_ff @(posedge clk) begin
     if (pair_done) begin
       report_coarse_count <= pair_coarse_count;

@@ -91,8 +91,8 @@ reason = "asynchronous resets, released through rsp_reset_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_sequencer.report_*"]
-reason = "frame report snapshot, held from its frame end until the next; copied on the synchronized FRAME_DONE"
+from = ["u_cdc.report_hold"]
+reason = "frame report hold, loaded only as a FRAME_DONE request rises and still until that handshake has closed; copied on the synchronized FRAME_DONE"
 
 [[crossing]]
 scheme = "qualified"
