@@ -85,7 +85,7 @@ check-ihp-bench: $(IHP_NETLIST) tb/manakin_rsp_tb.sv
 	@python3 scripts/bench_verdict.py $(IHP_LOGS)/bench
 
 # Frame reports drained back to back after a long output stall: the truncation
-# run with its report check, which the RTL misses (signoff/pending)
+# run with its report check, which the sign-off runs leave out
 check-report-merge: tb/manakin_rsp_tb.sv rtl/files_sky130.f
 	@mkdir -p $(CHECK_DIR)/rtl
 	$(SIM) sim --threads $(CHECK_THREADS) $(SIM_CELLS) -f rtl/files_sky130.f tb/manakin_rsp_tb.sv --top manakin_rsp_tb \
