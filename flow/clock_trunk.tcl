@@ -122,15 +122,20 @@ proc legal_place {inst x y} {
 set parity [dict create]
 
 proc add_inverter {input x y name} {
-  set inst [odb::dbInst_create $::block $::inverter $name]
+  return [add_cell $::inverter $input $x $y $name]
+}
+
+proc add_cell {master input x y name} {
+  set inst [odb::dbInst_create $::block $master $name]
   set output [odb::dbNet_create $::block $name]
   [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
+  [$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]] connect $output
   $output setSigType CLOCK
   legal_place $inst [expr {int(round($x * $::dbu))}] [expr {int(round($y * $::dbu))}]
   lappend ::trunk_insts $inst
   lappend ::trunk_nets $output
-  dict set ::parity $output [expr {1 - [dict get $::parity $input]}]
+  set inverting [string match *inv* [$master getName]]
+  dict set ::parity $output [expr {$inverting ? 1 - [dict get $::parity $input] : [dict get $::parity $input]}]
   return $output
 }
 
@@ -175,13 +180,29 @@ proc net_at {stages distance} {
 # A branch starts with a stage at its first point, so its parent net only
 # gains a short stub, and then has a stage every trunk_step or less. Taps are
 # given as distances along the branch; each hangs on the net that passes it.
-proc branch {input path tap_list} {
+# A run can also be cut at given distances: a new stage starts just past each
+# cut, so that a branch taken there hangs on the end of the stage before it
+# and not on one more stage. A stretch up to trunk_reach long between cuts
+# takes one stage.
+set trunk_reach 1600.0
+proc branch {input path tap_list {cuts {}}} {
   set length [path_length $path]
-  set count [expr {max(1, int(ceil($length / $::trunk_step)))}]
+  set starts {}
+  set begin 0.0
+  foreach end [concat [lsort -real $cuts] $length] {
+    set span [expr {$end - $begin}]
+    if {$span <= 0} {
+      continue
+    }
+    set count [expr {$span <= $::trunk_reach ? 1 : int(ceil($span / $::trunk_step))}]
+    for {set i 0} {$i < $count} {incr i} {
+      lappend starts [expr {$begin + $span * $i / $count}]
+    }
+    set begin $end
+  }
   set stages {}
   set net $input
-  for {set i 0} {$i < $count} {incr i} {
-    set distance [expr {$length * $i / $count}]
+  foreach distance $starts {
     lassign [point_at $path $distance] x y
     set net [add_inverter $net $x $y clk_trunk_[incr ::stage]]
     lappend stages $distance $net
@@ -193,15 +214,19 @@ proc branch {input path tap_list} {
   return $stages
 }
 
-# A tap has an inverter or a pair of its own, so that the leaf tree under it
-# loads no trunk net and sees the clock in phase.
+# A tap has a front cell and an inverter, so that the tap inverters that the
+# clock tree stage adds beside it load the front net and not the trunk. The
+# tap net carries the inverted clock, because each leaf below it is one
+# inverter. The front is an inverter where the trunk net is inverted, and a
+# clkbuf_16 where it is not; its input is a fifth of a clkinv_16's. With the
+# added tap inverters on the trunk, the west branch's first stage drove
+# 1.3 pF at 1.4 ns slew.
+set buffer [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set taps {}
 proc tap {input x y name} {
-  if {[dict get $::parity $input] == 0} {
-    set input [add_inverter $input $x $y clk_tap_${name}_a]
-    set x [expr {$x + 12}]
-  }
-  set net [add_inverter $input $x $y clk_tap_$name]
+  set master [expr {[dict get $::parity $input] == 1 ? $::inverter : $::buffer}]
+  set input [add_cell $master $input $x $y clk_tap_${name}_a]
+  set net [add_cell $::inverter $input [expr {$x + 12}] $y clk_tap_$name]
   lappend ::taps $name $net
   return $net
 }
@@ -220,25 +245,38 @@ set to_strip [expr {$strip_x - $pin_x}]
 set main [branch $clk_net $main_path [list \
   east_0 [expr {$to_strip + 16}] \
   east_2 [expr {$to_strip + [lindex $channel_mid 2] - $trunk_y}] \
-  east_4 $main_length]]
+  east_4 $main_length] \
+  [list [expr {$west_branch_x - $pin_x + 1}] [expr {$central_x - $pin_x + 1}] [expr {$to_strip + 1}]]]
 
 set input_y [expr {$core_y0 + 0.25 * ($core_y1 - $core_y0)}]
 branch [net_at $main [expr {$input_x - $pin_x}]] \
   [list $input_x [expr {$trunk_y + 8}] $input_x $input_y] \
   [list west_input [expr {$input_y - $trunk_y - 8}]]
 
+# Taps along the west and central branches stand tap_pitch apart, so that
+# no tap inverter pair serves more than a few hundred clock sinks. With taps
+# only at the channels, the central_3 pair drove 16 tap inverters at 0.8 pF.
+set tap_pitch 250.0
+proc taps_along {prefix length} {
+  set tap_list {}
+  set count [expr {int(ceil(($length - 8) / $::tap_pitch))}]
+  for {set k 0} {$k <= $count} {incr k} {
+    lappend tap_list ${prefix}_$k [expr {8 + ($length - 8) * $k / $count}]
+  }
+  return $tap_list
+}
+
 set west_top [lindex $channel_mid 3]
+set west_length [expr {$west_top - $trunk_y - 8}]
 branch [net_at $main [expr {$west_branch_x - $pin_x}]] \
   [list $west_branch_x [expr {$trunk_y + 8}] $west_branch_x $west_top] \
-  [list west_south [expr {[lindex $channel_mid 1] - $trunk_y - 8}] \
-    west_north [expr {$west_top - $trunk_y - 8}]]
+  [taps_along west $west_length]
 
-set central_taps [list central_0 8]
-for {set k 1} {$k < 5} {incr k} {
-  lappend central_taps central_$k [expr {[lindex $channel_mid $k] - $trunk_y - 8}]
-}
+set central_length [expr {[lindex $channel_mid 4] - $trunk_y - 8}]
 branch [net_at $main [expr {$central_x - $pin_x}]] \
-  [list $central_x [expr {$trunk_y + 8}] $central_x [lindex $channel_mid 4]] $central_taps
+  [list $central_x [expr {$trunk_y + 8}] $central_x [lindex $channel_mid 4]] \
+  [taps_along central $central_length] \
+  [list [expr {[lindex $channel_mid 3] - $trunk_y + 20}]]
 
 puts "clock trunk: [llength $trunk_insts] inverters, [expr {[llength $taps] / 2}] taps"
 
@@ -254,8 +292,7 @@ save_stage 1_trunk
 
 # Timing at floorplan
 # The sinks are taken off the clock pin in this session only, and each tap is
-# loaded with the root of its leaf tree (about eight clkbuf_16 and 300 um of
-# wire). Wires are estimated at the layers' own width, which leaves the
+# loaded as by about eight leaf inverters and 300 um of wire. Wires are estimated at the layers' own width, which leaves the
 # double-width trunk some margin.
 foreach iterm [$clk_net getITerms] {
   if {[lsearch -exact $trunk_insts [$iterm getInst]] < 0} {
@@ -275,7 +312,13 @@ estimate_parasitics -placement
 # puts outside it is left out (taken at the first stage's input, 10 um away).
 proc late_rise {pin} {
   sta::with_output_to_variable arrivals { report_arrival -digits 3 $pin }
-  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $arrivals -> late]} {
+  # An inverted net shows the rising clock edge as a fall.
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+) f ([-0-9.]+):([-0-9.]+)} $arrivals -> \
+    rise_early rise_late fall_early fall_late]} {
+    error "clock trunk: no arrival at [get_full_name $pin]"
+  }
+  set late [expr {[string is double -strict $rise_late] ? $rise_late : $fall_late}]
+  if {![string is double -strict $late]} {
     error "clock trunk: no arrival at [get_full_name $pin]"
   }
   return $late

@@ -24,12 +24,38 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Groups of sinks by halving the longer side
+proc bisect {items limit span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] == 1 || ([llength $items] <= $limit && $width + $height <= $span)} {
+    return [list $items]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [bisect [lrange $sorted $half end] $limit $span]]
+}
+proc centre {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
 # Clock gates split among their registers
 # A gate with many registers got three or four tree levels of its own below it,
 # and those set the clk insertion. Such a gate is cloned for each group of at
 # most gate_group registers within gate_span, and each copy is placed at its
 # group's centre and hangs on the tap nearest to it, as the registers did at
 # placement. A clone has the gate's inputs, so every register keeps its enable.
+# The groups are small enough for the gate to drive its registers with no tree
+# below it, which saves the two inverter levels that the builder put there.
 set tap_points {}
 dict for {name net} $taps {
   set box [[$block findInst clk_tap_$name] getBBox]
@@ -48,21 +74,8 @@ proc nearest_tap {x y} {
   return $best
 }
 
-set gate_group 24
-set gate_span [expr {250 * [$block getDbUnitsPerMicron]}]
-proc sink_groups {sinks} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] == 1 || ([llength $sinks] <= $::gate_group && $width + $height <= $::gate_span)} {
-    return [list $sinks]
-  }
-  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
-}
-
+set gate_group 8
+set gate_span [expr {100 * [$block getDbUnitsPerMicron]}]
 set clones {}
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -73,7 +86,7 @@ foreach gate $gates {
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  set groups [sink_groups $sinks]
+  set groups [bisect $sinks $gate_group $gate_span]
   if {[llength $groups] == 1} {
     continue
   }
@@ -121,34 +134,105 @@ puts "cts: [llength $clones] clock gate clones"
 lappend gates {*}$clones
 detailed_placement
 
-# Gated trees first
-# The builder then sees each gate's own tree as insertion delay and puts the
-# gates near the root of their tap's tree. Built in one call with the taps,
-# the gated branches came 1.8 ns after the other registers.
-set gated_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
-clock_tree_synthesis -clk_nets $gated_nets -max_slew 0.2 \
-  -sink_clustering_size 40 -sink_clustering_max_diameter 250
+# Leaves and tap inverters
+# Below each tap one level of clkinv_8 leaves drives the sinks, with no tree
+# builder in between. The builder's own trees put two or three buffer levels
+# there, buf_1 and clkbuf_1 among them, and a buffer at the slow corner takes
+# 0.4 to 0.6 ns where a clock inverter takes 0.25 to 0.35. Gate copies,
+# registers and SRAM clock pins get leaves of their own, because the registers
+# behind a gate come about 0.45 ns later, and post-route padding then delays
+# the early leaves alone. A tap inverter drives at most tap_leaves leaves, so
+# a tap with more gets more inverters on the same input, each at the centre
+# of its leaves.
+set leaf_size 16
+set leaf_span [expr {250 * [$block getDbUnitsPerMicron]}]
+set tap_leaves 12
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
+set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+proc add_driver {master name input items} {
+  set inst [odb::dbInst_create $::block $master $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  lassign [centre $items] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+set leaf_count 0
+set tap_count 0
+dict for {tap tap_net} $taps {
+  set kinds [dict create gate {} register {} macro {}]
+  foreach iterm [$tap_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set kind macro
+      set box [$iterm getBBox]
+    } elseif {[string match *__sdlclkp_* [$master getName]]} {
+      set kind gate
+      set box [$inst getBBox]
+    } else {
+      set kind register
+      set box [$inst getBBox]
+    }
+    dict lappend kinds $kind [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set leaves {}
+  dict for {kind sinks} $kinds {
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    foreach group [expr {$kind eq "macro" ? [lmap sink $sinks {list $sink}] : [bisect $sinks $leaf_size $leaf_span]}] {
+      lappend leaves [list $group {*}[centre $group]]
+    }
+  }
+  set tap_inst [$block findInst clk_tap_$tap]
+  set tap_input [[$tap_inst findITerm A] getNet]
+  set index 0
+  foreach tap_group [bisect $leaves $tap_leaves [expr {100000 * [$block getDbUnitsPerMicron]}]] {
+    if {$index == 0} {
+      set net $tap_net
+    } else {
+      set net [add_driver $tap_master clk_tap_${tap}_$index $tap_input $tap_group]
+      [$block findInst clk_tap_${tap}_$index] setDoNotTouch 1
+      incr tap_count
+    }
+    foreach leaf $tap_group {
+      set group [lindex $leaf 0]
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+      }
+      set leaf_net [add_driver $leaf_master clk_leaf_${tap}_[incr leaf_count] $net $group]
+      foreach sink $group {
+        [lindex $sink 0] connect $leaf_net
+      }
+    }
+    incr index
+  }
+}
+puts "cts: $leaf_count leaves, $tap_count more tap inverters"
 
-# Tap trees and pclk
-# With the gates split, a tap clocks a hundred or more gates spread over its
-# region, and the builder's own clusters gave it four levels. Clusters as wide
-# as the gated trees' took the latest tap's sinks 0.28 ns earlier.
-set tree_nets [lmap net [dict values $taps] {$net getName}]
-lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
-clock_tree_synthesis -clk_nets $tree_nets -max_slew 0.2 \
+# Repair must not size a gate down: with eight registers a smaller gate
+# would break the typical clock-pin slew limit of 150 ps.
+foreach gate $gates {
+  $gate setDoNotTouch 1
+}
+detailed_placement
+
+# pclk
+clock_tree_synthesis -clk_nets [[[$block findBTerm pclk] getNet] getName] -max_slew 0.2 \
   -sink_clustering_size 40 -sink_clustering_max_diameter 250
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Tap of a clock pin, back through the tree, the gates and the padding
-set tap_cache [dict create]
-proc tap_of {net} {
-  set start [$net getName]
-  if {[dict exists $::tap_cache $start]} {
-    return [dict get $::tap_cache $start]
-  }
-  set tap ""
-  for {set depth 0} {$depth < 32 && $tap eq ""} {incr depth} {
+# Leaf of a clock pin, back through the gates and the padding
+proc leaf_of {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -156,64 +240,60 @@ proc tap_of {net} {
       }
     }
     if {$driver eq ""} {
-      set tap port
-      break
+      return ""
     }
-    set name [$driver getName]
-    if {[string match clk_tap_* $name] && ![string match *_a $name]} {
-      set tap [string range $name 8 end]
-    } elseif {[string match *__sdlclkp_* [[$driver getMaster] getName]]} {
-      set net [[$driver findITerm CLK] getNet]
-    } else {
-      set net [[$driver getFirstInput] getNet]
+    if {[string match clk_leaf_* [$driver getName]]} {
+      return [$driver getName]
     }
+    if {![string match *__sdlclkp_* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm CLK] getNet]
   }
-  dict set ::tap_cache $start $tap
-  return $tap
+  return ""
 }
 
-# Latest clk arrival at the slow corner under each tap, flops and macros alike
-proc tap_arrivals {} {
+# Latest clk arrival at the slow corner under each leaf
+proc leaf_arrivals {} {
   set late [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set tap [tap_of [$iterm getNet]]
-    if {$tap eq "port"} {
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set leaf [leaf_of [[sta::sta_to_db_pin $pin] getNet]]
+    if {$leaf eq ""} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
-    if {![dict exists $late $tap] || $arrival > [dict get $late $tap]} {
-      dict set late $tap $arrival
+    if {![dict exists $late $leaf] || $arrival > [dict get $late $leaf]} {
+      dict set late $leaf $arrival
     }
   }
   return $late
 }
 
-# Tap padding
-# The trunk reaches its taps between 0.9 and 2.1 ns, so the early taps get
-# delay cells in front of their tap inverter until their latest sink comes
-# within a step of the latest sink of the block. In front of the inverter
-# each cell drives one clkinv_16 input, so its delay is known.
-set pad_cells {{1.15 sky130_fd_sc_hd__clkdlybuf4s50_2} {0.3 sky130_fd_sc_hd__clkdlybuf4s15_2} {0.15 sky130_fd_sc_hd__clkbuf_2}}
+# Leaf padding
+# The trunk reaches its taps between 0.9 and 2.1 ns, and below a tap the
+# registers behind a gate come about 0.45 ns after the others, so the early
+# leaves get delay cells in front of them. Padding is left 0.5 ns short of the
+# latest leaf here, since the placement estimate is off by up to 0.4 ns, and
+# the post-route round pads on extracted wires. The pads sit on the tap nets,
+# which are short, and never on a trunk net. In front of a leaf each cell
+# drives one clkinv_8 input, so its delay is known (the figures are those of
+# the routed layout at ss_100C_1v60).
+set pad_cells {{1.1 sky130_fd_sc_hd__clkdlybuf4s50_2} {0.6 sky130_fd_sc_hd__clkdlybuf4s15_2} {0.35 sky130_fd_sc_hd__clkbuf_2}}
+set pad_short 0.5
 set pad_count 0
-set late [tap_arrivals]
+set late [leaf_arrivals]
 set target [tcl::mathfunc::max {*}[dict values $late]]
-dict for {tap arrival} $late {
-  puts [format "cts: tap %-12s latest sink %.3f ns before padding" $tap $arrival]
-}
+puts [format "cts: latest leaf %.3f ns, earliest %.3f ns before padding" $target [tcl::mathfunc::min {*}[dict values $late]]]
 for {set round 0} {$round < 12} {incr round} {
   set padded 0
-  dict for {tap arrival} $late {
-    set gap [expr {$target - $arrival}]
+  dict for {leaf arrival} $late {
+    set gap [expr {$target - $pad_short - $arrival}]
     foreach entry $pad_cells {
       lassign $entry step master
       if {$gap > $step} {
-        set name clk_pad_${tap}_[incr pad_count]
-        set inverter [$block findInst clk_tap_$tap]
-        $inverter setDoNotTouch 0
-        insert_buffer -load_pins [get_pins clk_tap_$tap/A] -buffer_cell $master \
-          -buffer_name $name -net_name $name
-        $inverter setDoNotTouch 1
+        set name clk_pad_[incr pad_count]
+        insert_buffer -load_pins [get_pins $leaf/A] -buffer_cell $master \
+          -buffer_name $name -net_name ${name}_net
         incr padded
         break
       }
@@ -223,18 +303,11 @@ for {set round 0} {$round < 12} {incr round} {
     break
   }
   estimate_parasitics -placement
-  set before $late
-  set late [tap_arrivals]
-  dict for {tap arrival} $late {
-    if {$arrival != [dict get $before $tap]} {
-      puts [format "cts: round %d tap %-12s %+.3f ns to %.3f" $round $tap [expr {$arrival - [dict get $before $tap]}] $arrival]
-    }
-  }
+  set late [leaf_arrivals]
 }
 puts "cts: $pad_count padding buffers"
-dict for {tap arrival} [tap_arrivals] {
-  puts [format "cts: tap %-12s latest sink %.3f ns" $tap $arrival]
-}
+puts [format "cts: latest leaf %.3f ns, earliest %.3f ns after padding" \
+  [tcl::mathfunc::max {*}[dict values $late]] [tcl::mathfunc::min {*}[dict values $late]]]
 set_dont_touch [get_cells clk_pad_*]
 detailed_placement
 

@@ -57,15 +57,9 @@ proc timing_report {file} {
 extract_corners 5_routed
 timing_report $layout_dir/reports/5_routed_timing.rpt
 
-# Tap of a clock pin, back through the tree, the gates and the padding
-set tap_cache [dict create]
-proc tap_of {net} {
-  set start [$net getName]
-  if {[dict exists $::tap_cache $start]} {
-    return [dict get $::tap_cache $start]
-  }
-  set tap ""
-  for {set depth 0} {$depth < 40 && $tap eq ""} {incr depth} {
+# Leaf of a clock pin, back through the gates
+proc leaf_of {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -73,61 +67,53 @@ proc tap_of {net} {
       }
     }
     if {$driver eq ""} {
-      set tap port
-      break
+      return ""
     }
-    set name [$driver getName]
-    if {[string match clk_tap_* $name] && ![string match *_a $name]} {
-      set tap [string range $name 8 end]
-    } elseif {[string match *__sdlclkp_* [[$driver getMaster] getName]]} {
-      set net [[$driver findITerm CLK] getNet]
-    } else {
-      set net [[$driver getFirstInput] getNet]
+    if {[string match clk_leaf_* [$driver getName]]} {
+      return [$driver getName]
     }
+    if {![string match *__sdlclkp_* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm CLK] getNet]
   }
-  dict set ::tap_cache $start $tap
-  return $tap
+  return ""
 }
 
-# Earliest and latest clk arrival at the slow corner, by tap. With flops set,
-# a tap's window counts its flops only, or its SRAM pins if it has no flop,
-# and ::macro_taps lists the taps of the second kind.
-proc tap_windows {{flops 0}} {
-  set ::tap_cache [dict create]
-  set ::macro_taps {}
+# Earliest and latest clk arrival at the slow corner, by leaf. ::macro_leaves
+# lists the leaves that clock an SRAM.
+proc leaf_windows {} {
+  set ::macro_leaves {}
   set windows [dict create]
-  set macro_windows [dict create]
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival > 1e6} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    set tap [tap_of [$iterm getNet]]
-    if {$flops && [[[$iterm getInst] getMaster] isBlock]} {
-      set window_set macro_windows
-    } else {
-      set window_set windows
+    set leaf [leaf_of [$iterm getNet]]
+    if {$leaf eq ""} {
+      continue
     }
-    if {![dict exists [set $window_set] $tap]} {
-      dict set $window_set $tap [list $arrival $arrival]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend ::macro_leaves $leaf
     }
-    lassign [dict get [set $window_set] $tap] early late
-    dict set $window_set $tap [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
-  }
-  dict for {tap window} $macro_windows {
-    if {![dict exists $windows $tap]} {
-      dict set windows $tap $window
-      lappend ::macro_taps $tap
+    if {![dict exists $windows $leaf]} {
+      dict set windows $leaf [list $arrival $arrival]
     }
+    lassign [dict get $windows $leaf] early late
+    dict set windows $leaf [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
   }
   return $windows
 }
 
 proc report_windows {label} {
-  dict for {tap window} [tap_windows] {
-    puts [format "eco: %-8s tap %-12s %.3f to %.3f ns" $label $tap {*}$window]
-  }
+  set windows [leaf_windows]
+  set early [tcl::mathfunc::min {*}[lmap window [dict values $windows] {lindex $window 0}]]
+  set late [tcl::mathfunc::max {*}[lmap window [dict values $windows] {lindex $window 1}]]
+  set latest [lindex [dict keys [dict filter $windows script {leaf window} {expr {[lindex $window 1] == $late}}]] 0]
+  puts [format "eco: %-8s %d leaves, clock pins from %.3f to %.3f ns, latest under %s" $label \
+    [dict size $windows] $early $late $latest]
 }
 
 # Cells and nets before the changes
@@ -151,36 +137,28 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
-# Tap padding on extracted wires
-# The pads of the tree stage were set on placement estimates and missed by up
-# to 0.4 ns on the extracted wires. Every pad is taken out and the taps are
-# padded again to the latest tap. The pad nets are a few microns long, so the
-# nets that change keep their pin loads only until the final extraction.
+# Leaf padding on extracted wires
+# The pads of the tree stage were set on placement estimates and stop 0.5 ns
+# short of the latest leaf. Here each leaf is padded up to the latest leaf on
+# the extracted wires, in one pass: once a pad has gone into a tap net, that
+# net is timed on an estimate until the final extraction, and that estimate
+# was up to 0.9 ns late, so arrivals are not read again between pads. Pads go
+# in at the front of a leaf's chain, so that the last pad keeps its load. The
+# gains are the medians measured on extracted wires at the slow corner (a pad
+# in front of a leaf input is slower than one that drives another pad), and
+# their spread of up to 0.1 ns a pad is why padding stops pad_short before
+# the latest leaf. SRAM clock pins stop 0.15 ns shorter still, as their read
+# paths start at the falling edge and take the early clock well.
 report_windows routed
-set pads [get_cells -quiet clk_pad_*]
-if {[llength $pads] > 0} {
-  unset_dont_touch $pads
-  foreach tap_inst [$block getInsts] {
-    if {[string match clk_tap_* [$tap_inst getName]]} {
-      $tap_inst setDoNotTouch 0
-    }
-  }
-  remove_buffers {*}[lmap pad $pads {get_full_name $pad}]
-}
-report_windows unpadded
-
-# Pads go in at the front of a pin's chain, so that the last pad keeps its
-# load. The gains were measured on extracted wires at the slow corner: a pad
-# in front of a clkinv_16 input is slower than one that drives a pad or a
-# 7 fF SRAM pin. A pad is added only where it does not overshoot, because an
-# overshoot on any tap raises the insertion delay.
 set pad_gains {
-  sink {{1.16 sky130_fd_sc_hd__clkdlybuf4s50_2} {0.59 sky130_fd_sc_hd__clkdlybuf4s15_2} {0.41 sky130_fd_sc_hd__clkbuf_2}}
-  chain {{0.95 sky130_fd_sc_hd__clkdlybuf4s50_2} {0.41 sky130_fd_sc_hd__clkdlybuf4s15_2} {0.22 sky130_fd_sc_hd__clkbuf_2}}
+  sink {{1.03 sky130_fd_sc_hd__clkdlybuf4s50_2} {0.55 sky130_fd_sc_hd__clkdlybuf4s15_2} {0.29 sky130_fd_sc_hd__clkbuf_2}}
+  chain {{0.9 sky130_fd_sc_hd__clkdlybuf4s50_2} {0.36 sky130_fd_sc_hd__clkdlybuf4s15_2} {0.19 sky130_fd_sc_hd__clkbuf_2}}
 }
+set pad_short 0.1
 set pad_count 0
-proc pad_pin {pin gap label {kind sink}} {
+proc chain_front {pin} {
   set front [sta::sta_to_db_pin [get_pins $pin]]
+  set kind sink
   while 1 {
     set driver ""
     foreach iterm [[$front getNet] getITerms] {
@@ -189,73 +167,50 @@ proc pad_pin {pin gap label {kind sink}} {
       }
     }
     if {$driver eq "" || ![string match clk_pad_* [$driver getName]]} {
-      break
+      return [list $front $kind]
     }
     set front [$driver findITerm A]
     set kind chain
   }
-  foreach entry [dict get $::pad_gains $kind] {
-    lassign $entry gain master
-    if {$gain <= $gap} {
-      set name clk_pad_${label}_[incr ::pad_count]
-      set load [get_pins [[$front getInst] getName]/[[$front getMTerm] getName]]
-      insert_buffer -load_pins $load -buffer_cell $master -buffer_name $name -net_name ${name}_net
-      return 1
+}
+proc pad_leaf {pin gap} {
+  set padded 0
+  while 1 {
+    lassign [chain_front $pin] front kind
+    set master ""
+    foreach entry [dict get $::pad_gains $kind] {
+      lassign $entry gain candidate
+      if {$gain <= $gap} {
+        set master $candidate
+        break
+      }
     }
+    if {$master eq ""} {
+      return $padded
+    }
+    set name clk_pad_eco_[incr ::pad_count]
+    set load [get_pins [[$front getInst] getName]/[[$front getMTerm] getName]]
+    insert_buffer -load_pins $load -buffer_cell $master -buffer_name $name -net_name ${name}_net
+    set gap [expr {$gap - $gain}]
+    incr padded
   }
-  return 0
 }
 
-# Taps are padded by their flops. A tap that clocks only SRAMs is padded as
-# the SRAM pins below are.
-set macro_margin 0.25
-set windows [tap_windows 1]
-set target [tcl::mathfunc::max {*}[lmap window [dict values $windows] {lindex $window 1}]]
-puts [format "eco: padding target %.3f ns" $target]
-for {set round 0} {$round < 12} {incr round} {
-  set padded 0
-  dict for {tap window} $windows {
-    if {$tap ne "port"} {
-      set tap_target [expr {$tap in $::macro_taps ? $target - $macro_margin : $target}]
-      incr padded [pad_pin clk_tap_$tap/A [expr {$tap_target - [lindex $window 1]}] $tap]
-    }
-  }
-  if {$padded == 0} {
-    break
-  }
-  set windows [tap_windows 1]
+set pads [get_cells -quiet clk_pad_*]
+if {[llength $pads] > 0} {
+  unset_dont_touch $pads
 }
-
-# Early macro clock pins
-# The SRAM clock pins hang near the root of their tap's tree and come up to
-# 0.6 ns before the registers, so each gets pads of its own up to 0.25 ns
-# short of the target. That keeps them inside the registers' window for the
-# skew without setting the insertion delay.
-for {set round 0} {$round < 8} {incr round} {
-  set padded 0
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    set gap [expr {$target - $macro_margin - [get_property $pin arrival_max_rise]}]
-    if {$gap > 0.17} {
-      set label [string map {\\ {} [ {} ] {} . _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
-      incr padded [pad_pin [get_full_name $pin] $gap $label chain]
-    }
-  }
-  if {$padded == 0} {
-    break
-  }
+set macro_margin 0.15
+set windows [leaf_windows]
+set latest [tcl::mathfunc::max {*}[lmap window [dict values $windows] {lindex $window 1}]]
+set target [expr {$latest - $pad_short}]
+puts [format "eco: latest leaf %.3f ns, padding target %.3f ns" $latest $target]
+dict for {leaf window} $windows {
+  set leaf_target [expr {$leaf in $::macro_leaves ? $target - $macro_margin : $target}]
+  pad_leaf $leaf/A [expr {$leaf_target - [lindex $window 1]}]
 }
 puts "eco: $pad_count padding buffers"
-report_windows padded
 set_dont_touch [get_cells clk_pad_*]
-foreach tap_inst [$block getInsts] {
-  if {[string match clk_tap_* [$tap_inst getName]]} {
-    $tap_inst setDoNotTouch 1
-  }
-}
 
 # Repair
 # The router's timer reads the far-end slew of a long RC net at about half of

@@ -1,0 +1,106 @@
+Clock tree with own leaves
+==========================
+
+This is the fifth attempt at the clk insertion limit of 3.5 ns, aiming at
+3.3 ns so that a new placement does not break it. The fourth
+(``layout_clock_gates``) reached 3.543 ns, and the same flow gave 3.798 ns on
+the netlist of commit 8a80940, which adds the frame report hold. Both runs
+below take that netlist through placement, tree, routing and the post-route
+round, and the figures come from ``scripts/clock_report.tcl`` on extracted
+wires at ss_100C_1v60.
+
+Where the time went
+-------------------
+
+The latest sink of the old tree, stage by stage (arrival at each driver's
+output)::
+
+    stage                              cell       sinks load_pf slew_ns late_ns
+    clk_trunk_1                        clkinv_16      2   0.217   0.242   0.447
+    clk_trunk_2                        clkinv_16      2   0.255   0.278   0.792
+    clk_trunk_3                        clkinv_16      2   0.217   0.251   1.143
+    clk_trunk_9                        clkinv_16      3   0.291   0.316   1.505
+    clk_trunk_10                       clkinv_16      1   0.125   0.167   1.799
+    clk_tap_central_3                  clkinv_16      8   0.459   0.485   2.239
+    clkbuf_leaf_3_clk_tap_central_3    buf_16        27   0.219   0.366   2.805
+    clkbuf_leaf_12_clk_tap_central_3   buf_12         5   0.036   0.092   3.168
+    u_output.g_entry[5]...u_cell_3     sdlclkp_4      1   0.020   0.137   3.552
+    clkbuf_0__00592__3                 buf_16         7   0.042   0.095   3.796
+
+Three things stood out. The central branch started on the third stage of the
+main run, because that run's stages were spaced evenly and not by its branch
+points, and the central taps 3 and 4 needed a second stage up the channel.
+Below each tap the tree builder put two or three buffer levels (buf_1 and
+clkbuf_1 among them on other taps); a buffer takes 0.4 to 0.6 ns at the slow
+corner where a clock inverter takes 0.25 to 0.35. And each gate copy had a
+tree of its own.
+
+What changed
+------------
+
+- Trunk: each run starts a new stage just past each of its branch points, so
+  a branch hangs on the end of the stage before it, and a stretch of up to
+  1.6 mm between cuts takes one stage. The west and central branches have a
+  tap every 250 um. Every tap has a front cell (an inverter, or a clkbuf_16
+  where the trunk net is in phase), so the tree stage hangs its added tap
+  inverters on the front net and not on the trunk.
+- Leaves: the tree below each tap is written by ``flow/cts.tcl`` and no
+  longer built by the tool. The sinks of a tap (gate copies, registers, SRAM
+  pins, each kind apart) are grouped into leaves of up to 16 within 250 um,
+  each driven by a clkinv_8 at its centre, and a tap inverter drives at most
+  12 leaves, with more inverters on the same front where needed.
+- Gate copies drive their registers directly, at most 8 within 100 um, and
+  are kept from being sized down, since a smaller gate breaks the typical
+  clock-pin slew limit.
+- Padding sits in front of leaves, on the short tap nets and never on the
+  trunk. The post-route round pads in one pass from the extracted arrivals,
+  up to 0.1 ns short of the latest leaf. Reading arrivals again after each
+  pad had failed: once a pad changes a net, that net is timed on an estimate,
+  which read up to 5 ns late on a trunk net and 0.9 ns late on a tap net, and
+  the padding then chased it.
+- The clock report now fails when any clock net lacks extracted parasitics
+  (every one of the 2,167 has them; the 378 drivers without are unused outputs
+  and tie cells) and prints the stages of the latest sink.
+
+Results
+-------
+
+The latest sink of the new tree::
+
+    stage                              cell       sinks load_pf slew_ns late_ns
+    clk_trunk_1                        clkinv_16      3   0.289   0.313   0.497
+    clk_trunk_2                        clkinv_16      2   0.225   0.269   0.866
+    clk_trunk_8                        clkinv_16      7   0.523   0.558   1.423
+    clk_tap_central_6_a                clkinv_16      4   0.225   0.308   1.974
+    clk_tap_central_6_1                clkinv_16     11   0.333   0.361   2.404
+    clk_leaf_central_6_255             clkinv_8      14   0.127   0.263   2.776
+    u_cfar.u_step_gate.u_cell_367      sdlclkp_4      8   0.041   0.222   3.302
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout of the 8a80940 netlist
+     - Insertion (ns)
+     - Skew (ns)
+     - Mean (ns)
+     - Setup WNS, ss, flow (ns)
+     - Hold WNS, ff, flow (ns)
+   * - tree of ``layout_clock_gates``
+     - 3.798
+     - 0.388
+     - 3.635
+     - +0.707
+     - +0.116
+   * - own leaves (kept)
+     - 3.304
+     - 0.587
+     - 3.034
+     - +0.645
+     - +0.108
+
+The tree has 278 leaves, 1,280 gate copies and 340 pads. Sign-off's slack and
+electrical checks passed on it (``signoff run --only
+clocks,slack,electrical``). The skew is close to its limit because
+the pads come in steps of about 0.2 ns and SRAM pins stop 0.25 ns short;
+the registers alone spread by 0.5 ns. The latest sink now sits on the first
+central stage, whose inverter drives seven taps at 0.52 pF.
