@@ -1,4 +1,4 @@
-// Output trace of frame_targets under seeded output back-pressure, one line a beat
+// Output trace of one case under seeded output back-pressure, one line a beat
 `timescale 1ns/1ps
 
 module trace_tb;
@@ -69,21 +69,36 @@ module trace_tb;
     .scan_out      (scan_out)
   );
 
-  // Case files, filled with ones so that the first all-ones word ends them
+  // Case files, filled with ones so that the first all-ones word ends them.
+  // A variant (config.B) plays the input of its case with its own settings.
   localparam int IN_DEPTH = 32768;
+  localparam int OUT_DEPTH = 4096;
   localparam int CFG_DEPTH = 64;
 
   logic [71:0] in_beats [IN_DEPTH];
+  logic [71:0] out_beats [OUT_DEPTH];
   logic [43:0] cfg_lines [CFG_DEPTH];
+  string       case_name = "frame_targets";
+  string       input_name;
+  string       variant;
   int          in_count = 0;
+  int          out_count = 0;
   int          cfg_count = 0;
   int          frames = 0;
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
 
   // Output monitor. m_axis_tready is set at the falling edge for the coming
   // rising edge, so a beat seen valid here transfers at that edge.
   int          cycle = 0;
   int          seed = 1;
-  int          ready_percent = 50;
+  int          ready_percent;
   logic [31:0] random_state;
   bit          ready_random = 1'b0;
   int          beats = 0;
@@ -135,22 +150,43 @@ module trace_tb;
   endtask
 
   initial begin
+    // The seed also sets how often m_axis_tready is high (10, 40 or 70% of cycles) unless it is given
+    void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
+    ready_percent = 10 + (seed % 3) * 30;
     void'($value$plusargs("ready_percent=%d", ready_percent));
     random_state = 32'h9E37_79B9 ^ seed;
     if (random_state == 0) random_state = 32'h1;
 
-    for (int i = 0; i < IN_DEPTH; i++) in_beats[i] = '1;
-    for (int i = 0; i < CFG_DEPTH; i++) cfg_lines[i] = '1;
-    $readmemh("tests/cases/frame_targets.in.hex", in_beats);
-    $readmemh("tests/cases/frame_targets.cfg.hex", cfg_lines);
+    input_name = case_name;
+    variant = "";
+    for (int i = 0; i < case_name.len(); i++) begin
+      if (case_name[i] == ".") begin
+        input_name = case_name.substr(0, i - 1);
+        variant = case_name.substr(i + 1, case_name.len() - 1);
+        break;
+      end
+    end
+    foreach (in_beats[i]) in_beats[i] = '1;
+    foreach (out_beats[i]) out_beats[i] = '1;
+    foreach (cfg_lines[i]) cfg_lines[i] = '1;
+    if (!file_exists({"tests/cases/", input_name, ".in.hex"}) || !file_exists({"tests/cases/", case_name, ".out.hex"})
+        || !file_exists({"tests/cases/", input_name, ".cfg", variant, ".hex"})) begin
+      $display("TRACE FAIL, files of case %s missing", case_name);
+      $finish;
+    end
+    $readmemh({"tests/cases/", input_name, ".in.hex"}, in_beats);
+    $readmemh({"tests/cases/", input_name, ".cfg", variant, ".hex"}, cfg_lines);
+    $readmemh({"tests/cases/", case_name, ".out.hex"}, out_beats);
     while (in_count < IN_DEPTH && in_beats[in_count] !== '1) in_count++;
     while (cfg_count < CFG_DEPTH && cfg_lines[cfg_count] !== '1) cfg_count++;
-    for (int i = 0; i < in_count; i++) begin
-      if (in_beats[i][65:64] == 2'b11 && !in_beats[i][66]) frames++;
-    end
-    $display("TRACE seed %0d, m_axis_tready high %0d%% of cycles, %0d input beats, %0d frames",
-             seed, ready_percent, in_count, frames);
+    while (out_count < OUT_DEPTH && out_beats[out_count] !== '1) out_count++;
+
+    // The run ends on the expected frame count. Counting starts in the input
+    // would be wrong for the markers case, whose faults include false starts.
+    for (int i = 0; i < out_count; i++) if (out_beats[i][64]) frames++;
+    $display("TRACE case %s, seed %0d, m_axis_tready high %0d%% of cycles, %0d input beats, %0d frames",
+             case_name, seed, ready_percent, in_count, frames);
 
     // Both resets over eight clk cycles, then the configuration and its commit
     repeat (8) @(posedge clk);
