@@ -57,18 +57,40 @@ check-ihp-timing: $(IHP_NETLIST) $(IHP_SDC) scripts/ihp_timing.tcl
 	  IHP_TIMING_REPORT=$(IHP_LOGS)/timing.rpt $(STA) scripts/ihp_timing.tcl 2>&1 \
 	  | tee $(IHP_LOGS)/timing.log | grep '^ihp timing:'
 
-# Stream comparison: the same trace on the IHP reference and the sky130
-# netlist, under one seed of output back-pressure
-TRACE_SEED ?= 7
-IHP_TRACE_SEED ?= $(TRACE_SEED)
+# Stream comparison: every case that has an expected output, traced on the IHP
+# reference and on the sky130 netlist, under three seeds of output
+# back-pressure and once with the output always ready. The simulations run
+# STREAM_JOBS at a time on one thread each.
+STREAM_CASES ?= $(patsubst tests/cases/%.out.hex,%,$(wildcard tests/cases/*.out.hex))
+STREAM_SEEDS ?= 7 8 9
+STREAM_RUNS = $(foreach case,$(STREAM_CASES),$(addprefix $(case)_seed,$(STREAM_SEEDS)) $(case)_ready)
+STREAM_JOBS ?= 8
+IHP_STREAMS = $(IHP_LOGS)/streams
+SKY130_STREAMS = $(SKY130_LOGS)/streams
+
+# A run name is the case, then seedN or ready
+stream_kind = $(lastword $(subst _, ,$*))
+stream_args = +case=$(patsubst %_$(stream_kind),%,$*) \
+  $(if $(filter ready,$(stream_kind)),+ready_percent=100,+seed=$(patsubst seed%,%,$(stream_kind)))
+
+$(IHP_STREAMS)/%.log:
+	@start=$$(date +%s); \
+	$(CHECK_SIM_IHP) $(CHECK_START) tests/trace_tb.sv --top trace_tb $(stream_args) > $@ 2>&1; \
+	echo "RUN SECONDS $$(( $$(date +%s) - start ))" >> $@
+
+$(SKY130_STREAMS)/%.log:
+	@start=$$(date +%s); \
+	$(CHECK_SIM_SKY130) $(CHECK_START) tests/trace_tb.sv --top trace_tb $(stream_args) 2>&1 | $(CHECK_QUIET) > $@; \
+	echo "RUN SECONDS $$(( $$(date +%s) - start ))" >> $@
+
 check-streams: $(SKY130_NETLIST) $(IHP_NETLIST) tests/trace_tb.sv
-	@mkdir -p $(SKY130_LOGS) $(IHP_LOGS)
-	$(CHECK_SIM_IHP) $(CHECK_START) tests/trace_tb.sv --top trace_tb +seed=$(IHP_TRACE_SEED) \
-	  > $(IHP_LOGS)/trace_seed$(IHP_TRACE_SEED).log 2>&1
-	$(CHECK_SIM_SKY130) $(CHECK_START) tests/trace_tb.sv --top trace_tb +seed=$(TRACE_SEED) 2>&1 \
-	  | $(CHECK_QUIET) > $(SKY130_LOGS)/trace_seed$(TRACE_SEED).log
-	@python3 scripts/compare_streams.py $(IHP_LOGS)/trace_seed$(IHP_TRACE_SEED).log $(SKY130_LOGS)/trace_seed$(TRACE_SEED).log \
-	  --expected tests/cases/frame_targets.out.hex
+	@rm -rf $(IHP_STREAMS) $(SKY130_STREAMS)
+	@mkdir -p $(IHP_STREAMS) $(SKY130_STREAMS)
+	@date +%s > $(SKY130_STREAMS)/start
+	@$(CHECK_MAKE) -j $(STREAM_JOBS) CHECK_THREADS=1 \
+	  $(foreach run,$(STREAM_RUNS),$(IHP_STREAMS)/$(run).log $(SKY130_STREAMS)/$(run).log)
+	@python3 scripts/compare_streams.py $(IHP_STREAMS) $(SKY130_STREAMS) $(STREAM_RUNS) \
+	  --summary $(SKY130_STREAMS)/summary.txt --seconds $$(( $$(date +%s) - $$(cat $(SKY130_STREAMS)/start) ))
 
 # The top-level testbench on the IHP netlist, every run of design.json, each
 # with the first clock's period last as sign-off adds it
@@ -100,14 +122,18 @@ checks: check-reset check-scan check-ihp-timing check-streams check-ihp-bench ch
 # own failing verdict. The reset check must also name the output whose flop
 # lost its reset, since it fails on scan_out today. The testbench run on the
 # faulty IHP netlist starts from a random state, because from X the unknown
-# m_axis_tvalid slows it to over ten minutes.
+# m_axis_tvalid slows it to over ten minutes. The stream check runs
+# frame_targets alone and logs under the fault folder, so that the IHP traces
+# of the real run are kept.
 FAULT_DIR := $(CHECK_DIR)/faults
 FAULT_FLOP := u_output.m_axis_tvalid$$_DFFE_PN0P_
+FAULT_DATA_FLOP := u_output.m_axis_tdata[0]$$_DFF_P_
 CHECK_MAKE = $(MAKE) -s -f $(firstword $(MAKEFILE_LIST))
 checks-faults: $(SKY130_NETLIST) $(IHP_NETLIST) $(IHP_SDC)
 	@mkdir -p $(FAULT_DIR)
 	@python3 scripts/netlist_fault.py $(SKY130_NETLIST) $(FAULT_DIR)/tvalid_no_reset.v '$(FAULT_FLOP)' RESET_B "1'b1"
 	@python3 scripts/netlist_fault.py $(SKY130_NETLIST) $(FAULT_DIR)/scan_cut.v '$(FAULT_FLOP)' SCD
+	@python3 scripts/netlist_fault.py $(SKY130_NETLIST) $(FAULT_DIR)/tdata_stuck.v '$(FAULT_DATA_FLOP)' D "1'b0"
 	@python3 scripts/netlist_fault.py $(IHP_NETLIST) $(FAULT_DIR)/ihp_tvalid_no_reset.v '$(FAULT_FLOP)' RESET_B "1'b1"
 	@sed 's/-name clk -period 12.5/-name clk -period 8.0/' $(IHP_SDC) > $(FAULT_DIR)/ihp_clk_8ns.sdc
 	@$(CHECK_MAKE) check-reset SKY130_NETLIST=$(FAULT_DIR)/tvalid_no_reset.v 2>/dev/null \
@@ -116,8 +142,8 @@ checks-faults: $(SKY130_NETLIST) $(IHP_NETLIST) $(IHP_SDC)
 	  | tee /dev/stderr | grep -q '^scan shift: FAIL'
 	@$(CHECK_MAKE) check-ihp-timing IHP_SDC=$(FAULT_DIR)/ihp_clk_8ns.sdc 2>/dev/null \
 	  | tee /dev/stderr | grep -q '^ihp timing: FAIL'
-	@$(CHECK_MAKE) check-streams IHP_TRACE_SEED=$$(( $(TRACE_SEED) + 1 )) 2>/dev/null \
-	  | tee /dev/stderr | grep -q '^streams: FAIL'
+	@$(CHECK_MAKE) check-streams SKY130_NETLIST=$(FAULT_DIR)/tdata_stuck.v STREAM_CASES=frame_targets \
+	  CHECK_DIR=$(FAULT_DIR) 2>/dev/null | tee /dev/stderr | grep -q '^streams: FAIL'
 	@$(CHECK_MAKE) check-ihp-bench IHP_NETLIST=$(FAULT_DIR)/ihp_tvalid_no_reset.v CHECK_BENCH_RUNS=+test=reset_clk \
 	  CHECK_INIT=random:1 2>/dev/null \
 	  | tee /dev/stderr | grep -q '^bench: FAIL'
