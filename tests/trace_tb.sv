@@ -99,6 +99,7 @@ module trace_tb;
   int          cycle = 0;
   int          seed = 1;
   int          ready_percent;
+  int          ready_levels [3] = '{5, 40, 70};
   logic [31:0] random_state;
   bit          ready_random = 1'b0;
   int          beats = 0;
@@ -150,10 +151,12 @@ module trace_tb;
   endtask
 
   initial begin
-    // The seed also sets how often m_axis_tready is high (10, 40 or 70% of cycles) unless it is given
+    // The seed also picks how often m_axis_tready is high, unless that is given.
+    // At 5% the output FIFO fills in the cases with many records, and no frame
+    // comes near the truncation deadline.
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
-    ready_percent = 10 + (seed % 3) * 30;
+    ready_percent = ready_levels[seed % 3];
     void'($value$plusargs("ready_percent=%d", ready_percent));
     random_state = 32'h9E37_79B9 ^ seed;
     if (random_state == 0) random_state = 32'h1;
