@@ -114,9 +114,10 @@ with the run that produced them.
        would differ between the kits whenever a stage sampled it late.
      - minor
      - The wrapper register loads only in the cycle after a read.
-     - ``make check-streams``: ``tests/trace_tb.sv`` drives frame_targets
-       at one beat per cycle under output back-pressure on the sky130 and
-       IHP netlists, and the two streams are compared cycle for cycle.
+     - ``make check-streams``: ``tests/trace_tb.sv`` drives every case at
+       one beat per cycle under output back-pressure and with the output
+       always ready on the sky130 and IHP netlists, and the two streams are
+       compared cycle for cycle.
    * - R9
      - Five channels of up to 90 um beside the 1,666 um bank stack need
        2,116 um, more than the 2,090 um core.

@@ -33,10 +33,12 @@ non-zero exit on failure.
        clocks and no wires. Fails on negative setup slack in either clock.
    * - ``check-streams``
      - IHP and sky130
-     - ``tests/trace_tb.sv`` drives ``frame_targets`` at one beat a cycle with
-       ``m_axis_tready`` high in 50% of the cycles (seed 7) and prints every
-       output beat with its cycle. The two traces must be equal beat for beat
-       and cycle for cycle, and carry the model's beats.
+     - ``tests/trace_tb.sv`` drives one case at one beat a cycle and prints
+       every output beat with its cycle. Every case with an expected output
+       runs four times on each netlist, with ``m_axis_tready`` high in 40%,
+       70% and 5% of the cycles (seeds 7, 8 and 9) and always high. The two
+       traces of a run must be equal beat for beat and cycle for cycle, and
+       carry the model's beats.
    * - ``check-ihp-bench``
      - IHP after synthesis
      - The top-level testbench, all twelve runs of ``design.json`` with
@@ -210,23 +212,37 @@ instance tied or left open. Each check failed on its faulty input:
    * - Streams
      - the sky130 trace with every beat from the 61st one cycle later
      - ``streams: FAIL, beat 60 differs: reference cycle 27215 ..., candidate cycle 27216 ...`` (first netlists)
+   * - Streams
+     - ``D`` of ``u_output.m_axis_tdata[0]`` tied low in the sky130 final
+       netlist, frame_targets in its four runs
+     - ``streams: FAIL, 4 of 4 case/seed runs differ, first frame_targets_seed7: beat 0 differs: reference cycle 25831 tlast 0 000000000016b075, candidate cycle 25831 tlast 0 000000000016b074``
+   * - Streams
+     - the sky130 trace of truncation_seed9 with every beat from the 201st one
+       cycle later, among all 40 runs
+     - ``streams: FAIL, 1 of 40 case/seed runs differ, first truncation_seed9: beat 200 differs: reference cycle 57926 ..., candidate cycle 57927 ...``
    * - IHP testbench
      - ``RESET_B`` of ``u_output.m_axis_tvalid`` tied high, run reset_clk
      - ``ERROR cycle 72250 (903125.0 ns): m_axis_tvalid is 1 in reset``
 
-``make checks-faults`` repeats all but the bypass and the shifted trace in
-about a minute. Its testbench run starts from a random state, because from X
-the unknown ``m_axis_tvalid`` made the same run take 741 s.
+``make checks-faults`` repeats the reset, scan cut, timing, stuck data bit
+and testbench rows in about a minute. The stuck data bit took the place of
+the IHP seed 8 when the comparison grew to every case, and its four runs log
+under ``build/checks/faults`` so that the real traces are kept. The testbench
+run starts from a random state, because from X the unknown ``m_axis_tvalid``
+made the same run take 741 s.
 
 Not checked
 -----------
 
 The checks time no hold and no paths of the sky130 netlist, which sign-off
-does. The stream comparison covers ``frame_targets`` under one back-pressure
-seed only. The shift check does not count the scan flops of the netlist
-against the chain report, so a scan flop left out of every chain would go
-unseen. The sky130 netlists were not run through the top-level testbench
-here, since sign-off runs it on the final netlist.
+does. The stream comparison fills the output FIFO only at 5% ready and only
+in the cases with many records, so in the other runs back-pressure delays
+beats but never holds pairing or the fine CFAR. It compares no truncated
+frame, because every case ends untruncated with the model's beats. The shift
+check does not count the scan flops of the netlist against the chain report,
+so a scan flop left out of every chain would go unseen. The sky130 netlists
+were not run through the top-level testbench here, since sign-off runs it on
+the final netlist.
 
 Rerun on the final layout
 -------------------------
@@ -247,3 +263,122 @@ at commit d99ab7a)::
 The clk reset recovery of the IHP netlist (-18.822 ns) is reported and not
 judged: synthesis leaves that reset unbuffered on 1,004 pins, and the IHP
 build is never placed, so its reset tree is never built.
+
+Every case on the final layout
+------------------------------
+
+The stream comparison used to trace frame_targets under one seed. It now
+traces every case in ``tests/cases`` that has an expected output, ten in all
+with the B settings of config and cfar_edges, each under three seeds of
+back-pressure and once with the output always ready. The seed picks how often
+``m_axis_tready`` is high: 40% for seed 7, 70% for seed 8 and 5% for seed 9.
+We first tried 10% for seed 9, but the output FIFO then filled in truncation
+only. At 5% it fills in the four cases with many records, and no frame comes
+near the truncation deadline. A run ends on the number of frame ends in its
+expected output, because the markers case carries false start markers that
+a count of the input's frames would take as frames. The 80 simulations run
+eight at a time on one thread each.
+
+The netlists are those of the build of commit c98d216, from the RTL of
+4746759: the sky130 ``final.v`` (sha256 5c16dc8d) and the IHP netlist
+(954095d0). ``make -k checks SKY130_NETLIST=build/manakin_rsp/layout/final.v``
+gave::
+
+    reset: PASS, 7 control outputs known in all 64 cycles after the release
+    scan shift: PASS, 8 chains of 7738 flops shift intact at their reported lengths (262 to 1068), 2400 cycles
+    ihp timing: PASS, worst setup slack clk +3.212 ns (recovery -21.788 ns), pclk +11.082 ns (recovery +20.183 ns) at slow_1p08V_125C, ideal clocks
+    streams: PASS, all 40 case/seed runs matched (10 cases, back-pressure seeds 7 8 9 and output always ready), 7936 beats equal cycle for cycle and to the expected beats, 168 s
+    bench: PASS, all 12 runs in 483 s
+    report merge: BENCH FAIL: 1 errors, first: FRAME_STATUS reads 0000000c after the queued frames, expected 0000000d
+
+The report merge check fails as ``signoff/pending`` lists. Each run leaves its
+trace in ``build/checks/final/streams`` and
+``build/checks/ihp_manakin_rsp/streams``, and ``summary.txt`` in the first
+holds a line a run. A run took 11 to 37 s on the IHP netlist and 5 to 17 s on
+the sky130 netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Beats
+     - Last beat, always ready
+     - Last beat, 5% ready
+     - Most records queued at 5% (cycles full)
+   * - frame_targets
+     - 114
+     - 28,492
+     - 28,522
+     - 6
+   * - config
+     - 340
+     - 60,998
+     - 61,713
+     - 16 (589)
+   * - config.B
+     - 376
+     - 60,906
+     - 61,380
+     - 16 (116)
+   * - pairing
+     - 56
+     - 28,119
+     - 28,153
+     - 4
+   * - cfar_edges
+     - 78
+     - 28,319
+     - 28,359
+     - 7
+   * - cfar_edges.B
+     - 78
+     - 28,271
+     - 28,295
+     - 4
+   * - overflow
+     - 514
+     - 33,549
+     - 36,002
+     - 16 (3,484)
+   * - empty
+     - 2
+     - 27,748
+     - 27,788
+     - 1
+   * - markers
+     - 54
+     - 28,151
+     - 28,166
+     - 4
+   * - truncation
+     - 372
+     - 85,186
+     - 87,851
+     - 16 (3,540)
+
+The queue depth was read from the output FIFO's count on the RTL, in the same
+40 runs, since the netlists do not keep that name. Those RTL traces were also
+equal to the final netlist's in all 40 runs, cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Before
+     - After
+   * - Cases
+     - frame_targets
+     - 10
+   * - Runs, a simulation on each netlist
+     - 1
+     - 40
+   * - Beats compared
+     - 114
+     - 7,936
+   * - Wall time
+     - 14 s
+     - 168 s, 8 simulations at a time (143 s alone)
+
+``make checks-faults`` passed in 76 s with the stuck data bit for the stream
+check, and the shifted trace among the 40 runs failed as the table of faulty
+inputs shows.
