@@ -499,6 +499,28 @@ def case_truncation():
     print(f"  busy frame: {len(records) - last_row} records in fine rows 0 to 14, {last_row} in row 15")
     assert last_row >= 96 and len(records) - last_row >= 40
     assert all(len(reports[i]["records"]) < 16 for i in (0, 2))
+    return reports[1]
+
+
+def case_drain(busy):
+    # Three frames that the truncation run queues behind the busy frame's truncation marker. Their coarse
+    # and fine targets lie in different fine rows, so nothing pairs and each frame closes with a plain
+    # marker, and every report field that can tell the frames apart differs between them.
+    config = {"SCALING": 0x3E7E, "CFAR_CONTROL": 0x0000, "CFAR_FLOOR": 500}
+    coarse = [Target(20, 2, 700), Target(70, 37, 700), Target(110, 53, 700)]
+    fine = [Target(50, 8, 700), Target(90, 11, 700), Target(30, 10, 700)]
+    beats = []
+    for frame in range(3):
+        coarse_samples = frame_samples(coarse[:frame + 1], seed=900 + frame)
+        fine_samples = frame_samples(fine[:3 - frame], seed=950 + frame)
+        beats += frame_beats((coarse_samples[0], fine_samples[1]))
+    _, reports = write_case("drain", beats, config)
+
+    assert all(report["paired_count"] == 0 for report in reports)
+    for field in ("coarse_count", "fine_count"):
+        counts = [report[field] for report in reports]
+        assert 0 not in counts and len(set(counts)) == 3, field
+    assert busy["coarse_count"] not in [report["coarse_count"] for report in reports]
 
 
 def main():
@@ -510,7 +532,8 @@ def main():
     case_overflow()
     case_empty()
     case_markers()
-    case_truncation()
+    busy = case_truncation()
+    case_drain(busy)
 
 
 if __name__ == "__main__":

@@ -866,8 +866,6 @@ module manakin_rsp_tb;
     int          count;
     int          reports;
     logic [43:0] line;
-    logic [31:0] expected;
-    logic [31:0] value;
     count = use_b ? regs_b_count : regs_count;
     reports = count_frames(use_b);
     for (int i = 0; i < count; i++) begin
@@ -875,6 +873,16 @@ module manakin_rsp_tb;
       if (line[43:32] == ADDR_FRAME_COUNT) reports = line[31:0];
     end
     wait_frame_count(reports + extra_reports, {case_name, " report"});
+    check_report(use_b, extra_reports, frame_base, case_name);
+  endtask
+
+  // Report registers against the case's last frame report
+  task automatic check_report(input bit use_b, input int extra_reports, input int frame_base, input string what);
+    int          count;
+    logic [43:0] line;
+    logic [31:0] expected;
+    logic [31:0] value;
+    count = use_b ? regs_b_count : regs_count;
     for (int i = 0; i < count; i++) begin
       line = use_b ? regs_b_lines[i] : regs_lines[i];
       expected = line[31:0];
@@ -882,7 +890,7 @@ module manakin_rsp_tb;
       if (line[43:32] == ADDR_FRAME_STATUS) expected[7:0] = expected[7:0] + frame_base[7:0];
       apb_read(line[43:32], value);
       if (value !== expected) begin
-        fail($sformatf("%s: %s reads %h, expected %h", case_name, register_name(line[43:32]), value, expected));
+        fail($sformatf("%s: %s reads %h, expected %h", what, register_name(line[43:32]), value, expected));
       end
     end
   endtask
@@ -1470,6 +1478,11 @@ module manakin_rsp_tb;
     int          reports_after;
     int          markers;
     int          queued_from;
+    int          order_index;
+    int          seen_index;
+    logic [31:0] report_order [3];
+    longint      coarse_gap;
+    string       statuses_seen;
     logic [64:0] busy_expected [$];
 
     watchdog_cycles = 700000;
@@ -1708,11 +1721,12 @@ module manakin_rsp_tb;
         ready_mode = READY_HIGH;
         wait_tlast(0, 2000, tlast_index);
 
-        // The second report can come in a separate handshake after the first has closed, so we allow
-        // 40 pclk cycles after FRAME_DONE before reading the report.
+        // Frame 8's report ends while frame 7's FRAME_DONE handshake is open, so it crosses in a
+        // handshake of its own once that one has closed.
         irq_status = 0;
         for (int i = 0; i < 200 && (irq_status & IRQ_FRAME_DONE) == 0; i++) apb_read(ADDR_IRQ_STATUS, irq_status);
         if ((irq_status & IRQ_FRAME_DONE) == 0) fail("no FRAME_DONE after the merged truncation");
+        wait_frame_count(reports_before + 2, "frame 8 report");
         wait_pclk(40);
         apb_read(ADDR_FRAME_STATUS, status);
         apb_read(ADDR_DETECTIONS, detections);
@@ -1742,14 +1756,13 @@ module manakin_rsp_tb;
       end
     end
 
-    // Report of frame 8. It comes one cycle after frame 7's, and when the two FRAME_DONE events merge
-    // FRAME_COUNT counts one for both, so we accept one or two.
+    // Report of frame 8, one cycle after frame 7's. Each crosses on its own, so FRAME_COUNT counts two.
     if (status !== 32'h108) fail($sformatf("FRAME_STATUS reads %h after the merged truncation, expected 00000108", status));
     if (records[11:0] != 0) fail($sformatf("merged truncation: PAIRED_COUNT %0d, frame 8 sent no record", records[11:0]));
     if (detections[27:16] < records[11:0]) begin
       fail($sformatf("merged truncation: FINE_COUNT %0d below PAIRED_COUNT %0d", detections[27:16], records[11:0]));
     end
-    if (reports_after != reports_before + 1 && reports_after != reports_before + 2) begin
+    if (reports_after != reports_before + 2) begin
       fail($sformatf("FRAME_COUNT went from %0d to %0d over frames 7 and 8", reports_before, reports_after));
     end
     if ((irq_status & IRQ_TRUNCATED) == 0) fail($sformatf("frame 8 raised no TRUNCATED (IRQ_STATUS %h)", irq_status));
@@ -1765,19 +1778,43 @@ module manakin_rsp_tb;
     wait_frame_count(reports_after + 1, "frame 9 report");
     expect_read(ADDR_FRAME_STATUS, 32'h009, "FRAME_STATUS after frame 9");
 
-    // Frame 1 once more as frame 10, with the output held low until well after three frames of the
-    // empty case (11 to 13) have ended. Frame 10 is cut and its marker waits at the full FIFO, so the
+    // Frame 1 once more as frame 10, with the output held low until well after the three frames of the
+    // drain case (11 to 13) have ended. Frame 10 is cut and its marker waits at the full FIFO, so the
     // three normal closes queue behind it and frame 13's takes the last of the four slots. Each of
     // them must still end with a plain marker.
     clear_output();
+    gap_q.delete();
+    gap_start_q.delete();
     ready_mode = READY_LOW;
     play_stream(frame_starts[1], frame_starts[2] - 1);
     for (int i = 0; i < busy_beats; i++) busy_expected.push_back(expected_beat(1'b0, busy_first + i, 9));
-    load_case("empty");
-    for (int frame = 11; frame <= 13; frame++) play_stream(0, in_count - 1);
+    load_case("drain");
+    play_stream(0, in_count - 1);
     fine_last_edge = last_accept_edge;
     while (clk_edges < fine_last_edge + TRUNCATION_DEADLINE + 200) @(negedge clk);
+    apb_read(ADDR_FRAME_COUNT, value);
+    reports_before = value[15:0];
+
+    // The four closes leave the queue a few cycles apart, all within frame 10's FRAME_DONE handshake.
+    // The registers must take frame 10's report and then the newest, frame 13's, and no other.
+    report_order = '{32'h009, 32'h10a, 32'h00d};
+    order_index = 0;
+    statuses_seen = "";
+    reports_after = reports_before;
     ready_mode = READY_HIGH;
+    for (int i = 0; i < 400 && reports_after < reports_before + 2; i++) begin
+      apb_read(ADDR_FRAME_STATUS, status);
+      seen_index = -1;
+      foreach (report_order[j]) if (status === report_order[j]) seen_index = j;
+      if (seen_index < order_index) begin
+        fail($sformatf("queued closes: FRAME_STATUS reads %h after %h", status, report_order[order_index]));
+        break;
+      end
+      if (seen_index > order_index) statuses_seen = {statuses_seen, $sformatf(" %h", status)};
+      order_index = seen_index;
+      apb_read(ADDR_FRAME_COUNT, value);
+      reports_after = value[15:0];
+    end
     for (int i = 0; i < 5000 && tlast_count() < 4; i++) @(negedge clk);
     wait_clk(300);
 
@@ -1800,25 +1837,40 @@ module manakin_rsp_tb;
       end
       for (int frame = 11; frame <= 13; frame++) begin
         queued_from = tlast_index + 1 + 2 * (frame - 11);
-        if (got_q[queued_from] !== marker_beat(frame, 1'b0) || got_q[queued_from + 1] !== {1'b1, 64'h0}) begin
-          fail($sformatf("empty frame %0d queued behind frame 10 ends with %h %h, not with a plain marker", frame,
+        if (got_q[queued_from] !== expected_beat(1'b0, 2 * (frame - 11), 11)
+            || got_q[queued_from + 1] !== expected_beat(1'b0, 2 * (frame - 11) + 1, 11)) begin
+          fail($sformatf("frame %0d queued behind frame 10 ends with %h %h, not with a plain marker", frame,
                          got_q[queued_from], got_q[queued_from + 1]));
         end
       end
     end
 
-    // The four reports come within a few cycles of each other, and whichever FRAME_DONE events
-    // merge, the last report must end up in the report registers. The RTL misses this, so the
-    // check runs only with +report_merge, as a listed miss outside the sign-off runs.
-    if ($test$plusargs("report_merge")) begin
-      logic [31:0] status;
+    // Frame 13's report, its counts included, which only a close that shifted down the queue carries
+    apb_read(ADDR_FRAME_COUNT, value);
+    note($sformatf("queued closes: FRAME_COUNT %0d to %0d, FRAME_STATUS seen as%s", reports_before, value[15:0], statuses_seen));
+    if (value[15:0] != reports_before + 2) begin
+      fail($sformatf("queued closes: FRAME_COUNT went from %0d to %0d, expected two reports", reports_before, value[15:0]));
+    end
+    check_report(1'b0, 0, 11, "frame 13 drained from the close queue");
 
-      status = '0;
-      for (int i = 0; i < 200 && status !== 32'h00d; i++) begin
-        wait_clk(20);
-        apb_read(ADDR_FRAME_STATUS, status);
+    // Its cycle counts cover its own sequences. The fine start beat waits for the coarse CFAR, so the
+    // port sees the coarse sequence's figure, which is the larger. The RTL reads zero here because the
+    // queued closes ahead of it have taken that time, so the check runs only with +drained_perf, as a
+    // listed miss outside the sign-off runs.
+    apb_read(ADDR_PERF, perf);
+    if (gap_q.size() >= 2) coarse_gap = gap_q[gap_q.size() - 2];
+    note($sformatf("frame 13 drained from the close queue: SEQUENCE_CYCLES %0d, RAMP_CYCLES %0d, coarse tready gap %0d",
+                   perf[15:0], perf[31:16], coarse_gap));
+    if ($test$plusargs("drained_perf")) begin
+      if (gap_q.size() != 8) fail($sformatf("queued closes: %0d tready gaps measured for 8 sequences", gap_q.size()));
+      if (perf[15:0] > coarse_gap + GAP_TOLERANCE || perf[15:0] + GAP_TOLERANCE < coarse_gap) begin
+        fail($sformatf("frame 13 drained from the close queue: SEQUENCE_CYCLES %0d against a coarse tready gap of %0d",
+                       perf[15:0], coarse_gap));
       end
-      if (status !== 32'h00d) fail($sformatf("FRAME_STATUS reads %h after the queued frames, expected 0000000d", status));
+      if (perf[31:16] < FINE_RANGE_WORK + WRITE_BACK_CYCLES) begin
+        fail($sformatf("frame 13 drained from the close queue: RAMP_CYCLES %0d below the fine range transform",
+                       perf[31:16]));
+      end
     end
   endtask
 
