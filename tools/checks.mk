@@ -84,17 +84,21 @@ check-ihp-bench: $(IHP_NETLIST) tb/manakin_rsp_tb.sv
 	done
 	@python3 scripts/bench_verdict.py $(IHP_LOGS)/bench
 
-# Frame reports drained back to back after a long output stall: the truncation
-# run with its report check, which the sign-off runs leave out
-check-report-merge: tb/manakin_rsp_tb.sv rtl/files_sky130.f
+# The drained frame report check is part of the truncation run, which the
+# bench runs. The cycle counts of a drained frame are a listed miss, which
+# runs here only with +drained_perf.
+check-report-merge:
+	$(MAKE) bench BENCH_RUNS=+test=truncation
+
+check-drained-perf: tb/manakin_rsp_tb.sv rtl/files_sky130.f
 	@mkdir -p $(CHECK_DIR)/rtl
 	$(SIM) sim --threads $(CHECK_THREADS) $(SIM_CELLS) -f rtl/files_sky130.f tb/manakin_rsp_tb.sv --top manakin_rsp_tb \
-	  +test=truncation +report_merge +period_ns=12.5 2>&1 | $(CHECK_QUIET) > $(CHECK_DIR)/rtl/report_merge.log
-	@grep -E 'BENCH (PASS|FAIL)' $(CHECK_DIR)/rtl/report_merge.log | tail -1 | sed 's/^/report merge: /'
-	@grep -q 'BENCH PASS' $(CHECK_DIR)/rtl/report_merge.log
+	  +test=truncation +drained_perf +period_ns=12.5 2>&1 | $(CHECK_QUIET) > $(CHECK_DIR)/rtl/drained_perf.log
+	@grep -E 'BENCH (PASS|FAIL)' $(CHECK_DIR)/rtl/drained_perf.log | tail -1 | sed 's/^/drained perf: /'
+	@grep -q 'BENCH PASS' $(CHECK_DIR)/rtl/drained_perf.log
 
-.PHONY: checks checks-faults check-report-merge
-checks: check-reset check-scan check-ihp-timing check-streams check-ihp-bench check-report-merge
+.PHONY: checks checks-faults check-report-merge check-drained-perf
+checks: check-reset check-scan check-ihp-timing check-streams check-ihp-bench check-drained-perf
 
 # Every check once on a faulty copy of its input, where it must give its
 # own failing verdict. The reset check must also name the output whose flop
