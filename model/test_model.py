@@ -413,6 +413,46 @@ def test_pairing_merge_equivalence():
         assert merge_pairing(coarse_list, fine_list) == rsp.pair_frame(coarse_list, fine_list)[0]
 
 
+def test_pairing_merge_cases():
+    # the walk at (0, 0): the k = 0 entries serve fine bins 0 to 2, and again 126 and 127
+    coarse_list = [coarse(0, 0, 50), coarse(0, 1, 60), coarse(0, 31, 10), coarse(16, 0, 70)]
+    fine_list = [fine(0, f) for f in (0, 1, 2, 4, 126, 127)]
+    records = rsp.pair_frame(coarse_list, fine_list)[0]
+    assert paired(records) == [(0, 16), (1, 16), (2, 16), (4, 0), (126, 16), (127, 16)]
+    assert merge_pairing(coarse_list, fine_list) == records
+
+    # the strongest partner follows the weakest in its run; reading the weakest twice loses it
+    coarse_list = [coarse(0, 5, 10), coarse(0, 6, 90), coarse(16, 5, 50)]
+    assert paired(rsp.pair_frame(coarse_list, [fine(0, 22)])[0]) == [(22, 0)]
+    assert paired(rsp.pair_frame([coarse_list[0]] + coarse_list[::2], [fine(0, 22)])[0]) == [(22, 16)]
+    assert merge_pairing(coarse_list, [fine(0, 22)]) == rsp.pair_frame(coarse_list, [fine(0, 22)])[0]
+
+    # run 0 full in rows 0 to 7 and every fine cell of those rows
+    coarse_list = [coarse(d, k, 100 + k) for d in range(8) for k in range(32)]
+    fine_list = [fine(d, f) for d in range(8) for f in range(128)]
+    records, fine_count, paired_count = rsp.pair_frame(coarse_list, fine_list)
+    assert (fine_count, paired_count) == (1024, 1024) and all(r.doppler < 8 for r in records)
+    assert merge_pairing(coarse_list, fine_list) == records
+
+    # all four runs full in one row, a run that passes its row before the row end, empty runs, and a
+    # list that ends inside a row
+    coarse_list = [coarse(3 + 16 * q, k, 100 + (k * (q + 3)) % 17) for q in range(4) for k in range(32)]
+    fine_list = [fine(3, f) for f in range(128)]
+    records = rsp.pair_frame(coarse_list, fine_list)[0]
+    assert len(records) == 128 and {r.doppler >> 4 for r in records} == {0, 1, 2, 3}
+    assert merge_pairing(coarse_list, fine_list) == records
+    coarse_list = [coarse(34, k, 100 + k) for k in range(32)] + [coarse(50, 31, 500)]
+    fine_list = [fine(2, f) for f in (0, 1, 2, 126, 127)]
+    records = rsp.pair_frame(coarse_list, fine_list)[0]
+    assert paired(records) == [(0, 34), (1, 34), (2, 34), (126, 50), (127, 34)]
+    assert merge_pairing(coarse_list, fine_list) == records
+    coarse_list = [coarse(d, k, 100) for d in range(9) for k in range(30)]
+    fine_list = [fine(7, 126), fine(8, 60), fine(8, 62), fine(8, 64)]
+    records = rsp.pair_frame(coarse_list, fine_list)[0]
+    assert paired(records) == [(126, 7), (60, 8), (62, 8)]
+    assert merge_pairing(coarse_list, fine_list) == records
+
+
 # Stream rules
 
 def sequence_beats(fine, value=0):
