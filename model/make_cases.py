@@ -85,6 +85,69 @@ def frame_beats(samples):
     return sequence_beats(samples[0], False) + sequence_beats(samples[1], True)
 
 
+
+# Noise-free frames built cell by cell. At the main scaling a 2D tone of amplitude A at an exact bin
+# gives A in its own cell and about -A/2 in the four next cells (both windows are Hann), so the tones
+# of a frame are solved for together.
+
+def window_kernels(fine):
+    """Cell value per unit tone against the distance in range and in Doppler, at the main scaling."""
+    bins, ramps = rsp.FINE_SHAPE if fine else rsp.COARSE_SHAPE
+    kernels = []
+    for size, window in ((bins, rsp.range_window(bins)), (ramps, rsp.doppler_window(ramps))):
+        coefficients = np.array(window) / 16384
+        n = np.arange(size)
+        # one unhalved stage doubles the 1 / N of full halving
+        kernels.append(np.array([2 / size * np.sum(coefficients * np.exp(2j * math.pi * b * n / size))
+                                 for b in range(size)]))
+    return kernels
+
+
+def place_cells(fine, values, quiet=()):
+    """Tones at the listed and the quiet cells that give each listed cell its complex value and each
+    quiet cell zero."""
+    bins, ramps = rsp.FINE_SHAPE if fine else rsp.COARSE_SHAPE
+    range_kernel, doppler_kernel = window_kernels(fine)
+    cells = list(values) + list(quiet)
+    matrix = np.array([[doppler_kernel[(d0 - d) % ramps] * range_kernel[(k0 - k) % bins] for d0, k0 in cells]
+                       for d, k in cells])
+    target = np.array([values[cell] for cell in values] + [0] * len(quiet))
+    return dict(zip(cells, np.linalg.solve(matrix, target)))
+
+
+def row_tones(row, bins, level, vertex, slopes=(0.3, 0.3)):
+    """Tones that fill a whole row. Alternating signs make each cell about twice its tone. The level
+    grows away from the vertex, with its own slope on each side, because the CFAR never detects a cell
+    that is the smallest of its own window, so only the vertex is left out."""
+    left, right = slopes
+    return {(row, k): (-1) ** k * level * (1 + (left * (vertex - k) if k < vertex else right * (k - vertex)) / bins)
+            for k in range(bins)}
+
+
+def tone_sequence(fine, tones):
+    """Ramps of one sequence from 2D tones {(d, k): complex amplitude}, without noise. Channel 1 is
+    channel 0 turned by 45 degrees, which keeps a cell's |I| + |Q| sum near 2.5 times its magnitude
+    whatever its phase."""
+    bins, ramps = rsp.FINE_SHAPE if fine else rsp.COARSE_SHAPE
+    n = np.arange(bins)[None, :]
+    m = np.arange(ramps)[:, None]
+    signal = np.zeros((ramps, bins), dtype=complex)
+    for (d, k), amplitude in tones.items():
+        signal += amplitude * np.exp(2j * math.pi * (k * n / bins + d * m / ramps))
+    channels = []
+    for rotated in (signal, signal * np.exp(1j * math.pi / 4)):
+        real = np.round(rotated.real).astype(int)
+        imag = np.round(rotated.imag).astype(int)
+        assert np.abs(real).max() < 32768 and np.abs(imag).max() < 32768, "tone sum saturates"
+        channels.append((real, imag))
+    return [[tuple((int(channels[c][0][r, k]), int(channels[c][1][r, k])) for c in range(2)) for k in range(bins)]
+            for r in range(ramps)]
+
+
+def cell_frame(coarse_tones, fine_tones):
+    return frame_beats((tone_sequence(False, coarse_tones), tone_sequence(True, fine_tones)))
+
+
 # Files
 
 def write_lines(path, lines):
@@ -377,6 +440,136 @@ def case_pairing():
     assert all(f >= 126 for f, _ in changed)
 
 
+def coarse_partners(report, row, fine_bin):
+    """Coarse detections of a frame that pass the pairing rule for fine cell (row, fine_bin)."""
+    return {(e.d, e.k): e.power for e in report["coarse_detections"]
+            if (e.d & 15) == row and rsp.range_match(e.k, fine_bin)}
+
+
+def case_pairing_walk():
+    # Two noise-free frames for the merge at the start of the walk. Each has the listed partners and
+    # powers, in the order given, and nothing else that pairs. The Hann leakage of the strong cells
+    # adds entries elsewhere in the list.
+    config = {"SCALING": 0x3E7E, "CFAR_CONTROL": 0x0000, "CFAR_FLOOR": 900}
+    unit = 48
+
+    # Frame 0: the walk at cell (0, 0). The k = 0 entries serve fine bins 0 to 2 and, passed, 126 and
+    # 127 as well, and fold 1 wins all but fine bin 4.
+    walk_coarse = place_cells(False, {(0, 0): 50 * unit, (0, 1): -60 * unit, (0, 31): -10 * unit, (16, 0): 70 * unit},
+                              quiet=[(16, 1), (16, 31)])
+    walk_fine = place_cells(True, {(0, f): sign * 500 for f, sign in zip((126, 127, 0, 1, 2, 4), (1, -1, -1, 1, 1, -1))})
+
+    # Frame 1: fine bin 22 has three partners, and the strongest, (0, 6), follows the weakest in its
+    # run. A fetch that reads (0, 5) twice in place of (0, 6) gives fold 1.
+    twice_coarse = place_cells(False, {(0, 5): 10 * unit, (0, 6): -90 * unit, (16, 5): -50 * unit}, quiet=[(16, 6)])
+    twice_fine = place_cells(True, {(0, 22): 500})
+
+    beats = cell_frame(walk_coarse, walk_fine) + cell_frame(twice_coarse, twice_fine)
+    _, reports = write_case("pairing_walk", beats, config)
+
+    walk, twice = reports
+    partners = {}
+    for f in (0, 1, 2, 4, 126, 127):
+        partners.update(coarse_partners(walk, 0, f))
+    assert [(e.d, e.k) for e in walk["fine_detections"]] == [(0, f) for f in (0, 1, 2, 4, 126, 127)]
+    assert sorted(partners, key=partners.get) == [(0, 31), (0, 0), (0, 1), (16, 0)]
+    assert [(r.range, r.doppler) for r in walk["records"]] == [(0, 16), (1, 16), (2, 16), (4, 0), (126, 16), (127, 16)]
+
+    partners = coarse_partners(twice, 0, 22)
+    assert [(e.d, e.k) for e in twice["fine_detections"]] == [(0, 22)]
+    assert sorted(partners, key=partners.get) == [(0, 5), (16, 5), (0, 6)]
+    assert [(r.range, r.doppler) for r in twice["records"]] == [(22, 0)]
+    print(f"  coarse list entries: {walk['coarse_count']} and {twice['coarse_count']}")
+
+
+def case_pairing_runs():
+    # Frame 0 fills fine row 15 and the rows of all four folds that pair with it, so every fine
+    # detection needs entries of all four runs, and the last one is the last cell of the walk. Each
+    # fold's row dips at another bin, so the winning fold changes along the row. The bench stalls the
+    # output through it. Frame 1 has run 2 alone, except one fold 3 entry at k = 31, and fine
+    # detections at bins 0 to 2, 126 and 127 of row 2 only, so run 2 passes its whole row between
+    # them and must still hold its k = 0 entry at the row end.
+    config = {"SCALING": 0x3E7E, "CFAR_CONTROL": 0x0000, "CFAR_FLOOR": 700}
+    full_coarse = {}
+    shapes = [(1, 180, 0, (0, 0.3)), (1, 198, 2, (0.15, 0.15)), (1, 198, 16, (0.4, 0.1)), (-1, 180, 31, (0.3, 0))]
+    for fold, (sign, level, vertex, slopes) in enumerate(shapes):
+        for cell, tone in row_tones(15 + 16 * fold, 32, level, vertex, slopes).items():
+            full_coarse[cell] = sign * tone
+    full_fine = row_tones(15, 128, 170, 64, (0.5, 0.5))
+
+    wrap_coarse = row_tones(34, 32, 180, 15)
+    wrap_coarse.update(place_cells(False, {(50, 31): 600}, quiet=[(50, 0)]))
+    wrap_fine = place_cells(True, {(2, f): sign * 400 for f, sign in zip((126, 127, 0, 1, 2), (1, -1, -1, 1, 1))},
+                            quiet=[(2, 3)])
+
+    # Frame 2 fills coarse rows 0 to 8, past the end of the list, which keeps row 8 up to k = 8. Fine
+    # bins 32 and 34 of row 8 pair with that last kept entry, and bin 36 only with the first dropped one.
+    list_coarse = {}
+    for row in range(9):
+        for cell, tone in row_tones(row, 32, 100, (5 * row + 3) % 32).items():
+            list_coarse[cell] = (-1) ** row * tone
+    list_fine = place_cells(True, {(8, 32): 400, (8, 34): -400, (8, 36): 400})
+
+    beats = cell_frame(full_coarse, full_fine) + cell_frame(wrap_coarse, wrap_fine) + cell_frame(list_coarse, list_fine)
+    _, reports = write_case("pairing_runs", beats, config)
+
+    full, wrap, list_end = reports
+    fine_cells = [(e.d, e.k) for e in full["fine_detections"]]
+    folds = sorted({r.doppler >> 4 for r in full["records"]})
+    assert all(d == 15 for d, _ in fine_cells) and len(fine_cells) >= 125 and fine_cells[-1] == (15, 127)
+    assert len(full["records"]) == len(fine_cells) and folds == [0, 1, 2, 3]
+    assert all(sum(1 for e in full["coarse_detections"] if e.d == 15 + 16 * fold) >= 30 for fold in range(4))
+    print(f"  full rows: {len(fine_cells)} fine detections, {full['coarse_count']} coarse entries, "
+          f"records by fold {[sum(1 for r in full['records'] if r.doppler >> 4 == q) for q in range(4)]}")
+
+    assert {e.d >> 4 for e in wrap["coarse_detections"]} == {2, 3}
+    assert [(e.d, e.k) for e in wrap["fine_detections"]] == [(2, f) for f in (0, 1, 2, 126, 127)]
+    assert [(r.range, r.doppler) for r in wrap["records"]] == [(0, 34), (1, 34), (2, 34), (126, 50), (127, 34)]
+    print(f"  wrap row: records {[(r.range, r.doppler) for r in wrap['records']]}")
+
+    kept = list_end["coarse_detections"][:rsp.LIST_ENTRIES]
+    assert list_end["coarse_count"] > rsp.LIST_ENTRIES and (kept[-1].d, kept[-1].k) == (8, 8)
+    assert (list_end["coarse_detections"][rsp.LIST_ENTRIES].d, list_end["coarse_detections"][rsp.LIST_ENTRIES].k) == (8, 9)
+    assert [(e.d, e.k) for e in list_end["fine_detections"]] == [(8, 32), (8, 34), (8, 36)]
+    assert [(r.range, r.doppler) for r in list_end["records"]] == [(32, 8), (34, 8)]
+
+
+def case_pairing_dense():
+    # One frame with coarse rows 0 to 7 and fine rows 0 to 7 nearly full, from a pulse in each row.
+    # The pulses step by about half a turn from row to row, so neighbouring rows add rather than
+    # cancel, and the steps vary so that the pulses do not all meet in one ramp. The CFAR leaves out
+    # the cells that are the smallest of their own window.
+    config = {"SCALING": 0x3E7E, "CFAR_CONTROL": 0x0000, "CFAR_FLOOR": 200}
+    rows = 8
+    amplitude = 80
+    phases = np.cumsum([0] + [math.pi + (row - (rows - 2) / 2) * math.pi / 8 for row in range(rows - 1)])
+    generator = np.random.default_rng(1000)
+    sequences = []
+    for fine in (False, True):
+        bins, ramps = rsp.FINE_SHAPE if fine else rsp.COARSE_SHAPE
+        m = np.arange(ramps)
+        channels = []
+        for channel in range(2):
+            signal = np.zeros((ramps, bins), dtype=complex)
+            for row in range(rows):
+                cycles = row * (4 if fine else 1) * m / 64
+                signal[:, bins // 2] += amplitude * bins / 2 * np.exp(1j * (2 * math.pi * cycles + phases[row]
+                                                                            + channel * math.pi / 4))
+            signal += NOISE * (generator.normal(size=signal.shape) + 1j * generator.normal(size=signal.shape))
+            real = np.round(signal.real).astype(int)
+            imag = np.round(signal.imag).astype(int)
+            assert np.abs(real).max() < 32768 and np.abs(imag).max() < 32768
+            channels.append((real, imag))
+        sequences.append([[tuple((int(channels[c][0][r, k]), int(channels[c][1][r, k])) for c in range(2))
+                           for k in range(bins)] for r in range(ramps)])
+    _, reports = write_case("pairing_dense", frame_beats(sequences), config)
+
+    report = reports[0]
+    assert all(e.d < rows for e in report["coarse_detections"] + report["fine_detections"])
+    assert report["coarse_count"] >= 28 * rows and report["fine_count"] >= 112 * rows
+    assert report["paired_count"] >= 100 * rows
+
+
 def case_cfar_edges():
     targets = [
         Target(0, 4, 500),
@@ -528,6 +721,9 @@ def main():
     case_frame_targets()
     case_config()
     case_pairing()
+    case_pairing_walk()
+    case_pairing_runs()
+    case_pairing_dense()
     case_cfar_edges()
     case_overflow()
     case_empty()
