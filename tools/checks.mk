@@ -97,8 +97,19 @@ check-drained-perf: tb/manakin_rsp_tb.sv rtl/files_sky130.f
 	@grep -E 'BENCH (PASS|FAIL)' $(CHECK_DIR)/rtl/drained_perf.log | tail -1 | sed 's/^/drained perf: /'
 	@grep -q 'BENCH PASS' $(CHECK_DIR)/rtl/drained_perf.log
 
-.PHONY: checks checks-faults check-report-merge check-drained-perf
-checks: check-reset check-scan check-ihp-timing check-streams check-ihp-bench check-drained-perf
+# The dense pairing frame, a listed miss, at both lane counts
+check-dense-pairing: tb/manakin_rsp_tb.sv rtl/files_sky130.f $(BENCH_DIR)/lanes1/files.f
+	@mkdir -p $(CHECK_DIR)/rtl
+	@for lanes in 2 1; do \
+	  files=$$([ $$lanes = 2 ] && echo rtl/files_sky130.f || echo $(BENCH_DIR)/lanes1/files.f); \
+	  $(SIM) sim --threads $(CHECK_THREADS) $(SIM_CELLS) -f $$files tb/manakin_rsp_tb.sv --top manakin_rsp_tb \
+	    +test=overflow +dense_pairing +period_ns=12.5 2>&1 | $(CHECK_QUIET) > $(CHECK_DIR)/rtl/dense_pairing_lanes$$lanes.log; \
+	  grep -E 'BENCH (PASS|FAIL)' $(CHECK_DIR)/rtl/dense_pairing_lanes$$lanes.log | tail -1 | sed "s/^/dense pairing, LANES = $$lanes: /"; \
+	done
+	@grep -q 'BENCH PASS' $(CHECK_DIR)/rtl/dense_pairing_lanes2.log && grep -q 'BENCH PASS' $(CHECK_DIR)/rtl/dense_pairing_lanes1.log
+
+.PHONY: checks checks-faults check-report-merge check-drained-perf check-dense-pairing
+checks: check-reset check-scan check-ihp-timing check-streams check-ihp-bench check-drained-perf check-dense-pairing
 
 # Every check once on a faulty copy of its input, where it must give its
 # own failing verdict. The reset check must also name the output whose flop
