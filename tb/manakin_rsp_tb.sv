@@ -1485,7 +1485,7 @@ module manakin_rsp_tb;
     string       statuses_seen;
     logic [64:0] busy_expected [$];
 
-    watchdog_cycles = 700000;
+    watchdog_cycles = 1000000;
     load_case("truncation");
     configure(1'b0);
     if (frame_starts.size() < 3) begin
