@@ -247,3 +247,52 @@ at commit d99ab7a)::
 The clk reset recovery of the IHP netlist (-18.822 ns) is reported and not
 judged: synthesis leaves that reset unbuffered on 1,004 pins, and the IHP
 build is never placed, so its reset tree is never built.
+
+Reset tree timed ideal
+----------------------
+
+The clk reset recovery of -21.79 ns on the current IHP netlist (1,107 reset
+pins on ``u_clk_reset.u_bypass/X``) is an artefact of a net that layout
+would buffer, like the clock. We now time that net as an ideal network, which
+``constraints/manakin_rsp_ihp_prelayout.sdc`` declares, and
+``scripts/ihp_timing.tcl`` judges setup, hold, recovery and removal of each
+clock. OpenSTA ignores ``set_ideal_network``, so the script gives the mux and
+its net no delay and the reset pins an ideal edge itself. The line stays out
+of the func SDC because the sign-off sdc check refuses an ideal net there
+(``set_ideal_network replaces what the layout and libraries give``, seen in
+an early run of the IHP level).
+
+We chose this over a buffer rule in synthesis. A tree built by synthesis
+would be timed on fan-out estimates only, since the reference is never
+placed, and it would change the netlist on which the IHP bench and the stream
+comparison were run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk check
+     - Reset net as synthesized
+     - Reset tree ideal
+   * - Setup
+     - +3.212 ns
+     - +3.212 ns
+   * - Hold, registers
+     - not judged
+     - +0.011 ns
+   * - Recovery
+     - -21.788 ns, not judged
+     - +11.674 ns
+   * - Removal
+     - not judged
+     - +0.338 ns
+
+::
+
+    ihp timing: PASS, worst slack clk setup +3.212, hold +0.011, recovery +11.674, removal +0.338, sram hold -0.793 ns; pclk setup +11.082, hold +0.084, recovery +20.183, removal +3.085 ns at slow_1p08V_125C, ideal clocks (sram hold not judged)
+
+Hold into the SRAM inputs is reported and not judged. The macros ask for
+0.98 ns at this corner and the netlist has no delay cells, which layout's
+hold repair adds. With the ideal network left out (an empty copy of the
+additions), the check fails as it should::
+
+    ihp timing: FAIL, clk recovery -21.788 ns at slow_1p08V_125C, ideal clocks
