@@ -48,13 +48,14 @@ check-scan: $(SKY130_NETLIST) $(SCAN_CHAINS) tests/scan_shift_tb.sv
 	  | $(CHECK_QUIET) > $(SKY130_LOGS)/scan_shift.log
 	@python3 scripts/check_scan_shift.py $(SCAN_CHAINS) $(SKY130_LOGS)/scan_shift.log
 
-# IHP timing after synthesis, in OpenSTA
+# IHP timing after synthesis, in OpenSTA, with the reset tree ideal
 IHP_SDC ?= constraints/manakin_rsp_ihp_func.sdc
+IHP_PRELAYOUT_SDC ?= constraints/manakin_rsp_ihp_prelayout.sdc
 STA := sta -no_init -no_splash -exit
-check-ihp-timing: $(IHP_NETLIST) $(IHP_SDC) scripts/ihp_timing.tcl
+check-ihp-timing: $(IHP_NETLIST) $(IHP_SDC) $(IHP_PRELAYOUT_SDC) scripts/ihp_timing.tcl
 	@mkdir -p $(IHP_LOGS)
 	@set -o pipefail; PDK_ROOT=$(PDK_ROOT) IHP_NETLIST=$(IHP_NETLIST) IHP_SDC=$(IHP_SDC) \
-	  IHP_TIMING_REPORT=$(IHP_LOGS)/timing.rpt $(STA) scripts/ihp_timing.tcl 2>&1 \
+	  IHP_PRELAYOUT_SDC=$(IHP_PRELAYOUT_SDC) IHP_TIMING_REPORT=$(IHP_LOGS)/timing.rpt $(STA) scripts/ihp_timing.tcl 2>&1 \
 	  | tee $(IHP_LOGS)/timing.log | grep '^ihp timing:'
 
 # Stream comparison: the same trace on the IHP reference and the sky130
@@ -110,12 +111,15 @@ checks-faults: $(SKY130_NETLIST) $(IHP_NETLIST) $(IHP_SDC)
 	@python3 scripts/netlist_fault.py $(SKY130_NETLIST) $(FAULT_DIR)/scan_cut.v '$(FAULT_FLOP)' SCD
 	@python3 scripts/netlist_fault.py $(IHP_NETLIST) $(FAULT_DIR)/ihp_tvalid_no_reset.v '$(FAULT_FLOP)' RESET_B "1'b1"
 	@sed 's/-name clk -period 12.5/-name clk -period 8.0/' $(IHP_SDC) > $(FAULT_DIR)/ihp_clk_8ns.sdc
+	@: > $(FAULT_DIR)/ihp_reset_not_ideal.sdc
 	@$(CHECK_MAKE) check-reset SKY130_NETLIST=$(FAULT_DIR)/tvalid_no_reset.v 2>/dev/null \
 	  | tee /dev/stderr | grep -q '^reset: FAIL.*m_axis_tvalid '
 	@$(CHECK_MAKE) check-scan SKY130_NETLIST=$(FAULT_DIR)/scan_cut.v 2>/dev/null \
 	  | tee /dev/stderr | grep -q '^scan shift: FAIL'
 	@$(CHECK_MAKE) check-ihp-timing IHP_SDC=$(FAULT_DIR)/ihp_clk_8ns.sdc 2>/dev/null \
 	  | tee /dev/stderr | grep -q '^ihp timing: FAIL'
+	@$(CHECK_MAKE) check-ihp-timing IHP_PRELAYOUT_SDC=$(FAULT_DIR)/ihp_reset_not_ideal.sdc 2>/dev/null \
+	  | tee /dev/stderr | grep -q '^ihp timing: FAIL.*recovery'
 	@$(CHECK_MAKE) check-streams IHP_TRACE_SEED=$$(( $(TRACE_SEED) + 1 )) 2>/dev/null \
 	  | tee /dev/stderr | grep -q '^streams: FAIL'
 	@$(CHECK_MAKE) check-ihp-bench IHP_NETLIST=$(FAULT_DIR)/ihp_tvalid_no_reset.v CHECK_BENCH_RUNS=+test=reset_clk \
