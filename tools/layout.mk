@@ -64,22 +64,23 @@ $(LAYOUT_DIR)/final.gds: flow/gds.py $(LAYOUT_DIR)/final.def
 	  $(foreach gds,$(LAYOUT_GDS_INPUTS),--gds $(gds)) \
 	  --out $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
 
-# Hand-off views, one session for the netlist, SDC and LEF and one a corner
+# Hand-off views: netlists and abstract in one session, SPEF and Liberty in
+# one a corner, then each mode's SDC from the three SPEFs
 HANDOFF_DIR := build/manakin_rsp/handoff
-HANDOFF_CORNERS := slow typical fast
-HANDOFF_RUN := $(LAYOUT_RUN) HANDOFF_DIR=$(HANDOFF_DIR) MODEL_SDC=$(HANDOFF_DIR)/model.sdc
+HANDOFF_VIEWS := netlist slow typical fast func shift
+HANDOFF_RUN := $(LAYOUT_RUN) FREE_TEST_CONTROLS=0 HANDOFF_DIR=$(HANDOFF_DIR) MODEL_SDC=$(HANDOFF_DIR)/model.sdc
 
 $(HANDOFF_DIR)/model.sdc: $(LAYOUT_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(HANDOFF_DIR)/stamp: flow/handoff.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/model.sdc
+$(HANDOFF_DIR)/stamp: flow/handoff.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds \
+  $(HANDOFF_DIR)/model.sdc constraints/manakin_rsp_func.sdc constraints/manakin_rsp_shift.sdc /opt/signoff/sdc.tcl
 	@mkdir -p $(@D)
-	$(HANDOFF_RUN) FREE_TEST_CONTROLS=0 HANDOFF_VIEW=common $(LAYOUT) -exit flow/handoff.tcl \
-	  > $(HANDOFF_DIR)/common.log 2>&1 || { tail -20 $(HANDOFF_DIR)/common.log; exit 1; }
-	for corner in $(HANDOFF_CORNERS); do \
-	  $(HANDOFF_RUN) FREE_TEST_CONTROLS=0 HANDOFF_VIEW=$$corner $(LAYOUT) -exit flow/handoff.tcl \
-	    > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	@for view in $(HANDOFF_VIEWS); do \
+	  echo "handoff: $$view"; \
+	  $(HANDOFF_RUN) HANDOFF_VIEW=$$view MODE_SDC=constraints/manakin_rsp_$$view.sdc $(LAYOUT) -exit flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/$$view.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$view.log; exit 1; }; \
 	done
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/manakin_rsp.gds
 	@touch $@
