@@ -177,29 +177,82 @@ share.
 Hand-off views
 ==============
 
-The Makefile builds these views from a clean checkout.
+``make handoff`` builds these views from the final layout into
+``build/manakin_rsp/handoff/`` and checks them. Liberty and SPEF files carry
+the corner in their names (``ss_100C_1v60``, ``tt_025C_1v80`` and
+``ff_n40C_1v95``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 32 68
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the sky130 layout, macros merged
-   * - LEF
+   * - ``manakin_rsp.gds``
+     - the sky130 layout, cells and macros merged
+   * - ``manakin_rsp.lef``
      - the abstract: outline, pins and obstructions
-   * - Liberty
-     - timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-   * - netlist
-     - the routed Verilog netlist, with scan
-   * - SPEF
-     - parasitics of the routed block, per corner
-   * - SDC
-     - the block's constraints, functional and shift modes
+   * - ``manakin_rsp.v``
+     - the routed netlist with scan, without supply pins, fill or tap cells
+   * - ``manakin_rsp.pg.v``
+     - the same with supply pins and every cell, for LVS at the top
+   * - ``manakin_rsp_CORNER.lib``
+     - timing model of the block, one per corner
+   * - ``manakin_rsp_CORNER.spef``
+     - parasitics of the routed block, max, nominal and min extraction rules
+   * - ``manakin_rsp_func.sdc``, ``manakin_rsp_shift.sdc``
+     - the block's constraints by mode, as timed on the final layout
+   * - ``ihp/``
+     - the IHP SG13G2 reference: synthesized netlist, its constraints as
+       read, the additions for timing before layout, and its timing report
 
-The IHP SG13G2 reference is delivered as its synthesized netlist with its
-constraints and timing. It is not laid out.
+The SDC files stand alone. The port budgets of the block count from the mean
+clock arrival at its registers, and the SDC names the register clock pin that
+is nearest that mean at all three corners as the ``-reference_pin`` of each
+port delay. The head of each file lists those pins with the mean arrivals, so
+a top that balances its clock to the block can read them there. The flat
+block is timed with the macros' run-time Liberty copies in
+``build/manakin_rsp/layout/views/``. They add an arc for the read data
+going unknown at each rising edge of the read clock, and drop the 0.04 ns
+pin limit described below.
+
+The timing models were written from the functional constraints without the
+input drivers, in one session a corner. They keep the block's 5% derates in
+their setup and hold checks, but not in their clock-to-output arcs, so the top
+must derate the model's delays as it does its own cells. The IHP reference is
+not laid out, and its files are those of synthesis.
+
+Checking the views
+------------------
+
+``make check-handoff`` runs with ``make handoff`` and compares the views with
+each other:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Part
+     - Rule
+   * - Timing model
+     - At each corner, the model in a one-cell wrapper and the flat block
+       with its SPEF get the same clocks, derates and loads, and plain port
+       delays of zero. The setup and hold slack of every stream and APB input
+       and the late and early slack of every output must agree within 10 ps
+       where the model is optimistic and 50 ps where it is pessimistic.
+   * - SDC
+     - Each mode's SDC is read alone in a fresh OpenSTA session on the
+       flat block. It must give no message, reach no file, and time both
+       clocks.
+   * - Abstract
+     - The LEF's size equals the GDS top cell's extent, every LEF pin shape is
+       covered by pin shapes on the same layer in the GDS with the pin's label
+       on it, and every GDS label is a LEF pin.
+
+The tolerances of the timing model are set in ``scripts/check_handoff.py``
+with their reason. ``make checks-handoff-faults`` feeds each part a faulty
+input once (the slow model given as the fast one, an SDC that sources a
+file, and a LEF with the clk pin moved), and each part must fail.
 
 The sky130 SRAM macros have only a typical timing view, so the block's
 timing around them at the slow and fast corners, and its IR figures, are

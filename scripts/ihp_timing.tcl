@@ -13,6 +13,12 @@ read_verilog $netlist
 link_design manakin_rsp
 read_sdc $sdc
 
+# The constraints as read, with the sign-off helper's results written out,
+# for the hand-off
+if {[info exists ::env(IHP_WRITTEN_SDC)]} {
+  write_sdc -no_timestamp $::env(IHP_WRITTEN_SDC)
+}
+
 # Ideal networks
 # OpenSTA reads set_ideal_network and drops it, so we apply it here: the
 # driver of each named pin and its net take no delay, and every load sees an
