@@ -116,7 +116,7 @@ layout-cts: $(LAYOUT_DIR)/3_cts.odb
 layout-route: $(LAYOUT_DIR)/4_route.odb
 layout-eco: $(LAYOUT_DIR)/final.odb
 layout-gds: $(LAYOUT_DIR)/final.gds
-handoff: $(HANDOFF_DIR)/stamp
+handoff: $(HANDOFF_DIR)/stamp $(HANDOFF_DIR)/ihp/stamp check-handoff
 layout-clocks: $(LAYOUT_DIR)/reports/clocks_3_cts.txt $(LAYOUT_DIR)/reports/clocks_final.txt
 layout-utilization: $(LAYOUT_DIR)/reports/utilization.txt
 layout-check: $(LAYOUT_DIR)/reports/check.txt
