@@ -22,6 +22,7 @@ help:
 	@echo "make layout-place  floorplan, scan, clock trunk and placement"
 	@echo "make equiv-place   the placed netlist against the RTL"
 	@echo "make early         early sign-off of both levels"
+	@echo "make handoff       hand-off views and their check"
 
 # Reference model
 model:

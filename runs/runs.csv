@@ -31,3 +31,4 @@ clock_gates_builder_clusters,eco,1.076,0.00,0.117,,,,,7259fb7,netlist of 4746759
 clock_gates,eco,1.239,0.00,0.111,,0,462647,38925,7259fb7,netlist of 4746759; gate copies and tap trees with clusters of 40 sinks and 250 um; clk insertion 3.543 skew 0.512 (over 3.5 by 0.043); 45.41%
 signoff_review,signoff,1.495,0.00,0.114,0,0,462647,38925,6b38d8f,whole sign-off SIGNOFF FAIL: 28 passed, rtl fails (23 registers of the pairing merge); DRC 0 LVS clean; clk mean 3.040 skew 0.485 (registers); own clock report insertion 3.543 over 3.5; IR 0.052%; power 103.8 mW
 function_final,function,,,,,,,,5def94f,bench coverage gatesim mutants after the queued-close check: 16/16 bench items; lines 99.1% branches 98.2%; mutants 28/30 and 19/20 (survivors 17 28 104); IHP RTL bench 12/12; IHP netlist bench 12/12 in 582 s
+handoff,handoff,1.240,,0.545,,,,,e263395,sky130 views of the c98d216 layout; models within 1.5 ps optimistic and 38.3 ps pessimistic of the block at three corners; both SDC read alone; LEF pins and size found in the GDS; IHP reference clk recovery +11.674 with the reset tree ideal
