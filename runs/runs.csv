@@ -33,3 +33,4 @@ signoff_review,signoff,1.495,0.00,0.114,0,0,462647,38925,6b38d8f,whole sign-off 
 function_final,function,,,,,,,,5def94f,bench coverage gatesim mutants after the queued-close check: 16/16 bench items; lines 99.1% branches 98.2%; mutants 28/30 and 19/20 (survivors 17 28 104); IHP RTL bench 12/12; IHP netlist bench 12/12 in 582 s
 clock_leaves,eco,0.645,0.00,0.108,,,,,8a80940,netlist of 8a80940; trunk cut at branch points and front cells; own clkinv_8 leaves and gate copies of 8 with no tree; one-pass leaf padding; clk insertion 3.304 skew 0.587 (before: 3.798 0.388); 45.71%
 streams_all_cases,function,,,,,,,,130031b,check-streams on final.v and the IHP netlist of the c98d216 build: 40 of 40 runs equal cycle for cycle (10 cases; seeds 7 8 9 at 40/70/5% ready and always ready); 7936 beats; 168 s at 8 simulations; checks-faults PASS in 76 s
+handoff,handoff,1.240,,0.545,,,,,e263395,sky130 views of the c98d216 layout; models within 1.5 ps optimistic and 38.3 ps pessimistic of the block at three corners; both SDC read alone; LEF pins and size found in the GDS; IHP reference clk recovery +11.674 with the reset tree ideal
