@@ -64,7 +64,7 @@ output_ns = [0.0, 6.25]
 
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
-reason = "the SRAM tables stop at 0.04 ns, which no cell meets at the slow corner; the SDC holds these pins to 0.15 ns"
+reason = "the SRAM tables stop at 0.04 ns, which no cell meets at the slow corner; the SDC holds these pins to its design-wide limit of 0.75 ns"
 
 [[timing.port]]
 name = "*"
