@@ -243,15 +243,39 @@ Each step adds a few cycles of pipeline fill and drain (the write-back comes
 reports, with a limit of 16,000. Note that the coarse sequence at 1 lane
 keeps about 9% in hand, and would keep only 480 cycles (3%) if the CFAR
 paused at each row start. The ``make bench-lanes1`` run measures it.
-Pairing runs beside the fine CFAR, and the CFAR waits while the merge
-retires a fine detection, which takes about 11 cycles. A fine frame of *N*
-detections therefore holds the cube about 11 *N* cycles longer. The bench
-measured 7,047 cycles for a quiet fine frame at 2 lanes and 8,915 for one of
-178 detections. Against the 15,900-cycle deadline a fine frame finishes at
-2 lanes with up to about 800 detections and at 1 lane with up to about 390.
-A denser frame is truncated even with the output ready, and the bench's
-overflow case (507 fine detections) is truncated at 1 lane. The output runs
-after pairing and does not hold the cube.
+Pairing runs beside the fine CFAR and decides each detection in the cycle
+in which the CFAR offers it, so with the output ready it adds no cycles until
+records come faster than the output sends them. The output sends a record
+every two cycles, and its FIFO takes 16, so a fine frame of *P* records keeps
+the CFAR walking for about max(2,048, 2 *P*) cycles, and never for more than
+2,048 + 2 *P*. The bench measured 7,047 cycles for a quiet fine frame at
+2 lanes, 455 above the table.
+With the same fill and drain at 1 lane, the fine frame against the
+15,900-cycle deadline is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Fine frame at 1 lane
+     - Cycles
+     - To spare
+   * - quiet
+     - 11,136 + 455 = 11,591
+     - 4,309
+   * - overflow case (507 detections, 257 records)
+     - 11,591, at most 11,591 + 514 = 12,105
+     - 4,309, at least 3,795
+   * - every cell paired (2,048 records)
+     - 11,591 + 2,048 = 13,639
+     - 2,261
+
+In the overflow case 257 records need 514 cycles of output, well under the
+2,048 of the walk, so the frame should end close to the quiet figure. The
+bound charges every output cycle to the CFAR, as if the FIFO were always
+full. Even the outer bound with every cell paired, 11,591 + 4,096 = 15,687,
+meets the deadline, so no fine frame is truncated with the output ready at
+either lane count. The output runs after pairing and does not hold the cube.
 
 
 Radar cube
@@ -554,16 +578,131 @@ P and both channels' words. For example, a fine detection at *df* = 5,
 *f* = 22 with coarse entries (*d* = 37, *k* = 5, P = 900) and (*d* = 21,
 *k* = 6, P = 1,200) takes *q* = 21 >> 4 = 1 and leaves with Doppler bin 21.
 
-**Merge.** Fine detections come in (*df*, *f*) order, so the list is read as
-a four-way merge. Each run keeps its head and the entry after it, because at
-most two entries of one run can match one fine detection (\|4 *k* - *f*\| <=
-2 holds for at most two *k*). A run advances while its key
-(*d* mod 16, 4 *k* + 2) is below (*df*, *f*). Such an entry cannot match this
-or any later fine detection, except that an entry at *k* = 0 still matches
-*f* = 126 and 127 of its row. Each run therefore keeps the last *k* = 0 entry
-that it passed, with its row, and compares it as 4 *k* = 128. Each step
-advances a run or retires a fine detection, so a frame takes at most as many
-steps as there are coarse and fine detections together.
+**Merge.** Fine detections come in (*df*, *f*) order and each run is sorted
+by the key (*d* mod 16, 4 *k* + 2), so the list is read as a four-way merge.
+An entry whose key is below (*df*, *f*) is behind the detection. It cannot
+match this or any later fine detection, except that an entry at *k* = 0 still
+matches *f* = 126 and 127 of its row. Each run keeps its next entries in a
+small queue of registers and drops behind entries while the CFAR walks, so
+the entries that a detection can match are already in the queues when it
+comes. All queue entries are compared with the detection at once, and the
+detection is decided in the cycle in which the CFAR offers it.
+
+**Run queues.** Each run has a ring of four slots with head and tail
+pointers and a count. A slot holds the entry's power, *d* mod 16 and *k*
+(29 bits) and a stronger bit, set at the fill when the entry's power is
+above that of the entry before it in the run. Each slot has its own clock
+gate, as in the output FIFO, so it loads only at its fill. The list gives
+one read a cycle. Each cycle the run with the fewest entries, reads in flight
+included, gets the read if it has fewer than four and has not reached its
+run end (ties go to the lowest run). The entry is in its slot four cycles
+after the read is chosen, so up to three reads are in flight.
+
+**Advance.** The CFAR shows the cell it will output next (``walk_doppler``,
+``walk_range``). A detection that the CFAR offers lies at the cell before
+it, and every later one lies after that. Each cycle every run therefore
+drops its entries that are behind the cell before the walk position. They are
+the front of the ring, so the number dropped (zero to four) is the number of
+valid slots that are behind. A
+dropped entry at *k* = 0 becomes the run's wrap entry with its row (the later
+one if two drop together), and it is compared as 4 *k* = 128. The walk
+position is not used in the cycle of ``cfar_start``, when it still holds the
+coarse sequence's end. A run drops at most one entry every four cells,
+because its keys within a row are four fine bins apart and a row change
+drops nothing. The walk takes at most one cell a cycle, so the four runs
+need at most one read a cycle, which is what the port gives. Four slots
+suffice: a decision needs two, and the other two cover the four-cycle read
+latency plus up to three cycles behind the other runs' reads, in which a run
+drops at most two entries.
+
+**Decision.** A run is ready for a detection when at least two of its valid
+slots are not behind it, or when it holds all its remaining entries (fetch
+pointer at the run end and no read in flight). An empty run is always ready
+and is never read. A behind entry never matches, so every valid slot is
+tested at once for the same row and \|4 *k* - *f*\| <= 2. At most two slots
+of a run match, and they are consecutive in the run, so the stronger bit of
+the later one picks between them without a comparator. The wrap entry matches
+when its row is *df* and *f* >= 126, and one comparator takes it if it is
+stronger than the near entry. Across the runs a later run wins only with a
+strictly larger power, so ties go to the lowest *q*. Within a run the lowest
+*k* needs no rule, because every entry of a run gives the same fold. The
+records, their order and their fields are the same as before, and the
+reference model does not change.
+
+**Handshake and output.** During a fine sequence ``det_ready`` is high when
+every run is ready and, for a detection with a partner, the held record can
+move out (no close waits at the head of the close queue, and no record is
+held or ``rec_ready`` is high). In the cycle of the handshake the record is
+loaded into the held record and FINE_COUNT and PAIRED_COUNT count, so a fine
+detection costs one cycle and pairing keeps up with the CFAR at one
+detection a cycle. A coarse entry costs one list read and no merge cycle.
+The CFAR waits only while a run is not ready or the output FIFO is full, and
+each wait costs it about four more cycles to restart its reads. After the
+fine start the runs are ready within about 12 cycles, before the CFAR's
+first output. Records now come faster than the output sends them (one every
+two cycles), so a stretch in which more than half of the cells pair fills the
+FIFO with the output ready, and the CFAR then runs at the output's rate. The
+held record, the last flag and the close queue work as before.
+
+**Close, truncation and reset.** ``cfar_done`` follows the last handshake,
+so the close takes final counts, as now. An abort closes the frame as
+truncated in its own cycle, a detection offered in that cycle is not taken,
+and reads in flight are discarded. The fine ``cfar_start`` clears the rings,
+the wrap entries and the reads in flight and sets each fetch pointer to its
+run start. ``rst_n`` clears the ring pointers and counts, the reads in flight,
+the wrap entries' valid bits, the held record and the close queue. The slot
+data and the list are not cleared, because nothing reads them before a fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Register
+     - Bits
+     - Function
+   * - run slots
+     - 16 x 30
+     - power, *d* mod 16, *k* and stronger bit, four per run
+   * - ring pointers and counts
+     - 4 x 7
+     - head, tail and count (0 to 4) of each run
+   * - reads in flight
+     - 3 x 3
+     - valid and run of each read
+   * - wrap entries
+     - 4 x 25
+     - row, power and valid, as before
+   * - fetch pointers
+     - 4 x 9
+     - next list address of each run, as before
+
+The head and next entries, the merge state, the selected run and the best
+match (about 270 bits) go, so the merge grows by about 240 flops, about 1,500
+cells with its comparators. ``rsp_cfar`` gains two outputs, which are its
+output-stage registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Port
+     - Bits
+     - Function
+   * - ``walk_doppler``
+     - 6
+     - Doppler bin of the cell the CFAR outputs next
+   * - ``walk_range``
+     - 7
+     - range bin of the cell the CFAR outputs next
+
+The longest path runs from the CFAR's ``det_doppler`` and ``det_range`` in
+the central channel, about 1.1 mm to pairing, through the slot compares, the
+wrap comparator and the four-way 20-bit compare to the held record's fold
+bits and clock gate. We expect about 8 ns at ss_100C_1v60 against 12.5 ns.
+``det_ready`` returns over the same distance to the CFAR's step gate, but it
+needs only the key compares. If synthesis shows the decision too long, a
+one-entry input register in ``rsp_pair`` cuts the inbound leg. It adds a cycle
+of latency, and the CFAR must then not finish until that register is empty.
 
 
 Output and back-pressure
