@@ -29,6 +29,8 @@ module rsp_cfar (
   output logic [19:0] det_power,
   output logic [31:0] det_value0,
   output logic [31:0] det_value1,
+  output logic [5:0]  walk_doppler,
+  output logic [6:0]  walk_range,
   output logic        cfar_done
 );
 
@@ -437,5 +439,9 @@ module rsp_cfar (
   end
 
   assign det_fine = fine_mode;
+
+  // Walk position: the cell that the CFAR outputs next
+  assign walk_doppler = out_row;
+  assign walk_range = out_cell;
 
 endmodule
