@@ -294,30 +294,34 @@ module manakin_rsp #(
   logic [19:0] det_power;
   logic [31:0] det_value0;
   logic [31:0] det_value1;
+  logic [5:0]  walk_doppler;
+  logic [6:0]  walk_range;
 
   rsp_cfar u_cfar (
-    .clk         (clk),
-    .rst_n       (rst_sync_n),
-    .test_mode   (test_mode),
-    .cfar_start  (cfar_start),
-    .fine        (fine),
-    .rank        (cfar_rank),
-    .scale       (cfar_scale),
-    .floor       (cfar_floor),
-    .abort       (abort),
-    .rd_valid    (cfar_rd_valid),
-    .rd_index    (cfar_rd_index),
-    .rd_data0    (rd_data[0]),
-    .rd_data1    (rd_data[2]),
-    .det_valid   (det_valid),
-    .det_ready   (det_ready),
-    .det_fine    (),
-    .det_range   (det_range),
-    .det_doppler (det_doppler),
-    .det_power   (det_power),
-    .det_value0  (det_value0),
-    .det_value1  (det_value1),
-    .cfar_done   (cfar_done)
+    .clk          (clk),
+    .rst_n        (rst_sync_n),
+    .test_mode    (test_mode),
+    .cfar_start   (cfar_start),
+    .fine         (fine),
+    .rank         (cfar_rank),
+    .scale        (cfar_scale),
+    .floor        (cfar_floor),
+    .abort        (abort),
+    .rd_valid     (cfar_rd_valid),
+    .rd_index     (cfar_rd_index),
+    .rd_data0     (rd_data[0]),
+    .rd_data1     (rd_data[2]),
+    .det_valid    (det_valid),
+    .det_ready    (det_ready),
+    .det_fine     (),
+    .det_range    (det_range),
+    .det_doppler  (det_doppler),
+    .det_power    (det_power),
+    .det_value0   (det_value0),
+    .det_value1   (det_value1),
+    .walk_doppler (walk_doppler),
+    .walk_range   (walk_range),
+    .cfar_done    (cfar_done)
   );
 
   // Coarse list and pairing
@@ -349,6 +353,8 @@ module manakin_rsp #(
     .det_power           (det_power),
     .det_value0          (det_value0),
     .det_value1          (det_value1),
+    .walk_doppler        (walk_doppler),
+    .walk_range          (walk_range),
     .rec_valid           (rec_valid),
     .rec_ready           (rec_ready),
     .rec_range           (rec_range),

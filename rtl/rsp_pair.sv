@@ -1,12 +1,10 @@
 // Coarse detection list and velocity unfolding of the fine detections.
 // Coarse detections are written to the list in CFAR order, which leaves one run per fold, each sorted
-// by (Doppler bin mod 16, range bin). For each fine detection we advance every run past the entries
-// that can no longer match, then pick the strongest matching coarse entry among the four heads and
-// their next entries, and its fold unfolds the Doppler bin. Range wraps at the row end, so each run
-// also keeps the last entry at coarse bin 0 that it passed, which fine bins 126 and 127 of the same
-// row still match. One record is held back so that the frame's last record can carry the last flag;
-// frame closes (normal or truncated) wait in a queue, and each close gives the frame report as it
-// leaves the queue, so reports stay in frame order.
+// by (Doppler bin mod 16, range bin). During the fine sequence each run keeps its next entries in a
+// ring of four slots, filled one list read a cycle and emptied as the CFAR's walk passes them, so a
+// fine detection is compared with every slot at once and decided in the cycle the CFAR offers it.
+// The entry at coarse bin 0 that a run drops last is kept as its wrap entry, because fine bins 126
+// and 127 of that row still match it.
 module rsp_pair (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,6 +23,8 @@ module rsp_pair (
   input  logic [19:0] det_power,
   input  logic [31:0] det_value0,
   input  logic [31:0] det_value1,
+  input  logic [5:0]  walk_doppler,
+  input  logic [6:0]  walk_range,
 
   output logic        rec_valid,
   input  logic        rec_ready,
@@ -49,26 +49,21 @@ module rsp_pair (
   output logic [11:0] report_paired_count
 );
 
-  localparam logic [2:0] MERGE_IDLE   = 3'd0;
-  localparam logic [2:0] MERGE_SEEK   = 3'd1;
-  localparam logic [2:0] MERGE_SELECT = 3'd2;
-  localparam logic [2:0] MERGE_EMIT   = 3'd3;
-
+  localparam int RUNS = 4;
+  localparam int SLOTS = 4;
   localparam int CLOSES = 4;
 
   // Clock gate
-  logic       gated_clk;
-  logic       fine_open;
-  logic       list_write;
-  logic       read_request;
-  logic [1:0] read_pipe;
-  logic [2:0] merge_state;
+  logic              gated_clk;
+  logic              fine_open;
+  logic              list_write;
+  logic [3:0]        read_valid;
   logic [CLOSES-1:0] close_valid;
 
   rsp_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (cfar_start | cfar_done | abort | det_valid | fine_open | list_write | read_request
-                  | (|read_pipe) | (merge_state != MERGE_IDLE) | (|close_valid) | list_overflow),
+    .enable      (cfar_start | cfar_done | abort | det_valid | fine_open | list_write | (|read_valid)
+                  | (|close_valid) | list_overflow),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
   );
@@ -85,7 +80,7 @@ module rsp_pair (
     .wr_en   (list_write),
     .wr_addr (write_address),
     .wr_data (write_data),
-    .rd_en   (read_request),
+    .rd_en   (read_valid[0]),
     .rd_addr (read_address),
     .rd_data (read_data)
   );
@@ -163,93 +158,388 @@ module rsp_pair (
     write_data <= {1'b0, det_power, det_doppler, det_range[4:0]};
   end
 
-  // Run cache: head and next entry of each run
-  logic        head_valid [4];
-  logic [19:0] head_power [4];
-  logic [3:0]  head_row [4];
-  logic [4:0]  head_cell [4];
-  logic        next_valid [4];
-  logic [19:0] next_power [4];
-  logic [3:0]  next_row [4];
-  logic [4:0]  next_cell [4];
-  logic        zero_valid [4];
-  logic [19:0] zero_power [4];
-  logic [3:0]  zero_row [4];
-  logic [8:0]  fetch_pointer [4];
-  logic [1:0]  read_run;
-  logic [3:0]  refill;
-  logic        fetch_busy;
-  logic        cache_ready;
+  // Frame state
+  logic [7:0] frame_latched;
+  logic       close_request;
+  logic       fine_start;
 
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      refill[q] = fine_open & (!head_valid[q] | !next_valid[q]) & (fetch_pointer[q] < run_end[q]);
-    end
-  end
+  assign fine_start = cfar_start & fine;
+  assign close_request = fine_open & (cfar_done | abort);
 
-  assign fetch_busy = read_request | (|read_pipe);
-  assign cache_ready = !fetch_busy & !(|refill);
-
-  // Fine detection against the cache
-  logic [3:0] behind;
-  logic       advance;
-  logic [1:0] advance_run;
-
-  function automatic logic near(input logic [4:0] coarse_bin, input logic [6:0] fine_bin);
-    logic [8:0] offset;
-    offset = {2'b00, fine_bin} + 9'd2 - {2'b00, coarse_bin, 2'b00};
-    return !offset[8] & (offset <= 9'd4);
-  endfunction
-
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      behind[q] = head_valid[q] & ((head_row[q] < det_doppler[3:0])
-                | ((head_row[q] == det_doppler[3:0]) & ({head_cell[q], 2'b10} < det_range)));
-    end
-    advance = 1'b0;
-    advance_run = 2'd0;
-    for (int q = 3; q >= 0; q--) begin
-      if (behind[q]) begin
-        advance = 1'b1;
-        advance_run = 2'(q);
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fine_open <= 1'b0;
+      frame_latched <= '0;
+    end else begin
+      if (cfar_start) begin
+        frame_latched <= frame_number;
+      end
+      if (fine_start) begin
+        fine_open <= 1'b1;
+      end else if (close_request || cfar_start) begin
+        fine_open <= 1'b0;
       end
     end
   end
 
-  // Strongest match, one run a cycle
-  logic [1:0]  select_run;
-  logic        head_match;
-  logic        next_match;
-  logic        zero_match;
-  logic [19:0] near_power;
-  logic [19:0] run_power;
-  logic        best_valid;
-  logic [19:0] best_power;
-  logic [1:0]  best_run;
+  // List reads
+  // Stage 0 drives the list's read port, stage 2 has the entry on read_data and fills its slot, and
+  // stage 3 marks the cycle after the fill. The fetch pointer moves in the cycle of the choice, so the
+  // next choice already sees it.
+  logic                 fetch_enable;
+  logic [RUNS-1:0]      read_wanted;
+  logic [RUNS-1:0]      read_grant;
+  logic [1:0]           grant_run;
+  logic [7:0]           grant_address;
+  logic [3:0][1:0]      read_run;
+  wire  [RUNS-1:0][2:0] run_occupancy;
+  wire  [RUNS-1:0][8:0] fetch_pointer;
 
-  assign head_match = head_valid[select_run] & (head_row[select_run] == det_doppler[3:0])
-                    & near(head_cell[select_run], det_range);
-  assign next_match = next_valid[select_run] & (next_row[select_run] == det_doppler[3:0])
-                    & near(next_cell[select_run], det_range);
-  assign near_power = (next_match & (!head_match | (next_power[select_run] > head_power[select_run])))
-                    ? next_power[select_run] : head_power[select_run];
+  assign fetch_enable = fine_open & !close_request & !cfar_start;
 
-  // The entry at coarse bin 0 counts as bin 32 at the row end.
-  assign zero_match = zero_valid[select_run] & (zero_row[select_run] == det_doppler[3:0])
-                    & (det_range[6:1] == 6'd63);
-  assign run_power = (zero_match & (!(head_match | next_match) | (zero_power[select_run] > near_power)))
-                   ? zero_power[select_run] : near_power;
+  // fewest entries first, ties to the lowest run
+  always_comb begin
+    for (int q = 0; q < RUNS; q++) begin
+      read_grant[q] = read_wanted[q];
+      for (int p = 0; p < RUNS; p++) begin
+        if (p < q && read_wanted[p] && run_occupancy[p] <= run_occupancy[q]) begin
+          read_grant[q] = 1'b0;
+        end
+        if (p > q && read_wanted[p] && run_occupancy[p] < run_occupancy[q]) begin
+          read_grant[q] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign grant_run = {read_grant[2] | read_grant[3], read_grant[1] | read_grant[3]};
+  assign grant_address = fetch_pointer[grant_run][7:0];
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+      read_run <= '0;
+      read_address <= '0;
+    end else if (fine_start || close_request) begin
+      read_valid <= '0;
+    end else begin
+      read_valid <= {read_valid[2:0], |read_grant};
+      read_run <= {read_run[2:0], grant_run};
+      if (|read_grant) begin
+        read_address <= grant_address;
+      end
+    end
+  end
+
+  // Detection keys
+  // A coarse bin k matches fine bin f when 4k <= f + 2 <= 4k + 4, which is k = (f + 2) >> 2, or
+  // k = ((f + 2) >> 2) - 1 when f + 2 is a multiple of four.
+  logic [7:0]  near_sum;
+  logic [5:0]  near_bin;
+  logic [5:0]  near_bin_low;
+  logic        near_pair;
+  logic        row_end;
+  logic [10:0] detection_key;
+
+  assign near_sum = {1'b0, det_range} + 8'd2;
+  assign near_bin = near_sum[7:2];
+  assign near_bin_low = near_bin - 6'd1;
+  assign near_pair = near_sum[1:0] == 2'b00;
+  assign row_end = det_range[6:1] == 6'b111111;
+  assign detection_key = {det_doppler[3:0], det_range};
+
+  logic [28:0] fill_entry;
+
+  assign fill_entry = {read_data[30:11], read_data[8:0]};
+
+  // Runs
+  logic [RUNS-1:0]       run_ready;
+  logic [RUNS-1:0]       run_match;
+  wire  [RUNS-1:0][19:0] run_power;
+
+  for (genvar q = 0; q < RUNS; q++) begin : g_run
+    // Fetch pointer
+    logic [8:0] pointer;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pointer <= '0;
+      end else if (fine_start) begin
+        pointer <= run_start[q];
+      end else if (read_grant[q]) begin
+        pointer <= pointer + 9'd1;
+      end
+    end
+
+    assign fetch_pointer[q] = pointer;
+
+    // Reads in flight
+    logic [3:0]       run_reads;
+    logic [SLOTS-1:0] slot_valid;
+    logic [2:0]       slot_count;
+    logic             unread;
+    logic             loaded;
+
+    for (genvar i = 0; i < 4; i++) begin : g_stage
+      assign run_reads[i] = read_valid[i] & (read_run[i] == 2'(q));
+    end
+
+    assign slot_count = 3'(slot_valid[0]) + 3'(slot_valid[1]) + 3'(slot_valid[2]) + 3'(slot_valid[3]);
+    assign run_occupancy[q] = slot_count + 3'(run_reads[0]) + 3'(run_reads[1]) + 3'(run_reads[2]);
+    assign unread = pointer < run_end[q];
+    assign read_wanted[q] = fetch_enable & unread & (run_occupancy[q] < 3'd4);
+
+    // A run holds all its remaining entries once nothing is left to read or in flight. The cycle
+    // after a fill counts as in flight too, so that a last entry at coarse bin 0 has been dropped to
+    // the wrap entry before a detection at the row end is decided against it.
+    assign loaded = !unread & !(|run_reads);
+
+    // Ring
+    logic [1:0]            head;
+    logic [1:0]            tail;
+    logic                  previous_valid;
+    logic                  fill;
+    logic [SLOTS-1:0]      fill_slot;
+    logic [SLOTS-1:0]      drop;
+    logic [2:0]            drop_count;
+    logic [1:0]            previous_slot;
+    logic                  fill_stronger;
+    wire  [SLOTS-1:0][19:0] slot_power;
+    wire  [SLOTS-1:0][3:0]  slot_row;
+    wire  [SLOTS-1:0][4:0]  slot_bin;
+    wire  [SLOTS-1:0]       slot_stronger;
+
+    assign fill = read_valid[2] & (read_run[2] == 2'(q));
+    assign fill_slot = fill ? (4'b0001 << tail) : 4'b0000;
+    assign previous_slot = tail - 2'd1;
+    assign fill_stronger = previous_valid & (fill_entry[28:9] > slot_power[previous_slot]);
+
+    // drop what lies behind the cell before the walk position
+    for (genvar s = 0; s < SLOTS; s++) begin : g_drop
+      assign drop[s] = fine_open & slot_valid[s]
+                     & ({2'b00, slot_row[s], slot_bin[s], 2'b11} < {walk_doppler, walk_range});
+    end
+
+    assign drop_count = 3'(drop[0]) + 3'(drop[1]) + 3'(drop[2]) + 3'(drop[3]);
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_valid <= '0;
+        head <= '0;
+        tail <= '0;
+        previous_valid <= 1'b0;
+      end else if (fine_start) begin
+        slot_valid <= '0;
+        head <= '0;
+        tail <= '0;
+        previous_valid <= 1'b0;
+      end else begin
+        slot_valid <= (slot_valid & ~drop) | fill_slot;
+        head <= head + drop_count[1:0];
+        if (fill) begin
+          tail <= tail + 2'd1;
+          previous_valid <= 1'b1;
+        end
+      end
+    end
+
+    // Slots
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      logic        slot_clk;
+      logic [29:0] entry;
+
+      rsp_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (fill_slot[s]),
+        .test_enable (test_mode),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        entry <= {fill_stronger, fill_entry};
+      end
+
+      // stronger bit, power, Doppler bin mod 16, coarse range bin
+      assign slot_stronger[s] = entry[29];
+      assign slot_power[s] = entry[28:9];
+      assign slot_row[s] = entry[8:5];
+      assign slot_bin[s] = entry[4:0];
+    end
+
+    // Wrap entry
+    // Two entries at coarse bin 0 can drop together only from different rows, and the later one in
+    // the ring is kept.
+    logic [SLOTS-1:0] zero_drop;
+    logic [1:0]       wrap_slot;
+    logic             wrap_load;
+    logic             wrap_valid;
+    logic             wrap_clk;
+    logic [23:0]      wrap_entry;
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_zero
+      assign zero_drop[s] = drop[s] & (slot_bin[s] == 5'd0);
+    end
+
+    always_comb begin
+      wrap_slot = head;
+      for (int o = 0; o < SLOTS; o++) begin
+        if (zero_drop[head + 2'(o)]) begin
+          wrap_slot = head + 2'(o);
+        end
+      end
+    end
+
+    assign wrap_load = |zero_drop;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wrap_valid <= 1'b0;
+      end else if (fine_start) begin
+        wrap_valid <= 1'b0;
+      end else if (wrap_load) begin
+        wrap_valid <= 1'b1;
+      end
+    end
+
+    rsp_clock_gate u_wrap_gate (
+      .clk         (clk),
+      .enable      (wrap_load),
+      .test_enable (test_mode),
+      .gated_clk   (wrap_clk)
+    );
+
+    always_ff @(posedge wrap_clk) begin
+      wrap_entry <= {slot_power[wrap_slot], slot_row[wrap_slot]};
+    end
+
+    // Decision
+    // At most two slots match, and they hold consecutive entries of the run in neighbouring slots,
+    // so the later one's stronger bit picks between them.
+    logic [SLOTS-1:0] slot_ahead;
+    logic [SLOTS-1:0] slot_match;
+    logic [SLOTS-1:0] slot_pick;
+    logic             ahead_two;
+    logic             near_match;
+    logic [19:0]      near_power;
+    logic             wrap_match;
+    logic             wrap_wins;
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_match
+      assign slot_ahead[s] = slot_valid[s] & ({slot_row[s], slot_bin[s], 2'b10} >= detection_key);
+      assign slot_match[s] = slot_valid[s] & (slot_row[s] == det_doppler[3:0])
+                           & (({1'b0, slot_bin[s]} == near_bin)
+                              | (near_pair & ({1'b0, slot_bin[s]} == near_bin_low)));
+      assign slot_pick[s] = slot_match[s]
+                          & !(slot_match[(s + 1) % SLOTS] & slot_stronger[(s + 1) % SLOTS])
+                          & !(slot_match[(s + SLOTS - 1) % SLOTS] & !slot_stronger[s]);
+    end
+
+    assign ahead_two = (slot_ahead[0] & slot_ahead[1]) | (slot_ahead[0] & slot_ahead[2])
+                     | (slot_ahead[0] & slot_ahead[3]) | (slot_ahead[1] & slot_ahead[2])
+                     | (slot_ahead[1] & slot_ahead[3]) | (slot_ahead[2] & slot_ahead[3]);
+    assign run_ready[q] = loaded | ahead_two;
+
+    always_comb begin
+      near_power = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        near_power = near_power | ({20{slot_pick[s]}} & slot_power[s]);
+      end
+    end
+
+    assign near_match = |slot_match;
+    assign wrap_match = wrap_valid & (wrap_entry[3:0] == det_doppler[3:0]) & row_end;
+    assign wrap_wins = wrap_match & (!near_match | (wrap_entry[23:4] > near_power));
+    assign run_match[q] = near_match | wrap_match;
+    assign run_power[q] = wrap_wins ? wrap_entry[23:4] : near_power;
+
+    // Checks
+    a_origin: assert property (@(posedge clk) disable iff (!rst_n)
+      ({walk_doppler, walk_range} == 13'd0) |-> (drop == 4'b0000));
+
+    a_fill_order: assert property (@(posedge clk) disable iff (!rst_n)
+      (fill && previous_valid) |-> (fill_entry[8:0] > {slot_row[previous_slot], slot_bin[previous_slot]}));
+
+    a_match_pair: assert property (@(posedge clk) disable iff (!rst_n)
+      (fine_open && det_valid) |-> (slot_match inside {4'b0000, 4'b0001, 4'b0010, 4'b0100, 4'b1000,
+                                                       4'b0011, 4'b0110, 4'b1100, 4'b1001}));
+
+    a_ring_full: assert property (@(posedge clk) disable iff (!rst_n)
+      !(fill && slot_valid[tail]));
+  end
+
+  // Strongest run
+  // A later run wins only with a strictly larger power, so ties go to the lowest fold.
+  logic [RUNS-1:0][RUNS-1:0] later_stronger;
+  logic [RUNS-1:0]           run_wins;
+  logic [1:0]                fold;
+  logic                      any_match;
+
+  always_comb begin
+    later_stronger = '0;
+    for (int a = 0; a < RUNS; a++) begin
+      for (int b = a + 1; b < RUNS; b++) begin
+        later_stronger[a][b] = run_power[b] > run_power[a];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < RUNS; j++) begin
+      run_wins[j] = run_match[j];
+      for (int i = 0; i < RUNS; i++) begin
+        if (i < j && run_match[i] && !later_stronger[i][j]) begin
+          run_wins[j] = 1'b0;
+        end
+        if (i > j && run_match[i] && later_stronger[j][i]) begin
+          run_wins[j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign fold = {run_wins[2] | run_wins[3], run_wins[1] | run_wins[3]};
+  assign any_match = |run_match;
+
+  // Handshake
+  logic held_valid;
+  logic held_free;
+  logic decide;
+  logic take;
+  logic record_load;
+
+  assign held_free = !close_valid[0] & (!held_valid | rec_ready);
+  assign decide = !abort & (&run_ready) & (!any_match | held_free);
+  assign det_ready = fine_open ? decide : 1'b1;
+  assign take = fine_open & det_valid & decide;
+  assign record_load = take & any_match;
+
+  // Counts
+  logic [11:0] fine_count;
+  logic [11:0] paired_count;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fine_count <= '0;
+      paired_count <= '0;
+    end else if (fine_start) begin
+      fine_count <= '0;
+      paired_count <= '0;
+    end else if (take) begin
+      if (fine_count != 12'hfff) begin
+        fine_count <= fine_count + 12'd1;
+      end
+      if (any_match && paired_count != 12'hfff) begin
+        paired_count <= paired_count + 12'd1;
+      end
+    end
+  end
 
   // Held record and close queue
-  logic        held_valid;
   logic [6:0]  held_range;
   logic [5:0]  held_doppler;
   logic [19:0] held_power;
   logic [7:0]  held_frame;
   logic [63:0] held_words;
-  logic [7:0]  frame_latched;
-  logic [11:0] fine_count;
-  logic [11:0] paired_count;
 
   logic        close_truncated [CLOSES];
   logic        close_silent [CLOSES];
@@ -259,18 +549,15 @@ module rsp_pair (
   logic [11:0] close_paired [CLOSES];
 
   logic        emit_push;
-  logic        emit_done;
   logic        close_push;
   logic        close_final;
   logic        close_pop;
-  logic        close_request;
   logic        close_as_truncated;
   logic        close_merged;
 
   // A record moves out only to make room for the next one or to close its frame.
-  assign emit_push = (merge_state == MERGE_EMIT) & best_valid & held_valid & !close_valid[0] & !abort;
-  assign emit_done = (merge_state == MERGE_EMIT) & !abort
-                   & (!best_valid | (!close_valid[0] & (!held_valid | rec_ready)));
+  assign emit_push = fine_open & det_valid & !abort & (&run_ready) & any_match & held_valid
+                   & !close_valid[0];
   assign close_push = close_valid[0] & !close_silent[0];
   assign close_final = close_push & !(held_valid & close_truncated[0]);
 
@@ -292,13 +579,10 @@ module rsp_pair (
   assign report_fine_count = close_fine[0];
   assign report_paired_count = close_paired[0];
 
-  assign det_ready = fine_open ? emit_done : 1'b1;
-
   // Frame closes: a truncation while another truncation marker waits in the queue adds no marker.
   // It still queues a silent close, which sends nothing and gives only the frame's report. A CFAR
   // that finishes in the cycle of the deadline still closes as truncated, because the sequencer has
   // already raised the event.
-  assign close_request = fine_open & (cfar_done | abort);
   assign close_as_truncated = abort;
 
   always_comb begin
@@ -310,186 +594,11 @@ module rsp_pair (
     end
   end
 
-  // Merge and fetch control
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fine_open <= 1'b0;
-      merge_state <= MERGE_IDLE;
-      read_request <= 1'b0;
-      read_pipe <= '0;
-      read_run <= '0;
-      read_address <= '0;
-      select_run <= '0;
-      best_valid <= 1'b0;
-      best_power <= '0;
-      best_run <= '0;
-      frame_latched <= '0;
-      fine_count <= '0;
-      paired_count <= '0;
-      for (int q = 0; q < 4; q++) begin
-        head_valid[q] <= 1'b0;
-        next_valid[q] <= 1'b0;
-        zero_valid[q] <= 1'b0;
-        fetch_pointer[q] <= '0;
-      end
-    end else begin
-      read_request <= 1'b0;
-      read_pipe <= {read_pipe[0], read_request};
-
-      if (cfar_start) begin
-        frame_latched <= frame_number;
-      end
-
-      if (cfar_start && fine) begin
-        fine_open <= 1'b1;
-        merge_state <= MERGE_SEEK;
-        fine_count <= '0;
-        paired_count <= '0;
-        read_pipe <= '0;
-        for (int q = 0; q < 4; q++) begin
-          head_valid[q] <= 1'b0;
-          next_valid[q] <= 1'b0;
-          zero_valid[q] <= 1'b0;
-          fetch_pointer[q] <= run_start[q];
-        end
-      end else if (close_request || cfar_start) begin
-        fine_open <= 1'b0;
-        merge_state <= MERGE_IDLE;
-      end else begin
-        // refill, lowest run first, one read in flight
-        if (!fetch_busy) begin
-          for (int q = 3; q >= 0; q--) begin
-            if (refill[q]) begin
-              read_request <= 1'b1;
-              read_address <= fetch_pointer[q][7:0];
-              read_run <= 2'(q);
-            end
-          end
-        end
-        if (read_request) begin
-          fetch_pointer[read_run] <= fetch_pointer[read_run] + 9'd1;
-        end
-        if (read_pipe[1]) begin
-          if (!head_valid[read_run]) begin
-            head_valid[read_run] <= 1'b1;
-          end else begin
-            next_valid[read_run] <= 1'b1;
-          end
-        end
-
-        case (merge_state)
-          MERGE_SEEK: begin
-            if (det_valid && cache_ready) begin
-              if (advance) begin
-                head_valid[advance_run] <= next_valid[advance_run];
-                next_valid[advance_run] <= 1'b0;
-                if (head_cell[advance_run] == 5'd0) begin
-                  zero_valid[advance_run] <= 1'b1;
-                end
-              end else begin
-                merge_state <= MERGE_SELECT;
-                select_run <= 2'd0;
-                best_valid <= 1'b0;
-              end
-            end
-          end
-          MERGE_SELECT: begin
-            if ((head_match | next_match | zero_match) & (!best_valid | (run_power > best_power))) begin
-              best_valid <= 1'b1;
-              best_power <= run_power;
-              best_run <= select_run;
-            end
-            select_run <= select_run + 2'd1;
-            if (select_run == 2'd3) begin
-              merge_state <= MERGE_EMIT;
-            end
-          end
-          MERGE_EMIT: begin
-            if (emit_done) begin
-              merge_state <= MERGE_SEEK;
-              if (fine_count != 12'hfff) begin
-                fine_count <= fine_count + 12'd1;
-              end
-              if (best_valid && paired_count != 12'hfff) begin
-                paired_count <= paired_count + 12'd1;
-              end
-            end
-          end
-          default: begin
-          end
-        endcase
-      end
-    end
-  end
-
-  // Cache entries
-  logic advance_now;
-
-  assign advance_now = (merge_state == MERGE_SEEK) & det_valid & cache_ready & advance
-                     & !close_request & !cfar_start;
-
-  for (genvar q = 0; q < 4; q++) begin : g_run
-    logic run_clk;
-    logic shift;
-    logic fill;
-
-    assign shift = advance_now & (advance_run == 2'(q));
-    assign fill = read_pipe[1] & (read_run == 2'(q));
-
-    rsp_clock_gate u_run_gate (
-      .clk         (clk),
-      .enable      (shift | fill),
-      .test_enable (test_mode),
-      .gated_clk   (run_clk)
-    );
-
-    logic [28:0] head_entry;
-    logic [28:0] next_entry;
-
-    always_ff @(posedge run_clk) begin
-      if (shift) begin
-        head_entry <= next_entry;
-      end else if (!head_valid[q]) begin
-        head_entry <= {read_data[30:11], read_data[8:0]};
-      end
-      if (fill && head_valid[q]) begin
-        next_entry <= {read_data[30:11], read_data[8:0]};
-      end
-    end
-
-    // power, Doppler bin mod 16, coarse range bin
-    assign head_power[q] = head_entry[28:9];
-    assign head_row[q] = head_entry[8:5];
-    assign head_cell[q] = head_entry[4:0];
-    assign next_power[q] = next_entry[28:9];
-    assign next_row[q] = next_entry[8:5];
-    assign next_cell[q] = next_entry[4:0];
-
-    // Passed entry at coarse bin 0
-    logic zero_clk;
-
-    rsp_clock_gate u_zero_gate (
-      .clk         (clk),
-      .enable      (shift & (head_cell[q] == 5'd0)),
-      .test_enable (test_mode),
-      .gated_clk   (zero_clk)
-    );
-
-    logic [23:0] zero_entry;
-
-    always_ff @(posedge zero_clk) begin
-      zero_entry <= head_entry[28:5];
-    end
-
-    assign zero_power[q] = zero_entry[23:4];
-    assign zero_row[q] = zero_entry[3:0];
-  end
-
   // Held record
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
-    end else if (emit_done && best_valid) begin
+    end else if (record_load) begin
       held_valid <= 1'b1;
     end else if (close_push && rec_ready) begin
       held_valid <= 1'b0;
@@ -500,14 +609,14 @@ module rsp_pair (
 
   rsp_clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (emit_done & best_valid),
+    .enable      (record_load),
     .test_enable (test_mode),
     .gated_clk   (held_clk)
   );
 
   always_ff @(posedge held_clk) begin
     held_range <= det_range;
-    held_doppler <= {best_run, det_doppler[3:0]};
+    held_doppler <= {fold, det_doppler[3:0]};
     held_power <= det_power;
     held_frame <= frame_latched;
     held_words <= {det_value1, det_value0};
