@@ -222,3 +222,65 @@ or, for S3, by sign-off's timing, before anything was changed. The column
      - Bench run registers: a second commit while pending, a sweep of
        commits across the close of a request, and a later commit that
        loads.
+
+Review of the one-cycle merge
+-----------------------------
+
+The merge that decides a fine detection in the cycle the CFAR offers it
+(specification, "Coarse list and pairing") was reviewed as a plan, with a
+cycle model of the planned rings, the CFAR's step logic and the output FIFO,
+checked against the reference model. It raised four faults, all fixed in the
+plan before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - No rule for the cell before walk position (0, 0). At the coarse
+       CFAR's end the walk row wraps to 0, and the fine walk waits at
+       (0, 0) for about 23 cycles. A 13-bit decrement of the walk position
+       gives (63, 127) and drops every entry.
+     - medium
+     - Drop while (*d* mod 16, 4 *k* + 3) < (``walk_doppler``,
+       ``walk_range``) with the 6-bit walk row, without a decrement.
+       Nothing is behind at (0, 0), and everything is at (16, 0).
+     - Assertion ``a_origin`` in ``rsp_pair`` (no slot drops at (0, 0)) in
+       every bench run. A directed case with *k* = 0 and 1 entries in row 0
+       is still to be added.
+   * - P2
+     - A fetch pointer that moved a cycle after the choice let a run read
+       one address twice when it got reads in consecutive cycles. The list
+       (0, 5, P = 10), (0, 6, P = 90), (16, 5, P = 50) read address 1
+       twice, and the fine detection at (0, 22) left with Doppler bin 16
+       instead of 0.
+     - medium
+     - The fetch pointer and the run-end test move in the cycle of the
+       choice.
+     - Assertion ``a_fill_order`` (each fill of a run has a larger key than
+       the one before). A directed case with this list is still to be
+       added.
+   * - P3
+     - The budget's walk of about max(2,048, 2 *P*) cycles is wrong for
+       clustered records. With every *k* of rows 0 to 7 in run 0 and every
+       fine cell of rows 0 to 7 detected, the walk takes 3,067 cycles.
+     - low
+     - The bound stays 2,048 + 2 *P*. The walk grows by about twice the
+       records of the densest stretch less its length.
+     - The overflow run of ``make bench-lanes1``. A dense cluster at
+       1 lane is still to be added.
+   * - P4
+     - The timing estimate was short. The decision alone takes about
+       8.6 ns at ss_100C_1v60 from register to register, plus about 0.7 ns
+       of wire over 1.1 mm and up to 0.6 ns of skew, so about 10 ns of
+       12.1 ns. ``det_ready`` takes about 4.5 to 5 ns, and the merge grows by
+       nearer 2,000 cells than 1,500.
+     - low
+     - The figures are corrected, and the input register stays the
+       fallback.
+     - Synthesis of the block and sign-off's timing on each layout.

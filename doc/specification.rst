@@ -126,8 +126,9 @@ Units
      - power, sorted 16-entry window, threshold, delay line for the values
      - 6,000
    * - ``rsp_pair``
-     - coarse list, merge of fine detections, fold selection
-     - 2,000
+     - coarse list, run rings and one-cycle decision of fine detections,
+       fold selection
+     - 5,000
    * - ``rsp_output``
      - record FIFO and two-beat AXI4-Stream master
      - 3,000
@@ -139,7 +140,7 @@ Units
        ``rsp_sync``, ``rsp_reset_sync``
      - 500
 
-The estimates add up to about 36,500 cells before scan, clock tree and
+The estimates add up to about 39,500 cells before scan, clock tree and
 repair buffers. ``LANES`` is 2 as planned, and the first synthesis decides it:
 we take whichever setting lands nearest 38,000 cells.
 
@@ -246,12 +247,15 @@ paused at each row start. The ``make bench-lanes1`` run measures it.
 Pairing runs beside the fine CFAR and decides each detection in the cycle
 in which the CFAR offers it, so with the output ready it adds no cycles until
 records come faster than the output sends them. The output sends a record
-every two cycles, and its FIFO takes 16, so a fine frame of *P* records keeps
-the CFAR walking for about max(2,048, 2 *P*) cycles, and never for more than
-2,048 + 2 *P*. The bench measured 7,047 cycles for a quiet fine frame at
-2 lanes, 455 above the table.
-With the same fill and drain at 1 lane, the fine frame against the
-15,900-cycle deadline is:
+every two cycles and its FIFO takes 16, so a fine frame of *P* records keeps
+the CFAR walking for at most 2,048 + 2 *P* cycles. Where the records are
+spread over the frame the walk stays near 2,048 cycles. Where they cluster,
+it grows by about twice the records of the densest stretch less the length
+of that stretch. For example, when run 0 holds every *k* of rows 0 to 7 and
+every fine cell of those rows is detected, the 1,024 records fall in 1,024
+cells and the walk takes 3,067 cycles. The bench measured 7,047 cycles for a
+quiet fine frame at 2 lanes, 455 above the table. With the same fill and
+drain at 1 lane, the fine frame against the 15,900-cycle deadline is:
 
 .. list-table::
    :header-rows: 1
@@ -270,13 +274,15 @@ With the same fill and drain at 1 lane, the fine frame against the
      - 11,591 + 2,048 = 13,639
      - 2,261
 
-In the overflow case 257 records need 514 cycles of output, well under the
-2,048 of the walk, so the frame should end close to the quiet figure. The
-bound charges every output cycle to the CFAR, as if the FIFO were always
-full. Even the outer bound with every cell paired, 11,591 + 4,096 = 15,687,
-meets the deadline, so no fine frame is truncated with the output ready at
-either lane count. The output runs after pairing and does not hold the cube.
-
+In the overflow case the records are spread, and 257 records need 514 cycles
+of output, well under the 2,048 of the walk. The ``make bench-lanes1`` run
+``pair_bench`` (``runs/pair_merge.rst``) confirms it: the overflow run now
+passes and ends 12 cycles after the run with an empty frame. The bound
+2,048 + 2 *P* charges every output cycle to the CFAR, as if the FIFO were
+always full. Even with every cell paired it gives 11,591 + 4,096 = 15,687,
+which meets the deadline, so no fine frame is truncated with the output ready
+at either lane count. The output runs after pairing and does not hold the
+cube.
 
 Radar cube
 ==========
@@ -583,51 +589,65 @@ by the key (*d* mod 16, 4 *k* + 2), so the list is read as a four-way merge.
 An entry whose key is below (*df*, *f*) is behind the detection. It cannot
 match this or any later fine detection, except that an entry at *k* = 0 still
 matches *f* = 126 and 127 of its row. Each run keeps its next entries in a
-small queue of registers and drops behind entries while the CFAR walks, so
-the entries that a detection can match are already in the queues when it
-comes. All queue entries are compared with the detection at once, and the
+small ring of registers and drops behind entries while the CFAR walks, so
+the entries that a detection can match are already in the ring when it
+comes. Every ring entry is compared with the detection at once, and the
 detection is decided in the cycle in which the CFAR offers it.
 
-**Run queues.** Each run has a ring of four slots with head and tail
-pointers and a count. A slot holds the entry's power, *d* mod 16 and *k*
-(29 bits) and a stronger bit, set at the fill when the entry's power is
-above that of the entry before it in the run. Each slot has its own clock
-gate, as in the output FIFO, so it loads only at its fill. The list gives
-one read a cycle. Each cycle the run with the fewest entries, reads in flight
-included, gets the read if it has fewer than four and has not reached its
-run end (ties go to the lowest run). The entry is in its slot four cycles
-after the read is chosen, so up to three reads are in flight.
+**Run rings.** Each run has a ring of four slots with head and tail pointers
+and a valid bit per slot. A slot holds the entry's power, *d* mod 16 and *k*
+(29 bits) and a stronger bit, set at the fill when the entry's power is above
+that of the run's previous fill in the frame. Each slot has its own clock
+gate, as in the output FIFO, so it loads only at its fill. The list gives one
+read a cycle. Each cycle the run with the fewest entries, reads in flight
+included, gets the read if it has fewer than four and its fetch pointer is
+below its run end (ties go to the lowest run). The fetch pointer moves in
+the cycle of the choice, so the next cycle's choice and its run-end test
+already see the new address. A pointer that moved a cycle later would let a
+run that gets reads in consecutive cycles read one address twice. With the
+list (*d* = 0, *k* = 5, P = 10), (0, 6, P = 90), (16, 5, P = 50) that reads
+address 1 twice, and a fine detection at (0, 22) leaves with Doppler bin 16
+instead of 0. The entry is in its slot four cycles after the read is chosen,
+so up to three reads are in flight.
 
 **Advance.** The CFAR shows the cell it will output next (``walk_doppler``,
 ``walk_range``). A detection that the CFAR offers lies at the cell before
 it, and every later one lies after that. Each cycle every run therefore
-drops its entries that are behind the cell before the walk position. They are
-the front of the ring, so the number dropped (zero to four) is the number of
-valid slots that are behind. A
-dropped entry at *k* = 0 becomes the run's wrap entry with its row (the later
-one if two drop together), and it is compared as 4 *k* = 128. The walk
-position is not used in the cycle of ``cfar_start``, when it still holds the
-coarse sequence's end. A run drops at most one entry every four cells,
-because its keys within a row are four fine bins apart and a row change
-drops nothing. The walk takes at most one cell a cycle, so the four runs
-need at most one read a cycle, which is what the port gives. Four slots
-suffice: a decision needs two, and the other two cover the four-cycle read
-latency plus up to three cycles behind the other runs' reads, in which a run
-drops at most two entries.
+drops the valid slots whose entry is behind that cell, which is the test
+(*d* mod 16, 4 *k* + 3) < (``walk_doppler``, ``walk_range``) with the 6-bit
+walk row. Nothing is behind at (0, 0), where the walk waits about 23 cycles
+after the fine start, and everything is behind at (16, 0), after the last
+cell. Note that the cell before the walk position must not be formed by a
+13-bit decrement, which turns (0, 0) into (63, 127) and drops every entry.
+The dropped slots are the front of the ring, so the head moves on by their
+number (zero to four). A dropped entry at *k* = 0 becomes the run's wrap
+entry with its row (the later one if two drop together), and it is compared
+as 4 *k* = 128. A run drops at most one entry every four cells, because its
+keys within a row are four fine bins apart and a row change drops nothing.
+The walk takes at most one cell a cycle, so the four runs need at most one
+read a cycle, which is what the port gives. Four slots suffice: a decision
+needs two, and the other two cover the four-cycle read latency plus up to
+three cycles behind the other runs' reads, in which a run drops at most two
+entries.
 
 **Decision.** A run is ready for a detection when at least two of its valid
-slots are not behind it, or when it holds all its remaining entries (fetch
-pointer at the run end and no read in flight). An empty run is always ready
-and is never read. A behind entry never matches, so every valid slot is
-tested at once for the same row and \|4 *k* - *f*\| <= 2. At most two slots
-of a run match, and they are consecutive in the run, so the stronger bit of
-the later one picks between them without a comparator. The wrap entry matches
-when its row is *df* and *f* >= 126, and one comparator takes it if it is
-stronger than the near entry. Across the runs a later run wins only with a
-strictly larger power, so ties go to the lowest *q*. Within a run the lowest
-*k* needs no rule, because every entry of a run gives the same fold. The
-records, their order and their fields are the same as before, and the
-reference model does not change.
+slots are not behind it, or when it holds all its remaining entries. A run
+holds them when its fetch pointer is at the run end, no read of it is in
+flight, and it had no fill in the cycle before. The last condition gives a
+final entry at *k* = 0 its cycle to drop to the wrap entry before a detection
+at *f* = 126 or 127 is decided against it. An empty run is always ready and
+is never read. A behind entry never matches, so every valid slot is tested
+at once for the same row and \|4 *k* - *f*\| <= 2, which holds for
+*k* = (*f* + 2) >> 2 and, when *f* + 2 is a multiple of four, for the *k*
+below. At most two slots of a run match, and they hold consecutive entries
+of the run in neighbouring slots, so the stronger bit of the later one picks
+between them without a comparator. The wrap entry matches when its row is
+*df* and *f* >= 126, and one comparator takes it if it is stronger than the
+near entry. Across the runs, six comparators compare every pair of run
+powers at once, and a later run wins only with a strictly larger power, so
+ties go to the lowest *q*. Within a run the lowest *k* needs no rule, because
+every entry of a run gives the same fold. The records, their order and their
+fields are the same as before, and the reference model does not change.
 
 **Handshake and output.** During a fine sequence ``det_ready`` is high when
 every run is ready and, for a detection with a partner, the held record can
@@ -638,20 +658,22 @@ detection costs one cycle and pairing keeps up with the CFAR at one
 detection a cycle. A coarse entry costs one list read and no merge cycle.
 The CFAR waits only while a run is not ready or the output FIFO is full, and
 each wait costs it about four more cycles to restart its reads. After the
-fine start the runs are ready within about 12 cycles, before the CFAR's
-first output. Records now come faster than the output sends them (one every
-two cycles), so a stretch in which more than half of the cells pair fills the
+fine start the rings fill in about 20 cycles, while the walk still waits at
+(0, 0). Records now come faster than the output sends them (one every two
+cycles), so a stretch in which more than half of the cells pair fills the
 FIFO with the output ready, and the CFAR then runs at the output's rate. The
 held record, the last flag and the close queue work as before.
 
 **Close, truncation and reset.** ``cfar_done`` follows the last handshake,
-so the close takes final counts, as now. An abort closes the frame as
-truncated in its own cycle, a detection offered in that cycle is not taken,
-and reads in flight are discarded. The fine ``cfar_start`` clears the rings,
-the wrap entries and the reads in flight and sets each fetch pointer to its
-run start. ``rst_n`` clears the ring pointers and counts, the reads in flight,
-the wrap entries' valid bits, the held record and the close queue. The slot
-data and the list are not cleared, because nothing reads them before a fill.
+so the close takes final counts. An abort closes the frame as truncated in
+its own cycle, and a detection offered in that cycle is not taken. Reads in
+flight are discarded at every close. The fine ``cfar_start`` clears the
+rings, the wrap entries and the reads in flight and sets each fetch pointer
+to its run start. ``rst_n`` clears the ring pointers and valid bits, the
+reads in flight, the fetch pointers, the wrap entries' valid bits, the held
+record's valid bit and the close queue. The slot data, the wrap data and the
+list are not cleared, because every use of them is gated by a valid bit that
+is.
 
 .. list-table::
    :header-rows: 1
@@ -663,22 +685,27 @@ data and the list are not cleared, because nothing reads them before a fill.
    * - run slots
      - 16 x 30
      - power, *d* mod 16, *k* and stronger bit, four per run
-   * - ring pointers and counts
-     - 4 x 7
-     - head, tail and count (0 to 4) of each run
+   * - ring pointers and valid bits
+     - 4 x 9
+     - head, tail, four slot valid bits and a bit for a fill in this frame
    * - reads in flight
-     - 3 x 3
-     - valid and run of each read
+     - 4 x 3
+     - valid and run of each read stage: issued, in the list, filling, and
+       filled a cycle ago
+   * - read address
+     - 8
+     - list address of the issued read
    * - wrap entries
      - 4 x 25
-     - row, power and valid, as before
+     - row, power and valid
    * - fetch pointers
      - 4 x 9
-     - next list address of each run, as before
+     - next list address of each run
 
 The head and next entries, the merge state, the selected run and the best
-match (about 270 bits) go, so the merge grows by about 240 flops, about 1,500
-cells with its comparators. ``rsp_cfar`` gains two outputs, which are its
+match go. Synthesis of the block (run ``pair_synth``) counts 255 more
+registers and about 1,900 more cells than before, and ``rsp_pair`` alone
+comes to about 4,800 cells. ``rsp_cfar`` gains two outputs, which are its
 output-stage registers:
 
 .. list-table::
@@ -697,13 +724,16 @@ output-stage registers:
 
 The longest path runs from the CFAR's ``det_doppler`` and ``det_range`` in
 the central channel, about 1.1 mm to pairing, through the slot compares, the
-wrap comparator and the four-way 20-bit compare to the held record's fold
-bits and clock gate. We expect about 8 ns at ss_100C_1v60 against 12.5 ns.
-``det_ready`` returns over the same distance to the CFAR's step gate, but it
-needs only the key compares. If synthesis shows the decision too long, a
-one-entry input register in ``rsp_pair`` cuts the inbound leg. It adds a cycle
-of latency, and the CFAR must then not finish until that register is empty.
-
+stronger-bit pick, the wrap comparator and the six run comparators to the
+held record's fold bits. After synthesis it takes 8.8 ns at ss_100C_1v60
+from register to register with ideal clocks. The wire over 1.1 mm adds about
+0.7 ns and the clock skew up to 0.6 ns, so the path needs about 10 ns of the
+12.1 ns that the setup uncertainty leaves. ``det_ready`` returns over the
+same distance to the CFAR's step gate and needs only the key compares, about
+4.5 to 5 ns. The decision must be timed in every layout run. If it is too
+long there, a one-entry input register in ``rsp_pair`` cuts the inbound leg.
+It adds a cycle of latency, and the CFAR must then not finish until that
+register is empty.
 
 Output and back-pressure
 ========================
