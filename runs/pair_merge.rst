@@ -1,0 +1,131 @@
+One-cycle pairing merge
+=======================
+
+The merge of fine detections against the coarse list took about 11 cycles a
+detection, so at LANES = 1 the bench's overflow frame (507 fine detections)
+ran past the 15,900-cycle deadline and was truncated with the output ready.
+The new merge keeps four ring slots per run, filled from the list one read a
+cycle and emptied as the CFAR's walk passes them, and decides each detection
+in the cycle the CFAR offers it (specification, "Coarse list and pairing").
+The CFAR shows its walk position to pairing as two new outputs. The records
+and the reference model are unchanged.
+
+The runs below were made on branch ``pair-rtl`` at commit 79d5413 (RTL) and
+compared with the same commands on its parent ``main`` at 8a80940.
+
+Bench
+-----
+
+``make bench`` (run ``pair_bench``) passes all twelve runs at LANES = 2, as
+before. ``make bench-lanes1`` passes eleven of twelve, the overflow run now
+among them. The truncation run fails on both commits in the same way: at
+LANES = 1 it is still running its last case when the bench's watchdog of
+700,000 cycles ends it (``BENCH FAIL: watchdog after 700001 cycles (0 errors
+before)``), after the truncation and merged-truncation cases have passed.
+The figures of the workload run do not change, because its fine frames are
+not paired densely:
+
+::
+
+    LANES = 2   FIGURE sequence_cycles 8325    FIGURE ramp_cycles 460
+    LANES = 1   FIGURE sequence_cycles 14549   FIGURE ramp_cycles 908
+    LANES = 1   budget at 1 lane(s): RAMP_CYCLES 903 to 915, SEQUENCE_CYCLES 14510 to 14562
+
+Each run's length in clk cycles shows what pairing costs. The runs with
+detections end as soon as the empty one does, give or take a few cycles of
+output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - LANES = 2, before
+     - LANES = 2, after
+     - LANES = 1, before
+     - LANES = 1, after
+   * - empty
+     - 28,080
+     - 28,080
+     - 50,608
+     - 50,608
+   * - pairing
+     - 28,452
+     - 28,080
+     - 50,980
+     - 50,608
+   * - markers
+     - 28,496
+     - 28,108
+     - 51,024
+     - 50,636
+   * - overflow
+     - 33,894
+     - 28,092
+     - 98,650 (fails)
+     - 50,620
+   * - cfar_edges
+     - 57,232
+     - 56,136
+     - 102,288
+     - 101,192
+
+The sign-off command's bench on the RTL (``--only lock,design,bench``) gives
+``PASS design 14 of 14`` and ``PASS bench 16 of 16`` with
+``bench_sequence_cycles=8325``.
+
+The simulator also checks four assertions in every run of ``rsp_pair``'s
+rings: no slot drops while the walk is at (0, 0) (``a_origin``), each fill of
+a run has a larger key than the one before, so no address is read twice
+(``a_fill_order``), at most two neighbouring slots match (``a_match_pair``),
+and no fill lands on a valid slot (``a_ring_full``). None fired.
+
+Synthesis
+---------
+
+``make synth`` and ``make synth-ihp`` (run ``pair_synth``), both at LANES = 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells before
+     - Cells after
+     - Registers before
+     - Registers after
+     - Slack by estimate
+   * - sky130hd, ss_100C_1v60
+     - 28,386
+     - 30,303
+     - 7,827
+     - 8,082
+     - 0.04 ns (0.04 ns before)
+   * - IHP SG13G2, slow_1p08V_125C
+     - 39,640
+     - 41,281
+     - 7,827
+     - 8,082
+     - 0.04 ns (0.08 ns before)
+
+``rsp_pair`` synthesized alone for sky130hd comes to 4,825 cells, against
+3,034 before. On sky130 the decision is the second-latest path of the
+estimate, from ``u_cfar.det_range[1]`` to ``u_pair.held_doppler[4]``, which
+arrives at 11.804 ns and is needed at 11.885 ns (0.081 ns to spare). On IHP
+it is the latest path.
+
+Synthesis trades spare time for area until every path just meets, so this
+slack says only that the path fits. Timed with OpenSTA on the sky130 netlist
+with ideal clocks and no wires, the decision takes 8.773 ns from
+``u_cfar.det_range[3]`` to ``u_pair.held_doppler[4]`` (3.435 ns slack against
+12.5 ns without uncertainty or derate). ``det_ready`` reaches the enable of
+the CFAR's step gate at 5.989 ns. No path of ``paths.txt`` touches
+``u_pair``; its 20 worst endpoints are the enables of wide register groups
+that layout buffers (worst -20.063 ns at ``u_cdc.report_hold``, -20.034 ns
+before).
+
+Not checked
+-----------
+
+No layout was built, so the decision path has not been timed with real wires
+and clock skew, and the sign-off command's register comparison of a final
+netlist has not been run on this merge. Equivalence of the new netlist with
+the RTL was not run.
