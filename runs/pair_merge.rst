@@ -79,6 +79,19 @@ a run has a larger key than the one before, so no address is read twice
 (``a_fill_order``), at most two neighbouring slots match (``a_match_pair``),
 and no fill lands on a valid slot (``a_ring_full``). None fired.
 
+Coverage and mutants on the RTL (``--only coverage,mutants``) pass, with
+lines at 99.1% and branches at 98.2%. Of the mutants 26 of 30 were caught
+over all modules and 15 of 20 in control logic (bars 26 and 14). Three
+survivors lie in ``rsp_pair``. Two show that no bench run holds the CFAR on
+a run that is not ready: the run readiness tied high in ``decide`` (24) and
+the read choice no longer preferring a later run with fewer entries (92).
+Only a dense cluster of coarse entries and fine detections reaches them, and
+the second changes cycles only, not records. The third is the close queue's
+shift stuck off (105), which the queued-close cases do not reach. The other
+survivors lie outside pairing. The draw differs from that of run
+``function_final`` (28 of 30 and 19 of 20), because the merge's expressions
+are new.
+
 Synthesis
 ---------
 

@@ -34,5 +34,5 @@ function_final,function,,,,,,,,5def94f,bench coverage gatesim mutants after the 
 clock_leaves,eco,0.645,0.00,0.108,,,,,8a80940,netlist of 8a80940; trunk cut at branch points and front cells; own clkinv_8 leaves and gate copies of 8 with no tree; one-pass leaf padding; clk insertion 3.304 skew 0.587 (before: 3.798 0.388); 45.71%
 streams_all_cases,function,,,,,,,,130031b,check-streams on final.v and the IHP netlist of the c98d216 build: 40 of 40 runs equal cycle for cycle (10 cases; seeds 7 8 9 at 40/70/5% ready and always ready); 7936 beats; 168 s at 8 simulations; checks-faults PASS in 76 s
 handoff,handoff,1.240,,0.545,,,,,e263395,sky130 views of the c98d216 layout; models within 1.5 ps optimistic and 38.3 ps pessimistic of the block at three corners; both SDC read alone; LEF pins and size found in the GDS; IHP reference clk recovery +11.674 with the reset tree ideal
-pair_bench,function,,,,,,,,79d5413,one-cycle pairing merge: make bench 12/12 at LANES=2; make bench-lanes1 11/12 (overflow passes; truncation ends on the bench watchdog at 700000 cycles as on 8a80940); signoff design and bench 16/16; sequence_cycles 8325 (LANES=1 14549)
+pair_bench,function,,,,,,,,79d5413,one-cycle pairing merge: make bench 12/12 at LANES=2; make bench-lanes1 11/12 (overflow passes; truncation ends on the bench watchdog at 700000 cycles as on 8a80940); signoff design and bench 16/16; lines 99.1% branches 98.2%; mutants 26/30 and 15/20 (survivors in pairing 24 92 105); sequence_cycles 8325 (LANES=1 14549)
 pair_synth,synthesis,0.04,,,,,2804723,30303,79d5413,one-cycle pairing merge; sky130hd ss_100C_1v60 LANES=2; 8082 registers; decision path 8.773 ns with ideal clocks; IHP reference 41281 cells (39640 before); not proved equivalent
