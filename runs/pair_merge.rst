@@ -92,6 +92,35 @@ survivors lie outside pairing. The draw differs from that of run
 ``function_final`` (28 of 30 and 19 of 20), because the merge's expressions
 are new.
 
+Bench on the new testbench checks
+---------------------------------
+
+The branch was then rebased onto ``main`` at 4db08c3, whose testbench adds
+the review's merge cases (``pairing_walk`` in the pairing run and
+``pairing_runs`` in the overflow run), checks the drained frame reports in
+the truncation run and gives that run a watchdog that covers one lane. The
+merge passed them without a change (RTL at 42d7fae):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make bench``
+     - 12 of 12 runs pass
+   * - ``make bench-lanes1``
+     - 12 of 12 runs pass, the truncation run in 725,580 cycles
+   * - ``make check-report-merge``
+     - truncation run passes
+   * - ``make model``
+     - 23 of 23 model checks pass
+
+With the longer watchdog the truncation run passes at LANES = 1, so the
+bench now passes at both lane counts and the open item ``bench_lanes1`` is
+closed. The run lengths at LANES = 2 are those of the table above, except
+the pairing and overflow runs, which now also play the merge cases (83,800
+and 116,740 cycles, and 151,384 and 201,860 at LANES = 1).
+
 Synthesis
 ---------
 
