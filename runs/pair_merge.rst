@@ -112,12 +112,32 @@ merge passed them without a change (RTL at 42d7fae):
      - 12 of 12 runs pass, the truncation run in 725,580 cycles
    * - ``make check-report-merge``
      - truncation run passes
+   * - ``make check-dense-pairing``
+     - passes at LANES = 2 and 1
    * - ``make model``
      - 23 of 23 model checks pass
 
 With the longer watchdog the truncation run passes at LANES = 1, so the
 bench now passes at both lane counts and the open item ``bench_lanes1`` is
-closed. The run lengths at LANES = 2 are those of the table above, except
+closed.
+
+The dense frame of ``check-dense-pairing`` (rows 0 to 7 nearly full, 951 fine
+detections, 903 records) was truncated at the deadline with the output
+ready under the old merge, after 902 records at LANES = 2 and 503 at
+LANES = 1. It now finishes with all 903 records equal to the model's, well
+inside the deadline, so the open item ``dense_pairing`` is closed too:
+
+::
+
+    LANES = 2   pairing_dense: 1806 output beats compared, 0 mismatches
+                dense frame: SEQUENCE_CYCLES 8384
+    LANES = 1   pairing_dense: 1806 output beats compared, 0 mismatches
+                dense frame: SEQUENCE_CYCLES 14688
+
+The check still runs outside the sign-off runs, as the overflow run with
+``+dense_pairing``.
+
+The run lengths at LANES = 2 are those of the table above, except
 the pairing and overflow runs, which now also play the merge cases (83,800
 and 116,740 cycles, and 151,384 and 201,860 at LANES = 1).
 

@@ -36,4 +36,4 @@ streams_all_cases,function,,,,,,,,130031b,check-streams on final.v and the IHP n
 handoff,handoff,1.240,,0.545,,,,,e263395,sky130 views of the c98d216 layout; models within 1.5 ps optimistic and 38.3 ps pessimistic of the block at three corners; both SDC read alone; LEF pins and size found in the GDS; IHP reference clk recovery +11.674 with the reset tree ideal
 pair_bench,function,,,,,,,,79d5413,one-cycle pairing merge: make bench 12/12 at LANES=2; make bench-lanes1 11/12 (overflow passes; truncation ends on the bench watchdog at 700000 cycles as on 8a80940); signoff design and bench 16/16; lines 99.1% branches 98.2%; mutants 26/30 and 15/20 (survivors in pairing 24 92 105); sequence_cycles 8325 (LANES=1 14549)
 pair_synth,synthesis,0.04,,,,,2804723,30303,79d5413,one-cycle pairing merge; sky130hd ss_100C_1v60 LANES=2; 8082 registers; decision path 8.773 ns with ideal clocks; IHP reference 41281 cells (39640 before); not proved equivalent
-pair_rebase_bench,function,,,,,,,,42d7fae,one-cycle merge on main 4db08c3 with the new testbench checks: make bench 12/12; make bench-lanes1 12/12 (truncation 725580 cycles); check-report-merge PASS; make model 23/23
+pair_rebase_bench,function,,,,,,,,42d7fae,one-cycle merge on main 4db08c3 with the new testbench checks: make bench 12/12; make bench-lanes1 12/12 (truncation 725580 cycles); check-report-merge PASS; make model 23/23; check-dense-pairing PASS at LANES 2 and 1 (903 records, SEQUENCE_CYCLES 8384 and 14688)
