@@ -120,7 +120,7 @@ check-drained-perf: tb/manakin_rsp_tb.sv rtl/files_sky130.f
 	@grep -E 'BENCH (PASS|FAIL)' $(CHECK_DIR)/rtl/drained_perf.log | tail -1 | sed 's/^/drained perf: /'
 	@grep -q 'BENCH PASS' $(CHECK_DIR)/rtl/drained_perf.log
 
-# The dense pairing frame, a listed miss, at both lane counts
+# The dense pairing frame at both lane counts, outside the bench's runs
 check-dense-pairing: tb/manakin_rsp_tb.sv rtl/files_sky130.f $(BENCH_DIR)/lanes1/files.f
 	@mkdir -p $(CHECK_DIR)/rtl
 	@for lanes in 2 1; do \
