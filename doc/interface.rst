@@ -384,10 +384,10 @@ the full frame, in order, followed by the marker. If a frame is truncated
 while the truncation marker of an earlier frame still waits to enter the
 output FIFO, no second marker is added, but that frame's TRUNCATED event and
 frame report still occur. Its report follows the earlier frame's by one
-cycle, and its SEQUENCE_CYCLES, RAMP_CYCLES and MARKER_ERRORS read 0, because
-the earlier report covers that time. Up to four frame ends can wait this way
-while the output is stalled. A fifth is lost with its marker or last record
-and its report, which takes a stall of about five frames.
+cycle and, like any report, gives the frame's own counts. Up to four frame
+ends can wait this way while the output is stalled. A fifth is lost with its
+marker or last record and its report, which takes a stall of about five
+frames.
 
 
 Registers
@@ -534,7 +534,7 @@ Events and interrupt
    * - FRAME_DONE
      - a frame ends: its last record, or its truncation marker, enters the
        output FIFO, or the frame is truncated without a marker (the frame
-       report is taken at the same time)
+       report is passed on at the same time)
    * - MARKER_ERROR
      - a marker error is counted
    * - LIST_OVERFLOW
@@ -566,11 +566,15 @@ the edge after the last such bit is cleared or disabled.
 Frame report
 ------------
 
-At each frame end the clk domain takes a report of the frame, and the report
-registers (FRAME_COUNT to FRAME_STATUS) take it over at the pclk edge that
-sets IRQ_STATUS.FRAME_DONE, all at that edge. FRAME_COUNT counts up by one at
-the same edge. Software should read the report after FRAME_DONE is set and
-before the next frame ends, since a later report replaces it.
+The counts of a frame's report are taken when the frame closes, that is,
+when its fine CFAR finishes or is truncated. The frame ends later, when its
+last record or marker enters the output FIFO, and with the output stalled
+several closed frames can wait for their ends (see `Back-pressure and
+truncation`_). At each frame end the clk domain passes the report on, and
+the report registers (FRAME_COUNT to FRAME_STATUS) take it over at the pclk
+edge that sets IRQ_STATUS.FRAME_DONE, all at that edge. FRAME_COUNT counts
+up by one at the same edge. Software should read the report after FRAME_DONE
+is set and before the next frame ends, since a later report replaces it.
 
 .. list-table::
    :header-rows: 1
@@ -586,7 +590,7 @@ before the next frame ends, since a later report replaces it.
    * - PAIRED_COUNT
      - detection records queued for output (marker records excluded)
    * - MARKER_ERRORS
-     - marker errors since the previous frame end, or since ``rst_n``
+     - marker errors since the previous frame closed, or since ``rst_n``
        (saturating at 4,095)
    * - SEQUENCE_CYCLES
      - the larger, over the frame's two sequences, of the clk cycles from the

@@ -675,6 +675,18 @@ record's valid bit and the close queue. The slot data, the wrap data and the
 list are not cleared, because every use of them is gated by a valid bit that
 is.
 
+**Close queue.** Each close waits in a queue of four entries until its last
+record or marker moves out, and the frame report is taken from the head as
+it leaves. An entry holds the frame number, the truncated and silent flags,
+the three detection counts and the sequencer's measurements of the frame
+(MARKER_ERRORS, SEQUENCE_CYCLES and RAMP_CYCLES), 90 bits in all. The
+sequencer hands its measurements over at the close and starts the next
+frame's there, so a frame whose close waits behind a stalled truncation
+marker still reports its own sequences. A close from a finished CFAR comes
+one cycle before the cube is free, so it takes the sequence count that the
+next cycle will hold, and SEQUENCE_CYCLES still ends in the cycle in which
+the cube is free. A close from an abort comes in that cycle.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 15 55

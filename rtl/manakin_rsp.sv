@@ -116,6 +116,13 @@ module manakin_rsp #(
   logic [11:0] pair_coarse_count;
   logic [11:0] pair_fine_count;
   logic [11:0] pair_paired_count;
+  logic [11:0] pair_marker_errors;
+  logic [15:0] pair_sequence_cycles;
+  logic [15:0] pair_ramp_cycles;
+  logic        frame_close;
+  logic [11:0] frame_marker_errors;
+  logic [15:0] frame_sequence_cycles;
+  logic [15:0] frame_ramp_cycles;
   logic        list_overflow;
   logic        event_frame_done;
   logic        event_marker_error;
@@ -153,12 +160,19 @@ module manakin_rsp #(
     .abort                  (abort),
     .frame_start            (frame_start),
     .frame_number           (frame_number),
+    .frame_close            (frame_close),
+    .frame_marker_errors    (frame_marker_errors),
+    .frame_sequence_cycles  (frame_sequence_cycles),
+    .frame_ramp_cycles      (frame_ramp_cycles),
     .pair_done              (pair_done),
     .pair_frame             (pair_frame),
     .pair_truncated         (pair_truncated),
     .pair_coarse_count      (pair_coarse_count),
     .pair_fine_count        (pair_fine_count),
     .pair_paired_count      (pair_paired_count),
+    .pair_marker_errors     (pair_marker_errors),
+    .pair_sequence_cycles   (pair_sequence_cycles),
+    .pair_ramp_cycles       (pair_ramp_cycles),
     .list_overflow          (list_overflow),
     .event_frame_done       (event_frame_done),
     .event_marker_error     (event_marker_error),
@@ -338,42 +352,49 @@ module manakin_rsp #(
   logic        rec_truncated;
 
   rsp_pair u_pair (
-    .clk                 (clk),
-    .rst_n               (rst_sync_n),
-    .test_mode           (test_mode),
-    .cfar_start          (cfar_start),
-    .fine                (fine),
-    .cfar_done           (cfar_done),
-    .abort               (abort),
-    .frame_number        (frame_number),
-    .det_valid           (det_valid),
-    .det_ready           (det_ready),
-    .det_range           (det_range),
-    .det_doppler         (det_doppler),
-    .det_power           (det_power),
-    .det_value0          (det_value0),
-    .det_value1          (det_value1),
-    .walk_doppler        (walk_doppler),
-    .walk_range          (walk_range),
-    .rec_valid           (rec_valid),
-    .rec_ready           (rec_ready),
-    .rec_range           (rec_range),
-    .rec_doppler         (rec_doppler),
-    .rec_power           (rec_power),
-    .rec_frame           (rec_frame),
-    .rec_value0          (rec_value0),
-    .rec_value1          (rec_value1),
-    .rec_last            (rec_last),
-    .rec_marker          (rec_marker),
-    .rec_truncated       (rec_truncated),
-    .coarse_count        (),
-    .list_overflow       (list_overflow),
-    .pair_done           (pair_done),
-    .report_frame        (pair_frame),
-    .report_truncated    (pair_truncated),
-    .report_coarse_count (pair_coarse_count),
-    .report_fine_count   (pair_fine_count),
-    .report_paired_count (pair_paired_count)
+    .clk                    (clk),
+    .rst_n                  (rst_sync_n),
+    .test_mode              (test_mode),
+    .cfar_start             (cfar_start),
+    .fine                   (fine),
+    .cfar_done              (cfar_done),
+    .abort                  (abort),
+    .frame_number           (frame_number),
+    .det_valid              (det_valid),
+    .det_ready              (det_ready),
+    .det_range              (det_range),
+    .det_doppler            (det_doppler),
+    .det_power              (det_power),
+    .det_value0             (det_value0),
+    .det_value1             (det_value1),
+    .walk_doppler           (walk_doppler),
+    .walk_range             (walk_range),
+    .rec_valid              (rec_valid),
+    .rec_ready              (rec_ready),
+    .rec_range              (rec_range),
+    .rec_doppler            (rec_doppler),
+    .rec_power              (rec_power),
+    .rec_frame              (rec_frame),
+    .rec_value0             (rec_value0),
+    .rec_value1             (rec_value1),
+    .rec_last               (rec_last),
+    .rec_marker             (rec_marker),
+    .rec_truncated          (rec_truncated),
+    .coarse_count           (),
+    .list_overflow          (list_overflow),
+    .frame_close            (frame_close),
+    .frame_marker_errors    (frame_marker_errors),
+    .frame_sequence_cycles  (frame_sequence_cycles),
+    .frame_ramp_cycles      (frame_ramp_cycles),
+    .pair_done              (pair_done),
+    .report_frame           (pair_frame),
+    .report_truncated       (pair_truncated),
+    .report_coarse_count    (pair_coarse_count),
+    .report_fine_count      (pair_fine_count),
+    .report_paired_count    (pair_paired_count),
+    .report_marker_errors   (pair_marker_errors),
+    .report_sequence_cycles (pair_sequence_cycles),
+    .report_ramp_cycles     (pair_ramp_cycles)
   );
 
   // Output stream

@@ -41,12 +41,20 @@ module rsp_pair (
   output logic [11:0] coarse_count,
   output logic        list_overflow,
 
+  output logic        frame_close,
+  input  logic [11:0] frame_marker_errors,
+  input  logic [15:0] frame_sequence_cycles,
+  input  logic [15:0] frame_ramp_cycles,
+
   output logic        pair_done,
   output logic [7:0]  report_frame,
   output logic        report_truncated,
   output logic [11:0] report_coarse_count,
   output logic [11:0] report_fine_count,
-  output logic [11:0] report_paired_count
+  output logic [11:0] report_paired_count,
+  output logic [11:0] report_marker_errors,
+  output logic [15:0] report_sequence_cycles,
+  output logic [15:0] report_ramp_cycles
 );
 
   localparam int RUNS = 4;
@@ -165,6 +173,7 @@ module rsp_pair (
 
   assign fine_start = cfar_start & fine;
   assign close_request = fine_open & (cfar_done | abort);
+  assign frame_close = close_request;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -547,6 +556,9 @@ module rsp_pair (
   logic [11:0] close_coarse [CLOSES];
   logic [11:0] close_fine [CLOSES];
   logic [11:0] close_paired [CLOSES];
+  logic [11:0] close_marker_errors [CLOSES];
+  logic [15:0] close_sequence_cycles [CLOSES];
+  logic [15:0] close_ramp_cycles [CLOSES];
 
   logic        emit_push;
   logic        close_push;
@@ -578,6 +590,9 @@ module rsp_pair (
   assign report_coarse_count = close_coarse[0];
   assign report_fine_count = close_fine[0];
   assign report_paired_count = close_paired[0];
+  assign report_marker_errors = close_marker_errors[0];
+  assign report_sequence_cycles = close_sequence_cycles[0];
+  assign report_ramp_cycles = close_ramp_cycles[0];
 
   // Frame closes: a truncation while another truncation marker waits in the queue adds no marker.
   // It still queues a silent close, which sends nothing and gives only the frame's report. A CFAR
@@ -644,6 +659,9 @@ module rsp_pair (
         close_coarse[e] <= '0;
         close_fine[e] <= '0;
         close_paired[e] <= '0;
+        close_marker_errors[e] <= '0;
+        close_sequence_cycles[e] <= '0;
+        close_ramp_cycles[e] <= '0;
       end
     end else begin
       close_valid <= close_kept | close_enter;
@@ -656,6 +674,9 @@ module rsp_pair (
           close_coarse[e] <= close_coarse[e + 1];
           close_fine[e] <= close_fine[e + 1];
           close_paired[e] <= close_paired[e + 1];
+          close_marker_errors[e] <= close_marker_errors[e + 1];
+          close_sequence_cycles[e] <= close_sequence_cycles[e + 1];
+          close_ramp_cycles[e] <= close_ramp_cycles[e + 1];
         end
       end
 
@@ -667,6 +688,9 @@ module rsp_pair (
           close_coarse[e] <= coarse_count;
           close_fine[e] <= fine_count;
           close_paired[e] <= paired_count;
+          close_marker_errors[e] <= frame_marker_errors;
+          close_sequence_cycles[e] <= frame_sequence_cycles;
+          close_ramp_cycles[e] <= frame_ramp_cycles;
         end
       end
     end

@@ -32,12 +32,19 @@ module rsp_sequencer (
 
   output logic        frame_start,
   output logic [7:0]  frame_number,
+  input  logic        frame_close,
+  output logic [11:0] frame_marker_errors,
+  output logic [15:0] frame_sequence_cycles,
+  output logic [15:0] frame_ramp_cycles,
   input  logic        pair_done,
   input  logic [7:0]  pair_frame,
   input  logic        pair_truncated,
   input  logic [11:0] pair_coarse_count,
   input  logic [11:0] pair_fine_count,
   input  logic [11:0] pair_paired_count,
+  input  logic [11:0] pair_marker_errors,
+  input  logic [15:0] pair_sequence_cycles,
+  input  logic [15:0] pair_ramp_cycles,
   input  logic        list_overflow,
 
   output logic        event_frame_done,
@@ -204,18 +211,34 @@ module rsp_sequencer (
   end
 
   // Sequence gap measurement
+  // The frame's measurements are handed to pairing's close queue when its fine CFAR finishes or is
+  // cut (frame_close), and start again for the next frame there. A close from a finished CFAR comes
+  // one cycle before seq_allow rises, so it takes the count of the next cycle, which is the one a
+  // close from an abort sees.
   logic        sequence_counting;
   logic [15:0] sequence_count;
+  logic [15:0] sequence_count_next;
   logic [15:0] sequence_longest;
-  logic [15:0] sequence_result;
   logic        measure_clear;
 
-  assign measure_clear = pair_done | (frame_start & ~fine_seen);
+  assign measure_clear = frame_close | (frame_start & ~fine_seen);
+
+  // The count starts at 4 for the edges between the port and last_beat and
+  // between seq_allow and the port taking the next start beat. It runs
+  // whenever the cube is in use, because the truncation deadline uses it.
+  always_comb begin
+    sequence_count_next = sequence_count;
+    if (last_beat) begin
+      sequence_count_next = 16'd4;
+    end else if (~seq_allow & ~&sequence_count) begin
+      sequence_count_next = sequence_count + 16'd1;
+    end
+  end
 
   always_comb begin
-    sequence_result = sequence_longest;
-    if (sequence_counting & (sequence_count > sequence_longest)) begin
-      sequence_result = sequence_count;
+    frame_sequence_cycles = sequence_longest;
+    if (sequence_counting & (sequence_count_next > sequence_longest)) begin
+      frame_sequence_cycles = sequence_count_next;
     end
   end
 
@@ -225,26 +248,18 @@ module rsp_sequencer (
       sequence_count <= '0;
       sequence_longest <= '0;
     end else begin
-      // The count starts at 4 for the edges between the port and last_beat
-      // and between seq_allow and the port taking the next start beat. It
-      // runs on while the cube is in use, also after an earlier frame's end
-      // has stopped the measurement, because the truncation deadline uses it.
-      if (last_beat) begin
-        sequence_count <= 16'd4;
-      end else if (~seq_allow & ~&sequence_count) begin
-        sequence_count <= sequence_count + 16'd1;
-      end
+      sequence_count <= sequence_count_next;
 
       if (last_beat) begin
         sequence_counting <= 1'b1;
-      end else if (sequence_counting & (seq_allow | pair_done)) begin
+      end else if (sequence_counting & (seq_allow | frame_close)) begin
         sequence_counting <= 1'b0;
       end
 
       if (measure_clear) begin
         sequence_longest <= '0;
       end else if (sequence_counting & seq_allow) begin
-        sequence_longest <= sequence_result;
+        sequence_longest <= frame_sequence_cycles;
       end
     end
   end
@@ -297,18 +312,22 @@ module rsp_sequencer (
     end
   end
 
-  // Marker errors between frame ends
+  assign frame_ramp_cycles = ramp_longest;
+
+  // Marker errors between frame closes
   logic [11:0] marker_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_count <= '0;
-    end else if (pair_done) begin
+    end else if (frame_close) begin
       marker_count <= {11'd0, marker_error};
     end else if (marker_error & ~&marker_count) begin
       marker_count <= marker_count + 12'd1;
     end
   end
+
+  assign frame_marker_errors = marker_count;
 
   // Frame report. The snapshot has no reset, because it is read only when a
   // FRAME_DONE handshake opens, and a frame end has loaded it by then.
@@ -317,9 +336,9 @@ module rsp_sequencer (
       report_coarse_count <= pair_coarse_count;
       report_fine_count <= pair_fine_count;
       report_paired_count <= pair_paired_count;
-      report_marker_errors <= marker_count;
-      report_sequence_cycles <= sequence_result;
-      report_ramp_cycles <= ramp_longest;
+      report_marker_errors <= pair_marker_errors;
+      report_sequence_cycles <= pair_sequence_cycles;
+      report_ramp_cycles <= pair_ramp_cycles;
       report_frame_number <= pair_frame;
       report_truncated <= pair_truncated;
     end
