@@ -1854,14 +1854,13 @@ module manakin_rsp_tb;
     check_report(1'b0, 0, 11, "frame 13 drained from the close queue");
 
     // Its cycle counts cover its own sequences. The fine start beat waits for the coarse CFAR, so the
-    // port sees the coarse sequence's figure, which is the larger. The RTL reads zero here because the
-    // queued closes ahead of it have taken that time, so the check runs only with +drained_perf, as a
-    // listed miss outside the sign-off runs.
+    // port sees the coarse sequence's figure, which is the larger. The check runs by default, and
+    // +no_drained_perf leaves it out.
     apb_read(ADDR_PERF, perf);
     if (gap_q.size() >= 2) coarse_gap = gap_q[gap_q.size() - 2];
     note($sformatf("frame 13 drained from the close queue: SEQUENCE_CYCLES %0d, RAMP_CYCLES %0d, coarse tready gap %0d",
                    perf[15:0], perf[31:16], coarse_gap));
-    if ($test$plusargs("drained_perf")) begin
+    if (!$test$plusargs("no_drained_perf")) begin
       if (gap_q.size() != 8) fail($sformatf("queued closes: %0d tready gaps measured for 8 sequences", gap_q.size()));
       if (perf[15:0] > coarse_gap + GAP_TOLERANCE || perf[15:0] + GAP_TOLERANCE < coarse_gap) begin
         fail($sformatf("frame 13 drained from the close queue: SEQUENCE_CYCLES %0d against a coarse tready gap of %0d",
