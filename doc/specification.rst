@@ -685,7 +685,9 @@ frame's there, so a frame whose close waits behind a stalled truncation
 marker still reports its own sequences. A close from a finished CFAR comes
 one cycle before the cube is free, so it takes the sequence count that the
 next cycle will hold, and SEQUENCE_CYCLES still ends in the cycle in which
-the cube is free. A close from an abort comes in that cycle.
+the cube is free. A close from an abort comes in that cycle. The
+measurements add 176 registers and about 650 cells (run
+``pair_drained_synth``).
 
 .. list-table::
    :header-rows: 1

@@ -184,10 +184,161 @@ the CFAR's step gate at 5.989 ns. No path of ``paths.txt`` touches
 that layout buffers (worst -20.063 ns at ``u_cdc.report_hold``, -20.034 ns
 before).
 
+Drained frame report
+--------------------
+
+A frame whose close waits in pairing's close queue behind a stalled
+truncation marker reported SEQUENCE_CYCLES 0 and RAMP_CYCLES 0 (frame 13 of
+the truncation run, ``make check-drained-perf``). The sequencer cleared its
+measurements and stopped the sequence count at ``pair_done``, which is the
+pop of a close from the queue. When the output released, frames 10, 11 and
+12 left the queue after frame 13's sequences had ended, and each pop cleared
+what had been measured of frame 13 by then.
+
+Now the sequencer hands its measurements (SEQUENCE_CYCLES, RAMP_CYCLES and
+MARKER_ERRORS) to the close queue when the frame's fine CFAR finishes or is
+cut, and starts the next frame's there. Each queue entry carries them with
+the counts it already held, and the report is taken from the head at the pop
+as before. The cycle in which SEQUENCE_CYCLES ends needed care. A close from
+a finished CFAR comes in the cycle of ``cfar_done``, one cycle before
+``seq_allow`` rises, and the old report took the count of that next cycle. So
+the sequencer gives the close the count's next value, and a close from an
+abort, which comes in the cycle in which the cube is free, sees the same.
+
+To check that no other report moved, a probe bound to ``rsp_sequencer``
+(outside the repository) printed every report as it was taken, in all twelve
+bench runs at LANES = 2, on the RTL before and after. Of 56 reports, 52 are
+equal to the cycle. The four that changed are all in the truncation run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame of the truncation run
+     - SEQUENCE_CYCLES before
+     - SEQUENCE_CYCLES after
+     - RAMP_CYCLES before
+     - RAMP_CYCLES after
+   * - 8, truncated behind frame 7's marker (silent close)
+     - 0
+     - 15,901
+     - 0
+     - 791
+   * - 11 and 12, queued behind frame 10's marker
+     - 0
+     - 8,384
+     - 0
+     - 791
+   * - 13, queued behind frame 10's marker
+     - 0
+     - 8,384
+     - 0
+     - 791
+
+Frame 8 had read 0 by the interface's old rule for a silent close, because
+frame 7's report covered its time. With the measurement restarting at the
+close, frame 7's report no longer covers it, so ``doc/interface.rst`` now
+gives a silent close its own counts, and MARKER_ERRORS counts from the
+previous frame's close, not its end. No report in the bench carries marker
+errors that move between the two.
+
+The truncation run now checks frame 13's cycle counts by default, and fails
+on the RTL before the change:
+
+::
+
+    before  ERROR cycle 435139 (5439232.3 ns): frame 13 drained from the close queue:
+            SEQUENCE_CYCLES 0 against a coarse tready gap of 8384
+    after   INFO  cycle 435139: frame 13 drained from the close queue: SEQUENCE_CYCLES 8384,
+            RAMP_CYCLES 791, coarse tready gap 8384
+    LANES = 1       frame 13 drained from the close queue: SEQUENCE_CYCLES 14688,
+            RAMP_CYCLES 1687, coarse tready gap 14688
+
+With the change (RTL at 7fd3947) ``make bench`` and ``make bench-lanes1``
+pass all twelve runs, ``make check-drained-perf``,
+``make check-report-merge`` and ``make check-dense-pairing`` (both lane
+counts) pass, and ``make model`` passes 23 of 23. The workload figures stay
+at 8,325 and 460 cycles.
+
+The queue grows by 44 bits an entry, 176 registers in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells before
+     - Cells after
+     - Registers before
+     - Registers after
+     - Slack by estimate
+   * - sky130hd, ss_100C_1v60
+     - 30,303
+     - 30,950
+     - 8,082
+     - 8,258
+     - 0.07 ns (0.04 ns before)
+   * - IHP SG13G2, slow_1p08V_125C
+     - 41,281
+     - 42,060
+     - 8,082
+     - 8,258
+     - 0.29 ns (0.04 ns before)
+
+The latest path of the estimate is still in the input window's multiplier on
+sky130, and still the pairing decision on IHP. ``paths.txt`` now has the
+close queue's data inputs as its 20 worst endpoints (-11.893 ns, against
+-20.063 ns at ``u_cdc.report_hold`` before). They hang on the queue's shift
+enable, which drives 98 loads unbuffered there. Layout buffers it, and the
+estimate, which counts those buffers, meets the clock.
+
+The sign-off command's function checks on the RTL (``signoff run
+signoff/manakin_rsp.toml -j 4 --only lock,design,bench,coverage,mutants``,
+RTL at 7fd3947 and the bench at 8d431d6) pass: design 14 of 14, bench 16 of
+16 with ``bench_sequence_cycles=8325``, lines at 99.07% and branches at
+98.24%, and mutants 26 of 30 over all modules and 18 of 20 in control logic
+(bars 26 and 14). The lock check had nothing to compare. The survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Mutant
+     - Draw
+     - Change
+   * - 13
+     - all
+     - a clock gate's ``test_enable`` stuck at 0 (test pin only)
+   * - 17
+     - all
+     - ``u_cfar.rd_valid`` stuck at 1 into ``u_cube.rd_valid``
+   * - 24
+     - all
+     - ``&run_ready`` stuck at 1 in ``decide`` (survived before too)
+   * - 29
+     - all
+     - ``u_agu.done`` not reset
+   * - 92
+     - control
+     - the read choice no longer preferring a later run with fewer entries
+       (survived before too)
+   * - 103
+     - control
+     - the load of ``close_marker_errors`` into the fourth queue entry
+       inverted
+
+Survivor 103 is new with this change. The mutant loads the fourth entry's
+marker errors in every cycle but that of its close, and the only frame that
+reaches the fourth entry (frame 13 of the truncation run) has no marker
+errors, so the value stays right. A drained frame with marker errors would
+catch it, which needs a new case. Survivors 24 and 92 are the merge's own,
+17 also survived in run ``function_final``, and 13 and 29 come with the new
+draw, which changed with the new expressions.
+
 Not checked
 -----------
 
-No layout was built, so the decision path has not been timed with real wires
-and clock skew, and the sign-off command's register comparison of a final
-netlist has not been run on this merge. Equivalence of the new netlist with
-the RTL was not run.
+No layout was built, so the decision path and the close queue's shift enable
+have not been timed with real wires and clock skew, and the sign-off
+command's register comparison of a final netlist has not been run on either
+change. Equivalence of the new netlists with the RTL, the netlist
+simulations (gatesim) and the IHP bench were not run. The IHP cells before
+the queue change are those of run ``pair_synth``, not a new build.

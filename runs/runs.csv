@@ -37,3 +37,6 @@ handoff,handoff,1.240,,0.545,,,,,e263395,sky130 views of the c98d216 layout; mod
 pair_bench,function,,,,,,,,79d5413,one-cycle pairing merge: make bench 12/12 at LANES=2; make bench-lanes1 11/12 (overflow passes; truncation ends on the bench watchdog at 700000 cycles as on 8a80940); signoff design and bench 16/16; lines 99.1% branches 98.2%; mutants 26/30 and 15/20 (survivors in pairing 24 92 105); sequence_cycles 8325 (LANES=1 14549)
 pair_synth,synthesis,0.04,,,,,2804723,30303,79d5413,one-cycle pairing merge; sky130hd ss_100C_1v60 LANES=2; 8082 registers; decision path 8.773 ns with ideal clocks; IHP reference 41281 cells (39640 before); not proved equivalent
 pair_rebase_bench,function,,,,,,,,42d7fae,one-cycle merge on main 4db08c3 with the new testbench checks: make bench 12/12; make bench-lanes1 12/12 (truncation 725580 cycles); check-report-merge PASS; make model 23/23; check-dense-pairing PASS at LANES 2 and 1 (903 records, SEQUENCE_CYCLES 8384 and 14688)
+pair_drained_bench,function,,,,,,,,8d431d6,close queue carries each frame's measurements: make bench 12/12; make bench-lanes1 12/12; check-drained-perf PASS (frame 13 SEQUENCE_CYCLES 8384 RAMP_CYCLES 791; LANES=1 14688 1687); check-report-merge PASS; check-dense-pairing PASS at LANES 2 and 1; model 23/23; 52 of 56 reports unchanged (frames 8 11 12 13 of truncation now own counts)
+pair_drained_synth,synthesis,0.07,,,,,2811645,30950,7fd3947,close queue carries each frame's measurements; sky130hd ss_100C_1v60 LANES=2; 8258 registers (+176); paths.txt worst -11.893 at the queue's unbuffered shift enable; IHP reference 42060 cells slack 0.29; not proved equivalent
+pair_drained_function,function,,,,,,,,8d431d6,signoff lock design bench coverage mutants -j 4: design 14/14; bench 16/16; lines 99.07% branches 98.24%; mutants 26/30 and 18/20 (survivors 13 17 24 29 92 103); sequence_cycles 8325
