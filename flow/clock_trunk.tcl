@@ -185,7 +185,10 @@ proc net_at {stages distance} {
 # and not on one more stage. A stretch up to trunk_reach long between cuts
 # takes one stage.
 set trunk_reach 1600.0
-proc branch {input path tap_list {cuts {}}} {
+proc branch {input path tap_list {cuts {}} {reach ""}} {
+  if {$reach eq ""} {
+    set reach $::trunk_reach
+  }
   set length [path_length $path]
   set starts {}
   set begin 0.0
@@ -194,7 +197,7 @@ proc branch {input path tap_list {cuts {}}} {
     if {$span <= 0} {
       continue
     }
-    set count [expr {$span <= $::trunk_reach ? 1 : int(ceil($span / $::trunk_step))}]
+    set count [expr {$span <= $reach ? 1 : int(ceil($span / $::trunk_step))}]
     for {set i 0} {$i < $count} {incr i} {
       lappend starts [expr {$begin + $span * $i / $count}]
     }
@@ -272,11 +275,26 @@ branch [net_at $main [expr {$west_branch_x - $pin_x}]] \
   [list $west_branch_x [expr {$trunk_y + 8}] $west_branch_x $west_top] \
   [taps_along west $west_length]
 
+# The central channel takes three branches side by side, for its southern,
+# middle and northern taps, each one stage long, so that every central tap
+# is one stage from the main run and its front is an inverter. As one
+# branch, its first stage drove seven fronts at 0.52 pF and 0.56 ns slew,
+# and the northern taps sat a stage later behind a clkbuf_16 front.
 set central_length [expr {[lindex $channel_mid 4] - $trunk_y - 8}]
-branch [net_at $main [expr {$central_x - $pin_x}]] \
-  [list $central_x [expr {$trunk_y + 8}] $central_x [lindex $channel_mid 4]] \
-  [taps_along central $central_length] \
-  [list [expr {[lindex $channel_mid 3] - $trunk_y + 20}]]
+set central_parts [dict create south {} middle {} north {}]
+foreach {name distance} [taps_along central $central_length] {
+  set part [expr {$distance < 0.45 * $central_length ? "south" : ($distance < 0.8 * $central_length ? "middle" : "north")}]
+  dict lappend central_parts $part $name $distance
+}
+set central_net [net_at $main [expr {$central_x - $pin_x}]]
+set offset 0
+foreach part {south middle north} {
+  set part_taps [dict get $central_parts $part]
+  set x [expr {$central_x + $offset}]
+  branch $central_net [list $x [expr {$trunk_y + 8}] $x [expr {$trunk_y + 8 + [lindex $part_taps end]}]] \
+    $part_taps {} [expr {$central_length + 8}]
+  incr offset 12
+}
 
 puts "clock trunk: [llength $trunk_insts] inverters, [expr {[llength $taps] / 2}] taps"
 

@@ -104,3 +104,65 @@ clocks,slack,electrical``). The skew is close to its limit because
 the pads come in steps of about 0.2 ns and SRAM pins stop 0.25 ns short;
 the registers alone spread by 0.5 ns. The latest sink now sits on the first
 central stage, whose inverter drives seven taps at 0.52 pF.
+
+Central branches
+----------------
+
+Splitting the central branch in two, a southern and a northern branch from
+the same point of the main run, took the 8a80940 netlist from 3.304 to
+3.226 ns (skew 0.483 ns), since the single first stage had driven seven
+fronts at 0.52 pF. With the one-cycle pairing merge (7,820 registers) that
+flow gave 3.415 ns: the CFAR's registers now reach the northern end of the
+central channel, whose taps sit on a second stage of the northern branch
+behind a clkbuf_16 front::
+
+    stage                              cell       sinks load_pf slew_ns late_ns
+    clk_trunk_1                        clkinv_16      3   0.290   0.314   0.497
+    clk_trunk_2                        clkinv_16      3   0.281   0.313   0.904
+    clk_trunk_9                        clkinv_16      3   0.383   0.418   1.401
+    clk_trunk_10                       clkinv_16      1   0.015   0.093   1.632
+    clk_tap_central_7_a                clkbuf_16      4   0.223   0.378   2.130
+    clk_tap_central_7                  clkinv_16      9   0.301   0.337   2.577
+    clk_leaf_central_7_265             clkinv_8      13   0.109   0.226   2.914
+    u_cfar.u_step_gate.u_cell_200      sdlclkp_4      8   0.036   0.201   3.413
+
+The central channel now takes three branches side by side from the same
+point of the main run, for its southern, middle and northern taps, each one
+stage long. Every central tap is then one stage from the main run with an
+inverter front, and no first stage drives more than five fronts. On the same
+netlist::
+
+    stage                              cell       sinks load_pf slew_ns late_ns
+    clk_trunk_1                        clkinv_16      3   0.290   0.314   0.497
+    clk_trunk_2                        clkinv_16      4   0.326   0.359   0.932
+    clk_trunk_9                        clkinv_16      3   0.383   0.422   1.461
+    clk_tap_central_7_a                clkinv_16      4   0.253   0.294   1.947
+    clk_tap_central_7_3                clkinv_16     11   0.306   0.334   2.364
+    clk_leaf_central_7_310             clkinv_8      12   0.103   0.218   2.689
+    u_cfar.u_step_gate.u_cell_375      sdlclkp_4      8   0.038   0.209   3.186
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout of the netlist with the new merge
+     - Insertion (ns)
+     - Skew (ns)
+     - Mean (ns)
+     - Setup WNS, ss, flow (ns)
+     - Hold WNS, ff, flow (ns)
+   * - two central branches
+     - 3.415
+     - 0.515
+     - 3.193
+     - not read
+     - not read
+   * - three central branches (kept)
+     - 3.189
+     - 0.567
+     - 2.936
+     - +0.346
+     - +0.090
+
+The two netlists differ by 0.1 to 0.2 ns between placements of the same
+flow, so the insertion is judged on the final layout of the whole sign-off
+run (``runs/signoff.rst``).
