@@ -125,16 +125,19 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK RESET SCAN}} {
-    dict set pins_before [$net getName] [net_pins $net]
+proc snapshot {} {
+  set ::masters_before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  set ::pins_before [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK RESET SCAN}} {
+      dict set ::pins_before [$net getName] [net_pins $net]
+    }
   }
 }
+snapshot
 global_route -start_incremental
 
 # Leaf padding on extracted wires
@@ -221,49 +224,73 @@ repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 timing_report $layout_dir/reports/5_eco_repaired_timing.rpt
 
-# Placement of new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Placement of new and resized cells only, and new wires for every net whose
+# pins changed or moved
+proc route_changes {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::masters_before $name]
+        && [dict get $::masters_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Wires of every net whose pins changed or moved
-set touched 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] ni {SIGNAL CLOCK RESET SCAN} || [$net getWire] eq "NULL"} {
-    continue
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
-puts "eco: $touched nets to route again"
-global_route -end_incremental
-
-# Detailed route and antennas
-detailed_route -output_drc $layout_dir/reports/5_eco_drc.rpt \
-  -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-set antennas [check_antennas -report_file $layout_dir/reports/5_eco_antennas.rpt]
-for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
   check_placement
-  detailed_route -output_drc $layout_dir/reports/5_eco_drc.rpt \
-    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-  set antennas [check_antennas -report_file $layout_dir/reports/5_eco_antennas.rpt]
+
+  set touched 0
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {SIGNAL CLOCK RESET SCAN} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  puts "eco: $touched nets to route again"
+  global_route -end_incremental
+
+  set drc_report $::layout_dir/reports/5_eco_drc.rpt
+  set antenna_report $::layout_dir/reports/5_eco_antennas.rpt
+  detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  set antennas [check_antennas -report_file $antenna_report]
+  for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    check_placement
+    detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    set antennas [check_antennas -report_file $antenna_report]
+  }
+  puts "eco: $antennas antenna violations"
 }
-puts "eco: $antennas antenna violations"
+route_changes
+
+# Second padding pass
+# The first pass reads arrivals from before any pad, and its pads came up to
+# 0.4 ns short of the target on the extracted wires, which took the skew to
+# 0.594 ns. The routed pads are extracted and each leaf still short by more
+# than the smallest pad gets one more, against the same target.
+extract_corners 5_padded
+report_windows padded
+snapshot
+global_route -start_incremental
+unset_dont_touch [get_cells clk_pad_*]
+set pads_before $pad_count
+set windows [leaf_windows]
+dict for {leaf window} $windows {
+  set leaf_target [expr {$leaf in $::macro_leaves ? $target - $macro_margin : $target}]
+  pad_leaf $leaf/A [expr {$leaf_target - [lindex $window 1]}]
+}
+puts "eco: [expr {$pad_count - $pads_before}] padding buffers in the second pass"
+set_dont_touch [get_cells clk_pad_*]
+repair_timing -hold -hold_margin 0.05
+route_changes
+
 save_stage 5_eco
 
 # Fill

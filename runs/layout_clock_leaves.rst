@@ -166,3 +166,41 @@ netlist::
 The two netlists differ by 0.1 to 0.2 ns between placements of the same
 flow, so the insertion is judged on the final layout of the whole sign-off
 run (``runs/signoff.rst``).
+
+Second padding pass
+-------------------
+
+On the netlist with the drained-report fix (7,996 registers) the three
+central branches gave 3.148 ns, but a skew of 0.594 ns: the one pass of
+leaf padding, which reads arrivals from before any pad, left leaves up to
+0.4 ns short of its target on the extracted wires (SRAM clock pins at 2.55
+to 2.64 ns against 2.94). The post-route round now routes the first pass,
+extracts it, and gives every leaf still short by more than the smallest pad
+one more, against the same target, before routing again::
+
+    eco: latest leaf 3.190 ns, padding target 3.090 ns
+    eco: 307 padding buffers
+    eco: padded   317 leaves, clock pins from 2.554 to 3.148 ns
+    eco: 123 padding buffers in the second pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Same netlist and placement
+     - Insertion (ns)
+     - Skew (ns)
+     - Mean (ns)
+     - Setup WNS, ss, flow (ns)
+     - Hold WNS, ff, flow (ns)
+   * - one padding pass
+     - 3.148
+     - 0.594
+     - 2.883
+     - not read
+     - not read
+   * - two passes (kept)
+     - 3.148
+     - 0.480
+     - 2.941
+     - +0.306
+     - +0.104
