@@ -2,20 +2,29 @@
 Integration notes
 =================
 
-Manakin-RSP is delivered as a flat hard block on sky130hd, one instance per
-receive pair. It runs on clk at 80 MHz with an APB3 slave on pclk at 40 MHz,
-takes the receive pair's samples on a 64-bit AXI4-Stream input and sends its
-detections on a 64-bit AXI4-Stream output. The ports and registers are
-defined in ``interface.rst`` and the design in ``specification.rst``. These
-notes cover what the chip needs to place, clock, power and test it.
+Manakin-RSP is delivered as a flat hard block on sky130hd. The chip has eight
+of them, one per receive pair. Each runs on clk at 80 MHz with an APB3 slave
+on pclk at 40 MHz, takes its receive pair's samples on a 64-bit AXI4-Stream
+input and sends its detections on a 64-bit AXI4-Stream output. The ports and
+registers are defined in ``interface.rst`` and the design in
+``specification.rst``. These notes give what the chip needs to place, clock,
+power, time and test the block.
+
+Figures name the run they come from: a record in ``runs/``, or the whole
+sign-off run of commit 6b38d8f (``runs/signoff.rst``). The clock figures are
+those of the clock-leaves layout (run ``clock_leaves``, flow of commit
+89b7c31, ``runs/layout_clock_leaves.rst``), which is the current layout. The
+figures of the final sign-off run will replace them. Figures that depend on
+the SRAM macros' timing or power are estimates, because the macros have
+typical views only.
 
 
 Outline and pin edges
 =====================
 
-The core is about 3,140 x 2,090 um (3:2, 45% utilization with the macros
-counted). This is an estimate until the measured cell area fixes the outline
-at RTL freeze, and the LEF delivered with the block is the reference.
+The die is 3,167.56 x 2,118.88 um, with the core 11.04 um inside it at the
+east and west edges and 10.88 um at the north and south. The LEF delivered
+with the block is the reference for the outline and pins.
 
 .. list-table::
    :header-rows: 1
@@ -39,62 +48,123 @@ at RTL freeze, and the LEF delivered with the block is the reference.
        columns, ``test_mode``, ``scan_en``, ``scan_in[7:0]`` and
        ``scan_out[7:0]``.
 
-Signals use met1 to met4 and the power straps use met5 over the whole die,
-so no chip wiring can cross the block.
+Signal pins are on met3 (east and west edges) and met2 (north edge). Signals
+use met1 to met4 and the power straps use met5 over the whole die, so no chip
+wiring can cross the block.
 
 
 Clocks
 ======
 
-``clk`` enters at the south-west corner, which is where the chip's clock
-generator sits. Inside, a placed trunk carries it east along the southern
-channel and north through the centre of the block. The insertion delay is at
-most 3.5 ns and the skew at most 0.6 ns at ss_100C_1v60, with every flop and
-bank clock pin counted. The measured insertion delay will be in the timing
-views, and the chip's clock tree should balance the block against its mean
-value.
+``clk`` enters at the south-west corner, where the chip's clock generator
+sits. Inside, a placed trunk of clock inverters carries it east along the
+southern channel and north through the west region, the central channel and
+the east strip (``specification.rst``, Clock distribution). ``pclk`` enters on
+the north edge, is asynchronous to ``clk``, and has a tree of its own. The
+block synchronizes everything that crosses between the two, so the chip need
+not relate them. In shift mode both pins take the tester's 25 MHz clock.
 
-``pclk`` enters on the north edge and is asynchronous to ``clk``. The block
-synchronizes everything that crosses between them. The chip need not relate
-the two clocks.
+Measured at ss_100C_1v60 with 5% OCV on extracted wires, every flop and
+macro clock pin counted (run ``clock_leaves``):
 
-In shift mode both pins take the tester's 25 MHz clock.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 14 14 26
+
+   * - Clock
+     - Sinks
+     - Insertion (ns)
+     - Skew (ns)
+     - Mean (ns)
+     - Limit
+   * - clk
+     - 7,565 flops, 18 macro clock pins
+     - 3.304
+     - 0.587
+     - 3.034
+     - 3.5 ns insertion, 0.6 ns skew
+   * - pclk
+     - 262 flops
+     - 1.141
+     - 0.071
+     - 1.105
+     -
+
+The port budgets below count from the mean arrival at the block's
+registers. The chip's tree must therefore reach the block's ``clk`` pin
+earlier than the chip's own registers on the block's ports by that mean, and
+it should treat the pin as a sink with the mean as its internal delay. The
+same holds for ``pclk``. The table's mean is the late arrival with the 5%
+derate. The constraints take the mean without the derate, at the register
+clock pin nearest to it, which on the clock-leaves layout is 2.890 ns at
+ss_100C_1v60, 1.614 ns at tt_025C_1v80 and 1.099 ns at ff_n40C_1v95 for clk,
+and 1.052, 0.562 and 0.375 ns for pclk. The timing model and the SDC of the
+hand-off name the same pins, so a top timed with the model sees the block's
+latency without extra settings.
+
+The chip's tree will not track these figures exactly across corners, so a
+balance made at one corner leaves an offset at the others, and that offset
+comes out of the port slack below. No port of the block goes to another
+instance, so the eight ``clk`` pins need to be balanced only against the chip
+logic on each instance's own ports.
 
 
 Port budgets
 ============
 
-The budgets are counted from the mean arrival of the port's clock at the
-block's registers, not from the clock pin. The chip's side of each path gets
-the budget below, and the block closes the rest of the period.
+The budgets count from the mean arrival of the port's clock at the block's
+registers, not from the clock pin. The chip's side of each path gets the
+budget below, and the block closes the rest of the period. The minimum delays
+are zero, so the chip's side of a path must cover its own hold.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 20 40
+   :widths: 24 9 10 39 18
 
    * - Ports
      - Clock
      - Budget
      - Meaning for the chip
-   * - ``s_axis_*`` inputs, ``s_axis_tready``
+     - Block's setup slack, ss
+   * - ``s_axis_*`` inputs
      - clk
      - 4.4 ns
-     - the source is placed next to the west edge. Inputs are valid at most
-       4.4 ns after the mean clock arrival, and ``s_axis_tready`` may take
-       4.4 ns outside the block.
-   * - ``m_axis_*`` outputs, ``m_axis_tready``
+     - the source is placed next to the west edge, and its data is valid at
+       the pins at most 4.4 ns after the mean clock arrival
+     - +4.289 ns
+   * - ``s_axis_tready``
+     - clk
+     - 4.4 ns
+     - the chip's path from the pin to its register may take 4.4 ns
+     - +5.236 ns
+   * - ``m_axis_*`` outputs
      - clk
      - 6.2 ns
-     - the chip's path from an output pin to its register may take 6.2 ns,
-       and ``m_axis_tready`` arrives at most 6.2 ns after the mean clock
-       arrival
-   * - ``apb_*`` and ``irq``
+     - the chip's path from the pins to its register may take 6.2 ns
+     - +3.373 ns
+   * - ``m_axis_tready``
+     - clk
+     - 6.2 ns
+     - valid at the pin at most 6.2 ns after the mean clock arrival
+     - +1.134 ns
+   * - ``apb_*`` inputs
      - pclk
      - 11 ns
-     - 11 ns input delay and 11 ns output delay
+     - valid at the pins at most 11 ns after the mean clock arrival
+     - +7.852 ns
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq``
+     - pclk
+     - 11 ns
+     - the chip's path from the pins to its register may take 11 ns
+     - +9.914 ns
 
-``irq`` is a level from a pclk flop, timed with the APB outputs. A receiver
-on another clock must synchronize it. ``rst_n`` and ``presetn`` are
+The slacks are the block's side on the clock-leaves layout, timed at
+ss_100C_1v60 with its extracted wires and the functional SDC (run
+``clock_leaves``). Every port meets hold at all three corners, the least
+being +0.169 ns on the APB inputs at ff_n40C_1v95.
+
+``irq`` is a level from a pclk flop, timed with the APB outputs. A receiver on
+another clock must synchronize it. ``rst_n`` and ``presetn`` are
 asynchronous. Each is timed to reach the first stages of its reset
 synchronizer within one period of its clock, and has no hold check.
 ``test_mode`` and ``scan_en`` are static in functional mode and held at 0.
@@ -105,9 +175,9 @@ strobes them within 10 ns of the 40 ns period.
 Drivers and loads
 -----------------
 
-The block's constraints assume the drivers and loads below at its ports,
-in both modes. **They are assumptions of the block, not figures of the chip.
-The chip team must confirm them against its own drivers and wiring, and the
+The block's constraints assume the drivers and loads below at its ports, in
+both modes. **They are assumptions of the block, not figures of the chip. The
+chip team must confirm them against its own drivers and wiring, and the
 constraints change with them.**
 
 .. list-table::
@@ -129,9 +199,12 @@ Resets
 ======
 
 ``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each is
-asserted asynchronously and released inside the block on the second rising
-edge of its clock, so its clock must run for the release to take effect.
-Hold a reset low for at least two cycles of its clock.
+asserted asynchronously and released inside the block through a two-flop
+synchronizer of its domain, so its clock must run for the release to take
+effect. Hold a reset low for at least two cycles of its clock. Counting the
+rising edges of the clock after the reset pin rises, a port's ready or valid
+flop can rise at edge 3 at the earliest, and no transfer completes before
+edge 4 (one edge later if the reset rises close to an edge).
 
 At power-up both resets must be asserted, in any order, and released once
 both clocks run. The pclk domain keeps a copy of the configuration that
@@ -141,7 +214,7 @@ its reset values, so neither reset alone brings up the whole block.
 After power-up either reset may be asserted alone, at any time and in the
 middle of traffic. The other domain runs on, and the block's ports refuse
 transfers until the reset has been released inside the block.
-``interface.rst`` says what each reset alone does.
+``interface.rst`` (Resets) says what each reset alone does at the ports.
 
 
 Scan
@@ -159,19 +232,137 @@ seven clk chains balanced. In the RTL ``scan_in`` is unused and ``scan_out``
 is tied low. The chain lengths come with the stitched netlist.
 
 
-Supplies
-========
+Power
+=====
 
-The block has one supply, ``vccd1`` and ``vssd1`` at 1.8 V, for the logic
-and the SRAM macros alike. Its supply pins are the horizontal met5 straps that
-run across the whole die. Connect each strap at both ends, on the west and
-east edges. The block's IR drop estimate assumes this, and a strap fed at
-one end only would see about four times the drop.
+The block has one supply, ``vccd1`` and ``vssd1`` at 1.8 V, for the logic and
+the SRAM macros alike. Its supply pins are the horizontal met5 straps that run
+across the whole die. Connect each strap at both ends, on the west and east
+edges. The block's IR drop figures assume this, and a strap fed at one end
+only would see about four times the drop.
 
-The block's limit is 3% of 1.8 V on each rail, measured from its straps at
-tt_025C_1v80 with each macro counted at 5 mW. The chip's drop to the
-straps adds to it, so the chip's budget must leave room for the block's
-share.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - tt_025C_1v80, workload run
+     - One instance
+     - Eight instances
+     - Run
+   * - power (estimate)
+     - 103.8 mW
+     - 830 mW
+     - sign-off of 6b38d8f
+   * - of which in the SRAM macros
+     - 83.6 mW
+     - 669 mW
+     - sign-off of 6b38d8f
+   * - supply current at 1.8 V
+     - 57.7 mA
+     - 461 mA
+     -
+
+IR drop
+-------
+
+The block's limit is 3% of 1.8 V (54 mV) on each rail, measured from its
+straps at tt_025C_1v80 with each macro counted at 5 mW. The whole sign-off run
+of 6b38d8f measured 0.049% (0.884 mV) on VDD and 0.052% (0.942 mV) on VSS,
+an estimate because of the macros' views.
+
+The drops of the levels add. The chip's drop from its supply to the block's
+straps comes on top of the block's own, and the sum must fit the chip's
+budget for a cell inside the block. If the chip holds the same 3% per rail
+from its bumps to every cell, the block uses 0.052 / 3 = 1.7% of that budget
+and leaves 2.948% (53.1 mV) per rail for the chip's grid up to the straps.
+The block only commits to its limit, so a top that reserves the block's
+whole 3% has nothing left. We suggest that the chip reserve the measured drop
+with a margin and take the rest.
+
+Note that the IR figure counts the macros at 5 mW each, as the limit says,
+while the power analysis puts 83.6 mW in the nine macros under the workload,
+9.3 mW each on average.
+The chip's own analysis should use its activity.
+
+
+SRAM views and read paths
+=========================
+
+The sky130 SRAM macros give read data after the falling edge of ``clk1``, and
+the bank wrapper registers it at the next rising edge. Their only timing view
+is typical, and it leaves out one thing the block depends on, so the layout
+flow and sign-off read run-time copies of the views, written by
+``scripts/macro_views.py`` from the kit's files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - arc from the rising edge of ``clk1`` to ``dout1``, zero delay, added
+       to the Liberty
+     - the read data goes unknown after each rising edge, and that is the edge
+       at which the wrapper register captures it. The arc gives every wrapper
+       register a hold check against its bank's next read. Zero is the worst
+       case for the macro's own output hold, which the view does not give.
+   * - 0.04 ns transition limit on the address and mask pins, removed from the
+       Liberty
+     - no cell meets it at the slow corner, and the tables end there. The SDC
+       holds those pins to the design's 0.75 ns instead, so a check that reads
+       the kit's own view will list them.
+   * - ``ANTENNAGATEAREA`` of 0.06 um2 on every input pin, added to the LEF
+     - the kit's LEF has no antenna figures, so nets into the macros would
+       not be repaired
+
+Timing of the block at the top must use these copies wherever it reads the
+macros' views, for example flat timing with the block's netlist and SPEF.
+Without the arc the read-capture hold checks are lost, and they are the
+block's tightest. The worst hold of the clock-leaves layout is such a path,
+bank 0's ``dout1[5]`` into its wrapper register, at +0.108 ns at
+ff_n40C_1v95 (``reports/5_final_checks.rpt`` of run ``clock_leaves``). The
+hand-off timing model already contains those checks and needs no SRAM view.
+The copies are written by::
+
+    python3 scripts/macro_views.py --pdk-root $PDK_ROOT --out DIR
+
+Read margin at the slow corner (estimate)
+-----------------------------------------
+
+The read path has half a period, from the falling edge at the bank's
+``clk1`` to the rising edge at the wrapper register. The macro's typical view
+gives 0.383 to 0.529 ns from the falling edge to ``dout1``, and the SDC
+derates the macros by 10% late, twice the cells' derate. There is no slow
+view, so the margin below is the most that the access time may grow at
+ss_100C_1v60 before a read path fails. The worst of the nine macros is bank
+5, read data bit 14, on the clock-leaves layout (run ``clock_leaves``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ns
+   * - half period, falling edge to rising edge
+     - 6.250
+   * - bank 5 ``clk1`` later than the register clock (2.913 late against
+       2.717 early), less 0.124 of common path
+     - -0.073
+   * - clock uncertainty
+     - -0.375
+   * - setup of the wrapper register (``sedfxtp_4``)
+     - -0.873
+   * - ``dout1`` to the register, four buffers and their wires
+     - -1.274
+   * - access time, typical view with the 10% derate
+     - -0.492
+   * - slack
+     - +3.163
+
+The macro's access could therefore grow by 3.16 ns at ss, to about 3.6 ns
+against at most 0.53 ns in the typical view, before a read fails. The read
+paths of the other macros keep between 3.24 and 4.06 ns. The worst read path
+keeps 4.27 ns at tt_025C_1v80 and 4.72 ns at ff_n40C_1v95.
 
 
 Hand-off views
@@ -206,19 +397,14 @@ the corner in their names (``ss_100C_1v60``, ``tt_025C_1v80`` and
      - the IHP SG13G2 reference: synthesized netlist, its constraints as
        read, the additions for timing before layout, and its timing report
 
-The SDC files stand alone. The port budgets of the block count from the mean
-clock arrival at its registers, and the SDC names the register clock pin that
-is nearest that mean at all three corners as the ``-reference_pin`` of each
-port delay. The head of each file lists those pins with the mean arrivals, so
-a top that balances its clock to the block can read them there. The flat
-block is timed with the macros' run-time Liberty copies in
-``build/manakin_rsp/layout/views/``. They add an arc for the read data
-going unknown at each rising edge of the read clock, and drop the 0.04 ns
-pin limit described below.
+The SDC files stand alone. Each port delay names as its ``-reference_pin``
+the register clock pin that is nearest the mean arrival of its clock at all
+three corners, and the head of each file lists those pins with their
+arrivals, so a top that balances its clock to the block can read them there.
 
 The timing models were written from the functional constraints without the
 input drivers, in one session a corner. They keep the block's 5% derates in
-their setup and hold checks, but not in their clock-to-output arcs, so the top
+their setup and hold checks but not in their clock-to-output arcs, so the top
 must derate the model's delays as it does its own cells. The IHP reference is
 not laid out, and its files are those of synthesis.
 
@@ -241,9 +427,8 @@ each other:
        and the late and early slack of every output must agree within 10 ps
        where the model is optimistic and 50 ps where it is pessimistic.
    * - SDC
-     - Each mode's SDC is read alone in a fresh OpenSTA session on the
-       flat block. It must give no message, reach no file, and time both
-       clocks.
+     - Each mode's SDC is read alone in a fresh OpenSTA session on the flat
+       block. It must give no message, reach no file, and time both clocks.
    * - Abstract
      - The LEF's size equals the GDS top cell's extent, every LEF pin shape is
        covered by pin shapes on the same layer in the GDS with the pin's label
@@ -252,58 +437,122 @@ each other:
 The tolerances of the timing model are set in ``scripts/check_handoff.py``
 with their reason. ``make checks-handoff-faults`` feeds each part a faulty
 input once (the slow model given as the fast one, an SDC that sources a
-file, and a LEF with the clk pin moved), and each part must fail.
+file, and a LEF with the clk pin moved), and each part must fail. On the
+views of the c98d216 layout the models agreed with the block within 1.5 ps
+optimistic and 38.3 ps pessimistic at all three corners (``runs/handoff.rst``).
 
-The sky130 SRAM macros have only a typical timing view, so the block's
-timing around them at the slow and fast corners, and its IR figures, are
-estimates. Their Liberty also limits the transition at the address and mask
-pins to 0.04 ns, where its tables end, and no standard cell meets that at the
-slow corner. The block's constraints hold those pins to the design's limit
-of 0.75 ns instead, so a check that reads the macros' own limit will list
-them.
+The check leaves some things out. The SDC is read at ss_100C_1v60 only, the
+model comparison covers the stream and APB ports but not the scan, test and
+reset ports, the netlist with supply pins has not been through LVS, and the
+SRAM view copies are not in the hand-off folder (they are written as shown
+above).
+
 
 Port note
----------
+=========
 
 The RTL is the same on both kits. Only the kit layer changes, and it maps to
 these cells and macros:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 38 37
+   :widths: 24 10 33 33
 
    * - Wrapper
+     - Instances
      - sky130hd
      - IHP SG13G2
-   * - ``rsp_sram_512x32`` (8)
+   * - ``rsp_sram_512x32``
+     - 8
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``, port 0 write, port 1 read
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``, port A write, port B read
-   * - ``rsp_sram_256x32`` (1)
+   * - ``rsp_sram_256x32``
+     - 1
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``, port 0 write, port 1 read
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, port A write, port B read
    * - ``rsp_clock_gate``
+     - 37
      - ``sky130_fd_sc_hd__sdlclkp_4``
      - ``sg13g2_slgcp_1``
    * - ``rsp_sync``
+     - 12
      - two ``sky130_fd_sc_hd__dfrtp_1``
      - two ``sg13g2_dfrbpq_1``
    * - ``rsp_reset_sync``
+     - 2
      - two ``sky130_fd_sc_hd__dfrtp_1`` and ``sky130_fd_sc_hd__mux2_1``
      - two ``sg13g2_dfrbpq_1`` and ``sg13g2_mux2_1``
+
+The instances are:
+
+- SRAM: ``u_cube.g_bank[0..7].u_sram.u_macro`` and ``u_pair.u_list.u_macro``.
+- Clock gates (the cell is ``u_cell`` inside each): three in ``u_input``
+  (``u_first_gate``, ``u_second_gate``, ``u_window_gate``), one in each
+  butterfly lane, two in ``u_cfar`` (``u_clock_gate``, ``u_step_gate``),
+  eleven in ``u_pair`` (``u_clock_gate``, ``u_write_gate``, ``u_held_gate``,
+  and ``u_run_gate`` and ``u_zero_gate`` of each of the four runs), eighteen
+  in ``u_output`` (``u_clock_gate``, ``u_beat_gate`` and the sixteen
+  ``u_entry_gate``) and ``u_regs.u_register_gate``.
+- Synchronizers: in ``u_cdc``, the request and acknowledge of the
+  configuration and of each of the five events.
+- Reset synchronizers: ``u_clk_reset`` and ``u_pclk_reset``.
 
 Both SRAM wrappers register the read data and load that register only in the
 cycle after a read, so both kits give the same read latency and hold the data
 until the next read. On IHP the BIST inputs are tied off and the delay trims
 (``A_DLY``, ``B_DLY``) are tied to 1.
 
-The sky130 SRAM views that the layout and sign-off read are run-time copies
-(``scripts/macro_views.py``). Besides the antenna gate areas and the pin slew
-limit, they add a zero-delay arc from the rising edge of ``clk1`` to
-``dout1``, because the macro's read data goes unknown after that edge. Any
-timing of the block at the top level should use the same copies, or the hold
-check of the wrapper registers against their bank's next read is lost.
+Cells added by the layout
+-------------------------
 
-Clock gates with more than 24 registers are copied by the layout flow, one
-copy for each group of nearby registers, so the final netlist holds more
-``sdlclkp_4`` cells than the synthesized one. Each copy has the original's
-inputs and its instance name with a numeric suffix.
+The sky130 layout adds clock cells that the synthesized netlist does not
+have. The counts are those of the clock-leaves layout (run
+``clock_leaves``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 12 38
+
+   * - Cells
+     - Names
+     - Count
+     - Kit cells
+   * - clock gate copies
+     - the gate's cell name with ``_N``, such as
+       ``u_cfar.u_step_gate.u_cell_367``
+     - 1,243
+     - ``sdlclkp_4``
+   * - trunk stages
+     - ``clk_trunk_N``
+     - 9
+     - ``clkinv_16``
+   * - tap front cells
+     - ``clk_tap_TAP_a``
+     - 15
+     - ``clkinv_16`` (7) or ``clkbuf_16`` (8)
+   * - tap inverters
+     - ``clk_tap_TAP`` and ``clk_tap_TAP_N``
+     - 33
+     - ``clkinv_16``
+   * - leaves
+     - ``clk_leaf_TAP_N``
+     - 278
+     - ``clkinv_8``
+   * - pads
+     - ``clk_pad_N`` (tree stage), ``clk_pad_eco_N`` (after routing)
+     - 199 and 340
+     - ``clkbuf_2``, ``clkdlybuf4s15_2``, ``clkdlybuf4s50_2``
+   * - pclk tree
+     - ``clkbuf_0_pclk``, ``clkbuf_leaf_N_pclk``
+     - 15
+     - buffers and inverters of the tree builder
+
+The layout splits each clock gate that has more than 8 registers or whose
+registers spread over more than 100 um. The registers are grouped, at most 8
+within 100 um, and each group after the first gets a copy of the gate at its
+centre, clocked from the trunk tap nearest to it. A copy has the original's ``CLK``,
+``GATE`` and ``SCE`` nets, so every register keeps its enable. The 37 gates
+of the RTL become 1,280 ``sdlclkp_4`` in the final netlist. An equivalence
+check of the final netlist against the RTL must therefore match the copies to
+their gate, and the tool's own run on the final netlist left them without a
+partner (``runs/signoff.rst``).

@@ -684,17 +684,38 @@ release, but nothing samples it before a commit.
 Floorplan
 =========
 
-The figures in this section are estimates until the measured cell area fixes
-the outline at RTL freeze.
+The figures below are those of the clock-leaves layout (run
+``clock_leaves``), whose outline is the same as the sign-off layout's.
 
-**Die.** Utilization counts standard cells, taps and macros over the core,
-as the placer's area report does. The macros are eight banks of
-683.10 x 416.54 um and one list of 479.78 x 397.50 um, 2.47 mm2 together.
-With about 0.48 mm2 of cells, 45% gives a core of
-(2.47 + 0.48) / 0.45 = 6.55 mm2, which is about 3,140 x 2,090 um at 3:2.
-Counting cells against the core less the macros would give only 3.5 mm2
-(about 2,300 x 1,535 um), in which a column of four banks (1,666 um) does not
-even fit.
+**Outline.** Utilization counts standard cells, tap cells and macros over the
+core, as the placer's area report does, and is held at 45%.
+``flow/floorplan.tcl`` derives the core from the synthesized netlist, so the
+outline follows the netlist and is never typed in:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Area
+   * - synthesized cells (7,827 flops)
+     - 323,114 um2
+   * - growth of the scan swap, flop by flop
+     - 49,061 um2
+   * - a fifth of the synthesized cells, for repair and clock cells
+     - 64,623 um2
+   * - eight banks (683.10 x 416.54 um) and the list (479.78 x 397.50 um)
+     - 2,467,020 um2
+   * - tap cells, one per 28 um of free row
+     - 1.64% of the free core
+
+The core is then (436,798 + 2,467,020 x 0.9836) / (0.45 - 0.0164) = 6.60 mm2.
+Rounded to whole rows and sites at 3:2 this is 771 rows of 6,838 sites,
+3,145.48 x 2,097.12 um (6.596 mm2). The die adds 4 rows (10.88 um) at the
+north and south and 24 sites (11.04 um) at the east and west, which makes it
+3,167.56 x 2,118.88 um. Built, the block holds 482,110 um2 of cells and
+66,095 um2 in 52,825 tap cells, so utilization is 45.71%. The cells grew 10%
+past the allowance, and the utilization check allows 45% +- 2%.
 
 **Banks.** The eight banks stand at the east in two columns of four, one
 column per channel. In R0 a bank's read data (``dout1``) leaves its north
@@ -703,110 +724,296 @@ port's other pins lie within 97 um of the east corners: ``clk1`` and
 ``addr1[0:1]`` on the north edge, ``addr1[7:8]`` on the south edge, and
 ``addr1[2:6]`` and ``csb1`` on the east edge. The write port's clock, enables
 and upper address bits (``clk0``, ``csb0``, ``web0``, ``addr0[2:8]``) are on
-the west edge. Rows alternate R0 and MX, so two read edges share one
-horizontal channel and two write edges share the next. The west column is
-R0/MX and the east column MY/R180, so both columns' read pins face the
-central channel between them or its mouths, and the write clocks and
-controls face outward.
+the west edge. A bank {*c*, *p*, *x*} goes to column *c* and to row
+2 *x* + *p*, so each half's two parities face each other across one channel.
+The west column is R0 and MX by row and the east column MY and R180, so both
+columns' read pins face the central channel or its mouths, and the write
+clocks and controls face outward.
 
-**Channels.** The bank stack is 4 x 416.54 = 1,666 um high, which leaves
-about 2,090 - 1,666 = 424 um for the five horizontal channels. We give the
-southern channel 75 um and the other four 85 um each, 415 um in all. (Five
-channels of 90 um would need 2,116 um, more than the core.) An 85 um channel
-has about 125 met3 tracks (0.68 um pitch) and 250 met1 tracks across its
-height, against the 128 read-data wires of the four banks whose read edges
-face it. The wrapper registers sit at the read edges.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
 
-**Regions.** From west to east the core is:
+   * - Row (south to north)
+     - y (um)
+     - West column, x 1,390.12 um
+     - East column, x 2,373.60 um
+   * - 0 (half 0, parity 0)
+     - 87.96
+     - bank 0, R0
+     - bank 4, MY
+   * - 1 (half 0, parity 1)
+     - 591.66
+     - bank 2, MX
+     - bank 6, R180
+   * - 2 (half 1, parity 0)
+     - 1,095.36
+     - bank 1, R0
+     - bank 5, MY
+   * - 3 (half 1, parity 1)
+     - 1,605.96
+     - bank 3, MX
+     - bank 7, R180
 
-- the west region, about 1,370 um wide, with the input logic near the west
-  edge, the sequencer, pairing with the list macro, and the register file
-  under the APB pins at the north-west,
-- the west bank column, 683 um,
-- the central channel, about 300 um, with the operand crossbar, both lanes,
-  the AGU and the CFAR,
-- the east bank column, 683 um,
-- a strip of about 100 um along the east edge with the output stage and
-  ``irq``, their pins toward the south end of the east edge near the clock
-  entry.
+**Channels.** The bank stack is 4 x 416.54 = 1,666.16 um high, which leaves
+2,097.12 - 1,666.16 = 430.96 um for the five horizontal channels. They share
+it 75:85:85:85:85, which gives 77.88 um to the southern channel and 88.27 um
+to each other. Each SRAM top edge is then moved to 0.8 um above a multiple of
+6.9 um, because columns of these SRAMs routed so and overflowed at other
+offsets. That moves the channels by up to 7 um:
 
-The central channel has about 20,000 cells of logic, about 0.25 mm2 at the
-12.6 um2 per cell that the area estimate assumes, in 0.63 mm2 (40%). Macros
-are placed by script on the routing grid, with 10 um halos and 60 um soft
-blockages at the channel mouths, where the bank buses turn. The list macro
-stands in the west region, 250 um west of the west bank column and level with
-the middle of the core.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Channel
+     - Height (um)
+     - Bank edges
+   * - 0 (south)
+     - 77.08
+     - write edges of row 0, the clock trunk
+   * - 1
+     - 87.16
+     - read edges of rows 0 and 1 (half 0)
+   * - 2
+     - 87.16
+     - write edges of rows 1 and 2
+   * - 3
+     - 94.06
+     - read edges of rows 2 and 3 (half 1)
+   * - 4 (north)
+     - 85.50
+     - write edges of row 3
+
+A read channel carries the 128 read-data wires of the four banks that face it,
+against about 128 met3 tracks (0.68 um pitch) and 256 met1 tracks across its
+height. The wrapper registers sit at the read edges.
+
+**Regions.** From west to east the core is the west region (1,379.08 um), the
+west bank column (683.10 um), the central channel (300.38 um), the east bank
+column (683.10 um) and the east strip (99.82 um), 3,145.48 um in all. The
+list macro stands in the west region at (660.56, 859.10) in R0, 249.78 um
+west of the west bank column, with its centre 1.6 um below the middle of the
+core. Macros are placed by script on the routing grid, with 10 um halos and
+60 um soft blockages at the channel mouths, where the bank buses turn. The
+placer pulls most of the logic beside the west column and into the central
+channel, toward the banks, and the pins follow it along their edges.
 
 **Pins and layers.** Pins are placed as in ``integration.rst`` (west for the
-input stream, east for the output stream and ``irq``, north for APB and scan).
-Signals route on met1 to met4 only, so all buses between macros run in the
-channels. Met5 carries the power straps.
+input stream, east for the output stream and ``irq``, north for APB and scan),
+on met3 on the east and west edges and met2 on the north edge. ``clk`` is
+placed on the west edge level with the middle of the southern channel as
+planned (y = 49.82 um). Signals route on met1 to met4 only, so all buses
+between macros run in the channels. Met5 carries the power straps.
 
 
 Clock distribution
 ==================
 
 The clock enters at the south-west corner. The farthest sinks are the east
-column's write clocks (``clk0``) near the north-east corner. Along the
-channels that is about 2.2 mm east in the southern channel to the central
-channel, 2.0 mm north, and 0.8 mm east in the northern channel, about 5 mm in
-all. With a stock tree of ``clkbuf_16`` stages at about 0.58 ns/mm
-(ss_100C_1v60 with OCV), 5 mm takes about 2.9 ns before the gates and leaves,
-and the planned route through the centre and back west would take over 4 ns
-(finding R6).
+column's write clocks (``clk0``) near the north-east corner, about 5 mm away
+along the channels. A stock tree of ``clkbuf_16`` stages takes about
+0.58 ns/mm at ss_100C_1v60 with OCV, so it would spend about 2.9 ns before the
+gates and leaves (finding R6). The clock is therefore carried by a placed
+trunk of clock inverters, with taps along it, and the tree below each tap is
+written by the flow rather than by the tree builder. The figures in this
+section are those of the clock-leaves layout at ss_100C_1v60 with OCV, on its
+extracted wires (run ``clock_leaves``).
 
-Instead a placed trunk of clock inverter pairs on met3 and met4, with a
-double-width rule, runs along the southern channel and up the central
-channel at about 0.34 ns/mm. Its stages are ``clkinv_16`` cells at most
-1.1 mm apart. It taps the west region before it leaves it and branches
-toward each sink region on its way. The budget at ss_100C_1v60 with
-OCV is:
+**Trunk.** ``flow/clock_trunk.tcl`` places the trunk at floorplan from the
+macro positions, as ``clkinv_16`` stages on met3 and met4 with a double width
+and spacing rule. The main run follows the southern channel from the pin to
+the east strip and climbs the strip to the northern channel. Three branches
+leave it: the west branch climbs 100 um west of the west bank column to
+channel 3, the central branch climbs the middle of the central channel to the
+northern channel, and a short branch climbs 250 um inside the west edge toward
+the input logic. Each branch starts with a stage of its own at its junction,
+so its parent only sees a short stub. The main run is cut just past each
+branch point, so that a branch hangs on the end of the stage before it and not
+on one more stage. A stretch between cuts of up to 1.6 mm takes one stage, and
+a longer one takes stages at most 1.1 mm apart.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 14 18 50 18
 
-   * - Part
-     - Budget
-   * - clk pin to the farthest trunk tap (about 5 mm x 0.34 ns/mm = 1.7 ns)
-     - 2.2 ns
-   * - clock gate and leaf buffers
-     - 1.0 ns
-   * - insertion delay, total (limit 3.5 ns)
-     - 3.2 ns
+   * - Stage
+     - Placed at (um)
+     - Drives
+     - Late arrival (ns)
+   * - clk_trunk_1
+     - 16, 46
+     - 1,270 um of the main run, the west and input branches
+     - 0.497
+   * - clk_trunk_2
+     - 1,286, 46
+     - 933 um of the main run, the central branch
+     - 0.866
+   * - clk_trunk_3
+     - 2,219, 49
+     - 883 um of the main run to the east strip
+     - 1.195
+   * - clk_trunk_4
+     - 3,101, 49
+     - 1,008 um up the strip, taps east_0 and east_2
+     - 1.511
+   * - clk_trunk_5
+     - 3,101, 1,055
+     - 1,008 um up the strip, tap east_4
+     - 1.799
+   * - clk_trunk_6
+     - 255, 54
+     - the input branch (no load, see below)
+     - 0.631
+   * - clk_trunk_7
+     - 1,285, 57
+     - 1,501 um of the west branch, taps west_0 to west_6
+     - 0.887
+   * - clk_trunk_8
+     - 2,218, 54
+     - 1,529 um of the central branch, taps central_0 to central_6
+     - 1.424
+   * - clk_trunk_9
+     - 2,218, 1,583
+     - the rest of the central branch (no load, see below)
+     - 1.653
 
-Short branches, such as the west region's, are padded so that the skew stays
-under 0.6 ns with every flop and bank clock pin counted, the outer ``clk0``
-pins included. The trunk is placed and timed at floorplan, before placement.
-The per-millimetre figures are estimates until the trunk report at floorplan
-and the insertion and skew script after clock tree synthesis measure them.
+The arrivals are those of the rising edge of ``clk`` at each stage's output,
+which is a falling output on every other stage. The pin's assumed driver
+(``buf_4``) and wire take 0.142 ns of them.
 
-**Gates and leaves.** Synthesis gives one clock gate to each enable, so a
-gate can clock thousands of registers (the CFAR's step gate has about 2,200),
-and the tree below such a gate took three or four levels after the gate's
-own 0.5 ns. Before the trees are built, each gate with more than 24 registers
-or a spread of more than 250 um is therefore copied, once for each group of
-registers that lie together. Each copy has the gate's inputs, sits at its
-group's centre and hangs on the trunk tap nearest to it. The trees below the
-taps and below the gates are built with clusters of up to 40 sinks and
-250 um. Taps that get no sink at placement are removed.
+**Taps.** Along the west and central branches the taps stand every 250 um, so
+that no tap serves more than a few hundred sinks, and the east strip has taps
+at the southern, middle and northern channels. Each tap is a front cell and a
+tap inverter. The front is a ``clkinv_16`` where the trunk net is inverted and
+a ``clkbuf_16`` where it is in phase, so that every tap net carries the
+inverted clock and the leaves, which are one inverter, turn it back. The front
+keeps the tap inverters that the tree stage adds off the trunk net. Of the 20
+taps, five got no sink at placement and were removed with their fronts
+(west_input, west_1, central_0, central_7 and central_8), which leaves
+clk_trunk_6 and clk_trunk_9 in the netlist without a load. The 15 remaining
+taps deliver the clock to their leaves between 1.35 and 1.87 ns on the west
+branch, 1.88 and 2.41 ns on the central branch, and 1.95 and 2.19 ns on the
+east strip.
 
-**Padding.** After routing, every tap is padded on the extracted wires until
-its latest flop comes as close to the latest flop of the block as a pad step
-allows, never past it. Bank and list clock pins, which hang near the roots of
-their trees, are padded to 0.25 ns short of that, which keeps them inside the
-flops' window for the skew without setting the insertion delay.
+**Gate copies.** Synthesis gives one clock gate to each enable, so a gate can
+clock thousands of registers (the CFAR's step gate has about 2,200), and the
+tree builder put three or four levels below such a gate. ``flow/cts.tcl``
+therefore splits every gate whose registers number more than 8 or spread over
+more than 100 um. The registers are grouped by halving the longer side until
+each group has at most 8 within 100 um (width plus height), and each group
+after the first gets a copy of the gate, named after the gate's cell with a
+numeric suffix (``u_cfar.u_step_gate.u_cell_367``). The copy has the gate's
+``CLK``, ``GATE`` and ``SCE`` nets, sits at its group's centre, is clocked
+from the nearest tap and drives its registers directly with no tree. The 37
+gates of the RTL become 1,280. Copies are kept from being sized down, because
+with eight registers a smaller gate breaks the typical clock pin slew limit
+of 150 ps.
+
+**Leaves.** Below each tap the sinks of each kind (gate copies, registers and
+SRAM clock pins) are grouped apart into leaves of at most 16 within 250 um.
+Each leaf is a ``clkinv_8`` at the centre of its group, and every SRAM clock
+pin has a leaf of its own. A tap inverter drives at most 12 leaves, so taps
+with more get further inverters on the same front (18 in all). The layout has
+278 leaves. We keep the kinds apart because the registers behind a gate come
+about 0.45 ns after the others, and padding then delays the early leaves
+alone. We write the leaves ourselves because the builder's trees put two or
+three buffer levels below each tap, and a buffer takes 0.4 to 0.6 ns at the
+slow corner where a clock inverter takes 0.25 to 0.35 ns.
+
+**Padding.** The leaves are padded with delay cells in front of them, on the
+short tap nets and never on the trunk. The tree stage pads on placement
+estimates up to 0.5 ns short of the latest leaf (199 pads). After routing,
+``flow/eco.tcl`` pads every leaf once more from the extracted arrivals, in a
+single pass, up to 0.1 ns short of the latest leaf, and the SRAM leaves a
+further 0.15 ns short, since their read paths start at the falling edge and
+take an early clock well (340 pads). Each pad's gain is taken as the median
+measured on extracted wires (1.03, 0.55 and 0.29 ns for ``clkdlybuf4s50_2``,
+``clkdlybuf4s15_2`` and ``clkbuf_2`` in front of a leaf). The arrivals are
+not read again between pads, because a tap net that a pad has changed is
+timed on an estimate until the final extraction, and that estimate read up to
+0.9 ns late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Leaves, latest arrival under each
+     - Earliest (ns)
+     - Latest (ns)
+   * - before padding, placement estimate
+     - 1.533
+     - 3.277
+   * - after the tree stage's padding
+     - 2.429
+     - 3.277
+   * - routed, before the post-route padding
+     - 2.365
+     - 3.304
+   * - final
+     - 2.717
+     - 3.304
+
+**Result.** Over every flop and macro clock pin, clk has an insertion delay of
+3.304 ns, a skew of 0.587 ns and a mean arrival of 3.034 ns, against limits of
+3.5 ns and 0.6 ns. pclk, built by the tree builder with clusters of up to 40
+sinks within 250 um, has 1.141 ns and 0.071 ns. The latest sink of clk is a
+CFAR register behind a gate copy on the central_6 tap:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - Cell
+     - Load (pF)
+     - Arrival (ns)
+   * - clk_trunk_1
+     - clkinv_16
+     - 0.289
+     - 0.497
+   * - clk_trunk_2
+     - clkinv_16
+     - 0.225
+     - 0.866
+   * - clk_trunk_8
+     - clkinv_16
+     - 0.523
+     - 1.423
+   * - clk_tap_central_6_a (front)
+     - clkinv_16
+     - 0.225
+     - 1.974
+   * - clk_tap_central_6_1 (tap inverter)
+     - clkinv_16
+     - 0.333
+     - 2.404
+   * - clk_leaf_central_6_255
+     - clkinv_8
+     - 0.127
+     - 2.776
+   * - u_cfar.u_step_gate.u_cell_367
+     - sdlclkp_4
+     - 0.041
+     - 3.302
+
+The plan gave the trunk 2.2 ns to its farthest tap and 1.0 ns to the gates and
+leaves. Built, the trunk reaches the central_6 tap net at 2.404 ns and the
+leaf and gate take 0.898 ns. The trunk is slower than planned because
+clk_trunk_8 drives the seven fronts of the central branch and its next stage,
+0.52 pF at 0.56 ns slew. It takes 0.557 ns, and the front behind it another
+0.551 ns, where a lightly loaded stage takes about 0.35 ns. The skew is close
+to its limit because pads come in steps of about 0.2 ns and the SRAM pins stop
+0.25 ns short of the latest leaf. The registers alone spread by 0.5 ns.
 
 **Half-cycle read path.** On sky130 a bank's read data leaves ``dout1`` after
 the falling edge of ``clk1`` and is captured by the wrapper register at the
-next rising edge, so the path has half a period. From 6.25 ns we take 0.375 ns
-of uncertainty, 0.53 ns from the falling edge to ``dout1`` (the largest entry
-of the macro's typical view) and the whole 0.6 ns skew budget, which leaves
-about 4.7 ns for the wire and the register's setup. With those we expect
-about 4.4 ns of slack.
-The bank's clock arrival sits directly in this path, so the wrapper registers
-sit at the read edge. The macro has only a typical view, so this slack is an
-estimate.
+next rising edge, so the path has half a period, and the bank's clock arrival
+sits directly in it. The banks' read clocks (``clk1``) arrive 2.80 to 3.07 ns
+late, inside the flops' window. The worst read path (bank 5, bit 14) keeps 3.163 ns at
+ss_100C_1v60 with the access time of the macro's typical view derated by 10%.
+Its derivation is in ``integration.rst`` (Read margin at the slow corner). The
+macro has only a typical view, so this slack is an estimate.
 
 **Read capture.** The macro's read data goes unknown again after the next
 rising edge of ``clk1``, and that is the edge at which the wrapper register
@@ -819,43 +1026,67 @@ of ``clk1`` to ``dout1``. Every wrapper register then gets an ordinary hold
 check against its bank's clock, with OCV and common-path credit, at every
 corner, and hold repair pads the read data where it misses. Zero is the worst
 case for the macro's own output hold, which its view does not give. The
-coarse list macro gets the same arc. The setup side loses what the padding
-adds, and the half-cycle path has room for it.
+coarse list macro gets the same arc. These are the tightest hold paths of the
+block. The worst, bank 0's ``dout1[5]``, keeps +0.108 ns at ff_n40C_1v95, and
+the read paths pay for the hold buffers on the setup side out of their
+half-cycle margin.
 
 
 Power grid and IR drop
 ======================
 
-The grid is met1 rails, met4 vertical straps and met5 horizontal straps over
-the whole die, joined to each macro's met4 ring. The met5 straps are the
-block's supply pins (``vccd1`` and ``vssd1``). The macros block met4, so over
-the bank columns only met5 crosses, and it meets the rings at their edges.
+The grid is met1 rails, met4 vertical straps (1.6 um wide at a 27.6 um pitch)
+and met5 horizontal straps (3.2 um at 40.8 um) over the whole die, joined to
+each macro's met4 ring. The met5 straps are the block's supply pins
+(``vccd1`` and ``vssd1``). The macros block met4, so over the bank columns
+only met5 crosses, and it meets the rings at their edges.
 
-The limit is 3% of 1.8 V, 54 mV, on each rail at tt_025C_1v80. The load is
-9 macros at 5 mW each, 45 mW, plus the logic. Until the workload's activity
-gives a figure, we plan with 60 mW for the logic and its clock tree. For
-scale, the typical library charges about 40 fJ a cycle at a flop's clock pin,
-3.2 uW at 80 MHz, so even 10,000 flops clocked in each cycle would draw
-32 mW. The total of 105 mW is 58 mA, about 8.9 mA/mm2 over the 6.55 mm2 core.
-
+The limit is 3% of 1.8 V, 54 mV, on each rail at tt_025C_1v80, with each macro
+counted at 5 mW. We planned with 45 mW for the nine macros and 60 mW for the
+logic and its clock tree, 105 mW or 58 mA, about 8.8 mA/mm2 over the core.
 The drop is dominated by the long met5 straps. Assume each strap is fed only
 at its two ends, at the west and east edges, and carries the current of a
 band as high as its pitch *p*. With a current density J, a sheet resistance
-*rho* of 0.0285 ohm/sq, a strap width *w* and a die width *W* of 3,140 um,
-the drop at the middle is
-J *rho* *W*\ :sup:`2` (*p* / *w*) / 8. The grid has met5 straps 3.2 um wide
-at a 40.8 um pitch (*p* / *w* = 12.75), which gives about 4.0 mV, less than
-a tenth of the limit. The met4 straps (1.6 um at 27.6 um) between two met5
-straps and the met1 rails between two met4 straps add a few microvolts,
-because their spans are short.
+*rho* of 0.0285 ohm/sq, a strap width *w* and a strap length *W* of
+3,168 um (the die width), the drop at the middle is J *rho* *W*\ :sup:`2` (*p* / *w*) / 8.
+With *p* / *w* = 12.75 that is about 4.0 mV, less than a tenth of the limit.
+The met4 straps between two met5 straps and the met1 rails between two met4
+straps add a few microvolts, because their spans are short.
 
-The drop grows with *p* / *w*, so the met5 pitch could be several times wider
-before it reached 54 mV alone. We keep it at about this density because the
-limit must also cover the macros' own grids, which their abstract views do
-not show, and because the chip's drop to the block's straps adds to ours. A
-strap fed at one end only would see four times the drop. The sky130 SRAMs
-have only a typical view, so all IR figures with the macros in them are
-estimates until signoff's IR analysis with the workload's activity.
+We kept the met5 pitch at this density, although it could be several times
+wider before it reached 54 mV alone, because the limit must also cover the
+macros' own grids, which their abstract views do not show, and because the
+chip's drop to the block's straps adds to ours. A strap fed at one end only
+would see four times the drop.
+
+The whole sign-off run of 6b38d8f (``runs/signoff.rst``) measured the drop
+and the power:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Planned
+     - Measured
+   * - power, tt_025C_1v80, workload run
+     - 105 mW
+     - 103.8 mW
+   * - of which in the macros
+     - 45 mW
+     - 83.6 mW
+   * - static IR drop, VDD
+     - 4.0 mV
+     - 0.884 mV (0.049%)
+   * - static IR drop, VSS
+     - 4.0 mV
+     - 0.942 mV (0.052%)
+
+The drop is about a quarter of our bound, and under 2% of the limit. The
+power is close to the plan in total, but the macros draw most of it, so the
+logic and its clock tree take about 20 mW. The sky130 SRAMs have only a
+typical view, so the power and the IR figures with the macros in them are
+estimates.
 
 
 Estimates and measured figures
