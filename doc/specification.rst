@@ -831,7 +831,9 @@ the input logic. Each branch starts with a stage of its own at its junction,
 so its parent only sees a short stub. The main run is cut just past each
 branch point, so that a branch hangs on the end of the stage before it and not
 on one more stage. A stretch between cuts of up to 1.6 mm takes one stage, and
-a longer one takes stages at most 1.1 mm apart.
+a longer one takes stages at most 1.1 mm apart. That gives nine stages. The west
+taps are two stages from the pin, the central taps three, and the east taps
+four or five.
 
 .. list-table::
    :header-rows: 1
