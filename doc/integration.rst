@@ -279,10 +279,8 @@ The block only commits to its limit, so a top that reserves the block's
 whole 3% has nothing left. We suggest that the chip reserve the measured drop
 with a margin and take the rest.
 
-Note that the IR figure counts the macros at 5 mW each, as the limit says,
-while the power analysis puts 83.6 mW in the nine macros under the workload,
-9.3 mW each on average.
-The chip's own analysis should use its activity.
+The chip's own analysis of its grid should load each instance with the power
+above, or with its own activity where it has one.
 
 
 SRAM views and read paths
