@@ -11,6 +11,11 @@ include tools/checks.mk
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff-runs
 
+# A stage that fails after saving its output (the clock trunk saves its
+# database before checking its budget) must not leave that output behind,
+# or the next make takes it as built.
+.DELETE_ON_ERROR:
+
 .PHONY: help ci model cases roms early function
 help:
 	@echo "make ci            the continuous-integration checks (README)"

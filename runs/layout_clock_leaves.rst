@@ -98,7 +98,7 @@ The latest sink of the new tree::
      - +0.645
      - +0.108
 
-The tree has 278 leaves, 1,280 gate copies and 340 pads. Sign-off's slack and
+The tree has 278 leaves, 1,243 gate copies (1,280 sdlclkp_4 in all) and 340 pads. Sign-off's slack and
 electrical checks passed on it (``signoff run --only
 clocks,slack,electrical``). The skew is close to its limit because
 the pads come in steps of about 0.2 ns and SRAM pins stop 0.25 ns short;
