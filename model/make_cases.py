@@ -706,10 +706,20 @@ def case_drain(busy):
     for frame in range(3):
         coarse_samples = frame_samples(coarse[:frame + 1], seed=900 + frame)
         fine_samples = frame_samples(fine[:3 - frame], seed=950 + frame)
-        beats += frame_beats((coarse_samples[0], fine_samples[1]))
+        coarse_beats = sequence_beats(coarse_samples[0], False)
+
+        # The last frame takes the close queue's fourth entry, so it carries two marker faults that
+        # change no data (a ramp's tlast cleared, the fine flag on a coarse beat) to be reported.
+        if frame == 2:
+            for index, fault in ((9 * 32 + 31, lambda tuser, tlast: (tuser, 0)),
+                                 (12 * 32 + 4, lambda tuser, tlast: (tuser | 4, tlast))):
+                tdata, tuser, tlast = coarse_beats[index]
+                coarse_beats[index] = (tdata, *fault(tuser, tlast))
+        beats += coarse_beats + sequence_beats(fine_samples[1], True)
     _, reports = write_case("drain", beats, config)
 
     assert all(report["paired_count"] == 0 for report in reports)
+    assert [report["marker_errors"] for report in reports] == [0, 0, 2]
     for field in ("coarse_count", "fine_count"):
         counts = [report[field] for report in reports]
         assert 0 not in counts and len(set(counts)) == 3, field

@@ -1845,7 +1845,8 @@ module manakin_rsp_tb;
       end
     end
 
-    // Frame 13's report, its counts included, which only a close that shifted down the queue carries
+    // Frame 13's report, its counts and marker errors included, which only a close that shifted down
+    // the queue carries
     apb_read(ADDR_FRAME_COUNT, value);
     note($sformatf("queued closes: FRAME_COUNT %0d to %0d, FRAME_STATUS seen as%s", reports_before, value[15:0], statuses_seen));
     if (value[15:0] != reports_before + 2) begin
