@@ -534,6 +534,56 @@ def case_pairing_runs():
     assert [(r.range, r.doppler) for r in list_end["records"]] == [(32, 8), (34, 8)]
 
 
+def case_pairing_folds():
+    # Coarse entries in folds 0 and 1 only, so runs 2 and 3 stay empty and runs 0 and 1 share the
+    # list reads alone while the rings fill. Every fine detection pairs with one entry of each run,
+    # and run 0's is the stronger, so an entry of run 0 that is skipped turns its record from
+    # Doppler 5 to 21.
+    config = {"SCALING": 0x3E7E, "CFAR_CONTROL": 0x0000, "CFAR_FLOOR": 4000}
+    unit = 48
+    bins = (3, 6, 9, 12, 15, 18)
+    coarse = {}
+    for index, k in enumerate(bins):
+        coarse[(5, k)] = (-1) ** index * (50 + 2 * index) * unit
+        coarse[(21, k)] = (-1) ** index * (40 + 2 * index) * unit
+    fine = {(5, 4 * k): (-1) ** index * 1800 for index, k in enumerate(bins)}
+
+    beats = cell_frame(place_cells(False, coarse), place_cells(True, fine))
+    _, reports = write_case("pairing_folds", beats, config)
+
+    report = reports[0]
+    assert {(e.d, e.k) for e in report["coarse_detections"]} == set(coarse)
+    assert [(e.d, e.k) for e in report["fine_detections"]] == sorted(fine)
+    assert [(r.range, r.doppler) for r in report["records"]] == [(4 * k, 5) for k in bins]
+    for k in bins:
+        partners = coarse_partners(report, 5, 4 * k)
+        assert sorted(partners, key=partners.get) == [(21, k), (5, k)]
+
+
+def case_pairing_rows():
+    # Row 9 of all four folds is full, so every run drops an entry in the same cycle every four
+    # cells and the list port refills the rings at exactly the rate that the walk empties them. The
+    # fine detections lie at bins 8j + 2, the last cell before such a drop, and are sparse enough
+    # for the output to keep up, so the walk takes a cell a cycle through the row.
+    config = {"SCALING": 0x3E7E, "CFAR_CONTROL": 0x0000, "CFAR_FLOOR": 700}
+    coarse = {}
+    shapes = [(1, 180, 0, (0, 0.3)), (1, 198, 2, (0.15, 0.15)), (1, 198, 16, (0.4, 0.1)), (-1, 180, 31, (0.3, 0))]
+    for fold, (sign, level, vertex, slopes) in enumerate(shapes):
+        for cell, tone in row_tones(9 + 16 * fold, 32, level, vertex, slopes).items():
+            coarse[cell] = sign * tone
+    fine_bins = range(10, 127, 8)
+    fine = place_cells(True, {(9, f): (-1) ** (f // 8) * 400 for f in fine_bins})
+
+    _, reports = write_case("pairing_rows", cell_frame(coarse, fine), config)
+
+    report = reports[0]
+    assert [(e.d, e.k) for e in report["fine_detections"]] == [(9, f) for f in fine_bins]
+    assert all(sum(1 for e in report["coarse_detections"] if e.d == 9 + 16 * fold) >= 28 for fold in range(4))
+    assert len(report["records"]) == len(fine_bins)
+    assert sorted({r.doppler >> 4 for r in report["records"]}) == [0, 1, 2, 3]
+    print(f"  records by fold {[sum(1 for r in report['records'] if r.doppler >> 4 == q) for q in range(4)]}")
+
+
 def case_pairing_dense():
     # One frame with coarse rows 0 to 7 and fine rows 0 to 7 nearly full, from a pulse in each row.
     # The pulses step by about half a turn from row to row, so neighbouring rows add rather than
@@ -733,6 +783,8 @@ def main():
     case_pairing()
     case_pairing_walk()
     case_pairing_runs()
+    case_pairing_folds()
+    case_pairing_rows()
     case_pairing_dense()
     case_cfar_edges()
     case_overflow()

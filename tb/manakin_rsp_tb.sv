@@ -1903,6 +1903,10 @@ module manakin_rsp_tb;
     // The walk from cell (0, 0) with its k = 0 entries kept for the row end, and a fine detection
     // whose strongest partner follows the weakest in its run
     run_compare_case("pairing_walk", 60000, 1);
+
+    // Rings filled from two runs alone, then four full runs refilled at the rate of the list port
+    run_compare_case("pairing_folds", 60000, 3);
+    run_compare_case("pairing_rows", 60000, 4);
   endtask
 
   // 9 to 11. Cases with their own extra checks
