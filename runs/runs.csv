@@ -40,3 +40,4 @@ pair_rebase_bench,function,,,,,,,,42d7fae,one-cycle merge on main 4db08c3 with t
 pair_drained_bench,function,,,,,,,,8d431d6,close queue carries each frame's measurements: make bench 12/12; make bench-lanes1 12/12; check-drained-perf PASS (frame 13 SEQUENCE_CYCLES 8384 RAMP_CYCLES 791; LANES=1 14688 1687); check-report-merge PASS; check-dense-pairing PASS at LANES 2 and 1; model 23/23; 52 of 56 reports unchanged (frames 8 11 12 13 of truncation now own counts)
 pair_drained_synth,synthesis,0.07,,,,,2811645,30950,7fd3947,close queue carries each frame's measurements; sky130hd ss_100C_1v60 LANES=2; 8258 registers (+176); paths.txt worst -11.893 at the queue's unbuffered shift enable; IHP reference 42060 cells slack 0.29; not proved equivalent
 pair_drained_function,function,,,,,,,,8d431d6,signoff lock design bench coverage mutants -j 4: design 14/14; bench 16/16; lines 99.07% branches 98.24%; mutants 26/30 and 18/20 (survivors 13 17 24 29 92 103); sequence_cycles 8325
+pair_survivors,function,,,,,,,,c0a2ded,new cases pairing_folds and pairing_rows in the pairing run and marker faults in the drain frame of the truncation run: make bench 12/12; make bench-lanes1 12/12; model 23/23; signoff lock design bench coverage mutants -j 4: bench 16/16 in 29.9 s; lines 99.07% branches 98.24%; mutants 26/30 and 20/20 (92 and 103 now caught; 13 17 24 29 not visible in a functional run)
