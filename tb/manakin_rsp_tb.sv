@@ -1845,7 +1845,8 @@ module manakin_rsp_tb;
       end
     end
 
-    // Frame 13's report, its counts included, which only a close that shifted down the queue carries
+    // Frame 13's report, its counts and marker errors included, which only a close that shifted down
+    // the queue carries
     apb_read(ADDR_FRAME_COUNT, value);
     note($sformatf("queued closes: FRAME_COUNT %0d to %0d, FRAME_STATUS seen as%s", reports_before, value[15:0], statuses_seen));
     if (value[15:0] != reports_before + 2) begin
@@ -1902,6 +1903,10 @@ module manakin_rsp_tb;
     // The walk from cell (0, 0) with its k = 0 entries kept for the row end, and a fine detection
     // whose strongest partner follows the weakest in its run
     run_compare_case("pairing_walk", 60000, 1);
+
+    // Rings filled from two runs alone, then four full runs refilled at the rate of the list port
+    run_compare_case("pairing_folds", 60000, 3);
+    run_compare_case("pairing_rows", 60000, 4);
   endtask
 
   // 9 to 11. Cases with their own extra checks
