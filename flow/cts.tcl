@@ -12,13 +12,16 @@ set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
 
-# Trunk taps and clock gates
+# Trunk taps, their front nets, and clock gates
+# Placement left the sinks on the front nets, which are in phase with clk.
 set taps {}
+set fronts {}
 set gates {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match clk_tap_* $name] && ![string match *_a $name]} {
     dict set taps [string range $name 8 end] [[$inst findITerm Y] getNet]
+    dict set fronts [string range $name 8 end] [[$inst findITerm A] getNet]
   } elseif {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
     lappend gates $inst
   }
@@ -57,7 +60,7 @@ proc centre {items} {
 # The groups are small enough for the gate to drive its registers with no tree
 # below it, which saves the two inverter levels that the builder put there.
 set tap_points {}
-dict for {name net} $taps {
+dict for {name net} $fronts {
   set box [[$block findInst clk_tap_$name] getBBox]
   lappend tap_points [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -91,7 +94,7 @@ foreach gate $gates {
     continue
   }
   set clock_net [[$gate findITerm CLK] getNet]
-  set on_tap [expr {[lsearch -exact [dict values $taps] $clock_net] >= 0}]
+  set on_tap [expr {[lsearch -exact [dict values $fronts] $clock_net] >= 0}]
   set index 0
   foreach group $groups {
     if {$index == 0} {
@@ -164,11 +167,11 @@ set leaf_count 0
 set tap_count 0
 dict for {tap tap_net} $taps {
   set kinds [dict create gate {} register {} macro {}]
-  foreach iterm [$tap_net getITerms] {
-    if {![$iterm isInputSignal]} {
+  foreach iterm [[dict get $fronts $tap] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match clk_tap_* [$inst getName]]} {
       continue
     }
-    set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[$master isBlock]} {
       set kind macro

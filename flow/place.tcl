@@ -31,13 +31,15 @@ foreach net $held {
 }
 
 # Clock sinks to the nearest trunk tap
-# Each tap later gets a leaf tree of its own.
+# A sink hangs on the front net of its tap, which is in phase with clk, until
+# the clock tree stage puts a leaf inverter between it and the tap's own net,
+# which carries the inverted clock.
 set taps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match clk_tap_* $name] && ![string match *_a $name]} {
     set box [$inst getBBox]
-    lappend taps [list [[$inst findITerm Y] getNet] \
+    lappend taps [list [[$inst findITerm A] getNet] $inst \
       [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
@@ -57,7 +59,7 @@ foreach iterm [$clk_net getITerms] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   foreach entry $taps {
-    lassign $entry net tap_x tap_y
+    lassign $entry net tap tap_x tap_y
     set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
@@ -72,26 +74,23 @@ dict for {name count} $tap_loads {
   puts "place: $count clock sinks on $name"
 }
 
-# Taps that got no sink are taken out, with their front inverter
+# Taps that got no sink are taken out, with their front cell
 foreach entry $taps {
-  set net [lindex $entry 0]
-  if {[dict exists $tap_loads [$net getName]]} {
+  lassign $entry front_net tap
+  if {[dict exists $tap_loads [$front_net getName]]} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    set inverter [$iterm getInst]
-  }
-  set name [$inverter getName]
-  set input_net [[$inverter findITerm A] getNet]
+  set name [$tap getName]
+  set tap_net [[$tap findITerm Y] getNet]
   puts "place: $name has no sink and is removed"
-  $inverter setDoNotTouch 0
-  odb::dbInst_destroy $inverter
-  odb::dbNet_destroy $net
+  $tap setDoNotTouch 0
+  odb::dbInst_destroy $tap
+  odb::dbNet_destroy $tap_net
   set front [$block findInst ${name}_a]
-  if {[llength [$input_net getITerms]] == 1 && $front ne "NULL"} {
+  if {[llength [$front_net getITerms]] == 1 && $front ne "NULL"} {
     $front setDoNotTouch 0
     odb::dbInst_destroy $front
-    odb::dbNet_destroy $input_net
+    odb::dbNet_destroy $front_net
   }
 }
 

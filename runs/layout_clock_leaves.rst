@@ -204,3 +204,17 @@ one more, against the same target, before routing again::
      - 2.941
      - +0.306
      - +0.104
+
+Sinks in phase at placement
+---------------------------
+
+The equivalence proof of the placed netlist in CI failed on the first commit
+with this tree (c886bb7): every clock pin differed, starting with
+``u_cube.g_bank[0].u_sram.u_macro.clk0``. Placement had hung the sinks on the
+tap nets, which carry the inverted clock since each tap got a leaf inverter
+below it, and the leaves come only at the tree stage. The final layout was
+right, but the placed netlist clocked every register on the falling edge.
+The sinks now hang on their tap's front net, which is in phase, and the tree
+stage moves them under a leaf. The proof of the placed netlist then passed
+(``EQUIVALENT``), and the layout of the same RTL gave 3.107 ns insertion and
+0.428 ns skew.
