@@ -250,9 +250,10 @@ plan before the RTL was written.
      - Drop while (*d* mod 16, 4 *k* + 3) < (``walk_doppler``,
        ``walk_range``) with the 6-bit walk row, without a decrement.
        Nothing is behind at (0, 0), and everything is at (16, 0).
-     - Assertion ``a_origin`` in ``rsp_pair`` (no slot drops at (0, 0)) in
-       every bench run. A directed case with *k* = 0 and 1 entries in row 0
-       is still to be added.
+     - Case ``pairing_walk`` (first frame: entries at *k* = 0, 1 and 31 of
+       row 0 and of fold 1 against fine bins 0 to 4, 126 and 127) in the
+       pairing run, and assertion ``a_origin`` in ``rsp_pair`` (no slot drops
+       at (0, 0)).
    * - P2
      - A fetch pointer that moved a cycle after the choice let a run read
        one address twice when it got reads in consecutive cycles. The list
@@ -262,9 +263,9 @@ plan before the RTL was written.
      - medium
      - The fetch pointer and the run-end test move in the cycle of the
        choice.
-     - Assertion ``a_fill_order`` (each fill of a run has a larger key than
-       the one before). A directed case with this list is still to be
-       added.
+     - Case ``pairing_walk`` (second frame, this list) in the pairing run,
+       and assertion ``a_fill_order`` (each fill of a run has a larger key
+       than the one before).
    * - P3
      - The budget's walk of about max(2,048, 2 *P*) cycles is wrong for
        clustered records. With every *k* of rows 0 to 7 in run 0 and every
@@ -272,8 +273,9 @@ plan before the RTL was written.
      - low
      - The bound stays 2,048 + 2 *P*. The walk grows by about twice the
        records of the densest stretch less its length.
-     - The overflow run of ``make bench-lanes1``. A dense cluster at
-       1 lane is still to be added.
+     - ``make check-dense-pairing`` (the overflow run with rows 0 to 7 of
+       coarse and fine nearly full, 903 records, at LANES = 2 and 1), part of
+       ``make signoff``, and the overflow run of ``make bench-lanes1``.
    * - P4
      - The timing estimate was short. The decision alone takes about
        8.6 ns at ss_100C_1v60 from register to register, plus about 0.7 ns
