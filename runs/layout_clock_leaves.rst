@@ -218,3 +218,17 @@ The sinks now hang on their tap's front net, which is in phase, and the tree
 stage moves them under a leaf. The proof of the placed netlist then passed
 (``EQUIVALENT``), and the layout of the same RTL gave 3.107 ns insertion and
 0.428 ns skew.
+
+The clock report on faulty inputs
+---------------------------------
+
+``make clocks-faults`` runs the clock report three times on faulty inputs
+made from the final layout of commit 20bd47b, and each run failed::
+
+    clk      7996     18     2.680     2.943     3.107     0.428    0.264  FAIL insertion over 2.0 ns
+    [WARNING RCX-0570] Net clk_leaf_east_0_1_net is open: its metal does not reach all its pins.
+    FAIL: clock nets without parasitics: clk_leaf_east_0_1/Y
+
+The first has a limit of 2.0 ns, the second a copy of the layout with that
+leaf net's wires removed (the extraction stops), and the third the report's
+own extraction less that net's section (``scripts/spef_drop_net.py``).

@@ -20,7 +20,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 # Routed wires are extracted with the kit's max rules, as sign-off does at
-# this corner. The extraction reaches the timer only through a SPEF file.
+# this corner, unless a SPEF file is given. The extraction reaches the timer
+# only through a SPEF file.
 source $platform_dir/setRC.tcl
 set_wire_rc -signal -layers {met2 met3}
 set_wire_rc -clock -layers {met3 met4}
@@ -31,7 +32,10 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-if {$routed} {
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+  sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+} elseif {$routed} {
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
   set spef_file $layout_dir/reports/clocks_[file rootname [file tail $db_file]].spef
   write_spef $spef_file
