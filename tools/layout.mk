@@ -91,6 +91,29 @@ $(LAYOUT_DIR)/reports/clocks_%.txt: scripts/clock_report.tcl $(LAYOUT_DIR)/%.odb
 	  status=$$?; grep -E '^(parasitics|Found|clock|clk|pclk| |PASS|FAIL)' $@.log > $@.new; cat $@.new; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
 
+# The clock report once on faulty inputs: a limit below the measured
+# insertion, a copy of the layout with one leaf net unrouted, which it cannot
+# extract, and a copy of its extraction without that net, whose missing
+# parasitics it must name
+CLOCK_FAULT_DIR := $(LAYOUT_DIR)/faults
+.PHONY: clocks-faults
+clocks-faults: scripts/clock_report.tcl scripts/clock_fault.tcl $(LAYOUT_DIR)/reports/clocks_final.txt
+	@mkdir -p $(CLOCK_FAULT_DIR)
+	@$(LAYOUT_RUN) MAX_INSERTION=2.0 CLOCK_DB=$(LAYOUT_DIR)/final.odb $(LAYOUT) -exit scripts/clock_report.tcl \
+	  > $(CLOCK_FAULT_DIR)/limit.log 2>&1; test $$? -ne 0 && grep -E '^(clk|FAIL)' $(CLOCK_FAULT_DIR)/limit.log \
+	  | tee /dev/stderr | grep -q 'insertion over 2.0 ns'
+	@CLOCK_DB=$(LAYOUT_DIR)/final.odb FAULT_DB=$(CLOCK_FAULT_DIR)/unrouted.odb $(LAYOUT) -exit scripts/clock_fault.tcl \
+	  > $(CLOCK_FAULT_DIR)/unrouted_db.log 2>&1 || { tail -5 $(CLOCK_FAULT_DIR)/unrouted_db.log; exit 1; }
+	@$(LAYOUT_RUN) CLOCK_DB=$(CLOCK_FAULT_DIR)/unrouted.odb $(LAYOUT) -exit scripts/clock_report.tcl \
+	  > $(CLOCK_FAULT_DIR)/unrouted.log 2>&1; test $$? -ne 0 && grep -E 'is open|^FAIL' $(CLOCK_FAULT_DIR)/unrouted.log \
+	  | tee /dev/stderr | grep -q 'is open'
+	@net=$$(grep -m1 -o 'clk_leaf_[A-Za-z0-9_]*_net' $(LAYOUT_DIR)/reports/clocks_final.spef); \
+	  python3 scripts/spef_drop_net.py $(LAYOUT_DIR)/reports/clocks_final.spef $$net $(CLOCK_FAULT_DIR)/dropped.spef
+	@$(LAYOUT_RUN) CLOCK_DB=$(LAYOUT_DIR)/final.odb CLOCK_SPEF=$(CLOCK_FAULT_DIR)/dropped.spef $(LAYOUT) -exit \
+	  scripts/clock_report.tcl > $(CLOCK_FAULT_DIR)/dropped.log 2>&1; test $$? -ne 0 && grep '^FAIL' $(CLOCK_FAULT_DIR)/dropped.log \
+	  | tee /dev/stderr | grep -q 'without parasitics'
+	@echo "clock faults: PASS, the clock report failed on each faulty input"
+
 $(LAYOUT_DIR)/reports/utilization.txt: scripts/utilization.tcl $(LAYOUT_DIR)/final.def
 	$(LAYOUT_RUN) $(LAYOUT_VIEWER) -exit scripts/utilization.tcl > $@.log 2>&1; \
 	  status=$$?; grep -E '^(kind|cells|taps|macros|fill|core|PASS|FAIL)' $@.log > $@.new; cat $@.new; \
