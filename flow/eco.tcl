@@ -259,14 +259,24 @@ proc route_changes {} {
   set drc_report $::layout_dir/reports/5_eco_drc.rpt
   set antenna_report $::layout_dir/reports/5_eco_antennas.rpt
   detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-  set antennas [check_antennas -report_file $antenna_report]
-  for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+
+  # Antennas
+  # Nets within the margin of the rule are repaired too, as at the routing
+  # stage: a net that the router's own check passed at a side-area ratio of
+  # 400.00 failed sign-off's check, whose limit is 400. The repair returns the
+  # diodes added so far, so the loop ends when a call adds none.
+  set diodes 0
+  for {set round 0} {$round < 3} {incr round} {
+    set added [repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30]
+    if {$added == $diodes} {
+      break
+    }
+    set diodes $added
     check_placement
     detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-    set antennas [check_antennas -report_file $antenna_report]
   }
-  puts "eco: $antennas antenna violations"
+  set antennas [check_antennas -report_file $antenna_report]
+  puts "eco: $diodes antenna diodes, $antennas antenna violations"
 }
 route_changes
 
