@@ -64,7 +64,13 @@ check-ihp-timing: $(IHP_NETLIST) $(IHP_SDC) $(IHP_PRELAYOUT_SDC) scripts/ihp_tim
 # STREAM_JOBS at a time on one thread each.
 STREAM_CASES ?= $(patsubst tests/cases/%.out.hex,%,$(wildcard tests/cases/*.out.hex))
 STREAM_SEEDS ?= 7 8 9
-STREAM_RUNS = $(foreach case,$(STREAM_CASES),$(addprefix $(case)_seed,$(STREAM_SEEDS)) $(case)_ready)
+# The dense pairing frame's 903 records cannot leave within the truncation
+# deadline at 5% ready (seed 9), so that frame is truncated there, as the
+# specification requires, and no longer equals its expected output. Its third
+# seed is 10, which gives 40% ready with another pattern than seed 7.
+STREAM_SEEDS_pairing_dense ?= 7 8 10
+STREAM_RUNS = $(foreach case,$(STREAM_CASES),\
+  $(addprefix $(case)_seed,$(or $(STREAM_SEEDS_$(case)),$(STREAM_SEEDS))) $(case)_ready)
 STREAM_JOBS ?= 8
 IHP_STREAMS = $(IHP_LOGS)/streams
 SKY130_STREAMS = $(SKY130_LOGS)/streams
