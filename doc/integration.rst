@@ -10,19 +10,16 @@ registers are defined in ``interface.rst`` and the design in
 ``specification.rst``. These notes give what the chip needs to place, clock,
 power, time and test the block.
 
-Figures name the run they come from: a record in ``runs/``, or the whole
-sign-off run of commit 6b38d8f (``runs/signoff.rst``). The clock figures are
-those of the clock-leaves layout (run ``clock_leaves``, flow of commit
-89b7c31, ``runs/layout_clock_leaves.rst``), which is the current layout. The
-figures of the final sign-off run will replace them. Figures that depend on
-the SRAM macros' timing or power are estimates, because the macros have
-typical views only.
+Unless a figure names another run, it comes from run ``signoff``, the whole
+sign-off run on the layout of commit 20bd47b (``runs/signoff.rst``), or from
+that final layout's own reports. Figures that depend on the SRAM macros'
+timing or power are estimates, because the macros have typical views only.
 
 
 Outline and pin edges
 =====================
 
-The die is 3,167.56 x 2,118.88 um, with the core 11.04 um inside it at the
+The die is 3,184.12 x 2,129.76 um, with the core 11.04 um inside it at the
 east and west edges and 10.88 um at the north and south. The LEF delivered
 with the block is the reference for the outline and pins.
 
@@ -65,7 +62,7 @@ block synchronizes everything that crosses between the two, so the chip need
 not relate them. In shift mode both pins take the tester's 25 MHz clock.
 
 Measured at ss_100C_1v60 with 5% OCV on extracted wires, every flop and
-macro clock pin counted (run ``clock_leaves``):
+macro clock pin counted (``reports/clocks_final.txt`` of run ``signoff``):
 
 .. list-table::
    :header-rows: 1
@@ -78,16 +75,16 @@ macro clock pin counted (run ``clock_leaves``):
      - Mean (ns)
      - Limit
    * - clk
-     - 7,565 flops, 18 macro clock pins
-     - 3.304
-     - 0.587
-     - 3.034
+     - 7,996 flops, 18 macro clock pins
+     - 3.107
+     - 0.428
+     - 2.943
      - 3.5 ns insertion, 0.6 ns skew
    * - pclk
      - 262 flops
-     - 1.141
-     - 0.071
-     - 1.105
+     - 1.029
+     - 0.079
+     - 0.982
      -
 
 The port budgets below count from the mean arrival at the block's
@@ -95,12 +92,32 @@ registers. The chip's tree must therefore reach the block's ``clk`` pin
 earlier than the chip's own registers on the block's ports by that mean, and
 it should treat the pin as a sink with the mean as its internal delay. The
 same holds for ``pclk``. The table's mean is the late arrival with the 5%
-derate. The constraints take the mean without the derate, at the register
-clock pin nearest to it, which on the clock-leaves layout is 2.890 ns at
-ss_100C_1v60, 1.614 ns at tt_025C_1v80 and 1.099 ns at ff_n40C_1v95 for clk,
-and 1.052, 0.562 and 0.375 ns for pclk. The timing model and the SDC of the
-hand-off name the same pins, so a top timed with the model sees the block's
-latency without extra settings.
+derate. The constraints take the mean without the derate, midway between the
+early and late arrivals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 14 14 14
+
+   * - Clock
+     - Reference pin, nearest the mean at all three corners
+     - Mean, ss (ns)
+     - Mean, tt (ns)
+     - Mean, ff (ns)
+   * - clk
+     - ``u_cfar.line_power[15][8]$_DFF_P_/CLK``
+     - 2.803
+     - 1.567
+     - 1.066
+   * - pclk
+     - ``u_regs.sequence_cycles[7]$_DFFE_PN0P_/CLK``
+     - 0.935
+     - 0.510
+     - 0.345
+
+The port delays count from the reference pins. The timing model and the SDC
+of the hand-off name the same pins, so a top timed with the model sees the
+block's latency without extra settings.
 
 The chip's tree will not track these figures exactly across corners, so a
 balance made at one corner leaves an offset at the others, and that offset
@@ -131,37 +148,37 @@ are zero, so the chip's side of a path must cover its own hold.
      - 4.4 ns
      - the source is placed next to the west edge, and its data is valid at
        the pins at most 4.4 ns after the mean clock arrival
-     - +4.289 ns
+     - +3.968 ns
    * - ``s_axis_tready``
      - clk
      - 4.4 ns
      - the chip's path from the pin to its register may take 4.4 ns
-     - +5.236 ns
+     - +5.380 ns
    * - ``m_axis_*`` outputs
      - clk
      - 6.2 ns
      - the chip's path from the pins to its register may take 6.2 ns
-     - +3.373 ns
+     - +2.857 ns
    * - ``m_axis_tready``
      - clk
      - 6.2 ns
      - valid at the pin at most 6.2 ns after the mean clock arrival
-     - +1.134 ns
+     - +1.521 ns
    * - ``apb_*`` inputs
      - pclk
      - 11 ns
      - valid at the pins at most 11 ns after the mean clock arrival
-     - +7.852 ns
+     - +7.230 ns
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq``
      - pclk
      - 11 ns
      - the chip's path from the pins to its register may take 11 ns
-     - +9.914 ns
+     - +9.705 ns
 
-The slacks are the block's side on the clock-leaves layout, timed at
-ss_100C_1v60 with its extracted wires and the functional SDC (run
-``clock_leaves``). Every port meets hold at all three corners, the least
-being +0.169 ns on the APB inputs at ff_n40C_1v95.
+The slacks are the block's side on the final layout, timed at ss_100C_1v60
+with its extracted wires and the functional SDC (run ``signoff``). Every port
+meets hold at all three corners, the least being +0.175 ns on the APB inputs
+at ff_n40C_1v95.
 
 ``irq`` is a level from a pclk flop, timed with the APB outputs. A receiver on
 another clock must synchronize it. ``rst_n`` and ``presetn`` are
@@ -316,9 +333,9 @@ flow and sign-off read run-time copies of the views, written by
 Timing of the block at the top must use these copies wherever it reads the
 macros' views, for example flat timing with the block's netlist and SPEF.
 Without the arc the read-capture hold checks are lost, and they are the
-block's tightest. The worst hold of the clock-leaves layout is such a path,
-bank 0's ``dout1[5]`` into its wrapper register, at +0.108 ns at
-ff_n40C_1v95 (``reports/5_final_checks.rpt`` of run ``clock_leaves``). The
+block's tightest. The worst hold of the final layout is such a path, bank 2's
+``dout1[18]`` into its wrapper register, at +0.101 ns at ff_n40C_1v95
+(``reports/5_final_checks.rpt`` of run ``signoff``). The
 hand-off timing model already contains those checks and needs no SRAM view.
 The copies are written by::
 
@@ -333,7 +350,9 @@ gives 0.383 to 0.529 ns from the falling edge to ``dout1``, and the SDC
 derates the macros by 10% late, twice the cells' derate. There is no slow
 view, so the margin below is the most that the access time may grow at
 ss_100C_1v60 before a read path fails. The worst of the nine macros is bank
-5, read data bit 14, on the clock-leaves layout (run ``clock_leaves``):
+0, read data bit 1, on the final layout (run ``signoff``). Its ``clk1`` leaf
+hangs on the central branch of the clock trunk and its wrapper register's
+leaf on the west branch, so the two clocks share only the first trunk stage:
 
 .. list-table::
    :header-rows: 1
@@ -343,24 +362,25 @@ ss_100C_1v60 before a read path fails. The worst of the nine macros is bank
      - ns
    * - half period, falling edge to rising edge
      - 6.250
-   * - bank 5 ``clk1`` later than the register clock (2.913 late against
-       2.717 early), less 0.124 of common path
-     - -0.073
+   * - bank 0 ``clk1`` earlier than the register clock (2.700 late against
+       2.719 early), plus 0.037 of common path
+     - +0.056
    * - clock uncertainty
      - -0.375
-   * - setup of the wrapper register (``sedfxtp_4``)
-     - -0.873
-   * - ``dout1`` to the register, four buffers and their wires
-     - -1.274
+   * - setup of the wrapper register (``sedfxtp_1``)
+     - -0.904
+   * - ``dout1`` to the register, two inverters and a hold delay cell
+       (``dlygate4sd3_1``, 1.216 ns) with their wires
+     - -1.542
    * - access time, typical view with the 10% derate
-     - -0.492
+     - -0.448
    * - slack
-     - +3.163
+     - +3.037
 
-The macro's access could therefore grow by 3.16 ns at ss, to about 3.6 ns
+The macro's access could therefore grow by 3.04 ns at ss, to about 3.5 ns
 against at most 0.53 ns in the typical view, before a read fails. The read
-paths of the other macros keep between 3.24 and 4.06 ns. The worst read path
-keeps 4.27 ns at tt_025C_1v80 and 4.72 ns at ff_n40C_1v95.
+paths of the other macros keep between 3.40 and 4.00 ns. The worst read path
+keeps 4.27 ns at tt_025C_1v80 and 4.70 ns at ff_n40C_1v95.
 
 
 Hand-off views
@@ -469,7 +489,7 @@ these cells and macros:
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``, port 0 write, port 1 read
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, port A write, port B read
    * - ``rsp_clock_gate``
-     - 37
+     - 49
      - ``sky130_fd_sc_hd__sdlclkp_4``
      - ``sg13g2_slgcp_1``
    * - ``rsp_sync``
@@ -487,8 +507,9 @@ The instances are:
 - Clock gates (the cell is ``u_cell`` inside each): three in ``u_input``
   (``u_first_gate``, ``u_second_gate``, ``u_window_gate``), one in each
   butterfly lane, two in ``u_cfar`` (``u_clock_gate``, ``u_step_gate``),
-  eleven in ``u_pair`` (``u_clock_gate``, ``u_write_gate``, ``u_held_gate``,
-  and ``u_run_gate`` and ``u_zero_gate`` of each of the four runs), eighteen
+  23 in ``u_pair`` (``u_clock_gate``, ``u_write_gate``, ``u_held_gate``, and
+  in each of the four runs ``u_wrap_gate`` and one ``u_slot_gate`` for each
+  of the four ring slots), eighteen
   in ``u_output`` (``u_clock_gate``, ``u_beat_gate`` and the sixteen
   ``u_entry_gate``) and ``u_regs.u_register_gate``.
 - Synchronizers: in ``u_cdc``, the request and acknowledge of the
@@ -504,8 +525,7 @@ Cells added by the layout
 -------------------------
 
 The sky130 layout adds clock cells that the synthesized netlist does not
-have. The counts are those of the clock-leaves layout (run
-``clock_leaves``):
+have. The counts are those of the final layout (run ``signoff``):
 
 .. list-table::
    :header-rows: 1
@@ -517,40 +537,39 @@ have. The counts are those of the clock-leaves layout (run
      - Kit cells
    * - clock gate copies
      - the gate's cell name with ``_N``, such as
-       ``u_cfar.u_step_gate.u_cell_367``
-     - 1,243
+       ``u_cfar.u_step_gate.u_cell_182``
+     - 1,396
      - ``sdlclkp_4``
    * - trunk stages
      - ``clk_trunk_N``
-     - 9
+     - 10
      - ``clkinv_16``
    * - tap front cells
      - ``clk_tap_TAP_a``
-     - 15
+     - 16
      - ``clkinv_16`` (7) or ``clkbuf_16`` (8)
    * - tap inverters
      - ``clk_tap_TAP`` and ``clk_tap_TAP_N``
-     - 33
+     - 44
      - ``clkinv_16``
    * - leaves
      - ``clk_leaf_TAP_N``
-     - 278
+     - 318
      - ``clkinv_8``
    * - pads
      - ``clk_pad_N`` (tree stage), ``clk_pad_eco_N`` (after routing)
-     - 199 and 340
+     - 111 and 377
      - ``clkbuf_2``, ``clkdlybuf4s15_2``, ``clkdlybuf4s50_2``
    * - pclk tree
-     - ``clkbuf_0_pclk``, ``clkbuf_leaf_N_pclk``
-     - 15
+     - ``clkbuf_0_pclk``, ``clkbuf_leaf_N_pclk`` and the like
+     - 28
      - buffers and inverters of the tree builder
 
 The layout splits each clock gate that has more than 8 registers or whose
 registers spread over more than 100 um. The registers are grouped, at most 8
 within 100 um, and each group after the first gets a copy of the gate at its
 centre, clocked from the trunk tap nearest to it. A copy has the original's ``CLK``,
-``GATE`` and ``SCE`` nets, so every register keeps its enable. The 37 gates
-of the RTL become 1,280 ``sdlclkp_4`` in the final netlist. An equivalence
+``GATE`` and ``SCE`` nets, so every register keeps its enable. The 49 gates
+of the RTL become 1,445 ``sdlclkp_4`` in the final netlist. An equivalence
 check of the final netlist against the RTL must therefore match the copies to
-their gate, and the tool's own run on the final netlist left them without a
-partner (``runs/signoff.rst``).
+their gate.
