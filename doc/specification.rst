@@ -867,8 +867,8 @@ release, but nothing samples it before a commit.
 Floorplan
 =========
 
-The figures below are those of the clock-leaves layout (run
-``clock_leaves``), whose outline is the same as the sign-off layout's.
+The figures below are those of the final layout (run ``signoff``, the whole
+sign-off run on the layout of commit 20bd47b).
 
 **Outline.** Utilization counts standard cells, tap cells and macros over the
 core, as the placer's area report does, and is held at 45%.
@@ -881,23 +881,23 @@ outline follows the netlist and is never typed in:
 
    * - Part
      - Area
-   * - synthesized cells (7,827 flops)
-     - 323,114 um2
+   * - synthesized cells (8,258 flops)
+     - 344,624 um2
    * - growth of the scan swap, flop by flop
-     - 49,061 um2
+     - 51,757 um2
    * - a fifth of the synthesized cells, for repair and clock cells
-     - 64,623 um2
+     - 68,925 um2
    * - eight banks (683.10 x 416.54 um) and the list (479.78 x 397.50 um)
      - 2,467,020 um2
    * - tap cells, one per 28 um of free row
      - 1.64% of the free core
 
-The core is then (436,798 + 2,467,020 x 0.9836) / (0.45 - 0.0164) = 6.60 mm2.
-Rounded to whole rows and sites at 3:2 this is 771 rows of 6,838 sites,
-3,145.48 x 2,097.12 um (6.596 mm2). The die adds 4 rows (10.88 um) at the
+The core is then (465,306 + 2,467,020 x 0.9836) / (0.45 - 0.0164) = 6.67 mm2.
+Rounded to whole rows and sites at 3:2 this is 775 rows of 6,874 sites,
+3,162.04 x 2,108.00 um (6.666 mm2). The die adds 4 rows (10.88 um) at the
 north and south and 24 sites (11.04 um) at the east and west, which makes it
-3,167.56 x 2,118.88 um. Built, the block holds 482,110 um2 of cells and
-66,095 um2 in 52,825 tap cells, so utilization is 45.71%. The cells grew 10%
+3,184.12 x 2,129.76 um. Built, the block holds 503,035 um2 of cells and
+67,267 um2 in 53,762 tap cells, so utilization is 45.57%. The cells grew 8%
 past the allowance, and the utilization check allows 45% +- 2%.
 
 **Banks.** The eight banks stand at the east in two columns of four, one
@@ -919,31 +919,31 @@ clocks and controls face outward.
 
    * - Row (south to north)
      - y (um)
-     - West column, x 1,390.12 um
-     - East column, x 2,373.60 um
+     - West column, x 1,406.68 um
+     - East column, x 2,390.16 um
    * - 0 (half 0, parity 0)
      - 87.96
      - bank 0, R0
      - bank 4, MY
    * - 1 (half 0, parity 1)
-     - 591.66
+     - 598.56
      - bank 2, MX
      - bank 6, R180
    * - 2 (half 1, parity 0)
-     - 1,095.36
+     - 1,102.26
      - bank 1, R0
      - bank 5, MY
    * - 3 (half 1, parity 1)
-     - 1,605.96
+     - 1,612.86
      - bank 3, MX
      - bank 7, R180
 
 **Channels.** The bank stack is 4 x 416.54 = 1,666.16 um high, which leaves
-2,097.12 - 1,666.16 = 430.96 um for the five horizontal channels. They share
-it 75:85:85:85:85, which gives 77.88 um to the southern channel and 88.27 um
+2,108.00 - 1,666.16 = 441.84 um for the five horizontal channels. They share
+it 75:85:85:85:85, which gives 79.85 um to the southern channel and 90.50 um
 to each other. Each SRAM top edge is then moved to 0.8 um above a multiple of
 6.9 um, because columns of these SRAMs routed so and overflowed at other
-offsets. That moves the channels by up to 7 um:
+offsets. That moves the channels by up to 4 um:
 
 .. list-table::
    :header-rows: 1
@@ -956,7 +956,7 @@ offsets. That moves the channels by up to 7 um:
      - 77.08
      - write edges of row 0, the clock trunk
    * - 1
-     - 87.16
+     - 94.06
      - read edges of rows 0 and 1 (half 0)
    * - 2
      - 87.16
@@ -965,18 +965,18 @@ offsets. That moves the channels by up to 7 um:
      - 94.06
      - read edges of rows 2 and 3 (half 1)
    * - 4 (north)
-     - 85.50
+     - 89.48
      - write edges of row 3
 
 A read channel carries the 128 read-data wires of the four banks that face it,
-against about 128 met3 tracks (0.68 um pitch) and 256 met1 tracks across its
+against about 138 met3 tracks (0.68 um pitch) and 276 met1 tracks across its
 height. The wrapper registers sit at the read edges.
 
-**Regions.** From west to east the core is the west region (1,379.08 um), the
+**Regions.** From west to east the core is the west region (1,395.64 um), the
 west bank column (683.10 um), the central channel (300.38 um), the east bank
-column (683.10 um) and the east strip (99.82 um), 3,145.48 um in all. The
-list macro stands in the west region at (660.56, 859.10) in R0, 249.78 um
-west of the west bank column, with its centre 1.6 um below the middle of the
+column (683.10 um) and the east strip (99.82 um), 3,162.04 um in all. The
+list macro stands in the west region at (677.12, 866.00) in R0, 249.78 um
+west of the west bank column, with its centre 0.1 um below the middle of the
 core. Macros are placed by script on the routing grid, with 10 um halos and
 60 um soft blockages at the channel mouths, where the bank buses turn. The
 placer pulls most of the logic beside the west column and into the central
@@ -986,7 +986,7 @@ channel, toward the banks, and the pins follow it along their edges.
 input stream, east for the output stream and ``irq``, north for APB and scan),
 on met3 on the east and west edges and met2 on the north edge. ``clk`` is
 placed on the west edge level with the middle of the southern channel as
-planned (y = 49.82 um). Signals route on met1 to met4 only, so all buses
+planned (y = 50.66 um). Signals route on met1 to met4 only, so all buses
 between macros run in the channels. Met5 carries the power straps.
 
 
@@ -1000,86 +1000,130 @@ along the channels. A stock tree of ``clkbuf_16`` stages takes about
 gates and leaves (finding R6). The clock is therefore carried by a placed
 trunk of clock inverters, with taps along it, and the tree below each tap is
 written by the flow rather than by the tree builder. The figures in this
-section are those of the clock-leaves layout at ss_100C_1v60 with OCV, on its
-extracted wires (run ``clock_leaves``).
+section are those of the final layout at ss_100C_1v60 with OCV, on its
+extracted wires (run ``signoff``).
 
 **Trunk.** ``flow/clock_trunk.tcl`` places the trunk at floorplan from the
 macro positions, as ``clkinv_16`` stages on met3 and met4 with a double width
 and spacing rule. The main run follows the southern channel from the pin to
-the east strip and climbs the strip to the northern channel. Three branches
-leave it: the west branch climbs 100 um west of the west bank column to
-channel 3, the central branch climbs the middle of the central channel to the
-northern channel, and a short branch climbs 250 um inside the west edge toward
-the input logic. Each branch starts with a stage of its own at its junction,
+the east strip and climbs the strip to the northern channel. The west branch
+leaves it to climb 100 um west of the west bank column to channel 3, and a
+short branch climbs 250 um inside the west edge toward the input logic. The
+central channel takes three branches side by side from one point of the main
+run, for its southern, middle and northern taps, each one stage long, so that
+every central tap is one stage from the main run and its front is an
+inverter. Each branch starts with a stage of its own at its junction,
 so its parent only sees a short stub. The main run is cut just past each
 branch point, so that a branch hangs on the end of the stage before it and not
 on one more stage. A stretch between cuts of up to 1.6 mm takes one stage, and
-a longer one takes stages at most 1.1 mm apart. That gives nine stages. The west
-taps are two stages from the pin, the central taps three, and the east taps
-four or five.
+a longer one takes stages at most 1.1 mm apart. That gives ten stages. The
+west taps are two stages from the pin, the central taps three, and the east
+taps four or five.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 50 18
+   :widths: 14 16 44 12 14
 
    * - Stage
      - Placed at (um)
      - Drives
+     - Load (pF)
      - Late arrival (ns)
    * - clk_trunk_1
-     - 16, 46
-     - 1,270 um of the main run, the west and input branches
-     - 0.497
+     - 16, 52
+     - 1,287 um of the main run, the west and input branches
+     - 0.291
+     - 0.498
    * - clk_trunk_2
-     - 1,286, 46
-     - 933 um of the main run, the central branch
-     - 0.866
+     - 1,302, 49
+     - 933 um of the main run, the three central branches
+     - 0.325
+     - 0.933
    * - clk_trunk_3
-     - 2,219, 49
-     - 883 um of the main run to the east strip
-     - 1.195
+     - 2,236, 52
+     - 882 um of the main run to the east strip
+     - 0.197
+     - 1.325
    * - clk_trunk_4
-     - 3,101, 49
-     - 1,008 um up the strip, taps east_0 and east_2
-     - 1.511
+     - 3,118, 52
+     - 1,009 um up the strip, taps east_0 and east_2
+     - 0.203
+     - 1.642
    * - clk_trunk_5
-     - 3,101, 1,055
-     - 1,008 um up the strip, tap east_4
-     - 1.799
+     - 3,118, 1,061
+     - 1,015 um up the strip, tap east_4
+     - 0.193
+     - 1.945
    * - clk_trunk_6
-     - 255, 54
+     - 255, 60
      - the input branch (no load, see below)
-     - 0.631
+     - 0.000
+     - 0.632
    * - clk_trunk_7
-     - 1,285, 57
-     - 1,501 um of the west branch, taps west_0 to west_6
-     - 0.887
+     - 1,301, 60
+     - 1,507 um of the west branch, taps west_0 and west_2 to west_6
+     - 0.267
+     - 0.895
    * - clk_trunk_8
-     - 2,218, 54
-     - 1,529 um of the central branch, taps central_0 to central_6
-     - 1.424
+     - 2,235, 60
+     - 898 um of the southern central branch, taps central_1 to central_4
+     - 0.309
+     - 1.417
    * - clk_trunk_9
-     - 2,218, 1,583
-     - the rest of the central branch (no load, see below)
-     - 1.653
+     - 2,247, 60
+     - 1,570 um of the middle central branch, taps central_5 to central_7
+     - 0.401
+     - 1.471
+   * - clk_trunk_10
+     - 2,259, 57
+     - the northern central branch (no load, see below)
+     - 0.000
+     - 1.111
 
 The arrivals are those of the rising edge of ``clk`` at each stage's output,
 which is a falling output on every other stage. The pin's assumed driver
 (``buf_4``) and wire take 0.142 ns of them.
 
-**Taps.** Along the west and central branches the taps stand every 250 um, so
-that no tap serves more than a few hundred sinks, and the east strip has taps
-at the southern, middle and northern channels. Each tap is a front cell and a
-tap inverter. The front is a ``clkinv_16`` where the trunk net is inverted and
-a ``clkbuf_16`` where it is in phase, so that every tap net carries the
-inverted clock and the leaves, which are one inverter, turn it back. The front
-keeps the tap inverters that the tree stage adds off the trunk net. Of the 20
+**Taps.** Along the west branch and in the central channel the taps stand
+250 um apart or less, so that no tap serves more than a few hundred sinks, and
+the east strip has taps at the southern, middle and northern channels. Each
+tap is a front cell and a tap inverter. The front is a ``clkinv_16`` where the
+trunk net is inverted and a ``clkbuf_16`` where it is in phase, so that every
+tap net carries the inverted clock and the leaves, which are one inverter,
+turn it back. The front keeps the tap inverters that the tree stage adds off
+the trunk net. Placement hangs the clock sinks on their tap's front net, which
+is in phase with ``clk``, so that the placed netlist clocks every register on
+the right edge, and the tree stage then moves them under a leaf. Of the 21
 taps, five got no sink at placement and were removed with their fronts
-(west_input, west_1, central_0, central_7 and central_8), which leaves
-clk_trunk_6 and clk_trunk_9 in the netlist without a load. The 15 remaining
-taps deliver the clock to their leaves between 1.35 and 1.87 ns on the west
-branch, 1.88 and 2.41 ns on the central branch, and 1.95 and 2.19 ns on the
-east strip.
+(west_input, west_1, central_0, central_8 and central_9), which leaves
+clk_trunk_6 and clk_trunk_10 in the netlist without a load. The tap nets of
+the 16 remaining taps carry the clock at these arrivals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Taps
+     - Stage
+     - Tap nets (ns)
+   * - west_0, west_2 to west_6
+     - clk_trunk_7
+     - 1.36 to 2.25
+   * - central_1 to central_4
+     - clk_trunk_8
+     - 1.76 to 2.11
+   * - central_5 to central_7
+     - clk_trunk_9
+     - 2.20 to 2.33
+   * - east_0, east_2
+     - clk_trunk_4
+     - 2.08 to 2.43
+   * - east_4
+     - clk_trunk_5
+     - 2.26
+
+The west tap nets spread the most. The west_0 tap serves a single sink, while
+west_6 has 399 and its front drives seven tap inverters at 0.66 ns slew.
 
 **Gate copies.** Synthesis gives one clock gate to each enable, so a gate can
 clock thousands of registers (the CFAR's step gate has about 2,200), and the
@@ -1088,62 +1132,69 @@ therefore splits every gate whose registers number more than 8 or spread over
 more than 100 um. The registers are grouped by halving the longer side until
 each group has at most 8 within 100 um (width plus height), and each group
 after the first gets a copy of the gate, named after the gate's cell with a
-numeric suffix (``u_cfar.u_step_gate.u_cell_367``). The copy has the gate's
+numeric suffix (``u_cfar.u_step_gate.u_cell_182``). The copy has the gate's
 ``CLK``, ``GATE`` and ``SCE`` nets, sits at its group's centre, is clocked
-from the nearest tap and drives its registers directly with no tree. The 37
-gates of the RTL become 1,280. Copies are kept from being sized down, because
-with eight registers a smaller gate breaks the typical clock pin slew limit
-of 150 ps.
+from the nearest tap and drives its registers directly with no tree. The 49
+gates of the RTL get 1,396 copies, 1,445 ``sdlclkp_4`` in all. Copies are
+kept from being sized down, because with eight registers a smaller gate breaks
+the typical clock pin slew limit of 150 ps.
 
 **Leaves.** Below each tap the sinks of each kind (gate copies, registers and
 SRAM clock pins) are grouped apart into leaves of at most 16 within 250 um.
 Each leaf is a ``clkinv_8`` at the centre of its group, and every SRAM clock
 pin has a leaf of its own. A tap inverter drives at most 12 leaves, so taps
-with more get further inverters on the same front (18 in all). The layout has
-278 leaves. We keep the kinds apart because the registers behind a gate come
-about 0.45 ns after the others, and padding then delays the early leaves
-alone. We write the leaves ourselves because the builder's trees put two or
-three buffer levels below each tap, and a buffer takes 0.4 to 0.6 ns at the
-slow corner where a clock inverter takes 0.25 to 0.35 ns.
+with more get further inverters on the same front (28 in all, 44 tap
+inverters with the first ones). The layout has 318 leaves. We keep the kinds
+apart because the registers behind a gate come about 0.45 ns after the others,
+and padding then delays the early leaves alone. We write the leaves ourselves
+because the builder's trees put two or three buffer levels below each tap, and
+a buffer takes 0.4 to 0.6 ns at the slow corner where a clock inverter takes
+0.25 to 0.35 ns.
 
 **Padding.** The leaves are padded with delay cells in front of them, on the
 short tap nets and never on the trunk. The tree stage pads on placement
-estimates up to 0.5 ns short of the latest leaf (199 pads). After routing,
-``flow/eco.tcl`` pads every leaf once more from the extracted arrivals, in a
-single pass, up to 0.1 ns short of the latest leaf, and the SRAM leaves a
-further 0.15 ns short, since their read paths start at the falling edge and
-take an early clock well (340 pads). Each pad's gain is taken as the median
-measured on extracted wires (1.03, 0.55 and 0.29 ns for ``clkdlybuf4s50_2``,
-``clkdlybuf4s15_2`` and ``clkbuf_2`` in front of a leaf). The arrivals are
-not read again between pads, because a tap net that a pad has changed is
-timed on an estimate until the final extraction, and that estimate read up to
-0.9 ns late.
+estimates up to 0.5 ns short of the latest leaf (111 pads). After routing,
+``flow/eco.tcl`` pads every leaf from the extracted arrivals up to 0.1 ns
+short of the latest leaf, and the SRAM leaves a further 0.15 ns short, since
+their read paths start at the falling edge and take an early clock well
+(282 pads). Each pad's gain is taken as the median measured on extracted
+wires (1.03, 0.55 and 0.29 ns for ``clkdlybuf4s50_2``, ``clkdlybuf4s15_2``
+and ``clkbuf_2`` in front of a leaf). The arrivals are not read again between
+pads, because a tap net that a pad has changed is timed on an estimate until
+the next extraction, and that estimate read up to 0.9 ns late. The first
+pass is therefore routed and extracted, and every leaf still short of the
+target by more than the smallest pad gets one more (95 pads). Without this
+second pass the pads came up to 0.4 ns short and the skew reached 0.594 ns
+(``runs/layout_clock_leaves.rst``).
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Leaves, latest arrival under each
+   * - Clock pins under the leaves
      - Earliest (ns)
      - Latest (ns)
    * - before padding, placement estimate
-     - 1.533
-     - 3.277
+     - 1.540
+     - 3.189
    * - after the tree stage's padding
-     - 2.429
-     - 3.277
+     - 2.342
+     - 3.189
    * - routed, before the post-route padding
-     - 2.365
-     - 3.304
+     - 2.255
+     - 3.194
+   * - after the first post-route pass
+     - 2.582
+     - 3.107
    * - final
-     - 2.717
-     - 3.304
+     - 2.680
+     - 3.107
 
 **Result.** Over every flop and macro clock pin, clk has an insertion delay of
-3.304 ns, a skew of 0.587 ns and a mean arrival of 3.034 ns, against limits of
+3.107 ns, a skew of 0.428 ns and a mean arrival of 2.943 ns, against limits of
 3.5 ns and 0.6 ns. pclk, built by the tree builder with clusters of up to 40
-sinks within 250 um, has 1.141 ns and 0.071 ns. The latest sink of clk is a
-CFAR register behind a gate copy on the central_6 tap:
+sinks within 250 um, has 1.029 ns and 0.079 ns. The latest sink of clk is a
+CFAR register behind a gate copy on the central_7 tap:
 
 .. list-table::
    :header-rows: 1
@@ -1155,50 +1206,53 @@ CFAR register behind a gate copy on the central_6 tap:
      - Arrival (ns)
    * - clk_trunk_1
      - clkinv_16
-     - 0.289
-     - 0.497
+     - 0.291
+     - 0.498
    * - clk_trunk_2
      - clkinv_16
-     - 0.225
-     - 0.866
-   * - clk_trunk_8
+     - 0.325
+     - 0.933
+   * - clk_trunk_9
      - clkinv_16
-     - 0.523
-     - 1.423
-   * - clk_tap_central_6_a (front)
+     - 0.401
+     - 1.471
+   * - clk_tap_central_7_a (front)
      - clkinv_16
-     - 0.225
-     - 1.974
-   * - clk_tap_central_6_1 (tap inverter)
+     - 0.206
+     - 1.938
+   * - clk_tap_central_7_1 (tap inverter)
      - clkinv_16
-     - 0.333
-     - 2.404
-   * - clk_leaf_central_6_255
+     - 0.288
+     - 2.326
+   * - clk_leaf_central_7_290
      - clkinv_8
-     - 0.127
-     - 2.776
-   * - u_cfar.u_step_gate.u_cell_367
+     - 0.089
+     - 2.622
+   * - u_cfar.u_step_gate.u_cell_182
      - sdlclkp_4
-     - 0.041
-     - 3.302
+     - 0.037
+     - 3.106
 
 The plan gave the trunk 2.2 ns to its farthest tap and 1.0 ns to the gates and
-leaves. Built, the trunk reaches the central_6 tap net at 2.404 ns and the
-leaf and gate take 0.898 ns. The trunk is slower than planned because
-clk_trunk_8 drives the seven fronts of the central branch and its next stage,
-0.52 pF at 0.56 ns slew. It takes 0.557 ns, and the front behind it another
-0.551 ns, where a lightly loaded stage takes about 0.35 ns. The skew is close
-to its limit because pads come in steps of about 0.2 ns and the SRAM pins stop
-0.25 ns short of the latest leaf. The registers alone spread by 0.5 ns.
+leaves. Built, the tap nets carry the clock at up to 2.43 ns (east_2). On the
+way to the latest sink the trunk reaches the central_7 tap net at 2.326 ns,
+and the leaf and gate take 0.780 ns. That branch is slower than planned
+because clk_trunk_9 drives 1.57 mm of wire and three fronts,
+0.40 pF at 0.44 ns slew. It takes 0.538 ns, and the front behind it another
+0.467 ns, where a lightly loaded stage takes about 0.35 ns. The earliest and
+the latest sink are both registers (2.680 and 3.107 ns), so the skew is that
+of the registers alone. Pads come in steps of about 0.2 ns, and the SRAM pins,
+which stop 0.25 ns short of the latest leaf, lie inside that window.
 
 **Half-cycle read path.** On sky130 a bank's read data leaves ``dout1`` after
 the falling edge of ``clk1`` and is captured by the wrapper register at the
 next rising edge, so the path has half a period, and the bank's clock arrival
-sits directly in it. The banks' read clocks (``clk1``) arrive 2.80 to 3.07 ns
-late, inside the flops' window. The worst read path (bank 5, bit 14) keeps 3.163 ns at
-ss_100C_1v60 with the access time of the macro's typical view derated by 10%.
-Its derivation is in ``integration.rst`` (Read margin at the slow corner). The
-macro has only a typical view, so this slack is an estimate.
+sits directly in it. The falling edge reaches the banks' read clocks
+(``clk1``) 2.66 to 2.76 ns late and the list's 2.62 ns late, at the early end
+of the registers' window. The worst read path (bank 0, bit 1) keeps 3.037 ns
+at ss_100C_1v60 with the access time of the macro's typical view derated by
+10%. Its derivation is in ``integration.rst`` (Read margin at the slow
+corner). The macro has only a typical view, so this slack is an estimate.
 
 **Read capture.** The macro's read data goes unknown again after the next
 rising edge of ``clk1``, and that is the edge at which the wrapper register
@@ -1212,7 +1266,7 @@ check against its bank's clock, with OCV and common-path credit, at every
 corner, and hold repair pads the read data where it misses. Zero is the worst
 case for the macro's own output hold, which its view does not give. The
 coarse list macro gets the same arc. These are the tightest hold paths of the
-block. The worst, bank 0's ``dout1[5]``, keeps +0.108 ns at ff_n40C_1v95, and
+block. The worst, bank 2's ``dout1[18]``, keeps +0.101 ns at ff_n40C_1v95, and
 the read paths pay for the hold buffers on the setup side out of their
 half-cycle margin.
 
@@ -1233,7 +1287,7 @@ The drop is dominated by the long met5 straps. Assume each strap is fed only
 at its two ends, at the west and east edges, and carries the current of a
 band as high as its pitch *p*. With a current density J, a sheet resistance
 *rho* of 0.0285 ohm/sq, a strap width *w* and a strap length *W* of
-3,168 um (the die width), the drop at the middle is J *rho* *W*\ :sup:`2` (*p* / *w*) / 8.
+3,184 um (the die width), the drop at the middle is J *rho* *W*\ :sup:`2` (*p* / *w*) / 8.
 With *p* / *w* = 12.75 that is about 4.0 mV, less than a tenth of the limit.
 The met4 straps between two met5 straps and the met1 rails between two met4
 straps add a few microvolts, because their spans are short.
@@ -1277,12 +1331,17 @@ estimates.
 Estimates and measured figures
 ==============================
 
-The cell count, the core outline and channel sizes, the clock trunk's delay
-per millimetre, the half-cycle read slack, the logic's power and the IR drop
-above are estimates. The outline is fixed at RTL freeze from the measured
-cell area. Measured figures (cell count, timing, insertion delay, skew, IR
-drop, SEQUENCE_CYCLES and RAMP_CYCLES) are recorded in ``runs/`` with the run
-that produced them.
+The cell count, the core outline, the channel sizes, the clock trunk's delay
+per millimetre and the IR drop of the plan are estimates. The outline itself
+is derived from the synthesized netlist at floorplan (Floorplan above), so it
+follows the cell area. The measured figures of the floorplan, the clock
+distribution and the power grid above come from run ``signoff``, the whole
+sign-off run on the layout of commit 20bd47b (``runs/signoff.rst``), and from
+that layout's own reports. Of these, the half-cycle read slack, the power with
+the macros in it and the IR drop are still estimates, because the SRAM macros
+have typical views only. Other measured figures (cell count, timing,
+SEQUENCE_CYCLES and RAMP_CYCLES) are recorded in ``runs/`` with the run that
+produced them.
 
 
 RTL freeze
