@@ -267,24 +267,28 @@ only would see about four times the drop.
      - Eight instances
      - Run
    * - power (estimate)
-     - 103.8 mW
-     - 830 mW
-     - sign-off of 6b38d8f
+     - 111.0 mW
+     - 888 mW
+     - ``signoff``
    * - of which in the SRAM macros
      - 83.6 mW
      - 669 mW
-     - sign-off of 6b38d8f
+     - ``signoff``
    * - supply current at 1.8 V
-     - 57.7 mA
-     - 461 mA
+     - 61.7 mA
+     - 494 mA
      -
+
+The macros' share is the power that their Liberty views give on the
+workload, 38.6 mW, plus the 5 mW that the sign-off settings count for each
+macro.
 
 IR drop
 -------
 
 The block's limit is 3% of 1.8 V (54 mV) on each rail, measured from its
-straps at tt_025C_1v80 with each macro counted at 5 mW. The whole sign-off run
-of 6b38d8f measured 0.049% (0.884 mV) on VDD and 0.052% (0.942 mV) on VSS,
+straps at tt_025C_1v80 with each macro counted at 5 mW. Run ``signoff``
+measured 0.052% (0.942 mV) on each rail, at banks 2 and 0 of the west column,
 an estimate because of the macros' views.
 
 The drops of the levels add. The chip's drop from its supply to the block's

@@ -1298,8 +1298,7 @@ macros' own grids, which their abstract views do not show, and because the
 chip's drop to the block's straps adds to ours. A strap fed at one end only
 would see four times the drop.
 
-The whole sign-off run of 6b38d8f (``runs/signoff.rst``) measured the drop
-and the power:
+Run ``signoff`` measured the drop and the power:
 
 .. list-table::
    :header-rows: 1
@@ -1310,20 +1309,21 @@ and the power:
      - Measured
    * - power, tt_025C_1v80, workload run
      - 105 mW
-     - 103.8 mW
+     - 111.0 mW
    * - of which in the macros
      - 45 mW
      - 83.6 mW
    * - static IR drop, VDD
      - 4.0 mV
-     - 0.884 mV (0.049%)
+     - 0.942 mV (0.052%)
    * - static IR drop, VSS
      - 4.0 mV
      - 0.942 mV (0.052%)
 
 The drop is about a quarter of our bound, and under 2% of the limit. The
 power is close to the plan in total, but the macros draw most of it, so the
-logic and its clock tree take about 20 mW. The sky130 SRAMs have only a
+logic and its clock tree take about 27 mW, of which 15.2 mW is in the clock
+network. The sky130 SRAMs have only a
 typical view, so the power and the IR figures with the macros in them are
 estimates.
 
