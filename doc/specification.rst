@@ -1143,8 +1143,8 @@ the typical clock pin slew limit of 150 ps.
 SRAM clock pins) are grouped apart into leaves of at most 16 within 250 um.
 Each leaf is a ``clkinv_8`` at the centre of its group, and every SRAM clock
 pin has a leaf of its own. A tap inverter drives at most 12 leaves, so taps
-with more get further inverters on the same front (28 in all, 44 tap
-inverters with the first ones). The layout has 318 leaves. We keep the kinds
+with more get further inverters on the same front (28 more, 44 tap
+inverters in all). The layout has 318 leaves. We keep the kinds
 apart because the registers behind a gate come about 0.45 ns after the others,
 and padding then delays the early leaves alone. We write the leaves ourselves
 because the builder's trees put two or three buffer levels below each tap, and
