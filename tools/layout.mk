@@ -130,7 +130,7 @@ $(LAYOUT_DIR)/%.png: scripts/layout_image.tcl $(LAYOUT_DIR)/%.odb
 	  > $(LAYOUT_DIR)/logs/image_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/image_$*.log; exit 1; }
 
 .PHONY: layout-floorplan layout-scan layout-trunk layout-place layout-cts layout-route layout-eco layout-gds handoff \
-  layout-clocks layout-utilization layout-check layout-image layout-inputs
+  layout-clocks layout-clocks-cts layout-utilization layout-check layout-image layout-inputs
 layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 layout-scan: $(LAYOUT_DIR)/1_scan.odb
 layout-trunk: $(LAYOUT_DIR)/1_trunk.odb
@@ -140,7 +140,11 @@ layout-route: $(LAYOUT_DIR)/4_route.odb
 layout-eco: $(LAYOUT_DIR)/final.odb
 layout-gds: $(LAYOUT_DIR)/final.gds
 handoff: $(HANDOFF_DIR)/stamp $(HANDOFF_DIR)/ihp/stamp check-handoff
-layout-clocks: $(LAYOUT_DIR)/reports/clocks_3_cts.txt $(LAYOUT_DIR)/reports/clocks_final.txt
+# The final layout is held to the limits. The tree stage's report serves to
+# compare trees and usually fails the skew limit, because that stage's pads
+# stop 0.5 ns short of the latest leaf and the post-route round pads the rest.
+layout-clocks: $(LAYOUT_DIR)/reports/clocks_final.txt
+layout-clocks-cts: $(LAYOUT_DIR)/reports/clocks_3_cts.txt
 layout-utilization: $(LAYOUT_DIR)/reports/utilization.txt
 layout-check: $(LAYOUT_DIR)/reports/check.txt
 layout-image: $(LAYOUT_DIR)/2_place.png $(LAYOUT_DIR)/final.png
