@@ -10,9 +10,12 @@ registers are defined in ``interface.rst`` and the design in
 ``specification.rst``. These notes give what the chip needs to place, clock,
 power, time and test the block.
 
-Unless a figure names another run, it comes from run ``signoff``, the whole
-sign-off run on the layout of commit 20bd47b (``runs/signoff.rst``), or from
-that final layout's own reports. Figures that depend on the SRAM macros'
+Unless a figure names another run, it comes from run ``signoff_20bd47b``, the
+whole sign-off run on the layout of commit 20bd47b, or from that layout's own
+reports. That run failed only its antenna check, on one net; the final run
+``signoff`` on commit 3a34efb (``runs/signoff.rst``) differs from it by the
+diodes that the post-route round now adds, and its clock report, power and
+IR drop agree with the figures here to 1 ps and 0.1 mW. Figures that depend on the SRAM macros'
 timing or power are estimates, because the macros have typical views only.
 
 
@@ -62,7 +65,7 @@ block synchronizes everything that crosses between the two, so the chip need
 not relate them. In shift mode both pins take the tester's 25 MHz clock.
 
 Measured at ss_100C_1v60 with 5% OCV on extracted wires, every flop and
-macro clock pin counted (``reports/clocks_final.txt`` of run ``signoff``):
+macro clock pin counted (``reports/clocks_final.txt`` of run ``signoff_20bd47b``):
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +179,7 @@ are zero, so the chip's side of a path must cover its own hold.
      - +9.705 ns
 
 The slacks are the block's side on the final layout, timed at ss_100C_1v60
-with its extracted wires and the functional SDC (run ``signoff``). Every port
+with its extracted wires and the functional SDC (run ``signoff_20bd47b``). Every port
 meets hold at all three corners, the least being +0.175 ns on the APB inputs
 at ff_n40C_1v95.
 
@@ -339,7 +342,7 @@ macros' views, for example flat timing with the block's netlist and SPEF.
 Without the arc the read-capture hold checks are lost, and they are the
 block's tightest. The worst hold of the final layout is such a path, bank 2's
 ``dout1[18]`` into its wrapper register, at +0.101 ns at ff_n40C_1v95
-(``reports/5_final_checks.rpt`` of run ``signoff``). The
+(``reports/5_final_checks.rpt`` of run ``signoff_20bd47b``). The
 hand-off timing model already contains those checks and needs no SRAM view.
 The copies are written by::
 
@@ -354,7 +357,7 @@ gives 0.383 to 0.529 ns from the falling edge to ``dout1``, and the SDC
 derates the macros by 10% late, twice the cells' derate. There is no slow
 view, so the margin below is the most that the access time may grow at
 ss_100C_1v60 before a read path fails. The worst of the nine macros is bank
-0, read data bit 1, on the final layout (run ``signoff``). Its ``clk1`` leaf
+0, read data bit 1, on the final layout (run ``signoff_20bd47b``). Its ``clk1`` leaf
 hangs on the central branch of the clock trunk and its wrapper register's
 leaf on the west branch, so the two clocks share only the first trunk stage:
 
@@ -529,7 +532,7 @@ Cells added by the layout
 -------------------------
 
 The sky130 layout adds clock cells that the synthesized netlist does not
-have. The counts are those of the final layout (run ``signoff``):
+have. The counts are those of the final layout (run ``signoff_20bd47b``):
 
 .. list-table::
    :header-rows: 1

@@ -867,8 +867,10 @@ release, but nothing samples it before a commit.
 Floorplan
 =========
 
-The figures below are those of the final layout (run ``signoff``, the whole
-sign-off run on the layout of commit 20bd47b).
+The figures below are those of the layout of commit 20bd47b (run
+``signoff_20bd47b``, the whole sign-off run on it, which failed only its
+antenna check); the final run ``signoff`` on commit 3a34efb differs from it
+by the diodes of the post-route antenna repair.
 
 **Outline.** Utilization counts standard cells, tap cells and macros over the
 core, as the placer's area report does, and is held at 45%.
@@ -1001,7 +1003,7 @@ gates and leaves (finding R6). The clock is therefore carried by a placed
 trunk of clock inverters, with taps along it, and the tree below each tap is
 written by the flow rather than by the tree builder. The figures in this
 section are those of the final layout at ss_100C_1v60 with OCV, on its
-extracted wires (run ``signoff``).
+extracted wires (run ``signoff_20bd47b``).
 
 **Trunk.** ``flow/clock_trunk.tcl`` places the trunk at floorplan from the
 macro positions, as ``clkinv_16`` stages on met3 and met4 with a double width
@@ -1335,9 +1337,9 @@ The cell count, the core outline, the channel sizes, the clock trunk's delay
 per millimetre and the IR drop of the plan are estimates. The outline itself
 is derived from the synthesized netlist at floorplan (Floorplan above), so it
 follows the cell area. The measured figures of the floorplan, the clock
-distribution and the power grid above come from run ``signoff``, the whole
-sign-off run on the layout of commit 20bd47b (``runs/signoff.rst``), and from
-that layout's own reports. Of these, the half-cycle read slack, the power with
+distribution and the power grid above come from run ``signoff_20bd47b``, the
+whole sign-off run on the layout of commit 20bd47b, and from that layout's own
+reports (the final run ``signoff`` is in ``runs/signoff.rst``). Of these, the half-cycle read slack, the power with
 the macros in it and the IR drop are still estimates, because the SRAM macros
 have typical views only. Other measured figures (cell count, timing,
 SEQUENCE_CYCLES and RAMP_CYCLES) are recorded in ``runs/`` with the run that
@@ -1348,24 +1350,38 @@ RTL freeze
 ==========
 
 The RTL was frozen at commit cec8f05 ("Insert only valid cells into the CFAR
-window"). It changed once since, at commit 4746759, for the five cases of the
-second review (``doc/design_review.rst``): the truncation deadline, the range
-wrap in pairing, the refused commit, and a frame report for a truncation
-behind a waiting marker, which the new truncation checks found missing. Any
-later change to the RTL needs a reason from a report, a review finding or a
-failing test, and its commit names that reason.
+window"). Since then it has changed only where a failing test or a review
+finding asked for it, and each commit names its reason:
 
-In the whole sign-off run recorded in ``runs/signoff.rst`` the top-level
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Commit
+     - Change
+   * - 4746759
+     - the five cases of the second review (``doc/design_review.rst``):
+       truncation deadline, range wrap in pairing, refused commit, and a
+       frame report for a truncation behind a waiting marker
+   * - c875894
+     - frame report held in ``rsp_cdc`` while its FRAME_DONE handshake is
+       open (``make check-report-merge`` failed)
+   * - 2f04f9c, 42d7fae
+     - one-cycle pairing merge and the CFAR's walk position, after the
+       review of their plan (P1 to P4); the LANES = 1 overflow run failed
+   * - 7fd3947
+     - each queued close carries its frame's cycle counts and marker errors
+       (a drained frame reported zero cycles)
+
+In the whole sign-off run on commit 3a34efb (``runs/signoff.rst``) the
 testbench passes all twelve runs on the RTL and on both netlists, coverage is
-99.1% of lines and 98.2% of branches, and the mutation check catches 28 of
-30 mutants and 19 of 20 in control logic after a check added for one
-survivor. The final netlist is proved equal
-to the synthesized one, but the comparison with the RTL leaves 23 registers
-of the pairing merge different, which is open.
+99.1% of lines and 98.2% of branches, the mutation check catches 26 of 30
+mutants and all 20 in control logic, and the final netlist is proved equal to
+the synthesized one and to the RTL.
 
 The outline follows the measured cell area. At the freeze it came from
 ``runs/layout_closing.rst``: 446,864 um2 of standard cells after placement,
-clock tree and repair, 65,694 um2 of taps and 2,467,020 um2 of macros, so
-45% utilization at 3:2 needs a core of about 6.62 mm2 (3,150 x 2,100 um).
-After the second review's changes the core is 3,145.48 x 2,097.12 um inside a
-die of 3,167.56 x 2,118.88 um, at 45.41%.
+clock tree and repair, 65,694 um2 of taps and 2,467,020 um2 of macros. With
+the changes above the cells take 503,149 um2 and the taps 67,267 um2, and the
+core is 3,162.04 x 2,108.00 um inside a die of 3,184.12 x 2,129.76 um
+(6.78 mm2), at 45.57%.

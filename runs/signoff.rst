@@ -1,34 +1,38 @@
 Whole sign-off
 ==============
 
-This run took the sky130hd block through every check of the sign-off command
-(``make signoff RECORD=1``, which runs ``signoff run
-signoff/manakin_rsp.toml --record``, the IHP reference's checks and the
-project's own) on the layout rebuilt from commit 6b38d8f: the RTL of
-4746759 (the second review's fixes), the SRAM views of 7985316 and the clock
-gate copies of 7259fb7. Its figures are in ``runs/signoff.csv``. It took
-about 60 minutes, most of it in the DRC deck.
+This run took the design from a clean checkout of commit 3a34efb through
+``make signoff RECORD=1``: synthesis of both kits, the sky130hd layout to
+GDS, the whole sign-off command with ``--record``, the IHP reference's
+``--only design,bench,size`` and ``--early`` runs, and the project's own
+checks. It started at 11:29 and the sign-off command ended at 12:27 UTC,
+most of it in the DRC deck (3,093 s). Its figures are in
+``runs/signoff.csv``.
 
 Result
 ------
 
 ::
 
-    PASS  slack        45 of 45 items passed, 498 s
-    PASS  clocks       16 of 16 items passed, 720 s
-    PASS  gatesim      24 of 24 items passed, 582 s
-    PASS  mutants      2 of 2 items passed, 770 s
-    FAIL  rtl          4 of 6 items passed, 1166 s
-            fail registers: 23 of 7726 registers' next states differ from the RTL:
-            u_pair.best_power[12], u_pair.best_power[13], u_pair.best_power[15], ... and 18 more
-    PASS  lvs          11 of 11 items passed, 1883 s
-    PASS  drc          3 of 3 items passed, 3241 s
-    SIGNOFF FAIL manakin_rsp (not signed off): 28 passed; failed: rtl;
-      not applicable: frozen, rebuilt, levels, faults, record
+    PASS  bench        16 of 16 items passed, 119 s
+    PASS  equiv        6 of 6 items passed, 128 s
+    PASS  coverage     3 of 3 items passed, 302 s
+    PASS  antenna      1 of 1 items passed, 435 s
+    PASS  slack        45 of 45 items passed, 494 s
+    PASS  clocks       16 of 16 items passed, 871 s
+    PASS  gatesim      24 of 24 items passed, 870 s
+    PASS  mutants      2 of 2 items passed, 999 s
+    PASS  ir           2 of 2 items passed, 1050 s
+    PASS  rtl          7 of 7 items passed, 1394 s
+    PASS  lvs          11 of 11 items passed, 1844 s
+    PASS  drc          3 of 3 items passed, 3093 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS manakin_rsp: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The rtl row was added to ``signoff/pending`` while this run was under way, so
-the run still printed FAIL. A run of the rtl check alone afterwards is noted
-below.
+The lock check has nothing to compare in a checkout outside the project's
+workspace, and the record check is replaced by the recording itself. The IHP
+reference's runs passed every check they ran (design, bench and size; lock,
+exceptions, constrained and sdc at ``--early``).
 
 .. list-table::
    :header-rows: 1
@@ -36,85 +40,97 @@ below.
    * - Check
      - Figure
    * - setup WNS, func, ss / tt / ff
-     - +1.495 / +3.828 / +4.530 ns (``u_input.u_window_rom`` into the window
-       multiplier); shift at ss +10.916 ns
-   * - hold WNS, func, ss / tt / ff
-     - +0.536 / +0.228 / +0.114 ns (shift mode the same)
-   * - read capture (hold from the bank's rising edge, S3)
-     - inside the hold figures above; no wrapper register misses
-   * - clocks (sign-off's own, registers only), ss
-     - clk mean arrival 3.040 ns, skew 0.485 ns; port registers within
-       0.209 ns of the mean; clock pin slew at tt 131 ps (limit 150)
+     - +0.723 / +3.705 / +4.550 ns; shift at ss +9.142 ns
+   * - hold WNS, func and shift, ss / tt / ff
+     - +0.515 / +0.216 / +0.101 ns
+   * - clocks (sign-off's own, registers), ss
+     - clk mean arrival 2.789 ns, skew 0.454 ns; port registers within
+       0.217 ns of the mean; clock pin slew at tt 147 ps (limit 150)
    * - power, tt_025C_1v80, workload run
-     - 103.8 mW, of which 83.6 mW in the SRAM macros (estimate)
-   * - static IR drop, VDD / VSS
-     - 0.049% (0.884 mV) / 0.052% (0.942 mV), limit 3%
-   * - router markers, antennas, opens, DRC markers
-     - 0, 0, 0, 0; LVS clean (526,136 instances, 40,818 nets)
+     - 111.1 mW, of which 83.6 mW in the SRAM macros and 15.2 mW in the clock
+       network (estimate, the SRAMs' views are typical only)
+   * - static IR drop, each rail
+     - 0.052% (0.942 mV), limit 3%
+   * - router markers, antennas, DRC markers
+     - 0, 0, 0; LVS clean
    * - coverage, lines / branches
      - 99.1% / 98.2%
    * - mutants, all / control
-     - 27 of 30 / 19 of 20; survivors 17, 19 and 28
+     - 26 of 30 / 20 of 20; survivors 13, 17, 24 and 29, argued in
+       ``runs/pair_survivors.rst``
    * - cells
-     - 28,523 after synthesis (28,513 logic), 38,925 placed (taps and fill
-       not counted); 45.41% utilization
+     - 30,941 after synthesis (30,931 logic), 43,335 placed (taps and fill not
+       counted); IHP build 42,051
+   * - outline
+     - die 3,184.12 x 2,129.76 um (6.78 mm2), core 3,162.04 x 2,108.00 um,
+       45.57% utilization with the macros
 
-What failed and what it points to
----------------------------------
+Worst paths
+-----------
 
-rtl: the registers of the pairing merge that depend on the new range-wrap
-compare (``zero_match``) differ from the RTL in the command's comparison.
-Four variants of the RTL were synthesized and checked by the rtl check alone,
-each on a DEF of the synthesized netlist:
+Setup and hold in each mode and corner, from the command's timing reports
+(start, end, path group)::
 
-.. list-table::
-   :header-rows: 1
+    func  ss_100C_1v60  setup +0.723  u_agu.delay_window[3]$_DFF_P_ -> g_lane[1].g_used.u_butterfly.product_low[71]$_DFF_P_ (clk)
+    func  ss_100C_1v60  hold  +0.515  u_cfar.line_words[4][58]$_DFF_P_ -> u_cfar.line_words[5][58]$_DFF_P_ (clk)
+    func  tt_025C_1v80  setup +3.705  m_axis_tready (input port clocked by clk) -> u_output.count[4]$_DFF_PN0_ (clk)
+    func  tt_025C_1v80  hold  +0.216  u_cfar.line_words[4][58]$_DFF_P_ -> u_cfar.line_words[5][58]$_DFF_P_ (clk)
+    func  ff_n40C_1v95  setup +4.550  m_axis_tready (input port clocked by clk) -> u_output.count[4]$_DFF_PN0_ (clk)
+    func  ff_n40C_1v95  hold  +0.101  u_cfar.line_words[4][58]$_DFF_P_ -> u_cfar.line_words[5][58]$_DFF_P_ (clk)
+    shift ss_100C_1v60  setup +9.142  rst_n (input port) -> u_cube.bank_wr_en[7]$_DFF_PN0_ (path)
+    shift ss_100C_1v60  hold  +0.515  u_cfar.line_words[4][58]$_DFF_P_ -> u_cfar.line_words[5][58]$_DFF_P_ (clk)
+    shift tt_025C_1v80  setup +14.034  rst_n (input port) -> u_cube.bank_wr_en[7]$_DFF_PN0_ (path)
+    shift tt_025C_1v80  hold  +0.216  u_cfar.line_words[4][58]$_DFF_P_ -> u_cfar.line_words[5][58]$_DFF_P_ (clk)
+    shift ff_n40C_1v95  setup +16.067  rst_n (input port) -> u_cube.bank_wr_en[7]$_DFF_PN0_ (path)
+    shift ff_n40C_1v95  hold  +0.101  u_cfar.line_words[4][58]$_DFF_P_ -> u_cfar.line_words[5][58]$_DFF_P_ (clk)
 
-   * - Variant
-     - rtl check
-   * - as committed
-     - fail, 25 registers differ
-   * - zero_valid as one register a run, in its own process
-     - fail, 27
-   * - stored k = 0 entries with a reset
-     - fail, 26
-   * - stored k = 0 entries with an enable instead of their clock gate
-     - fail, 25
-   * - wrap compare tied off (``zero_match`` = 0)
-     - pass
+The worst setup path at ss is the butterfly multiplier's, launched from the
+delay line's window register in ``u_agu``. At tt and ff it is the output
+ready port into the FIFO count. The worst hold at every corner is a shift of
+the CFAR line buffer, from ``line_words[4]`` into ``line_words[5]``.
 
-The bench passes on the synthesized and the final netlist (gatesim), the
-pairing run with targets at fine bins 126 and 127 included, and the equiv
-check proves the final netlist equal to the synthesized one. A simulation of
-the RTL against the synthesized netlist under 60,000 cycles of random port
-traffic showed no difference at the ports or in ``u_pair.zero_valid[0]``,
-though such traffic hardly reaches the merge. The equivalence tool's run on the
-final netlist ended undecided after its 3,600 s budget, with the copied clock
-gates left without a partner. The cause is not found, and the item stands
-in ``signoff/pending``.
+Own checks
+----------
 
-Mutant survivors: 17 (``u_cfar.rd_valid`` stuck at 1 during the CFAR, which
-changes no port, as before), 19 (the truncated flag of a close entering the
-close queue) and 28 (``u_agu.done`` without reset). The truncation run then
-gained a check that kills 19 (``runs/review_cases.rst``), and the function
-checks were run again on commit 5def94f (``signoff run ... --only
-lock,design,bench,coverage,mutants,gatesim``): bench, gatesim and coverage
-pass as before, and the mutation check catches 28 of 30 and 19 of 20. Its
-survivors are 17, 28 (which changes no port, since ``done`` copies a reset
-flop and always gets an edge inside the reset) and 104 in control logic
-(``u_pair.close_pop`` stuck at 0 in the shift of the queued closes'
-coarse counts), which needs a check of a queued frame's COARSE_COUNT. Such a
-check reads the reports of frames that drain back to back, where the report
-registers miss a report today (``make check-report-merge``, pending).
+The project's own checks ran in the same ``make signoff`` on the final
+netlist and layout::
 
-The IHP netlist bench in this run's own checks read the testbench while the
-truncation run was being edited and failed on a check that was later taken
-out. ``make check-ihp-bench`` on the committed testbench then passed all
-twelve runs in 582 s.
+    reset: PASS, 7 control outputs known in all 64 cycles after the release
+    scan shift: PASS, 8 chains of 8258 flops shift intact at their reported lengths (262 to 1143), 2400 cycles
+    ihp timing: PASS, worst slack clk setup +3.770, hold +0.011, recovery +11.674, removal +0.338, sram hold -0.793 ns;
+      pclk setup +10.621, hold +0.084, recovery +20.198, removal +3.074 ns at slow_1p08V_125C, ideal clocks (sram hold not judged)
+    streams: PASS, all 64 case/seed runs matched (16 cases, back-pressure seeds 7 8 9 10 and output always ready),
+      16472 beats equal cycle for cycle and to the expected beats, 355 s
+    bench: PASS, all 12 runs in 568 s                 (IHP netlist, from an unknown state)
+    drained perf: BENCH PASS
+    dense pairing, LANES = 2: BENCH PASS
+    dense pairing, LANES = 1: BENCH PASS
+    PASS utilization: 45.57% of the core (45.0 +- 2.0) in final.def
+    PASS: 0 failed                                    (floorplan and scan check)
 
-The project's own checks ran on the same final netlist. The clock report
-reads 3.543 ns insertion (limit 3.5 ns, the open item) and 0.512 ns skew.
-Reset from an unknown state, the scan shift through all eight chains, the
-IHP timing (+3.212 ns at slow_1p08V_125C, no wires), the stream comparison
-(114 beats equal cycle for cycle), utilization (45.41%) and the floorplan
-check passed.
+The clock report on the final layout, with the latest sink's stages::
+
+    parasitics: extracted from final.odb
+    parasitics: 2347 clock nets, 0 without parasitics; 397 unannotated drivers in all, off the clock network
+    clock   flops macros  early_ns   mean_ns latest_ns   skew_ns  slew_ns  result
+    clk      7996     18     2.680     2.943     3.107     0.427    0.264  PASS
+           earliest u_cfar.out_row[4]$_DFFE_PN0P_/CLK
+           latest   u_cfar.window_power[13][5]$_DFFE_PN0P_/CLK
+           stage                                        cell                       sinks load_pf slew_ns  late_ns
+           clk_trunk_1                                  clkinv_16                     3   0.291   0.314    0.498
+           clk_trunk_2                                  clkinv_16                     4   0.325   0.358    0.933
+           clk_trunk_9                                  clkinv_16                     3   0.401   0.441    1.471
+           clk_tap_central_7_a                          clkinv_16                     4   0.206   0.272    1.938
+           clk_tap_central_7_1                          clkinv_16                    10   0.288   0.314    2.326
+           clk_leaf_central_7_290                       clkinv_8                      9   0.089   0.190    2.622
+           u_cfar.u_step_gate.u_cell_182                sdlclkp_4                     8   0.037   0.206    3.106
+    pclk      262      0     0.951     0.982     1.029     0.079    0.165  PASS
+           earliest u_pclk_reset.u_stage2/CLK
+
+The target ``layout-clocks`` also judged the tree stage's report, which failed
+the skew limit (0.868 ns at 3.189 ns insertion), so ``make signoff`` ended
+with an error although every check of the final layout passed. That stage's
+pads stop 0.5 ns short of the latest leaf by design, and the post-route round
+pads the rest, so the tree stage's report was never meant to meet the
+limits. Commit d0b142f leaves it out of ``layout-clocks`` (it is now
+``make layout-clocks-cts``). A whole run on that commit was not made.
