@@ -81,3 +81,24 @@ The SDC check reads each mode at ss_100C_1v60 only. The model check covers
 the stream and APB ports, not the scan, test and reset ports. The netlist
 with supply pins was not run through LVS, and the SRAM Liberty copies that
 the flat block needs are not part of the hand-off folder.
+
+Views of the release
+--------------------
+
+``make handoff`` on the build of the whole sign-off run (clean checkout of
+commit 3a34efb) built every view into ``build/manakin_rsp/handoff`` and its
+check passed::
+
+    handoff: netlist
+    handoff: slow
+    handoff: typical
+    handoff: fast
+    handoff: func
+    handoff: shift
+    handoff timing: PASS, 410 port checks, model optimistic by 0.8 ps at most (s_axis_tdata[51] hold), pessimistic by 26.5 ps (apb_paddr[3] hold) at ss_100C_1v60
+    handoff timing: PASS, 410 port checks, model optimistic by 0.6 ps at most (s_axis_tdata[63] hold), pessimistic by 15.0 ps (apb_paddr[3] hold) at tt_025C_1v80
+    handoff timing: PASS, 410 port checks, model optimistic by 0.7 ps at most (m_axis_tready hold), pessimistic by 8.8 ps (apb_paddr[3] hold) at ff_n40C_1v95
+    handoff sdc manakin_rsp_func.sdc: PASS, read alone, clk setup +0.500 ns, clk hold +0.522 ns, pclk setup +7.230 ns, pclk hold +0.660 ns at ss_100C_1v60
+    handoff sdc manakin_rsp_shift.sdc: PASS, read alone, clk setup +15.962 ns, clk hold +0.522 ns, pclk setup +22.780 ns, pclk hold +0.660 ns at ss_100C_1v60
+    handoff abstract: PASS, die 3184.12 x 2129.76 um and 244 pins of the LEF found in the GDS
+
