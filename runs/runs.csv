@@ -43,3 +43,4 @@ pair_drained_function,function,,,,,,,,8d431d6,signoff lock design bench coverage
 pair_survivors,function,,,,,,,,c0a2ded,new cases pairing_folds and pairing_rows in the pairing run and marker faults in the drain frame of the truncation run: make bench 12/12; make bench-lanes1 12/12; model 23/23; signoff lock design bench coverage mutants -j 4: bench 16/16 in 29.9 s; lines 99.07% branches 98.24%; mutants 26/30 and 20/20 (92 and 103 now caught; 13 17 24 29 not visible in a functional run)
 signoff_20bd47b,signoff,0.723,0.00,0.101,0,0,503030,43335,20bd47b,whole sign-off on a clean checkout: SIGNOFF FAIL, 27 passed, antenna failed on one net (net2557 on met3 at rebuffer9313/A, side-area ratio 400.00 against 400); own checks passed but the stream comparison (dense case at 5% ready truncated as specified, fixed by its seeds in 3f339c3) and the tree stage clock report; clk 3.107 ns insertion 0.428 skew; power 111.05 mW; IR 0.052%
 signoff,signoff,0.723,0.00,0.101,0,0,503149,43335,3a34efb,whole sign-off on a clean checkout (make signoff RECORD=1): SIGNOFF PASS 28 checks; IHP runs pass; own checks pass on the final layout (clk 3.107 ns insertion 0.427 skew; streams 64 runs; IHP bench 12/12) but the target also failed the tree stage clock report (skew 0.868; left out of layout-clocks in d0b142f); power 111.05 mW; IR 0.052%; 45.57%
+release_bars,signoff,0.723,0.00,0.101,0,0,503149,43335,3a34efb,signoff run --release on the build of run signoff: SIGNOFF PASS 29 checks (record against runs/signoff.csv included)

@@ -134,3 +134,16 @@ pads stop 0.5 ns short of the latest leaf by design, and the post-route round
 pads the rest, so the tree stage's report was never meant to meet the
 limits. Commit d0b142f leaves it out of ``layout-clocks`` (it is now
 ``make layout-clocks-cts``). A whole run on that commit was not made.
+
+Release bars
+------------
+
+``signoff run signoff/manakin_rsp.toml --release --out
+build/signoff-runs/release`` ran next on the same build (12:27 to 13:19
+UTC)::
+
+    PASS  lvs          11 of 11 items passed, 1852 s
+    PASS  drc          3 of 3 items passed, 3112 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS manakin_rsp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
