@@ -404,8 +404,9 @@ read returns the register as it was before that edge. A write takes effect
 at the edge that completes the access phase.
 
 Unused bits read 0 and ignore writes. Writes to read-only registers are
-ignored without an error. An access at address 0x030 or above completes with
-``apb_pslverr = 1``, reads 0 and writes nothing. A refused commit (see
+ignored without an error. An access at address 0x034 or above completes with
+``apb_pslverr = 1``, reads 0 and writes nothing. ``apb_paddr[1:0]`` are not
+decoded, so 0x031 to 0x033 address CFAR_FLOOR_FINE. A refused commit (see
 `Configuration and commit`_) also completes with ``apb_pslverr = 1``.
 
 Register map
@@ -423,8 +424,8 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x52535001
-     - Block identifier.
+     - 0x52535002
+     - Block identifier, revision 2 (release 1.1).
    * - 0x004
      - CONTROL
      - RW
@@ -482,6 +483,11 @@ Register map
      - RO
      - 0x00000000
      - [7:0] frame number of the last report, [8] that frame was truncated
+   * - 0x030
+     - CFAR_FLOOR_FINE
+     - RW
+     - 0x00000100
+     - [19:0] FLOOR_FINE
 
 The configuration fields are used as follows (the specification gives the
 arithmetic):
@@ -493,17 +499,23 @@ arithmetic):
   transform uses bits [13:8], the fine one bits [11:8].
 - RANK selects the value at that position (0 = smallest) among the 16 sorted
   powers of the reference window.
-- SCALE sets the threshold factor 1 + SCALE/16. FLOOR is the lowest
-  threshold.
+- SCALE sets the threshold factor 1 + SCALE/16.
+- FLOOR is the lowest threshold of the coarse sequence's CFAR, and
+  FLOOR_FINE that of the fine sequence's. The two sequences differ in
+  transform sizes and halving, so their noise levels differ. A floor of 0
+  leaves the decision to the ranked threshold alone, and a floor of 0x3FFFF
+  or more (cell powers have 18 bits) suppresses every detection of its
+  sequence.
 
 The reset values halve at all stages and set RANK 11, a factor of 2.0 and a
-floor of 256.
+floor of 256 in both sequences. With FLOOR_FINE equal to FLOOR the block
+behaves exactly as release 1.0, which had one floor for both sequences.
 
 Configuration and commit
 ------------------------
 
-Software writes SCALING, CFAR_CONTROL and CFAR_FLOOR and then writes
-CONTROL.COMMIT = 1. Reads of these registers return what was written, not the
+Software writes SCALING, CFAR_CONTROL, CFAR_FLOOR and CFAR_FLOOR_FINE and
+then writes CONTROL.COMMIT = 1. Reads of these registers return what was written, not the
 values in use. A write to them alone changes nothing in the processing.
 
 The clk domain loads the configuration only at a frame start, and a frame
@@ -697,7 +709,8 @@ resource, and the outcome.
    * - Coarse sequence-start beat right after a coarse sequence
      - The new frame starts, and the previous one, which had no fine
        sequence, is abandoned.
-   * - APB write to SCALING, CFAR_CONTROL or CFAR_FLOOR and an open request
+   * - APB write to SCALING, CFAR_CONTROL, CFAR_FLOOR or CFAR_FLOOR_FINE
+       and an open request
      - The register takes the value at once. The copy that crosses to the
        clk domain follows the registers only while no request is open, so
        the value is not part of the open request and goes with the next

@@ -526,7 +526,10 @@ and always contains *c*. Range does not wrap. In a coarse row (*K* = 32):
 **Threshold.** *R* is the value at position RANK (0 = smallest) of the 16
 powers sorted in ascending order. The threshold is
 T(*R*) = max(FLOOR, *R* + ((*R* x SCALE) >> 4)), a factor of 1 + SCALE/16 on
-the ranked value. The cell is a detection when P(*c*) > T(*R*), strictly. A
+the ranked value. FLOOR is CFAR_FLOOR in the coarse sequence and
+CFAR_FLOOR_FINE in the fine one (release 1.1). The CFAR takes the floor of
+its sequence into a register of its own when it starts, so the compare path is
+the same as with one floor. The cell is a detection when P(*c*) > T(*R*), strictly. A
 detection carries *c*, *d*, P(*c*) and both channels' words of the cell,
 which travel with it through a delay line, so nothing after the CFAR reads the
 cube.
@@ -772,10 +775,10 @@ Clock-domain crossings
 Only ``rsp_cdc`` and the reset synchronizers cross between clk and pclk. Every
 single-bit crossing goes through ``rsp_sync`` (two flops).
 
-**Configuration.** Software writes SCALING, CFAR_CONTROL and CFAR_FLOOR and
-then commits.
+**Configuration.** Software writes SCALING, CFAR_CONTROL, CFAR_FLOOR and
+CFAR_FLOOR_FINE and then commits.
 
-1. On pclk, a holding copy of the three registers follows them at each edge
+1. On pclk, a holding copy of the four registers follows them at each edge
    while no handshake is open (req = 0 and the synchronized ack = 0) and the
    synchronized ``presetn`` is released. ``presetn`` does not clear it.
 2. COMMIT raises req, which freezes the holding copy.
@@ -786,7 +789,8 @@ then commits.
    ack fall.
 
 The holding copy is stable from at least two clk edges before the clk side
-can sample it until the handshake has closed, so its 45 bits cross without
+can sample it until the handshake has closed, so its 65 bits (45 in release
+1.0) cross without
 synchronizers. The constraints bound every path between the two clocks to
 one clk period (12.5 ns) and drop its hold check, with this as the reason.
 The bound keeps the skew across a bus well below the two-flop delay of the
