@@ -286,3 +286,125 @@ plan before the RTL was written.
      - The figures are corrected, and the input register stays the
        fallback.
      - Synthesis of the block and sign-off's timing on each layout.
+
+Release 1.1 (ECO 1)
+-------------------
+
+The change plan of release 1.1 (a CFAR floor for the fine sequence, made as
+an ECO on the release 1.0 layout) was reviewed before the RTL patch, from the
+requirements, the plan and the specification, with a hunt for failures at
+limits and mode changes: a commit that crosses at a frame start, a refused
+commit, each reset alone in mid-commit, accesses at 0x030 and its
+neighbours, the floors at 0 and 0xFFFFF in either sequence, and a truncated
+frame. The review found eleven faults. E1, E2 and E7 lie in release 1.0's
+own text and are inherited by 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A source at one beat a cycle: the coarse start beat is accepted at
+       the port long before the sequencer takes it from the skid buffer,
+       so "the edge that accepts a coarse sequence-start beat" named two
+       edges, and a commit between them was loaded at different frames under
+       the two readings.
+     - medium
+     - ``interface.rst`` defines the frame start as the edge at which the
+       sequencer takes the coarse start beat, which the RTL uses.
+     - Bench run registers (then floors): the commit sweep counts from the
+       start beat and each frame matches exactly one configuration.
+   * - E2
+     - ``rst_n`` alone after the load while CONTROL.COMMIT still reads 1:
+       the request closes and the clk side runs on reset values with no
+       request left to reload them, against the text "a commit that was
+       pending stays pending and is loaded".
+     - medium
+     - ``interface.rst`` gives the outcome: after ``rst_n`` alone the clk
+       side runs on the reset values until software commits again, and a
+       commit that was open is loaded only if its request was still up.
+       The RTL is unchanged.
+     - Not covered by a run at each handshake phase. Bench run reset_clk
+       covers ``rst_n`` alone in mid-traffic.
+   * - E3
+     - The selected floor is on the CFAR's gated clock, whose gate copies
+       drive up to eight registers each with no tree. Hanging 20 more flops
+       on one copy would break the clock-pin slew limit, and a leaf would
+       lose the gate.
+     - medium
+     - The ECO hangs each new flop on a net of its own clock gate or
+       clock port, in phase, with fewer than eight sinks on a gate copy and
+       fewer than sixteen on a leaf, and places it beside that net's sinks.
+     - Sign-off of ``manakin_rsp_eco1`` (clocks, electrical, slack) and the
+       clock report on the ECO layout.
+   * - E4
+     - Editing the cases and model in place makes the release 1.0 level
+       fail its own bench (pslverr at 0x030, ID).
+     - medium
+     - RTL, model and bench changes are patches in ``eco/eco1``, applied to
+       a copy by make. The cases are regenerated in the copy.
+     - ``make signoff`` runs both levels from a clean checkout.
+   * - E5
+     - The new write of CFAR_FLOOR_FINE in every case could move a timed
+       commit into the next frame, and the claim that each existing case
+       still gives release 1.0's output was not checked.
+     - medium
+     - Every existing case's expected output and reports stay as they were
+       after the cases are regenerated, and the 1.0 and 1.1 RTL give equal
+       streams on them.
+     - Regenerated cases compared with the committed ones, and the stream
+       comparison of the 1.0 and 1.1 RTL over every case, seeds 7, 8 and 9
+       and the output always ready (``runs/eco1.rst``).
+   * - E6
+     - Software written for release 1.0 writes only CFAR_FLOOR, so the
+       fine sequence keeps the reset floor of 256 and its detections differ
+       from 1.0.
+     - medium
+     - Documented as a software requirement in ``interface.rst`` and
+       ``integration.rst``: write both floors, and ID 0x52535002 tells
+       the releases apart. The reset value stays as specified.
+     - Bench run registers (then floors): frames with the two floors
+       different.
+   * - E7
+     - A commit 3 to 7 clk cycles before the frame start is loaded at that
+       frame, where the text says only 8 cycles or more.
+     - low
+     - ``interface.rst`` gives three bands: 8 cycles or more before loads
+       at that frame start, after it at the next, and in between at either,
+       never a mixture.
+     - Bench run registers (then floors), commit sweep from 40 cycles before
+       to 3 after.
+   * - E8
+     - The plan named the raw ``presetn`` in the holding copy's enable; a
+       10 ns pulse would then load a mixture.
+     - low
+     - None needed in the RTL: the copy's enable takes the synchronized
+       ``presetn``, as in release 1.0, and the new field shares it. The plan
+       was corrected.
+     - Bench run reset_apb: 17 ``presetn`` pulses across a frame start,
+       each frame checked against the 65-bit mixtures.
+   * - E9
+     - A decoder of ``paddr[5:2]`` alone passes a test of 0x02C, 0x030,
+       0x034 and 0xFFC, and writes CFAR_FLOOR_FINE from 0x430.
+     - low
+     - The registers run accesses 0x034, 0x037, 0x0FC, 0x400, 0x430 and
+       0xFFC (pslverr, read 0, no effect) and 0x031 to 0x033 (aliases).
+     - Bench run registers.
+   * - E10
+     - The plan listed no scan shift check of the new chain lengths, no
+       crossing check of the 20 new bits, and no ECO sign-off.
+     - medium
+     - Added to the plan and to ``make signoff``.
+     - ``make check-scan`` and ``make check-reset`` on the ECO layout, and
+       the crossings check of ``manakin_rsp_eco1``.
+   * - E11
+     - "With FLOOR_FINE equal to FLOOR the block behaves exactly as release
+       1.0" is false for ID and accesses at 0x030 to 0x033.
+     - low
+     - The claim is limited to the output stream, events and reports.
+     - Bench run registers (ID, 0x030).

@@ -508,8 +508,12 @@ arithmetic):
   sequence.
 
 The reset values halve at all stages and set RANK 11, a factor of 2.0 and a
-floor of 256 in both sequences. With FLOOR_FINE equal to FLOOR the block
-behaves exactly as release 1.0, which had one floor for both sequences.
+floor of 256 in both sequences. With FLOOR_FINE equal to FLOOR the output
+stream, the events and the frame reports are exactly those of release 1.0,
+which had one floor for both sequences. ID and accesses at 0x030 to 0x033
+differ. Software written for release 1.0 writes only CFAR_FLOOR, so on
+release 1.1 its fine sequence keeps the floor of 256. Software must write
+both floors, and can tell the releases apart by ID.
 
 Configuration and commit
 ------------------------
@@ -519,11 +523,18 @@ then writes CONTROL.COMMIT = 1. Reads of these registers return what was written
 values in use. A write to them alone changes nothing in the processing.
 
 The clk domain loads the configuration only at a frame start, and a frame
-uses the values loaded at its start for both of its sequences. A commit is
-loaded at the first frame start at which it has crossed to the clk domain. A
-commit whose APB write completes at least 8 clk cycles before the edge that
-accepts a coarse sequence-start beat is loaded at that frame start, and a
-later one at the next. The load raises CONFIG_LOADED. CONTROL.COMMIT reads 1
+uses the values loaded at its start for both of its sequences. The frame
+start is the clk edge at which the sequencer takes the coarse
+sequence-start beat from the input's skid buffer. That can be later than
+the edge at which the port accepted the beat, since a start beat waits in
+the buffer while the cube is still in use. A commit is loaded at the first
+frame start at which it has crossed to the clk domain:
+
+- a commit whose APB write completes at least 8 clk cycles before the frame
+  start is loaded at that frame start,
+- one that completes after the frame start is loaded at the next,
+- one in between is loaded at either of the two, and a frame never mixes two
+  configurations. The load raises CONFIG_LOADED. CONTROL.COMMIT reads 1
 from the commit until the clk domain's acknowledge has returned after the
 load, a few cycles of each clock after the frame start.
 
@@ -657,8 +668,12 @@ Either reset can be asserted alone, in the middle of traffic.
   input then waits for a sequence-start beat, and the next frame is frame 0.
 - The clk domain returns to the registers' reset values for its
   configuration, until the next load.
-- A commit that was pending stays pending and is loaded at the next frame
-  start.
+- A commit whose request is still up when ``rst_n`` is released is loaded at
+  the next frame start. A commit that the clk side had already loaded, and
+  whose handshake was still closing (CONTROL.COMMIT reading 1), is lost
+  with the rest of the clk side's configuration. Software that sees
+  FRAME_COUNT restart or the stream resume after ``rst_n`` should commit
+  again.
 - The reset sets no IRQ_STATUS bit. An event whose handshake is open when
   ``rst_n`` is asserted may be delivered or lost.
 
