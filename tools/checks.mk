@@ -5,6 +5,13 @@ CHECK_THREADS ?= 4
 CHECK_DIR := build/checks
 PDK_ROOT ?= /opt/pdk
 
+# Sources of the benches and cases: the project's, or a patched copy of them
+# (an ECO). The benches take the case folder as a plusarg.
+CHECK_SRC ?= .
+CHECK_CASES = $(CHECK_SRC)/tests/cases
+CHECK_FILES ?= $(CHECK_SRC)/rtl/files_sky130.f
+CHECK_LANES1_FILES ?= $(BENCH_DIR)/lanes1/files.f
+
 # Netlists under check. The names of the logs follow the file names, so a
 # faulty copy logs beside the real one.
 SKY130_NETLIST ?= build/manakin_rsp/layout/2_place.v
@@ -36,15 +43,15 @@ CHECK_SIM_IHP = $(CHECK_SIM) --threads $(CHECK_THREADS) -nospecify $(CHECK_IHP_M
 CHECK_QUIET := grep -v -e ' Reading ' -e ' Writing '
 
 .PHONY: check-reset check-scan check-ihp-timing check-streams check-ihp-bench
-check-reset: $(SKY130_NETLIST) tests/reset_tb.sv
+check-reset: $(SKY130_NETLIST) $(CHECK_SRC)/tests/reset_tb.sv
 	@mkdir -p $(SKY130_LOGS)
-	$(CHECK_SIM_SKY130) tests/reset_tb.sv --top reset_tb 2>&1 | $(CHECK_QUIET) > $(SKY130_LOGS)/reset.log
+	$(CHECK_SIM_SKY130) $(CHECK_SRC)/tests/reset_tb.sv --top reset_tb 2>&1 | $(CHECK_QUIET) > $(SKY130_LOGS)/reset.log
 	@python3 scripts/check_reset.py $(SKY130_LOGS)/reset.log
 
 SCAN_CYCLES ?= 2400
-check-scan: $(SKY130_NETLIST) $(SCAN_CHAINS) tests/scan_shift_tb.sv
+check-scan: $(SKY130_NETLIST) $(SCAN_CHAINS) $(CHECK_SRC)/tests/scan_shift_tb.sv
 	@mkdir -p $(SKY130_LOGS)
-	$(CHECK_SIM_SKY130) tests/scan_shift_tb.sv --top scan_shift_tb +cycles=$(SCAN_CYCLES) 2>&1 \
+	$(CHECK_SIM_SKY130) $(CHECK_SRC)/tests/scan_shift_tb.sv --top scan_shift_tb +cycles=$(SCAN_CYCLES) 2>&1 \
 	  | $(CHECK_QUIET) > $(SKY130_LOGS)/scan_shift.log
 	@python3 scripts/check_scan_shift.py $(SCAN_CHAINS) $(SKY130_LOGS)/scan_shift.log
 
@@ -62,7 +69,7 @@ check-ihp-timing: $(IHP_NETLIST) $(IHP_SDC) $(IHP_PRELAYOUT_SDC) scripts/ihp_tim
 # reference and on the sky130 netlist, under three seeds of output
 # back-pressure and once with the output always ready. The simulations run
 # STREAM_JOBS at a time on one thread each.
-STREAM_CASES ?= $(patsubst tests/cases/%.out.hex,%,$(wildcard tests/cases/*.out.hex))
+STREAM_CASES ?= $(patsubst $(CHECK_CASES)/%.out.hex,%,$(wildcard $(CHECK_CASES)/*.out.hex))
 STREAM_SEEDS ?= 7 8 9
 # The dense pairing frame's 903 records cannot leave within the truncation
 # deadline at 5% ready (seed 9), so that frame is truncated there, as the
@@ -77,20 +84,20 @@ SKY130_STREAMS = $(SKY130_LOGS)/streams
 
 # A run name is the case, then seedN or ready
 stream_kind = $(lastword $(subst _, ,$*))
-stream_args = +case=$(patsubst %_$(stream_kind),%,$*) \
+stream_args = +cases=$(CHECK_CASES) +case=$(patsubst %_$(stream_kind),%,$*) \
   $(if $(filter ready,$(stream_kind)),+ready_percent=100,+seed=$(patsubst seed%,%,$(stream_kind)))
 
 $(IHP_STREAMS)/%.log:
 	@start=$$(date +%s); \
-	$(CHECK_SIM_IHP) $(CHECK_START) tests/trace_tb.sv --top trace_tb $(stream_args) > $@ 2>&1; \
+	$(CHECK_SIM_IHP) $(CHECK_START) $(CHECK_SRC)/tests/trace_tb.sv --top trace_tb $(stream_args) > $@ 2>&1; \
 	echo "RUN SECONDS $$(( $$(date +%s) - start ))" >> $@
 
 $(SKY130_STREAMS)/%.log:
 	@start=$$(date +%s); \
-	$(CHECK_SIM_SKY130) $(CHECK_START) tests/trace_tb.sv --top trace_tb $(stream_args) 2>&1 | $(CHECK_QUIET) > $@; \
+	$(CHECK_SIM_SKY130) $(CHECK_START) $(CHECK_SRC)/tests/trace_tb.sv --top trace_tb $(stream_args) 2>&1 | $(CHECK_QUIET) > $@; \
 	echo "RUN SECONDS $$(( $$(date +%s) - start ))" >> $@
 
-check-streams: $(SKY130_NETLIST) $(IHP_NETLIST) tests/trace_tb.sv
+check-streams: $(SKY130_NETLIST) $(IHP_NETLIST) $(CHECK_SRC)/tests/trace_tb.sv
 	@rm -rf $(IHP_STREAMS) $(SKY130_STREAMS)
 	@mkdir -p $(IHP_STREAMS) $(SKY130_STREAMS)
 	@date +%s > $(SKY130_STREAMS)/start
@@ -101,13 +108,13 @@ check-streams: $(SKY130_NETLIST) $(IHP_NETLIST) tests/trace_tb.sv
 
 # The top-level testbench on the IHP netlist, every run of design.json, each
 # with the first clock's period last as sign-off adds it
-CHECK_BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('design.json'))['bench']['plusargs']))")
-check-ihp-bench: $(IHP_NETLIST) tb/manakin_rsp_tb.sv
+CHECK_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('$(CHECK_SRC)/design.json'))['bench']['plusargs']))")
+check-ihp-bench: $(IHP_NETLIST) $(CHECK_SRC)/tb/manakin_rsp_tb.sv
 	@mkdir -p $(IHP_LOGS)/bench
 	@rm -f $(IHP_LOGS)/bench/*.log
 	@for run in $(CHECK_BENCH_RUNS); do \
 	  name=$$(echo $$run | tr -d '+'); start=$$(date +%s); \
-	  $(CHECK_SIM_IHP) $(CHECK_START) tb/manakin_rsp_tb.sv --top manakin_rsp_tb \
+	  $(CHECK_SIM_IHP) $(CHECK_START) $(CHECK_SRC)/tb/manakin_rsp_tb.sv --top manakin_rsp_tb \
 	    $$(echo $$run | tr ',' ' ') +period_ns=12.5 > $(IHP_LOGS)/bench/$$name.log 2>&1; \
 	  echo "RUN SECONDS $$(( $$(date +%s) - start ))" >> $(IHP_LOGS)/bench/$$name.log; \
 	done
@@ -118,20 +125,20 @@ check-ihp-bench: $(IHP_NETLIST) tb/manakin_rsp_tb.sv
 check-report-merge:
 	$(MAKE) bench BENCH_RUNS=+test=truncation
 
-check-drained-perf: tb/manakin_rsp_tb.sv rtl/files_sky130.f
+check-drained-perf: $(CHECK_SRC)/tb/manakin_rsp_tb.sv $(CHECK_FILES)
 	@mkdir -p $(CHECK_DIR)/rtl
-	$(SIM) sim --threads $(CHECK_THREADS) $(SIM_CELLS) -f rtl/files_sky130.f tb/manakin_rsp_tb.sv --top manakin_rsp_tb \
-	  +test=truncation +period_ns=12.5 2>&1 | $(CHECK_QUIET) > $(CHECK_DIR)/rtl/drained_perf.log
+	$(SIM) sim --threads $(CHECK_THREADS) $(SIM_CELLS) -f $(CHECK_FILES) $(CHECK_SRC)/tb/manakin_rsp_tb.sv --top manakin_rsp_tb \
+	  +test=truncation +cases=$(CHECK_CASES) +period_ns=12.5 2>&1 | $(CHECK_QUIET) > $(CHECK_DIR)/rtl/drained_perf.log
 	@grep -E 'BENCH (PASS|FAIL)' $(CHECK_DIR)/rtl/drained_perf.log | tail -1 | sed 's/^/drained perf: /'
 	@grep -q 'BENCH PASS' $(CHECK_DIR)/rtl/drained_perf.log
 
 # The dense pairing frame at both lane counts, outside the bench's runs
-check-dense-pairing: tb/manakin_rsp_tb.sv rtl/files_sky130.f $(BENCH_DIR)/lanes1/files.f
+check-dense-pairing: $(CHECK_SRC)/tb/manakin_rsp_tb.sv $(CHECK_FILES) $(CHECK_LANES1_FILES)
 	@mkdir -p $(CHECK_DIR)/rtl
 	@for lanes in 2 1; do \
-	  files=$$([ $$lanes = 2 ] && echo rtl/files_sky130.f || echo $(BENCH_DIR)/lanes1/files.f); \
-	  $(SIM) sim --threads $(CHECK_THREADS) $(SIM_CELLS) -f $$files tb/manakin_rsp_tb.sv --top manakin_rsp_tb \
-	    +test=overflow +dense_pairing +period_ns=12.5 2>&1 | $(CHECK_QUIET) > $(CHECK_DIR)/rtl/dense_pairing_lanes$$lanes.log; \
+	  files=$$([ $$lanes = 2 ] && echo $(CHECK_FILES) || echo $(CHECK_LANES1_FILES)); \
+	  $(SIM) sim --threads $(CHECK_THREADS) $(SIM_CELLS) -f $$files $(CHECK_SRC)/tb/manakin_rsp_tb.sv --top manakin_rsp_tb \
+	    +test=overflow +dense_pairing +cases=$(CHECK_CASES) +period_ns=12.5 2>&1 | $(CHECK_QUIET) > $(CHECK_DIR)/rtl/dense_pairing_lanes$$lanes.log; \
 	  grep -E 'BENCH (PASS|FAIL)' $(CHECK_DIR)/rtl/dense_pairing_lanes$$lanes.log | tail -1 | sed "s/^/dense pairing, LANES = $$lanes: /"; \
 	done
 	@grep -q 'BENCH PASS' $(CHECK_DIR)/rtl/dense_pairing_lanes2.log && grep -q 'BENCH PASS' $(CHECK_DIR)/rtl/dense_pairing_lanes1.log

@@ -3,29 +3,30 @@
 EQUIV := eqcheck
 EQUIV_WALL_S := 3600
 
-# Checks: name, netlist, scan (1 if the netlist holds stitched scan chains)
-EQUIV_CHECKS := synth place final
-synth_EQUIV := build/manakin_rsp/synth/manakin_rsp.v 0
-place_EQUIV := build/manakin_rsp/layout/2_place.v 1
-final_EQUIV := build/manakin_rsp/layout/final.v 1
+# Checks: name, netlist, scan (1 if the netlist holds stitched scan chains),
+# synthesis folder of the RTL (its file list, hints and source hashes)
+EQUIV_CHECKS := synth place final eco1_synth
+synth_EQUIV := build/manakin_rsp/synth/manakin_rsp.v 0 manakin_rsp rtl/files_sky130.f
+place_EQUIV := build/manakin_rsp/layout/2_place.v 1 manakin_rsp rtl/files_sky130.f
+final_EQUIV := build/manakin_rsp/layout/final.v 1 manakin_rsp rtl/files_sky130.f
+eco1_synth_EQUIV := build/eco1/synth/manakin_rsp.v 0 eco1 $(ECO1_SRC)/rtl/files_sky130.f
 
 EQUIV_LIBS := $(filter %.lib,$(SKY130_LIBS))
 equiv_comma := ,
 equiv_space := $(subst ,, )
 EQUIV_LIB_LIST := $(subst $(equiv_space),$(equiv_comma) ,$(strip $(patsubst %,'%',$(EQUIV_LIBS))))
-EQUIV_HINTS := build/manakin_rsp/synth/stages
 
-# One check: $(1) name, $(2) netlist, $(3) scan.
+# One check: $(1) name, $(2) netlist, $(3) scan, $(4) synthesis folder, $(5) file list.
 # eqcheck refuses paths through a link and inputs in its own folder, so it
 # runs in the real folder behind build/ with its inputs copied one level down.
 define equiv_check
-$(1)_EQUIV_REF_WORDS := --top manakin_rsp -G LANES=2 -f rtl/files_sky130.f \
+$(1)_EQUIV_REF_WORDS := --top manakin_rsp -G LANES=2 -f $(5) \
   $$(foreach file,$(EQUIV_LIBS),--lib $$(file)) $(if $(filter 1,$(3)),--remove-port scan_out)
 
-build/manakin_rsp/equiv/$(1)/inputs.sha256: synth-inputs $(2) build/manakin_rsp/synth/manakin_rsp.v
+build/manakin_rsp/equiv/$(1)/inputs.sha256: synth-inputs $(2) build/$(4)/synth/manakin_rsp.v
 	@mkdir -p $$(@D)
 	@{ echo '$(SYNTH) $$($(1)_EQUIV_REF_WORDS) $(EQUIV) $(EQUIV_WALL_S)'; $(EQUIV) --version; \
-	   sha256sum tools/eqcheck.mk tools/strip_outputs.py $(2) rtl/files_sky130.f $$(call synth_sources,rtl/files_sky130.f); } \
+	   sha256sum tools/eqcheck.mk tools/strip_outputs.py $(2) $(5) $$(call synth_sources,$(5)); } \
 	  | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -34,11 +35,11 @@ build/manakin_rsp/equiv/$(1)/pass: build/manakin_rsp/equiv/$(1)/inputs.sha256
 	mkdir -p $$(@D)/in
 	$(SYNTH) ref $$($(1)_EQUIV_REF_WORDS) -o $$(@D)/in/ref.v --findings $$(@D)/in/ref.findings > $$(@D)/ref.log 2>&1 \
 	  || { tail -20 $$(@D)/ref.log; exit 1; }
-	@sha256sum --check --quiet build/manakin_rsp/synth/sources.sha256 \
+	@sha256sum --check --quiet build/$(4)/synth/sources.sha256 \
 	  || { echo "equivalence: the RTL differs from the synthesized one; make again"; exit 1; }
 	@grep -v -E '^(wire|module|box|file|memory) ' $$(@D)/in/ref.findings || true
 	$(if $(filter 1,$(3)),python3 tools/strip_outputs.py --top manakin_rsp --port scan_out $(2) $$(@D)/in/net.v,cp $(2) $$(@D)/in/net.v)
-	cp -r $(EQUIV_HINTS) $$(@D)/in/stages
+	cp -r build/$(4)/synth/stages $$(@D)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -61,9 +62,10 @@ build/manakin_rsp/equiv/$(1)/pass: build/manakin_rsp/equiv/$(1)/inputs.sha256
 	  if [ $$$$status -ne 0 ]; then tail -20 verdict.txt; echo "equivalence: exit $$$$status"; exit 1; fi
 	touch $$@
 endef
-$(foreach check,$(EQUIV_CHECKS),$(eval $(call equiv_check,$(check),$(word 1,$($(check)_EQUIV)),$(word 2,$($(check)_EQUIV)))))
+$(foreach check,$(EQUIV_CHECKS),$(eval $(call equiv_check,$(check),$(word 1,$($(check)_EQUIV)),$(word 2,$($(check)_EQUIV)),$(word 3,$($(check)_EQUIV)),$(word 4,$($(check)_EQUIV)))))
 
-.PHONY: equiv equiv-place equiv-final
+.PHONY: equiv equiv-place equiv-final equiv-eco1
 equiv: build/manakin_rsp/equiv/synth/pass
 equiv-place: build/manakin_rsp/equiv/place/pass
 equiv-final: build/manakin_rsp/equiv/final/pass
+equiv-eco1: build/manakin_rsp/equiv/eco1_synth/pass

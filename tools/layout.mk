@@ -50,6 +50,30 @@ $(eval $(call layout_stage,5_eco,flow/eco.tcl,$(LAYOUT_DIR)/4_route.odb $(LAYOUT
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/5_eco.odb
 	@test -f $@
 
+# ECO 1: a stage of its own on the final release 1.0 database, with the
+# netlist patch
+ECO1_LAYOUT_DIR := build/eco1/layout
+ECO1_LAYOUT_ENV := LAYOUT_DIR=$(ECO1_LAYOUT_DIR) START_DB=$(LAYOUT_DIR)/final.odb ECO_PATCH=$(ECO1_PATCH) \
+  SDC_FILE=$(LAYOUT_SDC) FREE_TEST_CONTROLS=1 PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
+$(ECO1_LAYOUT_DIR)/views/stamp: scripts/macro_views.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_views.py --pdk-root $(PDK_ROOT) --out $(@D)
+	@touch $@
+
+$(ECO1_LAYOUT_DIR)/stamps/final.sha256: layout-inputs $(ECO1_PATCH) $(LAYOUT_DIR)/final.odb $(LAYOUT_SDC) $(ECO1_LAYOUT_DIR)/views/stamp
+	@mkdir -p $(@D)
+	@{ echo '$(ECO1_LAYOUT_ENV)'; $(LAYOUT) -version; \
+	   sha256sum flow/eco1.tcl $(LAYOUT_COMMON) $(ECO1_PATCH) $(LAYOUT_DIR)/final.odb $(LAYOUT_SDC) \
+	     $(ECO1_LAYOUT_DIR)/views/*.l*; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_LAYOUT_DIR)/final.odb: $(ECO1_LAYOUT_DIR)/stamps/final.sha256
+	@mkdir -p $(ECO1_LAYOUT_DIR)/logs $(ECO1_LAYOUT_DIR)/reports
+	$(ECO1_LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS) $(LAYOUT) -exit flow/eco1.tcl > $(ECO1_LAYOUT_DIR)/logs/eco1.log 2>&1 \
+	  || { tail -20 $(ECO1_LAYOUT_DIR)/logs/eco1.log; exit 1; }
+$(ECO1_LAYOUT_DIR)/final.def $(ECO1_LAYOUT_DIR)/final.v: $(ECO1_LAYOUT_DIR)/final.odb
+	@test -f $@
+
 # GDS: the routed DEF with the cells' and SRAMs' own layouts
 LAYOUT_GDS_INPUTS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
@@ -65,16 +89,20 @@ $(LAYOUT_DIR)/final.gds: flow/gds.py $(LAYOUT_DIR)/final.def
 	  --out $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
 
 # Hand-off views: netlists and abstract in one session, SPEF and Liberty in
-# one a corner, then each mode's SDC from the three SPEFs
-HANDOFF_DIR := build/manakin_rsp/handoff
+# one a corner, then each mode's SDC from the three SPEFs. They are made
+# from the layout of the current release (1.1, the ECO layout), or of
+# another one given by HANDOFF_LAYOUT_DIR.
+HANDOFF_LAYOUT_DIR ?= $(ECO1_LAYOUT_DIR)
+HANDOFF_DIR ?= build/handoff
 HANDOFF_VIEWS := netlist slow typical fast func shift
-HANDOFF_RUN := $(LAYOUT_RUN) FREE_TEST_CONTROLS=0 HANDOFF_DIR=$(HANDOFF_DIR) MODEL_SDC=$(HANDOFF_DIR)/model.sdc
+HANDOFF_RUN := $(LAYOUT_RUN) LAYOUT_DIR=$(HANDOFF_LAYOUT_DIR) FREE_TEST_CONTROLS=0 HANDOFF_DIR=$(HANDOFF_DIR) \
+  MODEL_SDC=$(HANDOFF_DIR)/model.sdc
 
 $(HANDOFF_DIR)/model.sdc: $(LAYOUT_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(HANDOFF_DIR)/stamp: flow/handoff.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds \
+$(HANDOFF_DIR)/stamp: flow/handoff.tcl $(LAYOUT_COMMON) $(HANDOFF_LAYOUT_DIR)/final.odb $(HANDOFF_LAYOUT_DIR)/final.gds \
   $(HANDOFF_DIR)/model.sdc constraints/manakin_rsp_func.sdc constraints/manakin_rsp_shift.sdc /opt/signoff/sdc.tcl
 	@mkdir -p $(@D)
 	@for view in $(HANDOFF_VIEWS); do \
@@ -82,7 +110,7 @@ $(HANDOFF_DIR)/stamp: flow/handoff.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.odb 
 	  $(HANDOFF_RUN) HANDOFF_VIEW=$$view MODE_SDC=constraints/manakin_rsp_$$view.sdc $(LAYOUT) -exit flow/handoff.tcl \
 	    > $(HANDOFF_DIR)/$$view.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$view.log; exit 1; }; \
 	done
-	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/manakin_rsp.gds
+	cp $(HANDOFF_LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/manakin_rsp.gds
 	@touch $@
 
 # Clock and utilization reports
@@ -129,7 +157,37 @@ $(LAYOUT_DIR)/%.png: scripts/layout_image.tcl $(LAYOUT_DIR)/%.odb
 	$(LAYOUT_RUN) IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit scripts/layout_image.tcl \
 	  > $(LAYOUT_DIR)/logs/image_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/image_$*.log; exit 1; }
 
-.PHONY: layout-floorplan layout-scan layout-trunk layout-place layout-cts layout-route layout-eco layout-gds handoff \
+$(ECO1_LAYOUT_DIR)/final.gds: flow/gds.py $(ECO1_LAYOUT_DIR)/final.def
+	python3 flow/gds.py --def $(ECO1_LAYOUT_DIR)/final.def --top manakin_rsp \
+	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  $(foreach lef,$(wildcard $(ECO1_LAYOUT_DIR)/views/*.lef),--lef $(lef)) \
+	  $(foreach gds,$(LAYOUT_GDS_INPUTS),--gds $(gds)) \
+	  --out $@ > $(ECO1_LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO1_LAYOUT_DIR)/logs/gds.log; exit 1; }
+
+# Clock and utilization reports of the ECO layout
+ECO1_LAYOUT_RUN = $(ECO1_LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS)
+$(ECO1_LAYOUT_DIR)/reports/clocks_final.txt: scripts/clock_report.tcl $(ECO1_LAYOUT_DIR)/final.odb
+	$(ECO1_LAYOUT_RUN) CLOCK_DB=$(ECO1_LAYOUT_DIR)/final.odb $(LAYOUT) -exit scripts/clock_report.tcl > $@.log 2>&1; \
+	  status=$$?; grep -E '^(parasitics|Found|clock|clk|pclk| |PASS|FAIL)' $@.log > $@.new; cat $@.new; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
+$(ECO1_LAYOUT_DIR)/reports/utilization.txt: scripts/utilization.tcl $(ECO1_LAYOUT_DIR)/final.def
+	$(ECO1_LAYOUT_RUN) $(LAYOUT_VIEWER) -exit scripts/utilization.tcl > $@.log 2>&1; \
+	  status=$$?; grep -E '^(kind|cells|taps|macros|fill|core|PASS|FAIL)' $@.log > $@.new; cat $@.new; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
+$(ECO1_LAYOUT_DIR)/final.png: scripts/layout_image.tcl $(ECO1_LAYOUT_DIR)/final.odb
+	$(ECO1_LAYOUT_RUN) IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit scripts/layout_image.tcl \
+	  > $(ECO1_LAYOUT_DIR)/logs/image_final.log 2>&1 || { tail -20 $(ECO1_LAYOUT_DIR)/logs/image_final.log; exit 1; }
+
+.PHONY: layout-eco1 layout-eco1-gds layout-eco1-clocks layout-eco1-utilization layout-eco1-image
+layout-eco1: $(ECO1_LAYOUT_DIR)/final.odb
+layout-eco1-gds: $(ECO1_LAYOUT_DIR)/final.gds
+layout-eco1-clocks: $(ECO1_LAYOUT_DIR)/reports/clocks_final.txt
+layout-eco1-utilization: $(ECO1_LAYOUT_DIR)/reports/utilization.txt
+layout-eco1-image: $(ECO1_LAYOUT_DIR)/final.png
+
+.PHONY: layout-floorplan layout-scan layout-trunk layout-place layout-cts layout-route layout-eco layout-gds handoff handoff-1.0 \
   layout-clocks layout-clocks-cts layout-utilization layout-check layout-image layout-inputs
 layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 layout-scan: $(LAYOUT_DIR)/1_scan.odb
@@ -140,6 +198,9 @@ layout-route: $(LAYOUT_DIR)/4_route.odb
 layout-eco: $(LAYOUT_DIR)/final.odb
 layout-gds: $(LAYOUT_DIR)/final.gds
 handoff: $(HANDOFF_DIR)/stamp $(HANDOFF_DIR)/ihp/stamp check-handoff
+handoff-1.0:
+	$(MAKE) handoff HANDOFF_LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=build/manakin_rsp/handoff \
+	  HANDOFF_IHP_NETLIST=build/manakin_rsp_ihp/synth/manakin_rsp.v
 # The final layout is held to the limits. The tree stage's report serves to
 # compare trees and usually fails the skew limit, because that stage's pads
 # stop 0.5 ns short of the latest leaf and the post-route round pads the rest.
