@@ -2,6 +2,11 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# ECO 1 works on a patched copy of the sources (below)
+ECO1_DIR := build/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCH := $(ECO1_DIR)/patch/patch.tcl
+
 include tools/synth.mk
 include tools/eqcheck.mk
 include tools/layout.mk
@@ -16,7 +21,7 @@ SIGNOFF_OUT := build/signoff-runs
 # or the next make takes it as built.
 .DELETE_ON_ERROR:
 
-.PHONY: help ci model cases roms early function
+.PHONY: help ci model cases roms early function function-eco1
 help:
 	@echo "make ci            the continuous-integration checks (README)"
 	@echo "make bench         every testbench run on the RTL"
@@ -27,7 +32,42 @@ help:
 	@echo "make layout-place  floorplan, scan, clock trunk and placement"
 	@echo "make equiv-place   the placed netlist against the RTL"
 	@echo "make early         early sign-off of both levels"
-	@echo "make handoff       hand-off views and their check"
+	@echo "make handoff       hand-off views of release 1.1 and their check"
+	@echo "make layout-eco1   ECO 1 on the release 1.0 database"
+	@echo "make signoff       whole sign-off of release 1.0 and of ECO 1"
+
+# ECO 1 sources: the release 1.0 sources with the patches of eco/eco1 applied
+# to a copy. The file lists and the design description of the copy name its
+# own files, so nothing built from it reads the 1.0 RTL.
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_COPIED := rtl tb tests model design.json designs
+$(ECO1_SRC)/stamp: $(ECO1_PATCHES) scripts/eco_sources.py $(shell find $(ECO1_COPIED) -type f 2>/dev/null)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
+	python3 $(ECO1_SRC)/model/make_cases.py > $(ECO1_DIR)/cases.log
+	python3 scripts/eco_sources.py $(ECO1_SRC)
+	@touch $@
+
+.PHONY: eco1-sources
+eco1-sources: $(ECO1_SRC)/stamp
+
+# ECO 1 netlist patch: the release 1.0 netlist against the resynthesized one.
+# The registers whose function the change touches get the new cones; every
+# other register must keep its function (the script fails otherwise).
+ECO1_CHANGED := u_regs.apb_prdata* u_regs.apb_pslverr* u_cfar.det_*
+# The old netlist is the layout's own, so the patch names its cells and nets.
+# Clock pins and the scan outputs are the layout's and are left out, and the
+# resets keep their trees where their values agree.
+$(ECO1_PATCH): scripts/eco_patch.py $(LAYOUT_DIR)/final.v build/eco1/synth/manakin_rsp.v
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --old $(LAYOUT_DIR)/final.v --new build/eco1/synth/manakin_rsp.v \
+	  --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  $(foreach pattern,$(ECO1_CHANGED),--changed '$(pattern)') --simulated-match \
+	  --ignore-pin CLK --ignore-port 'scan_out*' --by-value RESET_B --by-value SET_B \
+	  --tcl $@ --report $(@D)/report.txt --verilog $(@D)/patched.v
+build/eco1/patch/patched.v: $(ECO1_PATCH)
 
 # Reference model
 model:
@@ -44,12 +84,16 @@ function:
 	$(SIGNOFF) run signoff/manakin_rsp.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 	$(SIGNOFF) run signoff/manakin_rsp_ihp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_ihp
 
+# The ECO's bench on the patched copy of the sources
+function-eco1: $(ECO1_SRC)/stamp
+	$(SIGNOFF) run signoff/manakin_rsp_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_eco1
+
 early: layout-place synth-ihp
 	$(SIGNOFF) run signoff/manakin_rsp.toml --early $(LAYOUT_DIR)/2_place.def
 	$(SIGNOFF) run signoff/manakin_rsp_ihp.toml --early build/manakin_rsp_ihp/synth/manakin_rsp.v
 
 # Every step stops make on a failure, so reaching the end means all passed
-CI_STEPS := model function layout-place equiv-place early layout-check
+CI_STEPS := model function function-eco1 layout-place equiv-place early layout-check
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
@@ -57,8 +101,14 @@ ci: $(CI_STEPS)
 # checks. Every step runs, and the target fails if any of them failed.
 # RECORD=1 writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := checks layout-clocks layout-utilization layout-check
-.PHONY: signoff
-signoff: layout-gds synth-ihp
+.PHONY: signoff signoff-1.0 signoff-eco1
+signoff:
+	@status=0; \
+	$(MAKE) signoff-1.0 || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-1.0: layout-gds synth-ihp
 	@status=0; \
 	$(SIGNOFF) run signoff/manakin_rsp.toml $(if $(RECORD),--record) || status=1; \
 	$(SIGNOFF) run signoff/manakin_rsp_ihp.toml --only design,bench,size --out $(SIGNOFF_OUT)/ihp || status=1; \
@@ -66,14 +116,39 @@ signoff: layout-gds synth-ihp
 	$(MAKE) -k $(OWN_CHECKS) SKY130_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
 	exit $$status
 
+# ECO 1: its sign-off level, the IHP reference from the changed RTL, and the
+# project's checks on the ECO layout and the changed sources. The placed
+# floorplan and scan check belongs to the release 1.0 database, which the ECO
+# leaves in place ([frozen] placement).
+ECO1_CHECK_VARS := SKY130_NETLIST=build/eco1/layout/final.v SCAN_CHAINS=build/eco1/layout/reports/chains.rpt \
+  IHP_NETLIST=build/eco1_ihp/synth/manakin_rsp.v CHECK_SRC=$(ECO1_SRC) CHECK_DIR=build/checks_eco1 \
+  CHECK_LANES1_FILES=$(ECO1_DIR)/lanes1/files.f
+ECO1_OWN_CHECKS := checks layout-eco1-clocks layout-eco1-utilization
+signoff-eco1: layout-eco1-gds synth-eco1-ihp $(ECO1_DIR)/lanes1/files.f
+	@status=0; \
+	$(SIGNOFF) run signoff/manakin_rsp_eco1.toml $(if $(RECORD),--record) || status=1; \
+	$(SIGNOFF) run signoff/manakin_rsp_ihp_eco1.toml --only design,bench,size --out $(SIGNOFF_OUT)/ihp_eco1 || status=1; \
+	$(SIGNOFF) run signoff/manakin_rsp_ihp_eco1.toml --early build/eco1_ihp/synth/manakin_rsp.v || status=1; \
+	$(MAKE) -k $(ECO1_OWN_CHECKS) $(ECO1_CHECK_VARS) || status=1; \
+	exit $$status
+
+# LANES = 1 copy of the ECO's top
+$(ECO1_DIR)/lanes1/rtl/manakin_rsp.sv: $(ECO1_SRC)/stamp
+	@mkdir -p $(@D)
+	sed -E 's/(parameter +int +LANES *= *)2/\11/' $(ECO1_SRC)/rtl/manakin_rsp.sv > $@
+	grep -q 'LANES *= *1' $@
+$(ECO1_DIR)/lanes1/files.f: $(ECO1_DIR)/lanes1/rtl/manakin_rsp.sv
+	sed 's#^$(ECO1_SRC)/rtl/manakin_rsp.sv#$(ECO1_DIR)/lanes1/rtl/manakin_rsp.sv#' $(ECO1_SRC)/rtl/files_sky130.f > $@
+
 # Hand-off of the IHP reference: netlist, constraints as read, and its timing
 # after synthesis
 HANDOFF_IHP_DIR := $(HANDOFF_DIR)/ihp
-$(HANDOFF_IHP_DIR)/stamp: $(IHP_NETLIST) $(IHP_SDC) $(IHP_PRELAYOUT_SDC) scripts/ihp_timing.tcl
+HANDOFF_IHP_NETLIST ?= build/eco1_ihp/synth/manakin_rsp.v
+$(HANDOFF_IHP_DIR)/stamp: $(HANDOFF_IHP_NETLIST) $(IHP_SDC) $(IHP_PRELAYOUT_SDC) scripts/ihp_timing.tcl
 	@mkdir -p $(@D)
-	cp $(IHP_NETLIST) $(@D)/manakin_rsp.v
+	cp $(HANDOFF_IHP_NETLIST) $(@D)/manakin_rsp.v
 	cp $(IHP_PRELAYOUT_SDC) $(@D)/manakin_rsp_prelayout.sdc
-	@set -o pipefail; PDK_ROOT=$(PDK_ROOT) IHP_NETLIST=$(IHP_NETLIST) IHP_SDC=$(IHP_SDC) \
+	@set -o pipefail; PDK_ROOT=$(PDK_ROOT) IHP_NETLIST=$(HANDOFF_IHP_NETLIST) IHP_SDC=$(IHP_SDC) \
 	  IHP_PRELAYOUT_SDC=$(IHP_PRELAYOUT_SDC) IHP_TIMING_REPORT=$(@D)/timing.rpt IHP_WRITTEN_SDC=$(@D)/manakin_rsp_func.sdc \
 	  $(STA) scripts/ihp_timing.tcl 2>&1 | tee $(@D)/timing.log | grep '^ihp timing:'
 	@touch $@
@@ -87,7 +162,7 @@ HANDOFF_CHECK_MODES ?= func shift
 HANDOFF_MODEL_DIR ?= $(HANDOFF_DIR)
 HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
 HANDOFF_LEF ?= $(HANDOFF_DIR)/manakin_rsp.lef
-HANDOFF_TIMING = PDK_ROOT=$(PDK_ROOT) HANDOFF_DIR=$(HANDOFF_DIR) SRAM_VIEWS=$(LAYOUT_DIR)/views \
+HANDOFF_TIMING = PDK_ROOT=$(PDK_ROOT) HANDOFF_DIR=$(HANDOFF_DIR) SRAM_VIEWS=$(HANDOFF_LAYOUT_DIR)/views \
   $(STA) scripts/handoff_timing.tcl
 
 .PHONY: check-handoff check-handoff-timing check-handoff-sdc check-handoff-abstract checks-handoff-faults
@@ -107,13 +182,13 @@ check-handoff-timing: $(HANDOFF_DIR)/stamp scripts/handoff_timing.tcl scripts/ch
 
 check-handoff-sdc: $(HANDOFF_DIR)/stamp scripts/handoff_timing.tcl scripts/check_handoff.py
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	@status=0; for mode in $(HANDOFF_CHECK_MODES); do \
-	  HANDOFF_CORNER=ss_100C_1v60 HANDOFF_SIDE=sdc HANDOFF_SDC=$(HANDOFF_SDC_DIR)/manakin_rsp_$$mode.sdc \
-	    HANDOFF_FIGURES=$(HANDOFF_CHECK_DIR)/sdc_$$mode.tsv $(HANDOFF_TIMING) \
-	    > $(HANDOFF_CHECK_DIR)/sdc_$$mode.log 2>&1 || { tail -5 $(HANDOFF_CHECK_DIR)/sdc_$$mode.log; exit 1; }; \
-	  python3 scripts/check_handoff.py sdc $(HANDOFF_SDC_DIR)/manakin_rsp_$$mode.sdc $(HANDOFF_CHECK_DIR)/sdc_$$mode.log \
-	    $(HANDOFF_CHECK_DIR)/sdc_$$mode.tsv --corner ss_100C_1v60 || status=1; \
-	done; exit $$status
+	@status=0; for corner in $(HANDOFF_CHECK_CORNERS); do for mode in $(HANDOFF_CHECK_MODES); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_SIDE=sdc HANDOFF_SDC=$(HANDOFF_SDC_DIR)/manakin_rsp_$$mode.sdc \
+	    HANDOFF_FIGURES=$(HANDOFF_CHECK_DIR)/sdc_$${mode}_$$corner.tsv $(HANDOFF_TIMING) \
+	    > $(HANDOFF_CHECK_DIR)/sdc_$${mode}_$$corner.log 2>&1 || { tail -5 $(HANDOFF_CHECK_DIR)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	  python3 scripts/check_handoff.py sdc $(HANDOFF_SDC_DIR)/manakin_rsp_$$mode.sdc $(HANDOFF_CHECK_DIR)/sdc_$${mode}_$$corner.log \
+	    $(HANDOFF_CHECK_DIR)/sdc_$${mode}_$$corner.tsv --corner $$corner || status=1; \
+	done; done; exit $$status
 
 check-handoff-abstract: $(HANDOFF_DIR)/stamp scripts/check_handoff.py
 	@python3 scripts/check_handoff.py abstract $(HANDOFF_LEF) $(HANDOFF_DIR)/manakin_rsp.gds
@@ -133,7 +208,7 @@ checks-handoff-faults: $(HANDOFF_DIR)/stamp
 	  > $(HANDOFF_FAULT_DIR)/manakin_rsp.lef
 	@$(HANDOFF_MAKE) check-handoff-timing HANDOFF_CHECK_CORNERS=ff_n40C_1v95 HANDOFF_MODEL_DIR=$(HANDOFF_FAULT_DIR) \
 	  HANDOFF_CHECK_DIR=$(HANDOFF_FAULT_DIR) 2>/dev/null | tee /dev/stderr | grep -q '^handoff timing: FAIL'
-	@$(HANDOFF_MAKE) check-handoff-sdc HANDOFF_CHECK_MODES=func HANDOFF_SDC_DIR=$(HANDOFF_FAULT_DIR) \
+	@$(HANDOFF_MAKE) check-handoff-sdc HANDOFF_CHECK_MODES=func HANDOFF_CHECK_CORNERS=ss_100C_1v60 HANDOFF_SDC_DIR=$(HANDOFF_FAULT_DIR) \
 	  HANDOFF_CHECK_DIR=$(HANDOFF_FAULT_DIR) 2>/dev/null | tee /dev/stderr | grep -q '^handoff sdc .*: FAIL'
 	@$(HANDOFF_MAKE) check-handoff-abstract HANDOFF_LEF=$(HANDOFF_FAULT_DIR)/manakin_rsp.lef 2>/dev/null \
 	  | tee /dev/stderr | grep -q '^handoff abstract: FAIL'
