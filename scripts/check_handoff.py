@@ -21,6 +21,15 @@ LABEL_DATATYPE = 5
 DBU_TOLERANCE = 1
 
 
+# Ports that have no timing arc in the functional views, and why
+NO_ARC = {
+    "clk": "a clock port",
+    "pclk": "a clock port",
+    "test_mode": "held at 0 in operation; the views are written with it at 0 by case analysis",
+    "scan_en": "held at 0 in operation; the views are written with it at 0 by case analysis",
+}
+
+
 def read_figures(path):
     figures = {}
     with open(path) as lines:
@@ -34,6 +43,24 @@ def check_timing(args):
     block = read_figures(args.block)
     model = read_figures(args.model)
     faults = []
+
+    # Every port is timed, or has a reason for having no arc
+    left_out = []
+    for port, direction, delay in sorted(set(block) | set(model)):
+        if direction != "none":
+            continue
+        del block[(port, direction, delay)]
+        model.pop((port, direction, delay), None)
+        if port in NO_ARC:
+            left_out.append(port)
+        else:
+            faults.append(f"{port} is in no port group and has no listed reason")
+    for port, reason in NO_ARC.items():
+        if port in left_out:
+            print(f"handoff timing: {port} left out, {reason}")
+    for (port, direction, delay), slack in block.items():
+        if slack is None and model.get((port, direction, delay)) is None:
+            faults.append(f"{port} {direction} {delay}: no path on either side")
     if not block:
         faults.append("no port timed in the block")
     if set(block) != set(model):

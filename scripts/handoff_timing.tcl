@@ -75,11 +75,17 @@ if {[llength $sram_cells]} {
   set_timing_derate -late -cell_delay 1.10 $sram_cells
 }
 
+# The resets have recovery and removal arcs to their clock, and the scan
+# ports arcs to the clock of their chain (chain 7 is on pclk)
 set port_groups {
   clk input {s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid s_axis_tlast m_axis_tready}
   clk output {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}
   pclk input {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}
   pclk output {apb_prdata[*] apb_pready apb_pslverr irq}
+  clk input {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
+  pclk input {presetn scan_in[7]}
+  clk output {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+  pclk output {scan_out[7]}
 }
 foreach {clock direction patterns} $port_groups {
   if {$direction eq "input"} {
@@ -91,6 +97,7 @@ foreach {clock direction patterns} $port_groups {
 
 # Setup and hold slack of every port, or none where no path is timed
 set channel [open $figures_file w]
+set grouped [dict create]
 foreach {clock direction patterns} $port_groups {
   foreach port [get_ports $patterns] {
     set name [get_name $port]
@@ -103,6 +110,15 @@ foreach {clock direction patterns} $port_groups {
       set slack [expr {$path eq "" ? "none" : [format %.4f [get_property $path slack]]}]
       puts $channel "$name\t$direction\t$delay\t$slack"
     }
+    dict set grouped $name 1
+  }
+}
+
+# Ports in no group, which the check must find a reason for
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_name $port]
+  if {![dict exists $grouped $name]} {
+    puts $channel "$name\tnone\tnone\tnone"
   }
 }
 close $channel
