@@ -153,14 +153,12 @@ proc nearest_net {nets x y} {
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
   set net [$bterm getNet]
-  set loads {}
   foreach iterm [$net getITerms] {
-    lappend loads [$iterm getInst]
+    if {[$iterm isInputSignal] && [plain_buffer [$iterm getInst]]} {
+      return [output_net [$iterm getInst]]
+    }
   }
-  if {[llength $loads] == 1 && [plain_buffer [lindex $loads 0]]} {
-    return [output_net [lindex $loads 0]]
-  }
-  return $net
+  error "eco: input port $name has no buffer to take a new load"
 }
 proc new_net {name} {
   set net [$::block findNet $name]
@@ -452,7 +450,12 @@ proc move_to_trees {} {
     if {$net eq "NULL"} {
       continue
     }
-    set nets [tree_nets [source_net $ref]]
+    set nets {}
+    foreach candidate [tree_nets [source_net $ref]] {
+      if {[llength [$candidate getBTerms]] == 0} {
+        lappend nets $candidate
+      }
+    }
     if {[llength $nets] < 2} {
       continue
     }

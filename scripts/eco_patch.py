@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
-"""Functional patch between two synthesized netlists of the same design.
+"""Functional patch from a routed layout's netlist to the synthesized netlist of the changed RTL.
 
 Both netlists are simulated with random values on every register output,
-macro output and input port, which are named alike in both. A net of the new
-netlist whose values equal those of a net of the old one is taken from the
-old netlist. The register, macro and output pins whose input values differ
-are the changed pins. Each gets the new netlist's cone down to the nets that
-the old netlist already has, and where every load of an old net changes to
-the same new function, that net is driven anew, so its buffer tree in the
-layout stays. The patch is written as Tcl data for the layout's ECO stage,
-and checked by applying it to the old netlist and simulating again.
+macro output and input port, which are named alike in both (a bus port takes
+random values of random bit length, so that register addresses occur often).
+The pins of the registers named as changed whose nets differ, by structure
+through buffers and inverter pairs, get the new netlist's cone down to the
+nets that the old netlist already has: the same by structure, or by equal
+random values where neither value is rare. Every other register must keep
+its function. Where every load of an old net takes the same new function,
+that net is driven anew, so its buffer tree in the layout stays. The patch is
+written as Tcl data for the layout's ECO stage and checked by applying it to
+the old netlist and simulating again; the ECO layout is then proved equal to
+the new netlist by sign-off's equivalence check.
 """
 import argparse
 import fnmatch
@@ -625,7 +628,6 @@ def main():
     with open(args.report, "w") as report:
         report.write(f"old netlist        {args.old}: {len(old_netlist.instances)} cells\n")
         report.write(f"new netlist        {args.new}: {len(new_netlist.instances)} cells\n")
-        report.write(f"difference         {len(new_netlist.instances) - len(old_netlist.instances):+d} cells\n")
         report.write(f"changed pins       {len(changed)}\n")
         report.write(f"new registers      {len(new_registers)}\n")
         report.write(f"copied gates       {len(added)}\n")
