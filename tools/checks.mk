@@ -179,3 +179,65 @@ checks-faults: $(SKY130_NETLIST) $(IHP_NETLIST) $(IHP_SDC)
 	  CHECK_INIT=random:1 2>/dev/null \
 	  | tee /dev/stderr | grep -q '^bench: FAIL'
 	@echo "faults: PASS, every check failed on its faulty input"
+
+# ECO 1 against release 1.0 on the RTL: the cases that both releases share
+# keep their expected output and reports when the changed model writes them
+# again, and the two RTLs give equal output streams on them, cycle for cycle.
+# Both run the new cases, which write both floors equal, so that the bus
+# traffic and its timing are the same; release 1.0 answers the write of 0x030
+# with pslverr and no effect. RELEASE_SRC is the release under comparison,
+# and a faulty copy can stand in for it.
+RELEASE_SRC ?= $(ECO1_SRC)
+RELEASE_DIR ?= $(CHECK_DIR)/release
+RELEASE_CASES := $(patsubst tests/cases/%.out.hex,%,$(wildcard tests/cases/*.out.hex))
+RELEASE_RUNS = $(foreach case,$(RELEASE_CASES),\
+  $(addprefix $(case)_seed,$(or $(STREAM_SEEDS_$(case)),$(STREAM_SEEDS))) $(case)_ready)
+release_kind = $(lastword $(subst _, ,$*))
+release_args = +case=$(patsubst %_$(release_kind),%,$*) \
+  $(if $(filter ready,$(release_kind)),+ready_percent=100,+seed=$(patsubst seed%,%,$(release_kind)))
+
+$(RELEASE_DIR)/rtl_1.0/%.log:
+	@start=$$(date +%s); \
+	$(SIM) sim --threads 1 $(SIM_CELLS) -f rtl/files_sky130.f $(RELEASE_SRC)/tests/trace_tb.sv --top trace_tb \
+	  +cases=$(RELEASE_SRC)/tests/cases $(release_args) 2>&1 | $(CHECK_QUIET) > $@; \
+	echo "RUN SECONDS $$(( $$(date +%s) - start ))" >> $@
+
+$(RELEASE_DIR)/rtl_new/%.log:
+	@start=$$(date +%s); \
+	$(SIM) sim --threads 1 $(SIM_CELLS) -f $(RELEASE_SRC)/rtl/files_sky130.f $(RELEASE_SRC)/tests/trace_tb.sv --top trace_tb \
+	  +cases=$(RELEASE_SRC)/tests/cases $(release_args) 2>&1 | $(CHECK_QUIET) > $@; \
+	echo "RUN SECONDS $$(( $$(date +%s) - start ))" >> $@
+
+.PHONY: check-release-rtl
+check-release-rtl: $(RELEASE_SRC)/rtl/files_sky130.f
+	@rm -rf $(RELEASE_DIR)
+	@mkdir -p $(RELEASE_DIR)/rtl_1.0 $(RELEASE_DIR)/rtl_new
+	@status=0; for case in $(RELEASE_CASES); do for kind in out regs; do \
+	  if [ -e tests/cases/$$case.$$kind.hex ] && ! cmp -s tests/cases/$$case.$$kind.hex $(RELEASE_SRC)/tests/cases/$$case.$$kind.hex; then \
+	    echo "  $$case.$$kind.hex differs from release 1.0's"; status=1; fi; done; done; \
+	if [ $$status -ne 0 ]; then echo "release: FAIL, expected outputs or reports of a shared case changed"; exit 1; fi
+	@date +%s > $(RELEASE_DIR)/start
+	@$(CHECK_MAKE) -j $(STREAM_JOBS) $(foreach run,$(RELEASE_RUNS),$(RELEASE_DIR)/rtl_1.0/$(run).log $(RELEASE_DIR)/rtl_new/$(run).log)
+	@set -o pipefail; python3 scripts/compare_streams.py $(RELEASE_DIR)/rtl_1.0 $(RELEASE_DIR)/rtl_new $(RELEASE_RUNS) \
+	  --cases tests/cases --summary $(RELEASE_DIR)/summary.txt \
+	  --seconds $$(( $$(date +%s) - $$(cat $(RELEASE_DIR)/start) )) | sed 's/^streams:/release:/'
+
+# The release comparison once on a copy whose coarse floor reads 0xFFFFF, and once
+# on a copy with one expected beat changed; both must fail.
+RELEASE_FAULT_DIR := $(CHECK_DIR)/release_faults
+.PHONY: check-release-rtl-faults
+check-release-rtl-faults: $(ECO1_SRC)/stamp
+	@rm -rf $(RELEASE_FAULT_DIR) && mkdir -p $(RELEASE_FAULT_DIR)
+	@for fault in floor expected; do \
+	  cp -r $(ECO1_SRC) $(RELEASE_FAULT_DIR)/$$fault; \
+	  sed -i 's#$(ECO1_SRC)/#$(RELEASE_FAULT_DIR)/'$$fault'/#' $(RELEASE_FAULT_DIR)/$$fault/rtl/files_sky130.f; \
+	done
+	@sed -i 's/floor_active <= fine ? floor_fine : floor;/floor_active <= fine ? floor_fine : 20'"'"'hfffff;/' \
+	  $(RELEASE_FAULT_DIR)/floor/rtl/rsp_cfar.sv
+	@grep -q "fine ? floor_fine : 20'hfffff" $(RELEASE_FAULT_DIR)/floor/rtl/rsp_cfar.sv
+	@sed -i '2s/^./f/' $(RELEASE_FAULT_DIR)/expected/tests/cases/frame_targets.out.hex
+	@$(CHECK_MAKE) check-release-rtl RELEASE_SRC=$(RELEASE_FAULT_DIR)/floor RELEASE_CASES=frame_targets STREAM_SEEDS=7 \
+	  RELEASE_DIR=$(RELEASE_FAULT_DIR)/floor_runs 2>/dev/null | tee /dev/stderr | grep -q '^release: FAIL'
+	@$(CHECK_MAKE) check-release-rtl RELEASE_SRC=$(RELEASE_FAULT_DIR)/expected RELEASE_CASES=frame_targets STREAM_SEEDS=7 \
+	  RELEASE_DIR=$(RELEASE_FAULT_DIR)/expected_runs 2>/dev/null | tee /dev/stderr | grep -q '^release: FAIL'
+	@echo "release faults: PASS, the comparison failed on both faulty copies"
