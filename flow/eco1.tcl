@@ -149,12 +149,14 @@ proc nearest_net {nets x y} {
 }
 
 # A net reference of the patch: {old INST PIN}, {port NAME}, {new NET},
-# {newreg INST PIN}. Ports are taken behind their input buffer.
+# {newreg INST PIN}. Ports are taken behind their input buffer, which
+# repair may have made a clkbuf.
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
   set net [$bterm getNet]
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [plain_buffer [$iterm getInst]]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [regexp {__(clk)?buf_[0-9]+$} [$master getName]]} {
       return [output_net [$iterm getInst]]
     }
   }
@@ -442,7 +444,7 @@ proc move_to_trees {} {
   set moved 0
   foreach item $::pin_refs {
     lassign $item inst pin ref
-    if {[lindex $ref 0] ni {old port}} {
+    if {[lindex $ref 0] ni {old port} || $pin eq "CLK"} {
       continue
     }
     set iterm [$inst findITerm $pin]
