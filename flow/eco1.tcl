@@ -610,9 +610,13 @@ foreach flop $new_registers {
 
 # Clock pins
 # A clock net's source is the clock gate or port behind its buffers and
-# inverters, with the number of inversions on the way. A new flop hangs on
-# the nearest net of its source, in phase, that drives flops and has load to
-# spare: leaves take 16 sinks, and gate copies, which have no tree, take 8.
+# inverters, with the number of inversions on the way. A new flop hangs on a
+# net of its source, in phase, whose driver lies within reach and which has
+# load to spare: no more sinks than the start layout's fullest net of the
+# same driver cell. Where none has, the flop gets a copy of a driver on the
+# same inputs, because the start cells around a full leaf are locked and a
+# flop legalized beyond them stretches the leaf's wire (gate copies went
+# from 120 to 186 ps of clock slew at tt).
 set clock_sources [dict create]
 proc clock_source {net} {
   if {[dict exists $::clock_sources $net]} {
@@ -677,9 +681,78 @@ foreach inst [$block getInsts] {
   }
   dict lappend clock_nets $net $inst
 }
+set sink_limit [dict create]
+dict for {net sinks} $clock_nets {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {![dict exists $sink_limit $master] || [llength $sinks] > [dict get $sink_limit $master]} {
+    dict set sink_limit $master [llength $sinks]
+  }
+}
+dict for {master limit} $sink_limit {
+  puts "eco: clock nets driven by $master carry at most $limit flops"
+}
+
+set clock_reach [expr {60 * $dbu}]
+set clock_cells {}
+proc clock_copy {net point} {
+  set driver [driver_of $net]
+  set name "eco1_clock_[llength $::clock_cells]"
+  set copy [odb::dbInst_create $::block [$driver getMaster] $name]
+  set output ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      set output $pin
+    } elseif {[$iterm getNet] ne "NULL"} {
+      [$copy findITerm $pin] connect [$iterm getNet]
+    }
+  }
+  set copy_net [odb::dbNet_create $::block "${name}_net"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm $output] connect $copy_net
+  set master [$driver getMaster]
+  $copy setLocation [expr {int([lindex $point 0] - [$master getWidth] / 2)}] \
+    [expr {int([lindex $point 1] - [$master getHeight] / 2)}]
+  $copy setPlacementStatus PLACED
+  lappend ::clock_cells $copy
+  dict set ::clock_sources $copy_net [clock_source $net]
+  dict set ::clock_nets $copy_net {}
+  puts "eco: $name, a copy of [$driver getName] ([$master getName]), for the new flops"
+  return $copy_net
+}
+
 set new_sinks [dict create]
 set pclk_flops {}
 set clk_flops {}
+set waiting [dict create]
+proc clock_nets_of {wanted} {
+  set nets {}
+  dict for {net sinks} $::clock_nets {
+    lassign [clock_source $net] key parity port
+    if {$key eq $wanted && $parity == 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+proc hang {flop net} {
+  [$flop findITerm CLK] connect $net
+  dict incr ::new_sinks $net
+  if {[lindex [clock_source $net] 2] eq "pclk"} {
+    lappend ::pclk_flops $flop
+  } else {
+    lappend ::clk_flops $flop
+  }
+  puts [format "eco: %s clocked from %s (%d start sinks, %d new)" [$flop getName] [$net getName] \
+    [llength [dict get $::clock_nets $net]] [dict get $::new_sinks $net]]
+}
 foreach item $pin_refs {
   lassign $item flop pin ref
   if {$pin ne "CLK" || [lsearch -exact $new_registers $flop] < 0} {
@@ -693,71 +766,90 @@ foreach item $pin_refs {
   }
   set point [centre $flop]
   set best ""
-  dict for {net sinks} $clock_nets {
-    lassign [clock_source $net] key parity port
-    if {$key ne $wanted || $parity != 0} {
-      continue
-    }
+  foreach net [clock_nets_of $wanted] {
     set driver [driver_of $net]
-    set limit [expr {[regexp {dlclkp} [[$driver getMaster] getName]] ? 8 : 16}]
+    set gap [distance [centre $driver] $point]
+    set limit [dict get $sink_limit [[$driver getMaster] getName]]
     set taken [expr {[dict exists $new_sinks $net] ? [dict get $new_sinks $net] : 0}]
-    if {[llength $sinks] + $taken >= $limit} {
+    if {[llength [dict get $clock_nets $net]] + $taken + 1 > $limit || $gap > $clock_reach} {
       continue
     }
-    set gap [distance [load_centre $net] $point]
     if {$best eq "" || $gap < $best_gap} {
       set best $net
       set best_gap $gap
-      set best_port $port
     }
   }
-  if {$best eq ""} {
-    error "eco: no clock net of $wanted with load to spare for [$flop getName]"
-  }
-  [$flop findITerm CLK] connect $best
-  dict incr new_sinks $best
-  if {$best_port eq "pclk"} {
-    lappend pclk_flops $flop
+  if {$best ne ""} {
+    hang $flop $best
   } else {
-    lappend clk_flops $flop
+    dict lappend waiting $wanted $flop
   }
-  puts [format "eco: %s clocked from %s (%d sinks, %.0f um away)" [$flop getName] [$best getName] \
-    [llength [dict get $clock_nets $best]] [expr {$best_gap / double($dbu)}]]
 }
 
-# The new flops move next to the sinks of their clock net, to keep the
-# clock wire short, and their gates follow
-foreach flop $new_registers {
-  dict set spot $flop [load_centre [[$flop findITerm CLK] getNet]]
+# Flops left without a net are grouped by distance, outliers first, at most
+# eight to a group within reach of its first flop, and each group gets a copy
+# of the driver nearest to its centre
+proc centre_of {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [centre $inst] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
-for {set round 0} {$round < 50} {incr round} {
-  foreach inst $new_cells {
-    if {[lsearch -exact $new_registers $inst] >= 0} {
-      continue
-    }
-    lassign [dict get $links $inst] fixed movable
-    set points $fixed
-    foreach other $movable {
-      if {[dict exists $spot $other]} {
-        lappend points [dict get $spot $other]
+dict for {wanted flops} $waiting {
+  set nets [clock_nets_of $wanted]
+  if {[llength $nets] == 0} {
+    error "eco: no clock net of $wanted in phase for [[lindex $flops 0] getName]"
+  }
+  while {[llength $flops] > 0} {
+    set middle [centre_of $flops]
+    set seed [lindex $flops 0]
+    foreach flop $flops {
+      if {[distance [centre $flop] $middle] > [distance [centre $seed] $middle]} {
+        set seed $flop
       }
     }
-    if {[llength $points] == 0} {
-      continue
+    set others {}
+    foreach flop $flops {
+      if {$flop ne $seed} {
+        lappend others [list $flop [distance [centre $flop] [centre $seed]]]
+      }
     }
-    set x 0
-    set y 0
-    foreach point $points {
-      set x [expr {$x + [lindex $point 0]}]
-      set y [expr {$y + [lindex $point 1]}]
+    set group [list $seed]
+    foreach entry [lsort -real -index 1 $others] {
+      if {[llength $group] >= 8 || [lindex $entry 1] > $clock_reach} {
+        break
+      }
+      lappend group [lindex $entry 0]
     }
-    dict set spot $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    set point [centre_of $group]
+    set nearest ""
+    foreach net $nets {
+      if {[lsearch -exact $clock_cells [driver_of $net]] >= 0} {
+        continue
+      }
+      set gap [distance [centre [driver_of $net]] $point]
+      if {$nearest eq "" || $gap < $nearest_gap} {
+        set nearest $net
+        set nearest_gap $gap
+      }
+    }
+    set copy_net [clock_copy $nearest $point]
+    foreach flop $group {
+      hang $flop $copy_net
+      set flops [lsearch -all -inline -not -exact $flops $flop]
+    }
   }
 }
-foreach inst $new_cells {
-  lassign [dict get $spot $inst] x y
-  set master [$inst getMaster]
-  $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+
+# New clock cells sit among their flops
+foreach copy $clock_cells {
+  lassign [load_centre [output_net $copy]] x y
+  set master [$copy getMaster]
+  $copy setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
 }
 place_new
 move_to_trees
@@ -910,6 +1002,9 @@ foreach name [lsort -unique $removed] {
 }
 foreach flop $new_registers {
   puts $report "sink [string map {\\ {}} [$flop getName]]"
+}
+foreach copy $clock_cells {
+  puts $report "clock [$copy getName]"
 }
 close $report
 set added 0
