@@ -30,6 +30,16 @@ NO_ARC = {
 }
 
 
+# Ports whose hold side is no part of the block's timing: the resets are
+# asserted asynchronously and only their release is timed, so the model
+# gives them no hold arc, while the flat block with a zero input delay
+# reports a removal check there
+NO_HOLD = {
+    "rst_n": "asserted asynchronously; only its release is timed",
+    "presetn": "asserted asynchronously; only its release is timed",
+}
+
+
 def read_figures(path):
     figures = {}
     with open(path) as lines:
@@ -47,6 +57,19 @@ def check_timing(args):
     # Every port is timed, or has a reason for having no arc
     left_out = []
     for port, direction, delay in sorted(set(block) | set(model)):
+        if direction == "unloaded":
+            del block[(port, direction, delay)]
+            arcs = [model.pop((port, "input", bound), "missing") for bound in ("max", "min")]
+            if any(arc is not None for arc in arcs):
+                faults.append(f"{port} drives nothing in the block, but the model gives {arcs}")
+            else:
+                print(f"handoff timing: {port} left out, an input that drives nothing in the block")
+            continue
+        if direction == "input" and delay == "min" and port in NO_HOLD:
+            block.pop((port, direction, delay), None)
+            model.pop((port, direction, delay), None)
+            print(f"handoff timing: {port} hold left out, {NO_HOLD[port]}")
+            continue
         if direction != "none":
             continue
         del block[(port, direction, delay)]

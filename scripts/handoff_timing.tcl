@@ -101,6 +101,12 @@ set grouped [dict create]
 foreach {clock direction patterns} $port_groups {
   foreach port [get_ports $patterns] {
     set name [get_name $port]
+    dict set grouped $name 1
+    set port_net [get_nets -quiet $name]
+    if {$direction eq "input" && ($port_net eq "" || [llength [get_pins -quiet -of_objects $port_net]] == 0)} {
+      puts $channel "$name\tunloaded\tnone\tnone"
+      continue
+    }
     foreach delay {max min} {
       if {$direction eq "input"} {
         set path [find_timing_paths -path_delay $delay -from $port -group_path_count 1]
