@@ -213,3 +213,9 @@ checks-handoff-faults: $(HANDOFF_DIR)/stamp
 	@$(HANDOFF_MAKE) check-handoff-abstract HANDOFF_LEF=$(HANDOFF_FAULT_DIR)/manakin_rsp.lef 2>/dev/null \
 	  | tee /dev/stderr | grep -q '^handoff abstract: FAIL'
 	@echo "handoff faults: PASS, every part failed on its faulty input"
+
+# Picture of the ECO's new cells on the start layout
+$(ECO1_DIR)/layout/eco_cells.png: scripts/eco_image.py $(LAYOUT_DIR)/final.def $(ECO1_DIR)/layout/final.def
+	python3 scripts/eco_image.py $(LAYOUT_DIR)/final.def $(ECO1_DIR)/layout/final.def $@
+.PHONY: layout-eco1-cells-image
+layout-eco1-cells-image: $(ECO1_DIR)/layout/eco_cells.png
