@@ -12,6 +12,7 @@ include tools/eqcheck.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/survivors.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff-runs
