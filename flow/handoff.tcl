@@ -49,8 +49,10 @@ switch $view {
       set means [lmap corner $timing_corners {format "%s %.3f ns" [lib_corner $corner] [mean_clock_arrival $clock $corner]}]
       puts $channel "#   $clock: $reference ([join $means {, }])"
     }
+    # write_sdc names the first corner's library in each driving cell, which
+    # a session at another corner does not have, so the cell goes by name
     set body [open $body_file]
-    puts -nonewline $channel [read $body]
+    puts -nonewline $channel [regsub -all -line {^(set_driving_cell) -library \S+ } [read $body] {\1 }]
     close $body
     close $channel
     file delete $body_file
