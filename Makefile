@@ -35,6 +35,7 @@ help:
 	@echo "make early         early sign-off of both levels"
 	@echo "make handoff       hand-off views of release 1.1 and their check"
 	@echo "make layout-eco1   ECO 1 on the release 1.0 database"
+	@echo "make layout-figures  port slacks, read margins and clock figures of a layout for the documents"
 	@echo "make signoff       whole sign-off of release 1.0 and of ECO 1"
 
 # ECO 1 sources: the release 1.0 sources with the patches of eco/eco1 applied
@@ -140,6 +141,22 @@ $(ECO1_DIR)/lanes1/rtl/manakin_rsp.sv: $(ECO1_SRC)/stamp
 	grep -q 'LANES *= *1' $@
 $(ECO1_DIR)/lanes1/files.f: $(ECO1_DIR)/lanes1/rtl/manakin_rsp.sv
 	sed 's#^$(ECO1_SRC)/rtl/manakin_rsp.sv#$(ECO1_DIR)/lanes1/rtl/manakin_rsp.sv#' $(ECO1_SRC)/rtl/files_sky130.f > $@
+
+# Figures of the documents from a routed layout: port slacks, read margins,
+# trunk and taps, and the clock cells the layout added. One OpenSTA session a
+# corner, on the layout's netlist and its own extraction of that corner.
+LAYOUT_FIGURES_DIR ?= $(ECO1_LAYOUT_DIR)
+LAYOUT_FIGURES_OUT ?= $(LAYOUT_FIGURES_DIR)/reports
+LAYOUT_FIGURES_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+.PHONY: layout-figures
+layout-figures: scripts/layout_figures.tcl constraints/manakin_rsp_func.sdc
+	@mkdir -p $(LAYOUT_FIGURES_OUT)
+	@for corner in $(LAYOUT_FIGURES_CORNERS); do \
+	  PDK_ROOT=$(PDK_ROOT) LAYOUT_DIR=$(LAYOUT_FIGURES_DIR) FIGURES_CORNER=$$corner FIGURES_SDC=constraints/manakin_rsp_func.sdc \
+	    $(STA) scripts/layout_figures.tcl > $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt 2>&1 \
+	    || { grep '^FAIL' $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt || tail -5 $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt; exit 1; }; \
+	  grep -E '^(layout|setup|hold|read  (worst|other)|PASS)' $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt; \
+	done
 
 # Hand-off of the IHP reference: netlist, constraints as read, and its timing
 # after synthesis
