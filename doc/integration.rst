@@ -10,13 +10,18 @@ registers are defined in ``interface.rst`` and the design in
 ``specification.rst``. These notes give what the chip needs to place, clock,
 power, time and test the block.
 
-Unless a figure names another run, it comes from run ``signoff_20bd47b``, the
-whole sign-off run on the layout of commit 20bd47b, or from that layout's own
-reports. That run failed only its antenna check, on one net; the final run
-``signoff`` on commit 3a34efb (``runs/signoff.rst``) differs from it by the
-diodes that the post-route round now adds, and its clock report, power and
-IR drop agree with the figures here to 1 ps and 0.1 mW. Figures that depend on the SRAM macros'
-timing or power are estimates, because the macros have typical views only.
+Release 1.1 is the routed layout of release 1.0 changed by ECO 1, which adds
+the register CFAR_FLOOR_FINE at 0x030 so that each sequence has a CFAR floor
+of its own. Unless a figure names another source, it comes from the ECO 1
+layout (``make layout-eco1`` on commit cf1a05d). The port slacks, read
+margins and cell counts were measured on it by ``make layout-figures``
+(``scripts/layout_figures.tcl``), the clock figures by
+``scripts/clock_report.tcl`` (``make layout-eco1-clocks``), and the hand-off
+figures by ``make handoff``. The power and IR drop figures are not from the
+ECO layout. They are those of release 1.0's sign-off run ``signoff`` on
+commit 3a34efb (``runs/signoff.rst``). Figures that depend on the SRAM
+macros' timing or power are estimates, because the macros have typical views
+only.
 
 
 Outline and pin edges
@@ -65,7 +70,7 @@ block synchronizes everything that crosses between the two, so the chip need
 not relate them. In shift mode both pins take the tester's 25 MHz clock.
 
 Measured at ss_100C_1v60 with 5% OCV on extracted wires, every flop and
-macro clock pin counted (``reports/clocks_final.txt`` of run ``signoff_20bd47b``):
+macro clock pin counted (``scripts/clock_report.tcl`` on the ECO 1 layout):
 
 .. list-table::
    :header-rows: 1
@@ -78,17 +83,22 @@ macro clock pin counted (``reports/clocks_final.txt`` of run ``signoff_20bd47b``
      - Mean (ns)
      - Limit
    * - clk
-     - 7,996 flops, 18 macro clock pins
-     - 3.107
-     - 0.428
-     - 2.943
+     - 8,036 flops, 18 macro clock pins
+     - 3.256
+     - 0.575
+     - 2.948
      - 3.5 ns insertion, 0.6 ns skew
    * - pclk
-     - 262 flops
-     - 1.029
-     - 0.079
-     - 0.982
+     - 302 flops
+     - 1.153
+     - 0.197
+     - 1.057
      -
+
+The ECO added 40 flops to each clock. Against release 1.0 the skew of clk
+grew from 0.428 to 0.575 ns and that of pclk from 0.079 to 0.197 ns, where
+the new flops and leaves loaded existing tree nets (``specification.rst``,
+Clock distribution).
 
 The port budgets below count from the mean arrival at the block's
 registers. The chip's tree must therefore reach the block's ``clk`` pin
@@ -96,7 +106,8 @@ earlier than the chip's own registers on the block's ports by that mean, and
 it should treat the pin as a sink with the mean as its internal delay. The
 same holds for ``pclk``. The table's mean is the late arrival with the 5%
 derate. The constraints take the mean without the derate, midway between the
-early and late arrivals:
+early and late arrivals. The hand-off SDC of the ECO 1 layout lists these
+pins and means in its head (``make handoff``):
 
 .. list-table::
    :header-rows: 1
@@ -108,15 +119,15 @@ early and late arrivals:
      - Mean, tt (ns)
      - Mean, ff (ns)
    * - clk
-     - ``u_cfar.line_power[15][8]$_DFF_P_/CLK``
-     - 2.803
-     - 1.567
-     - 1.066
+     - ``u_cfar.line_power[9][11]$_DFF_P_/CLK``
+     - 2.808
+     - 1.570
+     - 1.068
    * - pclk
-     - ``u_regs.sequence_cycles[7]$_DFFE_PN0P_/CLK``
-     - 0.935
-     - 0.510
-     - 0.345
+     - ``u_regs.paired_count[8]$_DFFE_PN0P_/CLK``
+     - 1.006
+     - 0.547
+     - 0.369
 
 The port delays count from the reference pins. The timing model and the SDC
 of the hand-off name the same pins, so a top timed with the model sees the
@@ -151,37 +162,41 @@ are zero, so the chip's side of a path must cover its own hold.
      - 4.4 ns
      - the source is placed next to the west edge, and its data is valid at
        the pins at most 4.4 ns after the mean clock arrival
-     - +3.968 ns
+     - +3.961 ns
    * - ``s_axis_tready``
      - clk
      - 4.4 ns
      - the chip's path from the pin to its register may take 4.4 ns
-     - +5.380 ns
+     - +5.386 ns
    * - ``m_axis_*`` outputs
      - clk
      - 6.2 ns
      - the chip's path from the pins to its register may take 6.2 ns
-     - +2.857 ns
+     - +2.862 ns
    * - ``m_axis_tready``
      - clk
      - 6.2 ns
      - valid at the pin at most 6.2 ns after the mean clock arrival
-     - +1.521 ns
+     - +1.515 ns
    * - ``apb_*`` inputs
      - pclk
      - 11 ns
      - valid at the pins at most 11 ns after the mean clock arrival
-     - +7.230 ns
+     - +5.327 ns
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq``
      - pclk
      - 11 ns
      - the chip's path from the pins to its register may take 11 ns
-     - +9.705 ns
+     - +9.606 ns
 
-The slacks are the block's side on the final layout, timed at ss_100C_1v60
-with its extracted wires and the functional SDC (run ``signoff_20bd47b``). Every port
-meets hold at all three corners, the least being +0.175 ns on the APB inputs
-at ff_n40C_1v95.
+The slacks are the block's side on the ECO 1 layout, timed at ss_100C_1v60
+with its own extraction and the functional SDC (``make layout-figures``).
+Against release 1.0 the APB inputs lost 1.9 ns on their worst path, from
+``apb_paddr[6]`` to the read data register, and the other groups moved by
+0.1 ns or less.
+Every port meets hold at all three corners, the least being +0.155 ns at
+ff_n40C_1v95, from ``apb_pwdata[16]`` to its CFAR_FLOOR bit (+0.291 ns at
+tt_025C_1v80 and +0.649 ns at ss_100C_1v60, on the same port).
 
 ``irq`` is a level from a pclk flop, timed with the APB outputs. A receiver on
 another clock must synchronize it. ``rst_n`` and ``presetn`` are
@@ -340,9 +355,10 @@ flow and sign-off read run-time copies of the views, written by
 Timing of the block at the top must use these copies wherever it reads the
 macros' views, for example flat timing with the block's netlist and SPEF.
 Without the arc the read-capture hold checks are lost, and they are the
-block's tightest. The worst hold of the final layout is such a path, bank 2's
+block's tightest. The worst hold of the ECO 1 layout is such a path, bank 2's
 ``dout1[18]`` into its wrapper register, at +0.101 ns at ff_n40C_1v95
-(``reports/5_final_checks.rpt`` of run ``signoff_20bd47b``). The
+(``reports/eco1_final_checks.rpt`` of ``make layout-eco1``), as in release
+1.0. The
 hand-off timing model already contains those checks and needs no SRAM view.
 The copies are written by::
 
@@ -357,7 +373,9 @@ gives 0.383 to 0.529 ns from the falling edge to ``dout1``, and the SDC
 derates the macros by 10% late, twice the cells' derate. There is no slow
 view, so the margin below is the most that the access time may grow at
 ss_100C_1v60 before a read path fails. The worst of the nine macros is bank
-0, read data bit 1, on the final layout (run ``signoff_20bd47b``). Its ``clk1`` leaf
+0, read data bit 1, on the ECO 1 layout (``make layout-figures``). The ECO
+left the read paths as they were in release 1.0, to the picosecond. Its
+``clk1`` leaf
 hangs on the central branch of the clock trunk and its wrapper register's
 leaf on the west branch, so the two clocks share only the first trunk stage:
 
@@ -387,7 +405,8 @@ leaf on the west branch, so the two clocks share only the first trunk stage:
 The macro's access could therefore grow by 3.04 ns at ss, to about 3.5 ns
 against at most 0.53 ns in the typical view, before a read fails. The read
 paths of the other macros keep between 3.40 and 4.00 ns. The worst read path
-keeps 4.27 ns at tt_025C_1v80 and 4.70 ns at ff_n40C_1v95.
+keeps 4.27 ns at tt_025C_1v80 and 4.70 ns at ff_n40C_1v95, each corner timed
+in its own session with its own extraction.
 
 
 Hand-off views
@@ -532,7 +551,7 @@ Cells added by the layout
 -------------------------
 
 The sky130 layout adds clock cells that the synthesized netlist does not
-have. The counts are those of the final layout (run ``signoff_20bd47b``):
+have. The counts are those of the ECO 1 layout (``make layout-figures``):
 
 .. list-table::
    :header-rows: 1
@@ -544,8 +563,8 @@ have. The counts are those of the final layout (run ``signoff_20bd47b``):
      - Kit cells
    * - clock gate copies
      - the gate's cell name with ``_N``, such as
-       ``u_cfar.u_step_gate.u_cell_182``
-     - 1,396
+       ``u_cfar.u_step_gate.u_cell_182``, and ``eco1_clock_N``
+     - 1,396 and 5
      - ``sdlclkp_4``
    * - trunk stages
      - ``clk_trunk_N``
@@ -554,29 +573,34 @@ have. The counts are those of the final layout (run ``signoff_20bd47b``):
    * - tap front cells
      - ``clk_tap_TAP_a``
      - 16
-     - ``clkinv_16`` (7) or ``clkbuf_16`` (8)
+     - ``clkinv_16`` (8) or ``clkbuf_16`` (8)
    * - tap inverters
      - ``clk_tap_TAP`` and ``clk_tap_TAP_N``
      - 44
      - ``clkinv_16``
    * - leaves
-     - ``clk_leaf_TAP_N``
-     - 318
+     - ``clk_leaf_TAP_N`` and ``eco1_clock_N``
+     - 318 and 2
      - ``clkinv_8``
    * - pads
      - ``clk_pad_N`` (tree stage), ``clk_pad_eco_N`` (after routing)
      - 111 and 377
      - ``clkbuf_2``, ``clkdlybuf4s15_2``, ``clkdlybuf4s50_2``
    * - pclk tree
-     - ``clkbuf_0_pclk``, ``clkbuf_leaf_N_pclk`` and the like
-     - 28
-     - buffers and inverters of the tree builder
+     - ``clkbuf_0_pclk``, ``clkbuf_leaf_N_pclk`` and the like, and
+       ``eco1_clock_N``
+     - 28 and 3
+     - buffers and inverters of the tree builder, ``clkbuf_4`` for the
+       ECO's leaves
 
 The layout splits each clock gate that has more than 8 registers or whose
 registers spread over more than 100 um. The registers are grouped, at most 8
 within 100 um, and each group after the first gets a copy of the gate at its
 centre, clocked from the trunk tap nearest to it. A copy has the original's ``CLK``,
-``GATE`` and ``SCE`` nets, so every register keeps its enable. The 49 gates
-of the RTL become 1,445 ``sdlclkp_4`` in the final netlist. An equivalence
-check of the final netlist against the RTL must therefore match the copies to
-their gate.
+``GATE`` and ``SCE`` nets, so every register keeps its enable. ECO 1 names
+every clock cell it adds ``eco1_clock_N``, whatever its kind: five copies of
+``u_cfar.u_clock_gate`` and ``u_regs.u_register_gate``, two clk leaves and
+three pclk leaf buffers, which take the new flops that did not fit on an
+existing clock net. The 49 gates of the RTL become 1,450 ``sdlclkp_4`` in the
+ECO 1 netlist. An equivalence check of the netlist against the RTL must
+therefore match the copies to their gate.
