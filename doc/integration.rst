@@ -251,6 +251,12 @@ middle of traffic. The other domain runs on, and the block's ports refuse
 transfers until the reset has been released inside the block.
 ``interface.rst`` (Resets) says what each reset alone does at the ports.
 
+Bring-up software written for release 1.0 writes only CFAR_FLOOR. On release
+1.1 that sets the coarse sequence's floor alone, and the fine sequence keeps
+its reset floor of 256, so software must write both CFAR_FLOOR and
+CFAR_FLOOR_FINE before it commits. It can tell the releases apart by ID,
+which reads 0x52535001 on release 1.0 and 0x52535002 on release 1.1.
+
 
 Scan
 ====
@@ -412,8 +418,9 @@ in its own session with its own extraction.
 Hand-off views
 ==============
 
-``make handoff`` builds these views from the final layout into
-``build/manakin_rsp/handoff/`` and checks them. Liberty and SPEF files carry
+``make handoff`` builds these views from the ECO 1 layout into
+``build/handoff/`` and checks them (``make handoff-1.0`` builds those of
+release 1.0 into ``build/manakin_rsp/handoff/``). Liberty and SPEF files carry
 the corner in their names (``ss_100C_1v60``, ``tt_025C_1v80`` and
 ``ff_n40C_1v95``).
 
@@ -467,29 +474,65 @@ each other:
    * - Timing model
      - At each corner, the model in a one-cell wrapper and the flat block
        with its SPEF get the same clocks, derates and loads, and plain port
-       delays of zero. The setup and hold slack of every stream and APB input
-       and the late and early slack of every output must agree within 10 ps
-       where the model is optimistic and 50 ps where it is pessimistic.
+       delays of zero. At every port that has an arc, the setup and hold
+       slack of an input and the late and early slack of an output must
+       agree within 10 ps where the model is optimistic and 50 ps where it
+       is pessimistic. Every other port must have a listed reason, and the
+       model must have no arc there either.
    * - SDC
      - Each mode's SDC is read alone in a fresh OpenSTA session on the flat
-       block. It must give no message, reach no file, and time both clocks.
+       block, at each of the three corners. It must give no message, reach
+       no file, and time both clocks.
    * - Abstract
      - The LEF's size equals the GDS top cell's extent, every LEF pin shape is
        covered by pin shapes on the same layer in the GDS with the pin's label
        on it, and every GDS label is a LEF pin.
 
+The stream, APB, scan and reset ports are compared, 444 checks at each
+corner. These ports have no arc, for the reasons below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Reason
+   * - ``clk``, ``pclk``
+     - clock ports
+   * - ``test_mode``, ``scan_en``
+     - held at 0 in operation, and the views are written with both at 0
+   * - ``apb_paddr[1:0]``, ``apb_pwdata[31:20]``, ``s_axis_tuser[3]``
+     - inputs that drive nothing in the block
+   * - ``rst_n``, ``presetn``, hold side only
+     - asserted asynchronously, and only their release is timed
+
 The tolerances of the timing model are set in ``scripts/check_handoff.py``
 with their reason. ``make checks-handoff-faults`` feeds each part a faulty
 input once (the slow model given as the fast one, an SDC that sources a
 file, and a LEF with the clk pin moved), and each part must fail. On the
-views of the c98d216 layout the models agreed with the block within 1.5 ps
-optimistic and 38.3 ps pessimistic at all three corners (``runs/handoff.rst``).
+views of the ECO 1 layout (``make handoff``) the model agreed with the block
+at all three corners, and both modes' SDCs read alone without a message:
 
-The check leaves some things out. The SDC is read at ss_100C_1v60 only, the
-model comparison covers the stream and APB ports but not the scan, test and
-reset ports, the netlist with supply pins has not been through LVS, and the
-SRAM view copies are not in the hand-off folder (they are written as shown
-above).
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Model against the block
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - optimistic by at most
+     - 1.4 ps (``scan_in[4]`` hold)
+     - 0.6 ps (``scan_in[1]`` hold)
+     - 0.7 ps (``m_axis_tready`` hold)
+   * - pessimistic by at most
+     - 26.5 ps (``apb_paddr[4]`` hold)
+     - 15.5 ps (``apb_paddr[4]`` hold)
+     - 8.8 ps (``apb_paddr[4]`` hold)
+
+The check leaves some things out. The netlist with supply pins has not been
+through LVS, and the SRAM view copies are not in the hand-off folder (they
+are written as shown above).
 
 
 Port note
