@@ -871,10 +871,12 @@ release, but nothing samples it before a commit.
 Floorplan
 =========
 
-The figures below are those of the layout of commit 20bd47b (run
-``signoff_20bd47b``, the whole sign-off run on it, which failed only its
-antenna check); the final run ``signoff`` on commit 3a34efb differs from it
-by the diodes of the post-route antenna repair.
+The outline, banks, channels and regions below are those of release 1.0's
+final layout (``make layout-gds`` on commit 3a34efb). ECO 1 changes that
+routed database in place and keeps its floorplan, so they hold for release
+1.1 as well. The built cell area and utilization are those of the ECO 1
+layout (``make layout-eco1`` on commit cf1a05d), measured by
+``scripts/utilization.tcl``.
 
 **Outline.** Utilization counts standard cells, tap cells and macros over the
 core, as the placer's area report does, and is held at 45%.
@@ -902,9 +904,11 @@ The core is then (465,306 + 2,467,020 x 0.9836) / (0.45 - 0.0164) = 6.67 mm2.
 Rounded to whole rows and sites at 3:2 this is 775 rows of 6,874 sites,
 3,162.04 x 2,108.00 um (6.666 mm2). The die adds 4 rows (10.88 um) at the
 north and south and 24 sites (11.04 um) at the east and west, which makes it
-3,184.12 x 2,129.76 um. Built, the block holds 503,035 um2 of cells and
-67,267 um2 in 53,762 tap cells, so utilization is 45.57%. The cells grew 8%
-past the allowance, and the utilization check allows 45% +- 2%.
+3,184.12 x 2,129.76 um. Built, release 1.0 held 503,149 um2 in 43,335
+cells and 67,267 um2 in 53,762 tap cells, so utilization was 45.57%. The ECO
+1 layout holds 507,926 um2 in 43,761 cells with the same taps, so utilization
+is 45.64%. The cells grew 9% past the allowance, and the utilization check
+allows 45% +- 2%.
 
 **Banks.** The eight banks stand at the east in two columns of four, one
 column per channel. In R0 a bank's read data (``dout1``) leaves its north
@@ -1005,9 +1009,12 @@ along the channels. A stock tree of ``clkbuf_16`` stages takes about
 0.58 ns/mm at ss_100C_1v60 with OCV, so it would spend about 2.9 ns before the
 gates and leaves (finding R6). The clock is therefore carried by a placed
 trunk of clock inverters, with taps along it, and the tree below each tap is
-written by the flow rather than by the tree builder. The figures in this
-section are those of the final layout at ss_100C_1v60 with OCV, on its
-extracted wires (run ``signoff_20bd47b``).
+written by the flow rather than by the tree builder. The trunk, taps, gate
+copies, leaves and padding were built by release 1.0's flow, and ECO 1 keeps
+them and adds a few clock cells of its own. Unless they name another source,
+the figures in this section are those of the ECO 1 layout at ss_100C_1v60
+with OCV, on its own extraction, from ``make layout-figures`` and
+``scripts/clock_report.tcl``.
 
 **Trunk.** ``flow/clock_trunk.tcl`` places the trunk at floorplan from the
 macro positions, as ``clkinv_16`` stages on met3 and met4 with a double width
@@ -1044,7 +1051,7 @@ taps four or five.
      - 1,302, 49
      - 933 um of the main run, the three central branches
      - 0.325
-     - 0.933
+     - 0.934
    * - clk_trunk_3
      - 2,236, 52
      - 882 um of the main run to the east strip
@@ -1068,7 +1075,7 @@ taps four or five.
    * - clk_trunk_7
      - 1,301, 60
      - 1,507 um of the west branch, taps west_0 and west_2 to west_6
-     - 0.267
+     - 0.268
      - 0.895
    * - clk_trunk_8
      - 2,235, 60
@@ -1079,7 +1086,7 @@ taps four or five.
      - 2,247, 60
      - 1,570 um of the middle central branch, taps central_5 to central_7
      - 0.401
-     - 1.471
+     - 1.472
    * - clk_trunk_10
      - 2,259, 57
      - the northern central branch (no load, see below)
@@ -1114,7 +1121,7 @@ the 16 remaining taps carry the clock at these arrivals:
      - Tap nets (ns)
    * - west_0, west_2 to west_6
      - clk_trunk_7
-     - 1.36 to 2.25
+     - 1.36 to 2.26
    * - central_1 to central_4
      - clk_trunk_8
      - 1.76 to 2.11
@@ -1129,7 +1136,8 @@ the 16 remaining taps carry the clock at these arrivals:
      - 2.26
 
 The west tap nets spread the most. The west_0 tap serves a single sink, while
-west_6 has 399 and its front drives seven tap inverters at 0.66 ns slew.
+below west_6 hang 617 gate copies, registers and macro clock pins (597 in
+release 1.0), and its front drives seven tap inverters at 0.67 ns slew.
 
 **Gate copies.** Synthesis gives one clock gate to each enable, so a gate can
 clock thousands of registers (the CFAR's step gate has about 2,200), and the
@@ -1141,7 +1149,8 @@ after the first gets a copy of the gate, named after the gate's cell with a
 numeric suffix (``u_cfar.u_step_gate.u_cell_182``). The copy has the gate's
 ``CLK``, ``GATE`` and ``SCE`` nets, sits at its group's centre, is clocked
 from the nearest tap and drives its registers directly with no tree. The 49
-gates of the RTL get 1,396 copies, 1,445 ``sdlclkp_4`` in all. Copies are
+gates of the RTL get 1,396 copies, and ECO 1 adds five more for its new
+registers (``eco1_clock_N``), 1,450 ``sdlclkp_4`` in all. Copies are
 kept from being sized down, because with eight registers a smaller gate breaks
 the typical clock pin slew limit of 150 ps.
 
@@ -1150,7 +1159,8 @@ SRAM clock pins) are grouped apart into leaves of at most 16 within 250 um.
 Each leaf is a ``clkinv_8`` at the centre of its group, and every SRAM clock
 pin has a leaf of its own. A tap inverter drives at most 12 leaves, so taps
 with more get further inverters on the same front (28 more, 44 tap
-inverters in all). The layout has 318 leaves. We keep the kinds
+inverters in all). The layout has 318 leaves, and ECO 1 adds two
+(``eco1_clock_N``). We keep the kinds
 apart because the registers behind a gate come about 0.45 ns after the others,
 and padding then delays the early leaves alone. We write the leaves ourselves
 because the builder's trees put two or three buffer levels below each tap, and
@@ -1192,15 +1202,21 @@ second pass the pads came up to 0.4 ns short and the skew reached 0.594 ns
    * - after the first post-route pass
      - 2.582
      - 3.107
-   * - final
+   * - release 1.0, final
      - 2.680
      - 3.107
+   * - ECO 1 layout
+     - 2.682
+     - 3.256
 
 **Result.** Over every flop and macro clock pin, clk has an insertion delay of
-3.107 ns, a skew of 0.428 ns and a mean arrival of 2.943 ns, against limits of
+3.256 ns, a skew of 0.575 ns and a mean arrival of 2.948 ns, against limits of
 3.5 ns and 0.6 ns. pclk, built by the tree builder with clusters of up to 40
-sinks within 250 um, has 1.029 ns and 0.079 ns. The latest sink of clk is a
-CFAR register behind a gate copy on the central_7 tap:
+sinks within 250 um, has 1.153 ns and 0.197 ns. Its latest sink is one of
+the ECO's new flops, ``u_cdc.hold[47]``, hung on the leaf buffer
+``clkbuf_leaf_22_pclk``. Release 1.0 had 3.107 and 0.428 ns on clk and
+1.029 and 0.079 ns on pclk. The latest sink of clk is now one of the ECO's new
+registers, ``u_cdc.cfar_floor_fine[9]``, on a padded leaf of the west_6 tap:
 
 .. list-table::
    :header-rows: 1
@@ -1214,41 +1230,47 @@ CFAR register behind a gate copy on the central_7 tap:
      - clkinv_16
      - 0.291
      - 0.498
-   * - clk_trunk_2
+   * - clk_trunk_7
      - clkinv_16
-     - 0.325
-     - 0.933
-   * - clk_trunk_9
+     - 0.268
+     - 0.895
+   * - clk_tap_west_6_a (front)
+     - clkbuf_16
+     - 0.410
+     - 1.731
+   * - clk_tap_west_6_6 (tap inverter)
      - clkinv_16
-     - 0.401
-     - 1.471
-   * - clk_tap_central_7_a (front)
-     - clkinv_16
-     - 0.206
-     - 1.938
-   * - clk_tap_central_7_1 (tap inverter)
-     - clkinv_16
-     - 0.288
-     - 2.326
-   * - clk_leaf_central_7_290
+     - 0.139
+     - 2.156
+   * - clk_pad_eco_31422953
+     - clkbuf_2
+     - 0.003
+     - 2.427
+   * - clk_pad_eco_12322501
+     - clkdlybuf4s15_2
+     - 0.043
+     - 3.000
+   * - clk_leaf_west_6_143
      - clkinv_8
-     - 0.089
-     - 2.622
-   * - u_cfar.u_step_gate.u_cell_182
-     - sdlclkp_4
-     - 0.037
-     - 3.106
+     - 0.070
+     - 3.253
+
+The ECO hung its new leaf ``eco1_clock_5`` on the output of the pad
+``clk_pad_eco_12322501``, beside ``clk_leaf_west_6_143``. The pad now drives
+two leaves, 0.043 pF at 0.42 ns slew, and takes 0.57 ns, so the registers of
+that leaf, the new ``u_cdc.cfar_floor_fine[9]`` among them, come last at
+3.256 ns. The earliest sink is still a register (2.682 ns), so the skew is
+that of the registers alone and stays 25 ps inside its limit.
 
 The plan gave the trunk 2.2 ns to its farthest tap and 1.0 ns to the gates and
-leaves. Built, the tap nets carry the clock at up to 2.43 ns (east_2). On the
-way to the latest sink the trunk reaches the central_7 tap net at 2.326 ns,
-and the leaf and gate take 0.780 ns. That branch is slower than planned
-because clk_trunk_9 drives 1.57 mm of wire and three fronts,
+leaves. Built, the tap nets carry the clock at up to 2.43 ns (east_2). In
+release 1.0 the latest sink was a CFAR register behind a gate copy on the
+central_7 tap (3.107 ns). The trunk reaches that tap net at 2.33 ns, later
+than planned, because clk_trunk_9 drives 1.57 mm of wire and three fronts,
 0.40 pF at 0.44 ns slew. It takes 0.538 ns, and the front behind it another
-0.467 ns, where a lightly loaded stage takes about 0.35 ns. The earliest and
-the latest sink are both registers (2.680 and 3.107 ns), so the skew is that
-of the registers alone. Pads come in steps of about 0.2 ns, and the SRAM pins,
-which stop 0.25 ns short of the latest leaf, lie inside that window.
+0.467 ns, where a lightly loaded stage takes about 0.35 ns (release 1.0's
+clock report). Pads come in steps of about 0.2 ns, and the SRAM pins, which
+stop 0.25 ns short of the latest leaf, lie inside the registers' window.
 
 **Half-cycle read path.** On sky130 a bank's read data leaves ``dout1`` after
 the falling edge of ``clk1`` and is captured by the wrapper register at the
@@ -1257,8 +1279,10 @@ sits directly in it. The falling edge reaches the banks' read clocks
 (``clk1``) 2.66 to 2.76 ns late and the list's 2.62 ns late, at the early end
 of the registers' window. The worst read path (bank 0, bit 1) keeps 3.037 ns
 at ss_100C_1v60 with the access time of the macro's typical view derated by
-10%. Its derivation is in ``integration.rst`` (Read margin at the slow
-corner). The macro has only a typical view, so this slack is an estimate.
+10%. The slack is derived step by step in ``integration.rst`` (Read margin
+at the slow corner). The macro has only a typical view, so it is an
+estimate. These figures are those of the ECO 1 layout
+(``make layout-figures``), and the ECO left them as they were in release 1.0.
 
 **Read capture.** The macro's read data goes unknown again after the next
 rising edge of ``clk1``, and that is the edge at which the wrapper register
@@ -1272,7 +1296,8 @@ check against its bank's clock, with OCV and common-path credit, at every
 corner, and hold repair pads the read data where it misses. Zero is the worst
 case for the macro's own output hold, which its view does not give. The
 coarse list macro gets the same arc. These are the tightest hold paths of the
-block. The worst, bank 2's ``dout1[18]``, keeps +0.101 ns at ff_n40C_1v95, and
+block. The worst, bank 2's ``dout1[18]``, keeps +0.101 ns at ff_n40C_1v95
+on the ECO 1 layout as in release 1.0 (``reports/eco1_final_checks.rpt``), and
 the read paths pay for the hold buffers on the setup side out of their
 half-cycle margin.
 
@@ -1340,14 +1365,17 @@ Estimates and measured figures
 The cell count, the core outline, the channel sizes, the clock trunk's delay
 per millimetre and the IR drop of the plan are estimates. The outline itself
 is derived from the synthesized netlist at floorplan (Floorplan above), so it
-follows the cell area. The measured figures of the floorplan, the clock
-distribution and the power grid above come from run ``signoff_20bd47b``, the
-whole sign-off run on the layout of commit 20bd47b, and from that layout's own
-reports (the final run ``signoff`` is in ``runs/signoff.rst``). Of these, the half-cycle read slack, the power with
-the macros in it and the IR drop are still estimates, because the SRAM macros
-have typical views only. Other measured figures (cell count, timing,
-SEQUENCE_CYCLES and RAMP_CYCLES) are recorded in ``runs/`` with the run that
-produced them.
+follows the cell area. The measured figures of the floorplan and the clock
+distribution above come from the ECO 1 layout of release 1.1
+(``make layout-eco1`` on commit cf1a05d), measured by ``make layout-figures``,
+``scripts/clock_report.tcl`` and ``scripts/utilization.tcl``, except where
+they name release 1.0's final layout (``make layout-gds`` on commit 3a34efb),
+whose floorplan and clock trunk the ECO keeps. The power grid figures come
+from release 1.0's sign-off run ``signoff`` (``runs/signoff.rst``). Of these,
+the half-cycle read slack, the power with the macros in it and the IR drop are
+still estimates, because the SRAM macros have typical views only. Other
+measured figures (cell count, timing, SEQUENCE_CYCLES and RAMP_CYCLES) are
+recorded in ``runs/`` with the run that produced them.
 
 
 RTL freeze
