@@ -103,7 +103,7 @@ check-streams: $(SKY130_NETLIST) $(IHP_NETLIST) $(CHECK_SRC)/tests/trace_tb.sv
 	@date +%s > $(SKY130_STREAMS)/start
 	@$(CHECK_MAKE) -j $(STREAM_JOBS) CHECK_THREADS=1 \
 	  $(foreach run,$(STREAM_RUNS),$(IHP_STREAMS)/$(run).log $(SKY130_STREAMS)/$(run).log)
-	@python3 scripts/compare_streams.py $(IHP_STREAMS) $(SKY130_STREAMS) $(STREAM_RUNS) \
+	@python3 scripts/compare_streams.py $(IHP_STREAMS) $(SKY130_STREAMS) $(STREAM_RUNS) --cases $(CHECK_CASES) \
 	  --summary $(SKY130_STREAMS)/summary.txt --seconds $$(( $$(date +%s) - $$(cat $(SKY130_STREAMS)/start) ))
 
 # The top-level testbench on the IHP netlist, every run of design.json, each
@@ -113,7 +113,7 @@ check-ihp-bench: $(IHP_NETLIST) $(CHECK_SRC)/tb/manakin_rsp_tb.sv
 	@mkdir -p $(IHP_LOGS)/bench
 	@rm -f $(IHP_LOGS)/bench/*.log
 	@for run in $(CHECK_BENCH_RUNS); do \
-	  name=$$(echo $$run | tr -d '+'); start=$$(date +%s); \
+	  name=$$(echo $$run | tr -d '+' | sed 's/,cases=[^,]*//'); start=$$(date +%s); \
 	  $(CHECK_SIM_IHP) $(CHECK_START) $(CHECK_SRC)/tb/manakin_rsp_tb.sv --top manakin_rsp_tb \
 	    $$(echo $$run | tr ',' ' ') +period_ns=12.5 > $(IHP_LOGS)/bench/$$name.log 2>&1; \
 	  echo "RUN SECONDS $$(( $$(date +%s) - start ))" >> $(IHP_LOGS)/bench/$$name.log; \
