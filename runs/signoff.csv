@@ -14,3 +14,18 @@ manakin_rsp,setup_slack_ns,0.723158
 manakin_rsp,synth_cells,30941
 manakin_rsp,timed_endpoints,42323
 manakin_rsp,wire_length_um,2.71918e+06
+manakin_rsp_eco1,bench_ramp_cycles,460
+manakin_rsp_eco1,bench_sequence_cycles,8325
+manakin_rsp_eco1,cell_area_um2,507926
+manakin_rsp_eco1,core_area_um2,6.66558e+06
+manakin_rsp_eco1,die_area_um2,6.78141e+06
+manakin_rsp_eco1,excepted_endpoints,4208
+manakin_rsp_eco1,exceptions,18
+manakin_rsp_eco1,hold_slack_ns,0.10059
+manakin_rsp_eco1,max_delays_ns,97.5
+manakin_rsp_eco1,period_ns,12.5
+manakin_rsp_eco1,power_mw,111.302
+manakin_rsp_eco1,setup_slack_ns,0.723158
+manakin_rsp_eco1,synth_cells,31309
+manakin_rsp_eco1,timed_endpoints,42813
+manakin_rsp_eco1,wire_length_um,2.75651e+06
