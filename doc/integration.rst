@@ -17,11 +17,11 @@ layout (``make layout-eco1`` on commit cf1a05d). The port slacks, read
 margins and cell counts were measured on it by ``make layout-figures``
 (``scripts/layout_figures.tcl``), the clock figures by
 ``scripts/clock_report.tcl`` (``make layout-eco1-clocks``), and the hand-off
-figures by ``make handoff``. The power and IR drop figures are not from the
-ECO layout. They are those of release 1.0's sign-off run ``signoff`` on
-commit 3a34efb (``runs/signoff.rst``). Figures that depend on the SRAM
-macros' timing or power are estimates, because the macros have typical views
-only.
+figures by ``make handoff``. The power and IR drop figures come from the
+sign-off run of release 1.1 (``manakin_rsp_eco1`` in ``runs/signoff.rst``,
+``make signoff RECORD=1``), which measured the same layout. Figures that
+depend on the SRAM macros' timing or power are estimates, because the macros
+have typical views only.
 
 
 Outline and pin edges
@@ -291,16 +291,16 @@ only would see about four times the drop.
      - Eight instances
      - Run
    * - power (estimate)
-     - 111.0 mW
-     - 888 mW
-     - ``signoff``
+     - 111.3 mW
+     - 890 mW
+     - ``manakin_rsp_eco1``
    * - of which in the SRAM macros
      - 83.6 mW
      - 669 mW
-     - ``signoff``
+     - ``manakin_rsp_eco1``
    * - supply current at 1.8 V
-     - 61.7 mA
-     - 494 mA
+     - 61.8 mA
+     - 495 mA
      -
 
 The macros' share is the power that their Liberty views give on the
@@ -311,8 +311,9 @@ IR drop
 -------
 
 The block's limit is 3% of 1.8 V (54 mV) on each rail, measured from its
-straps at tt_025C_1v80 with each macro counted at 5 mW. Run ``signoff``
-measured 0.052% (0.942 mV) on each rail, at banks 2 and 0 of the west column,
+straps at tt_025C_1v80 with each macro counted at 5 mW. The sign-off run
+``manakin_rsp_eco1`` measured 0.052% (0.942 mV) on each rail, as release
+1.0's did, at banks 2 and 0 of the west column,
 an estimate because of the macros' views.
 
 The drops of the levels add. The chip's drop from its supply to the block's
