@@ -1329,7 +1329,9 @@ macros' own grids, which their abstract views do not show, and because the
 chip's drop to the block's straps adds to ours. A strap fed at one end only
 would see four times the drop.
 
-Run ``signoff`` measured the drop and the power:
+The sign-off run of release 1.1 (``manakin_rsp_eco1`` in
+``runs/signoff.rst``) measured the drop and the power. Release 1.0's run
+measured 111.05 mW and the same drop.
 
 .. list-table::
    :header-rows: 1
@@ -1340,7 +1342,7 @@ Run ``signoff`` measured the drop and the power:
      - Measured
    * - power, tt_025C_1v80, workload run
      - 105 mW
-     - 111.0 mW
+     - 111.3 mW
    * - of which in the macros
      - 45 mW
      - 83.6 mW
@@ -1353,7 +1355,7 @@ Run ``signoff`` measured the drop and the power:
 
 The drop is about a quarter of our bound, and under 2% of the limit. The
 power is close to the plan in total, but the macros draw most of it, so the
-logic and its clock tree take about 27 mW, of which 15.2 mW is in the clock
+logic and its clock tree take about 28 mW, of which 15.3 mW is in the clock
 network. The sky130 SRAMs have only a
 typical view, so the power and the IR figures with the macros in them are
 estimates.
@@ -1370,8 +1372,9 @@ distribution above come from the ECO 1 layout of release 1.1
 (``make layout-eco1`` on commit cf1a05d), measured by ``make layout-figures``,
 ``scripts/clock_report.tcl`` and ``scripts/utilization.tcl``, except where
 they name release 1.0's final layout (``make layout-gds`` on commit 3a34efb),
-whose floorplan and clock trunk the ECO keeps. The power grid figures come
-from release 1.0's sign-off run ``signoff`` (``runs/signoff.rst``). Of these,
+whose floorplan and clock trunk the ECO keeps. The power and drop figures come
+from the sign-off run of release 1.1 (``manakin_rsp_eco1``,
+``runs/signoff.rst``). Of these,
 the half-cycle read slack, the power with the macros in it and the IR drop are
 still estimates, because the SRAM macros have typical views only. Other
 measured figures (cell count, timing, SEQUENCE_CYCLES and RAMP_CYCLES) are
