@@ -102,3 +102,42 @@ check passed::
     handoff sdc manakin_rsp_shift.sdc: PASS, read alone, clk setup +15.962 ns, clk hold +0.522 ns, pclk setup +22.780 ns, pclk hold +0.660 ns at ss_100C_1v60
     handoff abstract: PASS, die 3184.12 x 2129.76 um and 244 pins of the LEF found in the GDS
 
+
+Release 1.1
+-----------
+
+``make handoff`` now builds the views from the ECO 1 layout into
+``build/handoff``, and its check covers all three corners and every port.
+The first run on the ECO 1 views failed twice, and both faults were in the
+check or the views, not in the block:
+
+- Thirty port checks had no path on either side. They belong to inputs that
+  drive nothing (``apb_paddr[1:0]``, ``apb_pwdata[31:20]``,
+  ``s_axis_tuser[3]``), and the resets' hold side read -0.48 ns (``presetn``)
+  and -0.34 ns (``rst_n``) in the block against no arc in the model, because
+  the check's zero input delay makes a removal check that the constraints
+  leave out on purpose. The check now leaves these out with their reason and
+  requires that the model have no arc there either.
+- The SDC written for the hand-off named the slow library in every
+  ``set_driving_cell``, so it could not be read alone at tt or ff. The
+  hand-off now writes the cell by name.
+
+Then every part passed (``make handoff`` on the ECO 1 layout of commit
+cf1a05d, with the scripts of 5b8cc0c)::
+
+    handoff timing: PASS, 444 port checks, model optimistic by 1.4 ps at most (scan_in[4] hold), pessimistic by 26.5 ps (apb_paddr[4] hold) at ss_100C_1v60
+    handoff timing: PASS, 444 port checks, model optimistic by 0.6 ps at most (scan_in[1] hold), pessimistic by 15.5 ps (apb_paddr[4] hold) at tt_025C_1v80
+    handoff timing: PASS, 444 port checks, model optimistic by 0.7 ps at most (m_axis_tready hold), pessimistic by 8.8 ps (apb_paddr[4] hold) at ff_n40C_1v95
+    handoff sdc manakin_rsp_func.sdc: PASS, read alone, clk setup +0.500 ns, clk hold +0.528 ns, pclk setup +5.338 ns, pclk hold +0.638 ns at ss_100C_1v60
+    handoff sdc manakin_rsp_func.sdc: PASS, read alone, clk setup +3.686 ns, clk hold +0.222 ns, pclk setup +9.290 ns, pclk hold +0.279 ns at tt_025C_1v80
+    handoff sdc manakin_rsp_func.sdc: PASS, read alone, clk setup +4.531 ns, clk hold +0.101 ns, pclk setup +10.960 ns, pclk hold +0.145 ns at ff_n40C_1v95
+    handoff abstract: PASS, die 3184.12 x 2129.76 um and 244 pins of the LEF found in the GDS
+
+The shift SDC passed at each corner as well. ``make checks-handoff-faults``
+then saw each part fail on its faulty input (``handoff faults: PASS, every
+part failed on its faulty input``).
+
+The SDC check reads each SDC alone with the flat block's own extraction and
+gives the worst slack of each clock as a sanity figure. It is not the
+sign-off timing, which uses the command's own extraction and reads +0.723 ns
+of setup slack at ss. The hand-off views were not run through LVS at a top.
