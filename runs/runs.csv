@@ -44,3 +44,9 @@ pair_survivors,function,,,,,,,,c0a2ded,new cases pairing_folds and pairing_rows 
 signoff_20bd47b,signoff,0.723,0.00,0.101,0,0,503030,43335,20bd47b,whole sign-off on a clean checkout: SIGNOFF FAIL, 27 passed, antenna failed on one net (net2557 on met3 at rebuffer9313/A, side-area ratio 400.00 against 400); own checks passed but the stream comparison (dense case at 5% ready truncated as specified, fixed by its seeds in 3f339c3) and the tree stage clock report; clk 3.107 ns insertion 0.428 skew; power 111.05 mW; IR 0.052%
 signoff,signoff,0.723,0.00,0.101,0,0,503149,43335,3a34efb,whole sign-off on a clean checkout (make signoff RECORD=1): SIGNOFF PASS 28 checks; IHP runs pass; own checks pass on the final layout (clk 3.107 ns insertion 0.427 skew; streams 64 runs; IHP bench 12/12) but the target also failed the tree stage clock report (skew 0.868; left out of layout-clocks in d0b142f); power 111.05 mW; IR 0.052%; 45.57%
 release_bars,signoff,0.723,0.00,0.101,0,0,503149,43335,3a34efb,signoff run --release on the build of run signoff: SIGNOFF PASS 29 checks (record against runs/signoff.csv included)
+eco1_synth,synthesis,,,,,,2815383,31318,3476845,ECO 1 RTL patch on a copy of the sources: sky130hd 31318 cells (+368 against 30950); IHP reference 42323 cells; synthesis estimate only
+eco1_clock_leaves,layout,0.497,0.00,0.101,0,0,,,9ae6869,first ECO layout: new flops hung on the nearest in-phase net with fewer than 16 (leaf) or 8 (gate copy) sinks and moved beside its sinks; 619 cells added 164 removed 0 moved; signoff of it failed clocks: clock-pin slew at tt 218.46 ps (limit 150) on u_cdc.hold[53] and 92 pins over (pclk leaves grown to 16 flops; CFAR gate copies 186 ps with flops legalized 100-160 um away); run stopped before drc
+eco1,layout,0.497,0.00,0.101,0,0,507926,43761,cf1a05d,ECO layout with new flops on nets within 60 um that stay within the start layout's fullest net of their driver cell and 10 new leaf or gate copies for the rest; 582 cells added 164 removed 0 moved 0 resized; 3 repair rounds; own extraction worst new clock net 109 ps at tt; clk 3.256 ns insertion 0.575 skew (release 1.0 3.107/0.427)
+signoff_releases,signoff,0.723,0.00,0.101,0,0,507926,43761,decf8bb,make signoff RECORD=1 on a clean checkout (release 1.0 part on cf1a05d): SIGNOFF PASS manakin_rsp 29 checks (figures equal release 1.0's record) and manakin_rsp_eco1 30 checks (frozen 7/7; goals 6/6: 582 added 0 moved); IHP runs pass; own checks pass on both layouts (scan 302 to 1183; streams 68 runs; IHP bench 12/12; release comparison 64 runs); power 111.30 mW; IR 0.052%; 45.64%
+handoff_11,handoff,,,,,,,,5b8cc0c,make handoff on the ECO 1 layout: model against block 444 port checks at each corner (optimistic at most 1.4 ps, pessimistic at most 26.5 ps); each SDC read alone at three corners; LEF 244 pins in the GDS; faults target sees each part fail; first run failed on unloaded inputs and the resets' hold side (check) and on the SDC's library name (views)
+survivors_eqcheck,function,,,,,,,,05848ab,surviving mutants against the RTL at the ports with test_mode and scan_en at 0 and 900 s a job: 13 proved equal (308 s); 17 24 29 undecided (752 785 776 s); visible ID mutant differs (42 s)
