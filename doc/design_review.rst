@@ -338,8 +338,10 @@ own text and are inherited by 1.1.
        lose the gate.
      - medium
      - The ECO hangs each new flop on a net of its own clock gate or
-       clock port, in phase, with fewer than eight sinks on a gate copy and
-       fewer than sixteen on a leaf, and places it beside that net's sinks.
+       clock port, in phase, whose driver lies within 60 um and which then
+       carries no more flops than the start layout's fullest net of that
+       driver cell. The other flops get new copies of a gate or leaf among
+       them (ten in all, ``runs/eco1.rst``).
      - Sign-off of ``manakin_rsp_eco1`` (clocks, electrical, slack) and the
        clock report on the ECO layout.
    * - E4
