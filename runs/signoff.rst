@@ -227,3 +227,16 @@ would have kept release 1.0's figures. No other run was made after this
 one, so that stands as found. pclk grew from 1.029 to 1.153 ns and 0.079
 to 0.197 ns of skew, where the new flops filled the leaf buffers to the
 start layout's largest load of ten.
+
+Release bars
+------------
+
+``signoff run signoff/manakin_rsp_eco1.toml --release --out
+build/signoff-runs/release_eco1`` ran next on the same build (21:22 to 22:23
+UTC), while the own checks of the ECO part were still running::
+
+    PASS  lvs          11 of 11 items passed, 1982 s
+    PASS  drc          3 of 3 items passed, 3321 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS manakin_rsp_eco1: 31 passed; not applicable: rebuilt, levels, faults
