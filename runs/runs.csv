@@ -50,3 +50,4 @@ eco1,layout,0.497,0.00,0.101,0,0,507926,43761,cf1a05d,ECO layout with new flops 
 signoff_releases,signoff,0.723,0.00,0.101,0,0,507926,43761,decf8bb,make signoff RECORD=1 on a clean checkout (release 1.0 part on cf1a05d): SIGNOFF PASS manakin_rsp 29 checks (figures equal release 1.0's record) and manakin_rsp_eco1 30 checks (frozen 7/7; goals 6/6: 582 added 0 moved); IHP runs pass; own checks pass on both layouts (scan 302 to 1183; streams 68 runs; IHP bench 12/12; release comparison 64 runs); power 111.30 mW; IR 0.052%; 45.64%
 handoff_11,handoff,,,,,,,,5b8cc0c,make handoff on the ECO 1 layout: model against block 444 port checks at each corner (optimistic at most 1.4 ps, pessimistic at most 26.5 ps); each SDC read alone at three corners; LEF 244 pins in the GDS; faults target sees each part fail; first run failed on unloaded inputs and the resets' hold side (check) and on the SDC's library name (views)
 survivors_eqcheck,function,,,,,,,,05848ab,surviving mutants against the RTL at the ports with test_mode and scan_en at 0 and 900 s a job: 13 proved equal (308 s); 17 24 29 undecided (752 785 776 s); visible ID mutant differs (42 s)
+release_bars_11,signoff,0.723,0.00,0.101,0,0,507926,43761,decf8bb,signoff run --release on the build of run signoff_releases: manakin_rsp_eco1 SIGNOFF PASS 31 checks and manakin_rsp SIGNOFF PASS 30 checks (record against runs/signoff.csv included in both)

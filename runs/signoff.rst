@@ -240,3 +240,13 @@ UTC), while the own checks of the ECO part were still running::
     PASS  goals        6 of 6 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS manakin_rsp_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+``signoff run signoff/manakin_rsp.toml --release --out
+build/signoff-runs/release_10`` followed on the same build (22:23 to 23:20
+UTC)::
+
+    PASS  lvs          11 of 11 items passed, 2030 s
+    PASS  drc          3 of 3 items passed, 3257 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS manakin_rsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
