@@ -321,8 +321,14 @@ def case_config():
     config_a = {"SCALING": 0x3E7E, "CFAR_CONTROL": 0x0409, "CFAR_FLOOR": 48}
     config_b = {"SCALING": 0x3E7C, "CFAR_CONTROL": 0x040B, "CFAR_FLOOR": 80}
     _, reports = write_case("config", beats, config_a)
-    write_case("config", beats, config_b, variant="B")
+    _, reports_b = write_case("config", beats, config_b, variant="B")
     level_summary(samples, config_b, targets)
+
+    # Variant R runs on the reset values, as a frame does after rst_n alone until the next load.
+    # The bench tells it from A and B by the records.
+    _, reports_reset = write_case("config", beats, rsp.RESET_CONFIG, variant="R")
+    for reset, report_a, report_b in zip(reports_reset, reports, reports_b):
+        assert reset["records"] not in (report_a["records"], report_b["records"])
 
     # the fast path must agree with the model before it can vouch for the mixtures
     assert frame_records(samples, rsp.decode_config(config_a), {}) == reports[0]["records"]
