@@ -184,6 +184,7 @@ module manakin_rsp_tb;
   logic [71:0] in_beats [IN_DEPTH];
   logic [71:0] out_beats [OUT_DEPTH];
   logic [71:0] out_b_beats [OUT_DEPTH];
+  logic [71:0] out_r_beats [OUT_DEPTH];
   logic [43:0] cfg_lines [LIST_DEPTH];
   logic [43:0] cfg_b_lines [LIST_DEPTH];
   logic [43:0] regs_lines [LIST_DEPTH];
@@ -193,11 +194,13 @@ module manakin_rsp_tb;
   int    in_count;
   int    out_count;
   int    out_b_count;
+  int    out_r_count;
   int    cfg_count;
   int    cfg_b_count;
   int    regs_count;
   int    regs_b_count;
   bit    has_variant_b;
+  bit    has_variant_r;
   bit    seq_first [IN_DEPTH];
   bit    seq_last [IN_DEPTH];
   int    seq_starts [$];
@@ -230,6 +233,11 @@ module manakin_rsp_tb;
         for (int i = 0; i < OUT_DEPTH; i++) out_beats[i] = '1;
         $readmemh(path, out_beats);
         while (count < OUT_DEPTH && out_beats[count] !== '1) count++;
+      end
+      3: begin
+        for (int i = 0; i < OUT_DEPTH; i++) out_r_beats[i] = '1;
+        $readmemh(path, out_r_beats);
+        while (count < OUT_DEPTH && out_r_beats[count] !== '1) count++;
       end
       default: begin
         for (int i = 0; i < OUT_DEPTH; i++) out_b_beats[i] = '1;
@@ -287,6 +295,11 @@ module manakin_rsp_tb;
       read_beats({stem, ".B.out.hex"}, out_b_count, 2);
     end
 
+    // Variant R: the same input on the registers' reset values
+    has_variant_r = file_exists({stem, ".R.out.hex"});
+    out_r_count = 0;
+    if (has_variant_r) read_beats({stem, ".R.out.hex"}, out_r_count, 3);
+
     // Sequence and frame boundaries
     seq_starts.delete();
     frame_starts.delete();
@@ -305,6 +318,7 @@ module manakin_rsp_tb;
     note($sformatf("case %s: %0d input beats, %0d sequences, %0d output beats, %0d register writes",
                    name, in_count, seq_starts.size(), out_count, cfg_count));
     if (has_variant_b) note($sformatf("case %s variant B: %0d output beats", name, out_b_count));
+    if (has_variant_r) note($sformatf("case %s variant R: %0d output beats", name, out_r_count));
   endtask
 
   // Beats of the file's first frame
@@ -534,6 +548,19 @@ module manakin_rsp_tb;
   task automatic pulse_clk_reset(input int cycles);
     assert_clk_reset();
     repeat (cycles) @(posedge clk);
+    release_clk_reset();
+  endtask
+
+  // rst_n that falls 1/8 period after clk edge anchor + offset and is low for width cycles
+  longint clk_reset_fall_edge = -1;
+
+  task automatic clk_reset_at(input longint anchor, input int offset, input int width);
+    while (clk_edges < anchor + offset - 1) @(negedge clk);
+    @(posedge clk);
+    #(period_ns / 8.0);
+    rst_n = 1'b0;
+    clk_reset_fall_edge = clk_edges;
+    repeat (width - 1) @(posedge clk);
     release_clk_reset();
   endtask
 
@@ -851,6 +878,28 @@ module manakin_rsp_tb;
     return differences;
   endfunction
 
+  // Beats of the file's first frame on the reset values (variant R)
+  function automatic int first_reset_frame_beats();
+    for (int i = 0; i < out_r_count; i++) begin
+      if (out_r_beats[i][64]) return i + 1;
+    end
+    return out_r_count;
+  endfunction
+
+  // compare_captured against variant R
+  function automatic int compare_captured_reset(input int from, input int frame_base, input int count);
+    int          differences;
+    logic [64:0] beat;
+    differences = 0;
+    if (got_q.size() - from != count) differences++;
+    for (int i = 0; i < count && from + i < got_q.size(); i++) begin
+      beat = out_r_beats[i][64:0];
+      if (i % 2 == 0) beat[40:33] = beat[40:33] + frame_base[7:0];
+      if (got_q[from + i] !== beat) differences++;
+    end
+    return differences;
+  endfunction
+
   // Registers after the last frame report
   task automatic wait_frame_count(input int expected, input string what);
     logic [31:0] value;
@@ -1059,12 +1108,12 @@ module manakin_rsp_tb;
     if (value !== 32'h0) fail($sformatf("%s: IRQ_STATUS reads %h after rst_n alone", what, value));
   endtask
 
-  // 3. rst_n alone in mid-frame and in mid-output
+  // 3. rst_n alone in mid-frame, in mid-output and across a commit's handshake
   task automatic test_reset_clk();
     int          taken_before;
     logic [31:0] reports_before;
 
-    watchdog_cycles = 300000;
+    watchdog_cycles = 1200000;
     load_case("frame_targets");
     configure(1'b0);
 
@@ -1123,6 +1172,182 @@ module manakin_rsp_tb;
     play_stream(0, in_count - 1);
     finish_compare(60000, "frame after mid-output rst_n");
     check_case_regs(1'b0, reports_before, 0);
+
+    clk_reset_sweep();
+  endtask
+
+  // rst_n alone at each phase of a commit's handshake. A fresh rst_n puts the clk side on the reset
+  // values, A is committed, and the frame's start beat is taken at clk edge anchor. rst_n falls offset
+  // cycles after that edge and is low for width cycles. The frame is then played again from its first
+  // beat. It must run on A if the request was still up at the release, and on the reset values
+  // (variant R) if the clk side had loaded A and the handshake closed, so CONTROL.COMMIT after the
+  // release and CONFIG_LOADED after the replay tell which. In the entries marked refused, B is written
+  // while A's request is open and committed again REFUSED_AT cycles after the frame start, while
+  // CONTROL.COMMIT still reads 1. That commit must be refused, and no frame may run on B.
+  localparam int REFUSED_AT = 6;
+
+  task automatic clk_reset_sweep();
+    int          offsets [$];
+    int          widths [$];
+    bit          refused [$];
+    int          frame_last;
+    int          frame_a_beats;
+    int          frame_r_beats;
+    int          result_a;
+    int          result_r;
+    int          tlast_index;
+    int          loaded_count;
+    int          lost_count;
+    int          closed_at;
+    bit          loaded;
+    bit          lost_seen;
+    bit          first_in_group;
+    bit          closed_seen;
+    string       outcome;
+    string       refused_text;
+    string       closed_text;
+    longint      anchor;
+    longint      refused_pclk;
+    logic        commit_before;
+    logic        commit_after;
+    logic        slverr;
+    logic [31:0] status_before;
+    logic [31:0] reports_before;
+    logic [31:0] value;
+
+    load_case("config");
+    if (!has_variant_r || frame_starts.size() < 2) begin
+      fail("the config case has no variant R, so the rst_n sweep cannot run");
+      return;
+    end
+    frame_last = frame_starts[1] - 1;
+    frame_a_beats = first_frame_beats(1'b0);
+    frame_r_beats = first_reset_frame_beats();
+
+    // Each group of one width runs in rising offsets. A reset at a negative offset comes before the
+    // start beat is taken, and the first attempt at the frame is then left out.
+    offsets = '{-12, -1, 0, 1, 2, 3, 5, 10, 16, 24, -6, 1, 2, 8, 0, 8, 20};
+    widths  = '{  2,  2, 2, 2, 2, 2, 2,  2,  2,  2, 12, 12, 12, 12, 2, 2, 2};
+    refused = '{  0,  0, 0, 0, 0, 0, 0,  0,  0,  0,  0, 0, 0, 0, 1, 1, 1};
+
+    loaded_count = 0;
+    lost_count = 0;
+    lost_seen = 1'b0;
+    closed_seen = 1'b0;
+    foreach (offsets[k]) begin
+      first_in_group = (k == 0) || widths[k] != widths[k - 1] || refused[k] != refused[k - 1];
+      if (!first_in_group && offsets[k] <= offsets[k - 1]) fail("rst_n sweep entries out of order");
+      if (first_in_group) lost_seen = 1'b0;
+
+      // Fresh clk side, registers at A, and A committed
+      wait_commit_idle();
+      pulse_clk_reset(3);
+      wait_clk(8);
+      apply_config(1'b0, 1'b0);
+      clear_irq_status("rst_n sweep");
+      apb_read(ADDR_FRAME_COUNT, reports_before);
+      apb_write(ADDR_CONTROL, 32'h1);
+      if (refused[k]) apply_config(1'b1, 1'b0);
+
+      // The anchor keeps one phase to pclk, so each offset meets the handshake at the same point
+      @(posedge pclk);
+      @(negedge clk);
+      anchor = clk_edges + 40;
+      refused_pclk = pclk_edges + (40 + REFUSED_AT) / 2;
+      clk_reset_fall_edge = -1;
+      commit_before = 1'bx;
+      closed_at = -1000;
+      slverr = 1'bx;
+      clear_output();
+      check_queue = 1'b0;
+      stream_abort = 1'b1;
+      fork
+        begin
+          while (clk_edges < anchor - 2) @(negedge clk);
+          if (clk_reset_fall_edge < 0) play_stream(0, frame_last);
+        end
+        clk_reset_at(anchor, offsets[k], widths[k]);
+        begin
+          if (refused[k]) begin
+            commit_write(32'h1, slverr, refused_pclk);
+            if (apb_setup_clk_edge != anchor + REFUSED_AT) fail($sformatf("second commit set up after clk edge %0d, not %0d",
+                                                                          apb_setup_clk_edge, anchor + REFUSED_AT));
+          end
+
+          // CONTROL as read before rst_n fell
+          while (clk_reset_fall_edge < 0) begin
+            apb_read(ADDR_CONTROL, value);
+            if (clk_reset_fall_edge < 0 || apb_setup_clk_edge <= clk_reset_fall_edge) begin
+              commit_before = value[0];
+              if (value[0] === 1'b0 && closed_at == -1000) closed_at = int'(apb_setup_clk_edge - anchor);
+            end
+          end
+        end
+      join
+      stream_abort = 1'b0;
+      if (offsets[k] < 0 && beats_accepted != 0) fail($sformatf("%0d beats taken before rst_n at %0d", beats_accepted, offsets[k]));
+      if (offsets[k] >= 0 && first_accept_edge != anchor) fail($sformatf("start beat taken at edge %0d, not %0d", first_accept_edge, anchor));
+      if (got_q.size() != 0) fail($sformatf("%0d output beats from the frame cut by rst_n", got_q.size()));
+
+      // Request and events after the release, then the frame again from its first beat
+      wait_clk(60);
+      apb_read(ADDR_CONTROL, value);
+      commit_after = value[0];
+      apb_read(ADDR_IRQ_STATUS, status_before);
+      clear_irq_status("before the replay");
+      clear_output();
+      play_stream(0, frame_last);
+      wait_tlast(0, 60000, tlast_index);
+      wait_clk(300);
+      result_a = compare_captured(0, 1'b0, 0, frame_a_beats);
+      result_r = compare_captured_reset(0, 0, frame_r_beats);
+      loaded = (result_a == 0);
+      outcome = (result_a == 0) ? "A (loaded)" : (result_r == 0) ? "the reset values (lost)" : "neither";
+      refused_text = refused[k] ? $sformatf(", second commit at %0d with pslverr %b", REFUSED_AT, slverr) : "";
+      closed_text = (closed_at == -1000) ? "" : $sformatf(" (first 0 at %0d)", closed_at);
+      note($sformatf("rst_n for %0d cycles at %0d cycles from the frame start: frame 0 ran on %s; CONTROL.COMMIT %b before the reset%s and %b after the release, CONFIG_LOADED %b before the replay%s",
+                     widths[k], offsets[k], outcome, commit_before, closed_text, commit_after,
+                     status_before[4], refused_text));
+
+      if (result_a != 0 && result_r != 0) begin
+        fail($sformatf("rst_n for %0d cycles at %0d: frame 0 matches neither A (%0d beats differ) nor the reset values (%0d)",
+                       widths[k], offsets[k], result_a, result_r));
+      end else begin
+        if (loaded) loaded_count++;
+        else lost_count++;
+        if (offsets[k] < 0 && !loaded) begin
+          fail($sformatf("rst_n for %0d cycles at %0d, before the frame start, lost the commit", widths[k], offsets[k]));
+        end
+        if (offsets[k] < 0 && status_before[4]) begin
+          fail($sformatf("rst_n for %0d cycles at %0d, before the frame start: CONFIG_LOADED set", widths[k], offsets[k]));
+        end
+        closed_seen |= (commit_before === 1'b0);
+        if (commit_before === 1'b0 && loaded) begin
+          fail($sformatf("rst_n for %0d cycles at %0d, after CONTROL.COMMIT cleared: frame ran on A", widths[k], offsets[k]));
+        end
+        if (commit_after !== loaded) begin
+          fail($sformatf("rst_n for %0d cycles at %0d: CONTROL.COMMIT reads %b after the release, frame ran on %s",
+                         widths[k], offsets[k], commit_after, outcome));
+        end
+        if (loaded && lost_seen) begin
+          fail($sformatf("rst_n for %0d cycles at %0d: frame ran on A after a smaller offset lost the commit", widths[k], offsets[k]));
+        end
+        lost_seen |= !loaded;
+      end
+      if (refused[k] && slverr !== 1'b1) fail($sformatf("second commit with A's request open: apb_pslverr %b", slverr));
+
+      // Registers after the replay
+      expect_read(ADDR_CONTROL, 32'h0, "CONTROL after the replay");
+      apb_read(ADDR_IRQ_STATUS, value);
+      if (value[0] !== 1'b1 || value[4] !== loaded) begin
+        fail($sformatf("rst_n for %0d cycles at %0d: IRQ_STATUS reads %h after the replay on %s", widths[k], offsets[k], value, outcome));
+      end
+      wait_frame_count(reports_before + 1, "report of the replay");
+      expect_read(ADDR_FRAME_STATUS, 32'h0, "FRAME_STATUS of the replay");
+    end
+    note($sformatf("rst_n sweep: %0d frames on A, %0d on the reset values", loaded_count, lost_count));
+    if (loaded_count == 0 || lost_count == 0) fail("the rst_n sweep did not see both outcomes");
+    if (!closed_seen) fail("no rst_n of the sweep came after CONTROL.COMMIT had cleared");
   endtask
 
   // Software restores its registers after presetn
