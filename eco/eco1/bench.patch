@@ -12,7 +12,7 @@ index 0e0ab90..0ea5582 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/tb/manakin_rsp_tb.sv b/tb/manakin_rsp_tb.sv
-index 55bc73f..99f114e 100644
+index 1121b98..17eff65 100644
 --- a/tb/manakin_rsp_tb.sv
 +++ b/tb/manakin_rsp_tb.sv
 @@ -16,12 +16,14 @@ module manakin_rsp_tb;
@@ -35,7 +35,7 @@ index 55bc73f..99f114e 100644
  
    localparam logic [31:0] IRQ_FRAME_DONE    = 32'h01;
    localparam logic [31:0] IRQ_MARKER_ERROR  = 32'h02;
-@@ -188,6 +190,7 @@ module manakin_rsp_tb;
+@@ -189,6 +191,7 @@ module manakin_rsp_tb;
    logic [43:0] cfg_b_lines [LIST_DEPTH];
    logic [43:0] regs_lines [LIST_DEPTH];
    logic [43:0] regs_b_lines [LIST_DEPTH];
@@ -43,16 +43,16 @@ index 55bc73f..99f114e 100644
  
    string case_name = "";
    int    in_count;
-@@ -197,6 +200,8 @@ module manakin_rsp_tb;
+@@ -199,6 +202,8 @@ module manakin_rsp_tb;
    int    cfg_b_count;
    int    regs_count;
    int    regs_b_count;
 +  int    reports_count;
 +  int    cfg_group_first [$];
    bit    has_variant_b;
+   bit    has_variant_r;
    bit    seq_first [IN_DEPTH];
-   bit    seq_last [IN_DEPTH];
-@@ -261,6 +266,11 @@ module manakin_rsp_tb;
+@@ -269,6 +274,11 @@ module manakin_rsp_tb;
          $readmemh(path, regs_lines);
          while (count < LIST_DEPTH && regs_lines[count] !== '1) count++;
        end
@@ -64,7 +64,7 @@ index 55bc73f..99f114e 100644
        default: begin
          for (int i = 0; i < LIST_DEPTH; i++) regs_b_lines[i] = '1;
          $readmemh(path, regs_b_lines);
-@@ -271,13 +281,24 @@ module manakin_rsp_tb;
+@@ -279,13 +289,24 @@ module manakin_rsp_tb;
  
    task automatic load_case(input string name);
      string stem;
@@ -90,7 +90,7 @@ index 55bc73f..99f114e 100644
      out_b_count = 0;
      cfg_b_count = 0;
      regs_b_count = 0;
-@@ -646,11 +667,13 @@ module manakin_rsp_tb;
+@@ -673,11 +694,13 @@ module manakin_rsp_tb;
        ADDR_RECORDS:      return "RECORDS";
        ADDR_PERF:         return "PERF";
        ADDR_FRAME_STATUS: return "FRAME_STATUS";
@@ -105,7 +105,7 @@ index 55bc73f..99f114e 100644
    task automatic apply_config(input bit use_b, input bit commit);
      int count;
      logic [43:0] line;
-@@ -662,6 +685,40 @@ module manakin_rsp_tb;
+@@ -689,6 +712,40 @@ module manakin_rsp_tb;
      end
    endtask
  
@@ -146,7 +146,7 @@ index 55bc73f..99f114e 100644
    // A commit reaches the clk side within a few cycles; this margin keeps it ahead of the next frame start.
    task automatic configure(input bit use_b);
      apply_config(use_b, 1'b1);
-@@ -687,6 +744,7 @@ module manakin_rsp_tb;
+@@ -714,6 +771,7 @@ module manakin_rsp_tb;
          ADDR_SCALING:      if ((line[31:0] & 32'h3F7F) != SCALING_RESET) return 1'b0;
          ADDR_CFAR_CONTROL: if ((line[31:0] & 32'hFF0F) != CFAR_CONTROL_RESET) return 1'b0;
          ADDR_CFAR_FLOOR:   if ((line[31:0] & 32'hFFFFF) != CFAR_FLOOR_RESET) return 1'b0;
@@ -154,7 +154,7 @@ index 55bc73f..99f114e 100644
          default: ;
        endcase
      end
-@@ -895,6 +953,37 @@ module manakin_rsp_tb;
+@@ -944,6 +1002,37 @@ module manakin_rsp_tb;
      end
    endtask
  
@@ -192,7 +192,7 @@ index 55bc73f..99f114e 100644
    // Common start: both resets, then release
    task automatic start_up();
      #1;
-@@ -1131,11 +1220,12 @@ module manakin_rsp_tb;
+@@ -1356,11 +1445,12 @@ module manakin_rsp_tb;
      apb_write(ADDR_IRQ_ENABLE, irq_enable);
    endtask
  
@@ -206,7 +206,7 @@ index 55bc73f..99f114e 100644
      expect_read(ADDR_IRQ_ENABLE, 32'h0, what);
      expect_read(ADDR_FRAME_COUNT, 32'h0, what);
      expect_read(ADDR_DETECTIONS, 32'h0, what);
-@@ -1216,7 +1306,8 @@ module manakin_rsp_tb;
+@@ -1441,7 +1531,8 @@ module manakin_rsp_tb;
      // Sweep: commit the other configuration, then pulse presetn near the frame's first beat, in half-cycle
      // steps so that both clk phases are hit. The request may be loaded or cancelled, but the frame must
      // run on exactly the committed or the previous configuration. The case generator has checked that
@@ -216,7 +216,7 @@ index 55bc73f..99f114e 100644
      // The first entry, well after the frame start, must load and so sets a known shadow. The -80 entry
      // holds presetn from well before the frame start until well after it.
      load_case("config");
-@@ -1281,6 +1372,9 @@ module manakin_rsp_tb;
+@@ -1506,6 +1597,9 @@ module manakin_rsp_tb;
        wait_frame_count(1, "report after swept presetn");
        apb_read(ADDR_FRAME_STATUS, value);
        if (value[7:0] !== frame_base[7:0]) fail($sformatf("FRAME_STATUS reads %h in frame %0d", value, frame_base));
@@ -226,7 +226,7 @@ index 55bc73f..99f114e 100644
        frame_base++;
      end
      note($sformatf("sweep outcomes in order, L for a load: %s", outcomes));
-@@ -2072,6 +2166,11 @@ module manakin_rsp_tb;
+@@ -2297,6 +2391,11 @@ module manakin_rsp_tb;
      finish_compare(60000, what);
      apb_read(ADDR_IRQ_STATUS, value);
      if (((value & IRQ_CONFIG_LOADED) != 0) != pending) fail($sformatf("%s: IRQ_STATUS reads %h", what, value));
@@ -238,7 +238,7 @@ index 55bc73f..99f114e 100644
    endtask
  
    // A fresh clk domain, an open commit and one frame start, then a CONTROL access set up at pclk edge
-@@ -2150,7 +2249,8 @@ module manakin_rsp_tb;
+@@ -2375,7 +2474,8 @@ module manakin_rsp_tb;
      commit_write(32'h0, slverr);
      if (slverr !== 1'b0) fail($sformatf("CONTROL write of COMMIT = 0 while pending completed with apb_pslverr %b", slverr));
      expect_read(ADDR_CONTROL, 32'h1, "CONTROL after writing COMMIT = 0 while pending");
@@ -248,7 +248,7 @@ index 55bc73f..99f114e 100644
  
      // Frame 1 runs on A, and the refused commit leaves nothing for frame 2
      play_config_frame(1'b0, 1, 1'b1, "frame after a refused commit");
-@@ -2193,7 +2293,7 @@ module manakin_rsp_tb;
+@@ -2418,7 +2518,7 @@ module manakin_rsp_tb;
      int          calibrated;
      logic        status_bit;
      bit          same_cycle_seen;
@@ -257,7 +257,7 @@ index 55bc73f..99f114e 100644
      longint      enable_edge;
  
      watchdog_cycles = 400000;
-@@ -2209,9 +2309,25 @@ module manakin_rsp_tb;
+@@ -2434,9 +2534,25 @@ module manakin_rsp_tb;
      check_read_write(ADDR_SCALING, 32'h0000_3F7F, SCALING_RESET);
      check_read_write(ADDR_CFAR_CONTROL, 32'h0000_FF0F, CFAR_CONTROL_RESET);
      check_read_write(ADDR_CFAR_FLOOR, 32'h000F_FFFF, CFAR_FLOOR_RESET);
@@ -284,7 +284,7 @@ index 55bc73f..99f114e 100644
      apb_write(ADDR_ID, 32'h0);
      apb_write(ADDR_FRAME_COUNT, 32'hFFFF_FFFF);
      apb_write(ADDR_DETECTIONS, 32'hFFFF_FFFF);
-@@ -2220,16 +2336,18 @@ module manakin_rsp_tb;
+@@ -2445,16 +2561,18 @@ module manakin_rsp_tb;
      apb_write(ADDR_FRAME_STATUS, 32'hFFFF_FFFF);
      apb_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
      expect_read(ADDR_ID, ID_VALUE, "ID after a write");
@@ -307,7 +307,7 @@ index 55bc73f..99f114e 100644
  
      // Commit stays pending until a frame start loads it
      load_case("empty");
-@@ -2314,6 +2432,175 @@ module manakin_rsp_tb;
+@@ -2539,6 +2657,175 @@ module manakin_rsp_tb;
      expect_read(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after presetn");
    endtask
  
@@ -483,7 +483,7 @@ index 55bc73f..99f114e 100644
    // Test selection
    initial begin
      string test_name;
-@@ -2333,8 +2620,21 @@ module manakin_rsp_tb;
+@@ -2558,8 +2845,21 @@ module manakin_rsp_tb;
        "overflow":     test_overflow();
        "empty":        test_empty();
        "registers":    test_registers();
