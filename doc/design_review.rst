@@ -329,8 +329,10 @@ own text and are inherited by 1.1.
        side runs on the reset values until software commits again, and a
        commit that was open is loaded only if its request was still up.
        The RTL is unchanged.
-     - Not covered by a run at each handshake phase. Bench run reset_clk
-       covers ``rst_n`` alone in mid-traffic.
+     - Bench run reset_clk: ``rst_n`` alone from 12 clk cycles before the
+       start beat to 24 after it, 2 and 12 cycles wide, also with a
+       refused second commit. Each replayed frame equals the config case
+       on A or on the reset values (variant R), as CONTROL.COMMIT says.
    * - E3
      - The selected floor is on the CFAR's gated clock, whose gate copies
        drive up to eight registers each with no tree. Hanging 20 more flops
