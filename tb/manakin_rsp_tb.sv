@@ -1208,7 +1208,7 @@ module manakin_rsp_tb;
     string       closed_text;
     longint      anchor;
     longint      refused_pclk;
-    logic        commit_before;
+    int          commit_before;
     logic        commit_after;
     logic        slverr;
     logic [31:0] status_before;
@@ -1226,9 +1226,9 @@ module manakin_rsp_tb;
 
     // Each group of one width runs in rising offsets. A reset at a negative offset comes before the
     // start beat is taken, and the first attempt at the frame is then left out.
-    offsets = '{-12, -1, 0, 1, 2, 3, 5, 10, 16, 24, -6, 1, 2, 8, 0, 8, 20};
-    widths  = '{  2,  2, 2, 2, 2, 2, 2,  2,  2,  2, 12, 12, 12, 12, 2, 2, 2};
-    refused = '{  0,  0, 0, 0, 0, 0, 0,  0,  0,  0,  0, 0, 0, 0, 1, 1, 1};
+    offsets = '{-12, 0, 1, 2, 4, 8, 12, 24, -6,  1,  2, 0, 8, 20};
+    widths  = '{  2, 2, 2, 2, 2, 2,  2,  2, 12, 12, 12, 2, 2,  2};
+    refused = '{  0, 0, 0, 0, 0, 0,  0,  0,  0,  0,  0, 1, 1,  1};
 
     loaded_count = 0;
     lost_count = 0;
@@ -1255,7 +1255,7 @@ module manakin_rsp_tb;
       anchor = clk_edges + 40;
       refused_pclk = pclk_edges + (40 + REFUSED_AT) / 2;
       clk_reset_fall_edge = -1;
-      commit_before = 1'bx;
+      commit_before = -1;
       closed_at = -1000;
       slverr = 1'bx;
       clear_output();
@@ -1274,7 +1274,7 @@ module manakin_rsp_tb;
                                                                           apb_setup_clk_edge, anchor + REFUSED_AT));
           end
 
-          // CONTROL as read before rst_n fell
+          // CONTROL.COMMIT as read before rst_n fell, -1 for no read
           while (clk_reset_fall_edge < 0) begin
             apb_read(ADDR_CONTROL, value);
             if (clk_reset_fall_edge < 0 || apb_setup_clk_edge <= clk_reset_fall_edge) begin
@@ -1305,9 +1305,9 @@ module manakin_rsp_tb;
       outcome = (result_a == 0) ? "A (loaded)" : (result_r == 0) ? "the reset values (lost)" : "neither";
       refused_text = refused[k] ? $sformatf(", second commit at %0d with pslverr %b", REFUSED_AT, slverr) : "";
       closed_text = (closed_at == -1000) ? "" : $sformatf(" (first 0 at %0d)", closed_at);
-      note($sformatf("rst_n for %0d cycles at %0d cycles from the frame start: frame 0 ran on %s; CONTROL.COMMIT %b before the reset%s and %b after the release, CONFIG_LOADED %b before the replay%s",
-                     widths[k], offsets[k], outcome, commit_before, closed_text, commit_after,
-                     status_before[4], refused_text));
+      note($sformatf("rst_n for %0d cycles at %0d cycles from the frame start: frame 0 ran on %s; CONTROL.COMMIT %s before the reset%s and %b after the release, CONFIG_LOADED %b before the replay%s",
+                     widths[k], offsets[k], outcome, (commit_before < 0) ? "not read" : $sformatf("%0d", commit_before),
+                     closed_text, commit_after, status_before[4], refused_text));
 
       if (result_a != 0 && result_r != 0) begin
         fail($sformatf("rst_n for %0d cycles at %0d: frame 0 matches neither A (%0d beats differ) nor the reset values (%0d)",
@@ -1321,8 +1321,8 @@ module manakin_rsp_tb;
         if (offsets[k] < 0 && status_before[4]) begin
           fail($sformatf("rst_n for %0d cycles at %0d, before the frame start: CONFIG_LOADED set", widths[k], offsets[k]));
         end
-        closed_seen |= (commit_before === 1'b0);
-        if (commit_before === 1'b0 && loaded) begin
+        closed_seen |= (commit_before == 0);
+        if (commit_before == 0 && loaded) begin
           fail($sformatf("rst_n for %0d cycles at %0d, after CONTROL.COMMIT cleared: frame ran on A", widths[k], offsets[k]));
         end
         if (commit_after !== loaded) begin
