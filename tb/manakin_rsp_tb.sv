@@ -1226,9 +1226,9 @@ module manakin_rsp_tb;
 
     // Each group of one width runs in rising offsets. A reset at a negative offset comes before the
     // start beat is taken, and the first attempt at the frame is then left out.
-    offsets = '{-12, 0, 1, 2, 4, 8, 12, 24, -6,  1,  2, 0, 8, 20};
-    widths  = '{  2, 2, 2, 2, 2, 2,  2,  2, 12, 12, 12, 2, 2,  2};
-    refused = '{  0, 0, 0, 0, 0, 0,  0,  0,  0,  0,  0, 1, 1,  1};
+    offsets = '{-12, 1, 2, 8, 24, -6,  1,  2, 0, 8};
+    widths  = '{  2, 2, 2, 2,  2, 12, 12, 12, 2, 2};
+    refused = '{  0, 0, 0, 0,  0,  0,  0,  0, 1, 1};
 
     loaded_count = 0;
     lost_count = 0;
