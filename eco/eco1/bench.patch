@@ -12,7 +12,7 @@ index 0e0ab90..0ea5582 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/tb/manakin_rsp_tb.sv b/tb/manakin_rsp_tb.sv
-index 93cdd0c..4fee9fc 100644
+index 39097e9..dfbcca5 100644
 --- a/tb/manakin_rsp_tb.sv
 +++ b/tb/manakin_rsp_tb.sv
 @@ -16,12 +16,14 @@ module manakin_rsp_tb;
