@@ -102,7 +102,7 @@ ci: $(CI_STEPS)
 # Whole sign-off: every level rebuilt from its sources, then the project's own
 # checks. Every step runs, and the target fails if any of them failed.
 # RECORD=1 writes the run's figures to runs/signoff.csv.
-OWN_CHECKS := checks layout-clocks layout-utilization layout-check
+OWN_CHECKS := checks layout-clocks layout-utilization layout-check equiv-final
 .PHONY: signoff signoff-1.0 signoff-eco1
 signoff:
 	@status=0; \
@@ -125,7 +125,7 @@ signoff-1.0: layout-gds synth-ihp
 ECO1_CHECK_VARS := SKY130_NETLIST=build/eco1/layout/final.v SCAN_CHAINS=build/eco1/layout/reports/chains.rpt \
   IHP_NETLIST=build/eco1_ihp/synth/manakin_rsp.v CHECK_SRC=$(ECO1_SRC) CHECK_DIR=build/checks_eco1 \
   CHECK_LANES1_FILES=$(ECO1_DIR)/lanes1/files.f
-ECO1_OWN_CHECKS := checks check-release-rtl layout-eco1-clocks layout-eco1-utilization
+ECO1_OWN_CHECKS := checks check-release-rtl layout-eco1-clocks layout-eco1-utilization equiv-eco1-final
 signoff-eco1: layout-eco1-gds synth-eco1-ihp $(ECO1_DIR)/lanes1/files.f
 	@status=0; \
 	$(SIGNOFF) run signoff/manakin_rsp_eco1.toml $(if $(RECORD),--record) || status=1; \
