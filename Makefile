@@ -32,6 +32,7 @@ help:
 	@echo "make synth-all     sky130, IHP and LANES = 1 netlists"
 	@echo "make layout-place  floorplan, scan, clock trunk and placement"
 	@echo "make equiv-place   the placed netlist against the RTL"
+	@echo "make prove-survivor-29  mutant 29 proved invisible at the ports"
 	@echo "make early         early sign-off of both levels"
 	@echo "make handoff       hand-off views of release 1.1 and their check"
 	@echo "make layout-eco1   ECO 1 on the release 1.0 database"
@@ -80,6 +81,15 @@ cases:
 
 roms:
 	python3 scripts/make_roms.py
+
+# Mutant 29, which the equivalence tool left open, proved in two parts with
+# Yosys's SAT solver: the mutant's flag equals the RTL's out of reset, and
+# nothing depends on it while the clk reset is asserted
+.PHONY: prove-survivor-29 prove-survivor-29-faults
+prove-survivor-29:
+	python3 scripts/prove_agu_done.py --out build/survivors/29_parts
+prove-survivor-29-faults:
+	python3 scripts/prove_agu_done.py --out build/survivors/29_parts_faults --faults
 
 # Sign-off: bench and mutants on the RTL, early checks on the layout
 function:
