@@ -332,7 +332,8 @@ own text and are inherited by 1.1.
      - Bench run reset_clk: ``rst_n`` alone from 12 clk cycles before the
        start beat to 24 after it, 2 and 12 cycles wide, also with a
        refused second commit. Each replayed frame equals the config case
-       on A or on the reset values (variant R), as CONTROL.COMMIT says.
+       on A or on the reset values (variant R), as CONTROL.COMMIT says
+       (``runs/verification_11.rst``).
    * - E3
      - The selected floor is on the CFAR's gated clock, whose gate copies
        drive up to eight registers each with no tree. Hanging 20 more flops

@@ -66,9 +66,9 @@ Results
    * - 29
      - the AGU's ``done`` flag without reset
      - from reset
-     - not decided (budget used up)
+     - not decided (budget used up); proved in two parts below
      - 776
-     - ``survivors-open``
+     - ``survivors-open``, ``prove-survivor-29``
    * - visible_id
      - bit 1 of the ID value inverted
      - from reset
@@ -90,8 +90,8 @@ from reset in which an APB read of the ID register returns a different
 ``apb_prdata[1]``, and the verdict was a difference (exit 1), as it should
 be.
 
-Mutant 29 was not decided
--------------------------
+Mutant 29: undecided by the equivalence tool, proved in two parts
+-----------------------------------------------------------------
 
 The one register that differs is ``u_agu.done``, and only in its clear:
 
@@ -115,6 +115,47 @@ synchronized reset, so ``done`` is 0 after the first edge of any reset. Its
 one reader is the sequencer (``agu_done``), which is held by the same
 synchronized reset until two edges after release. A short reset pulse clears
 the sequencer together with ``done`` and holds it for two more edges.
+
+A run with a budget of 7,200 s on three threads (at e5435ee) ended the same
+way after 2,714 s: no relation found, with 4,511 registers of the golden left
+unknown. ``clears: at_edge``, which would read the clears as synchronous, is
+refused together with ``coarse_cells: true``.
+
+The argument above was then proved in two parts with Yosys's SAT solver
+(``make prove-survivor-29``, ``scripts/prove_agu_done.py``). The mutant and
+the RTL differ only in ``u_agu.done``, so the two parts cover every cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Part
+     - Claim
+     - Result
+   * - A
+     - On the AGU alone, after a first cycle of reset, the mutant's flag
+       (a register loaded from ``done_pending`` with no reset) equals the
+       RTL's whenever the clk reset (the AGU's ``rst_n``, the synchronized
+       ``rst_sync_n``) is released. Asynchronous clears are read as taking
+       effect in the cycle they are asserted.
+     - proved by temporal induction of length 1
+   * - B
+     - On the whole flattened block with ``agu_done`` and ``rst_sync_n`` cut
+       into inputs, ``test_mode`` and ``scan_en`` at 0 and ``rst_sync_n`` at
+       0: two copies that share every register output, memory, clock-gate
+       and synchronizer output and input port, and differ only in
+       ``agu_done``, give the same value at every register input, every
+       memory, clock-gate and synchronizer input pin and every output port
+     - proved (1,209 shared inputs, 2,518 compared points, 21 s)
+
+Part B treats every register's output as free, so it holds for any state the
+block can be in while the reset is asserted, and it covers the cycle between
+an asynchronous reset and the next clock edge, in which the mutant's flag
+still holds its old value. Unknown values in the RTL are tied to 0 in both
+copies alike. ``make prove-survivor-29-faults`` sees each part fail: part A
+when the mutant's flag is the inverse of ``done_pending`` (a trace from
+reset), and part B with ``rst_sync_n`` released, where ``agu_done`` reaches
+the sequencer's ``range_start`` as it must.
 
 Mutants 17 and 24
 -----------------
@@ -165,11 +206,16 @@ was dropped and ``visible_id`` is the check's failing input.
 Not done
 --------
 
-Mutants 17, 24 and 29 stay undecided within the 900 s budget, and none of them was run with a longer one. For 17 a longer
-budget cannot help while the macros are compared at their pins, and a claim
-with the banks modelled as memories was not tried. The claims leave
-glitches on clocks and resets unchecked, and the macros are compared at
-their pins. The synthesis job proves the mutant's netlist against its RTL in
-one direction only (``replace``), as the release check does.
-``make survivors-open`` passes only in the sense that every job ran, and
-``make prove-survivors`` covers mutant 13 alone.
+Mutants 17 and 24 stay undecided. Both were run with the 900 s budget, and 24
+also with 7,200 s (at e5435ee, three threads), where the search for a relation
+used up its share after 4,737 s. For 17 a longer budget cannot help while the
+macros are compared at their pins, and a claim with the banks modelled as
+memories was not tried. For 24 a proof needs an invariant that spans the
+CFAR's walk and the pairing unit's rings (every run ready whenever a fine
+detection is offered), which no run has stated. The claims leave glitches on
+clocks and resets unchecked, and the macros are compared at their pins. The
+synthesis job proves the mutant's netlist against its RTL in one direction
+only (``replace``), as the release check does. ``make survivors-open`` passes
+only in the sense that every job ran, and ``make prove-survivors`` covers
+mutant 13 alone. Mutant 29's proof reads the RTL with Yosys, not with the
+equivalence tool, and ties the RTL's unknown values to 0 in both copies.
