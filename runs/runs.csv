@@ -51,3 +51,7 @@ signoff_releases,signoff,0.723,0.00,0.101,0,0,507926,43761,decf8bb,make signoff 
 handoff_11,handoff,,,,,,,,5b8cc0c,make handoff on the ECO 1 layout: model against block 444 port checks at each corner (optimistic at most 1.4 ps, pessimistic at most 26.5 ps); each SDC read alone at three corners; LEF 244 pins in the GDS; faults target sees each part fail; first run failed on unloaded inputs and the resets' hold side (check) and on the SDC's library name (views)
 survivors_eqcheck,function,,,,,,,,05848ab,surviving mutants against the RTL at the ports with test_mode and scan_en at 0 and 900 s a job: 13 proved equal (308 s); 17 24 29 undecided (752 785 776 s); visible ID mutant differs (42 s)
 release_bars_11,signoff,0.723,0.00,0.101,0,0,507926,43761,decf8bb,signoff run --release on the build of run signoff_releases: manakin_rsp_eco1 SIGNOFF PASS 31 checks and manakin_rsp SIGNOFF PASS 30 checks (record against runs/signoff.csv included in both)
+reset_commit_sweep,function,,,,,,,,f29b79f,bench run reset_clk with rst_n alone swept from -12 to +24 clk cycles around a commit's frame start (widths 2 and 12; refused second commit): 10 rows equal on the 1.0 RTL and the patched 1.1 copy in the simulator and Verilator; loaded at offsets up to 1 and lost from 2; sign-off bench 16/16 in 37.8 s (1.0) and 46.2 s (1.1)
+equiv_routed,function,,,,,,,,16feaf2,routed netlists against their RTL register by register with clock gate copies allowed and scan_en at 0: release 1.0 final.v equivalent in 47 s; release 1.1 final.v equivalent in 48 s; one gate changed fails (exit 2) with that gate named
+survivors_long,function,,,,,,,,e5435ee,mutants 24 and 29 against the RTL with 7200 s and three threads: 24 undecided (search share used up at 4737 s); 29 undecided (no relation at 2714 s)
+survivor29_sat,function,,,,,,,,e301c21,mutant 29 by two SAT proofs on the RTL: flag equal to the RTL's out of reset (induction of length 1); no register memory clock-gate or port input depends on agu_done while rst_sync_n is 0 (1209 shared inputs 2518 points); both parts fail on faulty inputs
