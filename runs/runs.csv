@@ -29,26 +29,26 @@ review_read_capture,signoff,0.568,,-0.058,,,446864,38595,7985316,a56ea68 final l
 clock_gates_same_netlist,eco,0.898,0.00,0.118,,,,,7259fb7,a56ea68 netlist; gates split among their registers and hung on the nearest tap; taps padded without overshoot; clk insertion 3.597 skew 0.516 (database read); not kept (netlist superseded)
 clock_gates_builder_clusters,eco,1.076,0.00,0.117,,,,,7259fb7,netlist of 4746759; 396 gate copies; builder's tap clusters; clk insertion 3.826 skew 0.427; not kept
 clock_gates,eco,1.239,0.00,0.111,,0,462647,38925,7259fb7,netlist of 4746759; gate copies and tap trees with clusters of 40 sinks and 250 um; clk insertion 3.543 skew 0.512 (over 3.5 by 0.043); 45.41%
-signoff_review,signoff,1.495,0.00,0.114,0,0,462647,38925,6b38d8f,whole sign-off SIGNOFF FAIL: 28 passed, rtl fails (23 registers of the pairing merge); DRC 0 LVS clean; clk mean 3.040 skew 0.485 (registers); own clock report insertion 3.543 over 3.5; IR 0.052%; power 103.8 mW
+signoff_review,signoff,1.495,0.00,0.114,0,0,462647,38925,6b38d8f,"whole sign-off SIGNOFF FAIL: 28 passed, rtl fails (23 registers of the pairing merge); DRC 0 LVS clean; clk mean 3.040 skew 0.485 (registers); own clock report insertion 3.543 over 3.5; IR 0.052%; power 103.8 mW"
 function_final,function,,,,,,,,5def94f,bench coverage gatesim mutants after the queued-close check: 16/16 bench items; lines 99.1% branches 98.2%; mutants 28/30 and 19/20 (survivors 17 28 104); IHP RTL bench 12/12; IHP netlist bench 12/12 in 582 s
 clock_leaves,eco,0.645,0.00,0.108,,,,,8a80940,netlist of 8a80940; trunk cut at branch points and front cells; own clkinv_8 leaves and gate copies of 8 with no tree; one-pass leaf padding; clk insertion 3.304 skew 0.587 (before: 3.798 0.388); 45.71%
 streams_all_cases,function,,,,,,,,130031b,check-streams on final.v and the IHP netlist of the c98d216 build: 40 of 40 runs equal cycle for cycle (10 cases; seeds 7 8 9 at 40/70/5% ready and always ready); 7936 beats; 168 s at 8 simulations; checks-faults PASS in 76 s
 handoff,handoff,1.240,,0.545,,,,,e263395,sky130 views of the c98d216 layout; models within 1.5 ps optimistic and 38.3 ps pessimistic of the block at three corners; both SDC read alone; LEF pins and size found in the GDS; IHP reference clk recovery +11.674 with the reset tree ideal
 pair_bench,function,,,,,,,,79d5413,one-cycle pairing merge: make bench 12/12 at LANES=2; make bench-lanes1 11/12 (overflow passes; truncation ends on the bench watchdog at 700000 cycles as on 8a80940); signoff design and bench 16/16; lines 99.1% branches 98.2%; mutants 26/30 and 15/20 (survivors in pairing 24 92 105); sequence_cycles 8325 (LANES=1 14549)
 pair_synth,synthesis,0.04,,,,,2804723,30303,79d5413,one-cycle pairing merge; sky130hd ss_100C_1v60 LANES=2; 8082 registers; decision path 8.773 ns with ideal clocks; IHP reference 41281 cells (39640 before); not proved equivalent
-pair_rebase_bench,function,,,,,,,,42d7fae,one-cycle merge on main 4db08c3 with the new testbench checks: make bench 12/12; make bench-lanes1 12/12 (truncation 725580 cycles); check-report-merge PASS; make model 23/23; check-dense-pairing PASS at LANES 2 and 1 (903 records, SEQUENCE_CYCLES 8384 and 14688)
+pair_rebase_bench,function,,,,,,,,42d7fae,"one-cycle merge on main 4db08c3 with the new testbench checks: make bench 12/12; make bench-lanes1 12/12 (truncation 725580 cycles); check-report-merge PASS; make model 23/23; check-dense-pairing PASS at LANES 2 and 1 (903 records, SEQUENCE_CYCLES 8384 and 14688)"
 pair_drained_bench,function,,,,,,,,8d431d6,close queue carries each frame's measurements: make bench 12/12; make bench-lanes1 12/12; check-drained-perf PASS (frame 13 SEQUENCE_CYCLES 8384 RAMP_CYCLES 791; LANES=1 14688 1687); check-report-merge PASS; check-dense-pairing PASS at LANES 2 and 1; model 23/23; 52 of 56 reports unchanged (frames 8 11 12 13 of truncation now own counts)
 pair_drained_synth,synthesis,0.07,,,,,2811645,30950,7fd3947,close queue carries each frame's measurements; sky130hd ss_100C_1v60 LANES=2; 8258 registers (+176); paths.txt worst -11.893 at the queue's unbuffered shift enable; IHP reference 42060 cells slack 0.29; not proved equivalent
 pair_drained_function,function,,,,,,,,8d431d6,signoff lock design bench coverage mutants -j 4: design 14/14; bench 16/16; lines 99.07% branches 98.24%; mutants 26/30 and 18/20 (survivors 13 17 24 29 92 103); sequence_cycles 8325
 pair_survivors,function,,,,,,,,c0a2ded,new cases pairing_folds and pairing_rows in the pairing run and marker faults in the drain frame of the truncation run: make bench 12/12; make bench-lanes1 12/12; model 23/23; signoff lock design bench coverage mutants -j 4: bench 16/16 in 29.9 s; lines 99.07% branches 98.24%; mutants 26/30 and 20/20 (92 and 103 now caught; 13 17 24 29 not visible in a functional run)
-signoff_20bd47b,signoff,0.723,0.00,0.101,0,0,503030,43335,20bd47b,whole sign-off on a clean checkout: SIGNOFF FAIL, 27 passed, antenna failed on one net (net2557 on met3 at rebuffer9313/A, side-area ratio 400.00 against 400); own checks passed but the stream comparison (dense case at 5% ready truncated as specified, fixed by its seeds in 3f339c3) and the tree stage clock report; clk 3.107 ns insertion 0.428 skew; power 111.05 mW; IR 0.052%
+signoff_20bd47b,signoff,0.723,0.00,0.101,0,0,503030,43335,20bd47b,"whole sign-off on a clean checkout: SIGNOFF FAIL, 27 passed, antenna failed on one net (net2557 on met3 at rebuffer9313/A, side-area ratio 400.00 against 400); own checks passed but the stream comparison (dense case at 5% ready truncated as specified, fixed by its seeds in 3f339c3) and the tree stage clock report; clk 3.107 ns insertion 0.428 skew; power 111.05 mW; IR 0.052%"
 signoff,signoff,0.723,0.00,0.101,0,0,503149,43335,3a34efb,whole sign-off on a clean checkout (make signoff RECORD=1): SIGNOFF PASS 28 checks; IHP runs pass; own checks pass on the final layout (clk 3.107 ns insertion 0.427 skew; streams 64 runs; IHP bench 12/12) but the target also failed the tree stage clock report (skew 0.868; left out of layout-clocks in d0b142f); power 111.05 mW; IR 0.052%; 45.57%
 release_bars,signoff,0.723,0.00,0.101,0,0,503149,43335,3a34efb,signoff run --release on the build of run signoff: SIGNOFF PASS 29 checks (record against runs/signoff.csv included)
 eco1_synth,synthesis,,,,,,2815383,31318,3476845,ECO 1 RTL patch on a copy of the sources: sky130hd 31318 cells (+368 against 30950); IHP reference 42323 cells; synthesis estimate only
 eco1_clock_leaves,layout,0.497,0.00,0.101,0,0,,,9ae6869,first ECO layout: new flops hung on the nearest in-phase net with fewer than 16 (leaf) or 8 (gate copy) sinks and moved beside its sinks; 619 cells added 164 removed 0 moved; signoff of it failed clocks: clock-pin slew at tt 218.46 ps (limit 150) on u_cdc.hold[53] and 92 pins over (pclk leaves grown to 16 flops; CFAR gate copies 186 ps with flops legalized 100-160 um away); run stopped before drc
 eco1,layout,0.497,0.00,0.101,0,0,507926,43761,cf1a05d,ECO layout with new flops on nets within 60 um that stay within the start layout's fullest net of their driver cell and 10 new leaf or gate copies for the rest; 582 cells added 164 removed 0 moved 0 resized; 3 repair rounds; own extraction worst new clock net 109 ps at tt; clk 3.256 ns insertion 0.575 skew (release 1.0 3.107/0.427)
 signoff_releases,signoff,0.723,0.00,0.101,0,0,507926,43761,decf8bb,make signoff RECORD=1 on a clean checkout (release 1.0 part on cf1a05d): SIGNOFF PASS manakin_rsp 29 checks (figures equal release 1.0's record) and manakin_rsp_eco1 30 checks (frozen 7/7; goals 6/6: 582 added 0 moved); IHP runs pass; own checks pass on both layouts (scan 302 to 1183; streams 68 runs; IHP bench 12/12; release comparison 64 runs); power 111.30 mW; IR 0.052%; 45.64%
-handoff_11,handoff,,,,,,,,5b8cc0c,make handoff on the ECO 1 layout: model against block 444 port checks at each corner (optimistic at most 1.4 ps, pessimistic at most 26.5 ps); each SDC read alone at three corners; LEF 244 pins in the GDS; faults target sees each part fail; first run failed on unloaded inputs and the resets' hold side (check) and on the SDC's library name (views)
+handoff_11,handoff,,,,,,,,5b8cc0c,"make handoff on the ECO 1 layout: model against block 444 port checks at each corner (optimistic at most 1.4 ps, pessimistic at most 26.5 ps); each SDC read alone at three corners; LEF 244 pins in the GDS; faults target sees each part fail; first run failed on unloaded inputs and the resets' hold side (check) and on the SDC's library name (views)"
 survivors_eqcheck,function,,,,,,,,05848ab,surviving mutants against the RTL at the ports with test_mode and scan_en at 0 and 900 s a job: 13 proved equal (308 s); 17 24 29 undecided (752 785 776 s); visible ID mutant differs (42 s)
 release_bars_11,signoff,0.723,0.00,0.101,0,0,507926,43761,decf8bb,signoff run --release on the build of run signoff_releases: manakin_rsp_eco1 SIGNOFF PASS 31 checks and manakin_rsp SIGNOFF PASS 30 checks (record against runs/signoff.csv included in both)
 reset_commit_sweep,function,,,,,,,,f29b79f,bench run reset_clk with rst_n alone swept from -12 to +24 clk cycles around a commit's frame start (widths 2 and 12; refused second commit): 10 rows equal on the 1.0 RTL and the patched 1.1 copy in the simulator and Verilator; loaded at offsets up to 1 and lost from 2; sign-off bench 16/16 in 37.8 s (1.0) and 46.2 s (1.1)
