@@ -55,3 +55,4 @@ reset_commit_sweep,function,,,,,,,,f29b79f,bench run reset_clk with rst_n alone 
 equiv_routed,function,,,,,,,,16feaf2,routed netlists against their RTL register by register with clock gate copies allowed and scan_en at 0: release 1.0 final.v equivalent in 47 s; release 1.1 final.v equivalent in 48 s; one gate changed fails (exit 2) with that gate named
 survivors_long,function,,,,,,,,e5435ee,mutants 24 and 29 against the RTL with 7200 s and three threads: 24 undecided (search share used up at 4737 s); 29 undecided (no relation at 2714 s)
 survivor29_sat,function,,,,,,,,e301c21,mutant 29 by two SAT proofs on the RTL: flag equal to the RTL's out of reset (induction of length 1); no register memory clock-gate or port input depends on agu_done while rst_sync_n is 0 (1209 shared inputs 2518 points); both parts fail on faulty inputs
+signoff_e5435ee,signoff,0.723,0.00,0.101,0,0,507926,43761,e5435ee,make signoff RECORD=1 on a clean checkout with the rst_n sweep and the routed netlist proofs: SIGNOFF PASS manakin_rsp 29 checks and manakin_rsp_eco1 30 checks with figures equal to run signoff_releases (frozen: 582 added 0 moved); IHP runs pass; own checks pass on both layouts (streams 68 and 72 runs; IHP bench 12/12; release comparison 68 runs; both routed netlists equivalent)
