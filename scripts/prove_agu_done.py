@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Proof that mutant 29 (the AGU's done flag without reset) is invisible at the ports.
-
-The mutant differs from the RTL only in u_agu.done, so the proof has two parts.
-Part A shows, on the AGU alone and after a first reset, that the mutant's flag
-equals the RTL's whenever the synchronized clk reset is released. Part B shows,
-on the whole flattened block, that while that reset is asserted no register
-input, memory or clock-gate pin, synchronizer input or output port depends on
-agu_done. With --faults both parts are run on inputs where they must fail.
-"""
+"""Mutant 29 (the AGU's done flag without reset) proved invisible at the ports, in two SAT proofs."""
 
 import argparse
 import pathlib
@@ -132,6 +124,7 @@ def wrapper(netlist, reset_level):
 
 
 def part_b(rtl, folder, reset_level):
+    """With the clk reset at reset_level, nothing that the block holds or drives depends on agu_done."""
     folder.mkdir(parents=True)
     cut_block(rtl, folder)
     reads = "".join(f"read_liberty -lib {lib}\n" for lib in LIBERTY)
