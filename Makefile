@@ -22,7 +22,7 @@ SIGNOFF_OUT := build/signoff-runs
 # or the next make takes it as built.
 .DELETE_ON_ERROR:
 
-.PHONY: help ci model cases roms early function function-eco1
+.PHONY: help ci model cases roms early function function-eco1 function-r12 early-r12
 help:
 	@echo "make ci            the continuous-integration checks (README)"
 	@echo "make bench         every testbench run on the RTL"
@@ -37,7 +37,8 @@ help:
 	@echo "make handoff       hand-off views of release 1.1 and their check"
 	@echo "make layout-eco1   ECO 1 on the release 1.0 database"
 	@echo "make layout-figures  port slacks, read margins and clock figures of a layout for the documents"
-	@echo "make signoff       whole sign-off of release 1.0 and of ECO 1"
+	@echo "make signoff       whole sign-off of releases 1.0, 1.1 (ECO 1) and 1.2"
+	@echo "make signoff-r12   release 1.2 alone: its layout, sign-off and own checks"
 
 # ECO 1 sources: the release 1.0 sources with the patches of eco/eco1 applied
 # to a copy. The file lists and the design description of the copy name its
@@ -56,6 +57,35 @@ $(ECO1_SRC)/stamp: $(ECO1_PATCHES) scripts/eco_sources.py $(shell find $(ECO1_CO
 .PHONY: eco1-sources
 eco1-sources: $(ECO1_SRC)/stamp
 
+# Release 1.2: release 1.1's sources with the sky130 memory wrappers that gate
+# each macro clock pin. Only the file lists and the design description differ,
+# so releases 1.0 and 1.1 build from exactly the files they built from before.
+R12_DIR := build/r12
+R12_FILES := $(R12_DIR)/files_sky130.f
+$(R12_FILES) $(R12_DIR)/design.json $(R12_DIR)/lanes1/files.f &: scripts/gated_sources.py $(ECO1_SRC)/stamp $(ECO1_DIR)/lanes1/files.f
+	python3 scripts/gated_sources.py --source $(ECO1_SRC) --lanes1 $(ECO1_DIR)/lanes1/files.f --out $(R12_DIR)
+
+.PHONY: r12-sources
+r12-sources: $(R12_FILES)
+
+# Release 1.2 layout: the same stages in a folder of their own, on release
+# 1.1's outline (its core rows and sites) and with its pins, so that the
+# block stays a drop-in replacement. ECO 1 kept release 1.0's pins, so they
+# are copied from release 1.0's floorplan, which CI builds too.
+R12_LAYOUT_DIR := $(R12_DIR)/layout
+R12_LAYOUT_VARS := LAYOUT_DIR=$(R12_LAYOUT_DIR) LAYOUT_NETLIST=$(R12_DIR)/synth/manakin_rsp.v \
+  LAYOUT_OUTLINE='CORE_ROWS=775 CORE_SITES=6874 PINS_DEF=$(RELEASE10_LAYOUT_DIR)/1_floorplan.def' \
+  LAYOUT_FLOORPLAN_INPUTS=$(RELEASE10_LAYOUT_DIR)/1_floorplan.def
+.PHONY: layout-r12-place layout-r12-cts layout-r12 layout-r12-gds
+layout-r12-place: build/r12/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorplan.odb
+	$(MAKE) layout-place $(R12_LAYOUT_VARS)
+layout-r12-cts: build/r12/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorplan.odb
+	$(MAKE) layout-cts $(R12_LAYOUT_VARS)
+layout-r12: build/r12/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorplan.odb
+	$(MAKE) layout-eco $(R12_LAYOUT_VARS)
+layout-r12-gds: build/r12/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorplan.odb
+	$(MAKE) layout-gds $(R12_LAYOUT_VARS)
+
 # ECO 1 netlist patch: the release 1.0 netlist against the resynthesized one.
 # The registers whose function the change touches get the new cones; every
 # other register must keep its function (the script fails otherwise).
@@ -63,9 +93,9 @@ ECO1_CHANGED := u_regs.apb_prdata* u_regs.apb_pslverr* u_cfar.det_*
 # The old netlist is the layout's own, so the patch names its cells and nets.
 # Clock pins and the scan outputs are the layout's and are left out, and the
 # resets keep their trees where their values agree.
-$(ECO1_PATCH): scripts/eco_patch.py $(LAYOUT_DIR)/final.v build/eco1/synth/manakin_rsp.v
+$(ECO1_PATCH): scripts/eco_patch.py $(RELEASE10_LAYOUT_DIR)/final.v build/eco1/synth/manakin_rsp.v
 	@mkdir -p $(@D)
-	python3 scripts/eco_patch.py --old $(LAYOUT_DIR)/final.v --new build/eco1/synth/manakin_rsp.v \
+	python3 scripts/eco_patch.py --old $(RELEASE10_LAYOUT_DIR)/final.v --new build/eco1/synth/manakin_rsp.v \
 	  --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	  $(foreach pattern,$(ECO1_CHANGED),--changed '$(pattern)') --simulated-match \
 	  --ignore-pin CLK --ignore-port 'scan_out*' --by-value RESET_B --by-value SET_B \
@@ -104,8 +134,15 @@ early: layout-place synth-ihp
 	$(SIGNOFF) run signoff/manakin_rsp.toml --early $(LAYOUT_DIR)/2_place.def
 	$(SIGNOFF) run signoff/manakin_rsp_ihp.toml --early build/manakin_rsp_ihp/synth/manakin_rsp.v
 
+# Release 1.2: the bench on the gated RTL, and the early checks on its placement
+function-r12: $(R12_FILES)
+	$(SIGNOFF) run signoff/manakin_rsp_r12.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_r12
+
+early-r12: layout-r12-place
+	$(SIGNOFF) run signoff/manakin_rsp_r12.toml --early $(R12_LAYOUT_DIR)/2_place.def
+
 # Every step stops make on a failure, so reaching the end means all passed
-CI_STEPS := model function function-eco1 layout-place equiv-place early layout-check
+CI_STEPS := model function function-eco1 function-r12 layout-place equiv-place early layout-check early-r12
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
@@ -113,11 +150,12 @@ ci: $(CI_STEPS)
 # checks. Every step runs, and the target fails if any of them failed.
 # RECORD=1 writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := checks layout-clocks layout-utilization layout-check equiv-final
-.PHONY: signoff signoff-1.0 signoff-eco1
+.PHONY: signoff signoff-1.0 signoff-eco1 signoff-r12
 signoff:
 	@status=0; \
 	$(MAKE) signoff-1.0 || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) signoff-r12 || status=1; \
 	exit $$status
 
 signoff-1.0: layout-gds synth-ihp
@@ -142,6 +180,23 @@ signoff-eco1: layout-eco1-gds synth-eco1-ihp $(ECO1_DIR)/lanes1/files.f
 	$(SIGNOFF) run signoff/manakin_rsp_ihp_eco1.toml --only design,bench,size --out $(SIGNOFF_OUT)/ihp_eco1 || status=1; \
 	$(SIGNOFF) run signoff/manakin_rsp_ihp_eco1.toml --early build/eco1_ihp/synth/manakin_rsp.v || status=1; \
 	$(MAKE) -k $(ECO1_OWN_CHECKS) $(ECO1_CHECK_VARS) || status=1; \
+	exit $$status
+
+# Release 1.2: its sign-off level, and the project's checks on its layout and
+# the gated RTL. Its streams are compared with release 1.1's IHP reference,
+# and its benches and cases are release 1.1's.
+R12_CHECK_VARS := $(R12_LAYOUT_VARS) SKY130_NETLIST=$(R12_LAYOUT_DIR)/final.v \
+  SCAN_CHAINS=$(R12_LAYOUT_DIR)/reports/2_place_chains.rpt IHP_NETLIST=build/eco1_ihp/synth/manakin_rsp.v \
+  CHECK_SRC=$(ECO1_SRC) CHECK_DIR=build/checks_r12 CHECK_FILES=$(R12_FILES) CHECK_LANES1_FILES=$(R12_DIR)/lanes1/files.f
+R12_OWN_CHECKS := checks layout-clocks layout-utilization layout-check equiv-r12-final check-sram-wrappers
+# Any rule on release 1.2's layout and checks: make r12-TARGET
+r12-%: build/r12/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorplan.odb
+	$(MAKE) $* $(R12_CHECK_VARS)
+
+signoff-r12: layout-r12-gds synth-eco1-ihp $(R12_FILES)
+	@status=0; \
+	$(SIGNOFF) run signoff/manakin_rsp_r12.toml $(if $(RECORD),--record) || status=1; \
+	$(MAKE) -k $(R12_OWN_CHECKS) $(R12_CHECK_VARS) || status=1; \
 	exit $$status
 
 # LANES = 1 copy of the ECO's top
@@ -243,7 +298,7 @@ checks-handoff-faults: $(HANDOFF_DIR)/stamp
 	@echo "handoff faults: PASS, every part failed on its faulty input"
 
 # Picture of the ECO's new cells on the start layout
-$(ECO1_DIR)/layout/eco_cells.png: scripts/eco_image.py $(LAYOUT_DIR)/final.def $(ECO1_DIR)/layout/final.def
-	python3 scripts/eco_image.py $(LAYOUT_DIR)/final.def $(ECO1_DIR)/layout/final.def $@
+$(ECO1_DIR)/layout/eco_cells.png: scripts/eco_image.py $(RELEASE10_LAYOUT_DIR)/final.def $(ECO1_DIR)/layout/final.def
+	python3 scripts/eco_image.py $(RELEASE10_LAYOUT_DIR)/final.def $(ECO1_DIR)/layout/final.def $@
 .PHONY: layout-eco1-cells-image
 layout-eco1-cells-image: $(ECO1_DIR)/layout/eco_cells.png

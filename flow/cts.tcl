@@ -163,6 +163,33 @@ proc add_driver {master name input items} {
   $inst setPlacementStatus PLACED
   return $net
 }
+# A gate in front of an SRAM clock pin is a macro sink and gets a leaf of its own
+proc gates_macro {inst} {
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+# A front drives at most front_fanout tap inverters, about 0.41 pF at 0.67 ns
+# slew. The inverters past that hang on a second front beside the first, on
+# the same trunk net, because an eighth pushed the front past the 0.75 ns slew
+# limit.
+set front_fanout 7
+proc second_front {tap} {
+  set front [$::block findInst clk_tap_${tap}_a]
+  set inst [odb::dbInst_create $::block [$front getMaster] clk_tap_${tap}_b]
+  set net [odb::dbNet_create $::block clk_tap_${tap}_b]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect [[$front findITerm A] getNet]
+  [$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]] connect $net
+  lassign [$front getLocation] x y
+  $inst setLocation $x [expr {$y + 2 * [[$front getMaster] getHeight]}]
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  return $net
+}
 set leaf_count 0
 set tap_count 0
 dict for {tap tap_net} $taps {
@@ -177,7 +204,7 @@ dict for {tap tap_net} $taps {
       set kind macro
       set box [$iterm getBBox]
     } elseif {[string match *__sdlclkp_* [$master getName]]} {
-      set kind gate
+      set kind [expr {[gates_macro $inst] ? "macro" : "gate"}]
       set box [$inst getBBox]
     } else {
       set kind register
@@ -198,6 +225,9 @@ dict for {tap tap_net} $taps {
   set tap_input [[$tap_inst findITerm A] getNet]
   set index 0
   foreach tap_group [bisect $leaves $tap_leaves [expr {100000 * [$block getDbUnitsPerMicron]}]] {
+    if {$index == $front_fanout} {
+      set tap_input [second_front $tap]
+    }
     if {$index == 0} {
       set net $tap_net
     } else {

@@ -61,8 +61,14 @@ set placed_area [expr {$cell_area * (1 + $repair_growth) + $scan_growth}]
 set core_area [expr {($placed_area + $macro_area * (1 - $tap_share)) / ($utilization - $tap_share)}]
 
 # Outline at 3:2
+# A later release that must stay a drop-in replacement gives the rows and
+# sites of the outline it keeps.
 set core_rows [expr {int(round(sqrt($core_area / 1.5) / $row_height))}]
 set core_sites [expr {int(round(1.5 * $core_rows * $row_height / $site_width))}]
+if {[info exists ::env(CORE_ROWS)]} {
+  set core_rows $::env(CORE_ROWS)
+  set core_sites $::env(CORE_SITES)
+}
 set margin_y [expr {4 * $row_height}]
 set margin_x [expr {24 * $site_width}]
 initialize_floorplan -site unithd -rows $core_rows -sites $core_sites \
@@ -208,20 +214,58 @@ for {set k 0} {$k < 5} {incr k} {
 }
 
 # Pins
-# The clock enters at the southwest corner, level with the southern channel.
-set die_x0 [um [$die xMin]]
-set trunk_y [expr {$core_y0 + [lindex $channel_weights 0] * $stack_spare / $channel_sum / 2}]
-place_pin -pin_name clk -layer met3 -location [list $die_x0 $trunk_y] -force_to_die_boundary
+# A drop-in replacement copies every signal pin of the layout it replaces,
+# shape and place, from that layout's DEF.
+proc copy_pins {def_file} {
+  set text [read [open $def_file]]
+  regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> pins
+  set tech [[ord::get_db] getTech]
+  set count 0
+  foreach entry [split [string map {"\n    - " "\x01"} $pins] "\x01"] {
+    if {![regexp {^(\S+) \+ NET} $entry -> name] || [string match *SPECIAL* $entry]} {
+      continue
+    }
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+      $entry -> layer x0 y0 x1 y1 status x y]} {
+      error "floorplan: cannot read pin $name in $def_file"
+    }
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: $def_file has pin $name, which the netlist lacks"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+    incr count
+  }
+  set signals [llength [lsearch -all -inline -not -regexp [lmap bterm [$::block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+  if {$count != $signals} {
+    error "floorplan: $count pins copied from $def_file for $signals signal ports"
+  }
+  puts "floorplan: $count pins copied from $def_file"
+}
 
-set south_end [expr {$core_y0 + 0.4 * $core_h}]
-set west_half [expr {$core_y0 + 0.5 * $core_h}]
-set_io_pin_constraint -pin_names [concat rst_n [get_ports s_axis_*]] \
-  -region left:[expr {$trunk_y + 10}]-$west_half
-set_io_pin_constraint -pin_names irq -region right:$core_y0-[expr {$core_y0 + 30}]
-set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:[expr {$core_y0 + 30}]-$south_end
-set_io_pin_constraint -pin_names [concat pclk presetn [get_ports apb_*]] -region top:$core_x0-$west_x
-set_io_pin_constraint -pin_names [concat test_mode [get_ports scan_*]] -region top:$west_x-$core_x1
-place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20
+if {[info exists ::env(PINS_DEF)]} {
+  copy_pins $::env(PINS_DEF)
+} else {
+  # The clock enters at the southwest corner, level with the southern channel.
+  set die_x0 [um [$die xMin]]
+  set trunk_y [expr {$core_y0 + [lindex $channel_weights 0] * $stack_spare / $channel_sum / 2}]
+  place_pin -pin_name clk -layer met3 -location [list $die_x0 $trunk_y] -force_to_die_boundary
+
+  set south_end [expr {$core_y0 + 0.4 * $core_h}]
+  set west_half [expr {$core_y0 + 0.5 * $core_h}]
+  set_io_pin_constraint -pin_names [concat rst_n [get_ports s_axis_*]] \
+    -region left:[expr {$trunk_y + 10}]-$west_half
+  set_io_pin_constraint -pin_names irq -region right:$core_y0-[expr {$core_y0 + 30}]
+  set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:[expr {$core_y0 + 30}]-$south_end
+  set_io_pin_constraint -pin_names [concat pclk presetn [get_ports apb_*]] -region top:$core_x0-$west_x
+  set_io_pin_constraint -pin_names [concat test_mode [get_ports scan_*]] -region top:$west_x-$core_x1
+  place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20
+}
 
 # Taps
 # Rows are cut around the halos, and pieces under 14 um are dropped because

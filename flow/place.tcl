@@ -30,6 +30,45 @@ foreach net $held {
   buffer_tree $net
 }
 
+# Macro clock gates
+# A gate that clocks an SRAM pin is placed just outside the halo, level with
+# that pin, so that the gated net is a short stub and the gate's own leaf
+# sits beside it.
+set halo_reach [expr {12 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set macro_pin ""
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro_pin $iterm
+    }
+  }
+  if {$macro_pin eq ""} {
+    continue
+  }
+  set pin [$macro_pin getBBox]
+  set macro [[$macro_pin getInst] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set sides [list \
+    [expr {$x - [$macro xMin]}] [list [expr {[$macro xMin] - $halo_reach - [[$inst getMaster] getWidth]}] $y] \
+    [expr {[$macro xMax] - $x}] [list [expr {[$macro xMax] + $halo_reach}] $y] \
+    [expr {$y - [$macro yMin]}] [list $x [expr {[$macro yMin] - $halo_reach - [[$inst getMaster] getHeight]}]] \
+    [expr {[$macro yMax] - $y}] [list $x [expr {[$macro yMax] + $halo_reach}]]]
+  set nearest ""
+  foreach {distance point} $sides {
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set location $point
+    }
+  }
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  puts [format "place: %s beside %s/%s" [$inst getName] [[$macro_pin getInst] getName] [[$macro_pin getMTerm] getName]]
+}
+
 # Clock sinks to the nearest trunk tap
 # A sink hangs on the front net of its tap, which is in phase with clk, until
 # the clock tree stage puts a leaf inverter between it and the tap's own net,

@@ -77,9 +77,26 @@ proc follows_port {net port} {
   return 0
 }
 
+# Every gate in front of registers must pass the clock in shift. A gate in
+# front of SRAM clock pins alone follows its port enable in every mode, as the
+# specification says, and is counted apart.
+proc clocks_only_macros {inst} {
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set gates 0
+set macro_gates 0
 foreach inst [$block getInsts] {
   if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[clocks_only_macros $inst]} {
+    incr macro_gates
     continue
   }
   set net [[$inst findITerm SCE] getNet]
@@ -88,7 +105,7 @@ foreach inst [$block getInsts] {
   }
   incr gates
 }
-puts "scan: $gates clock gates open in test mode"
+puts "scan: $gates clock gates open in test mode, $macro_gates in front of SRAM clock pins only"
 
 global_connect
 report_design_area
