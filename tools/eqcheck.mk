@@ -5,12 +5,14 @@ EQUIV_WALL_S := 3600
 
 # Checks: name, netlist, scan (1 if the netlist holds stitched scan chains),
 # synthesis folder of the RTL (its file list, hints and source hashes)
-EQUIV_CHECKS := synth place final eco1_synth eco1_final
+EQUIV_CHECKS := synth place final eco1_synth eco1_final r12_synth r12_final
 synth_EQUIV := build/manakin_rsp/synth/manakin_rsp.v 0 manakin_rsp rtl/files_sky130.f
 place_EQUIV := build/manakin_rsp/layout/2_place.v 1 manakin_rsp rtl/files_sky130.f
 final_EQUIV := build/manakin_rsp/layout/final.v 1 manakin_rsp rtl/files_sky130.f
 eco1_synth_EQUIV := build/eco1/synth/manakin_rsp.v 0 eco1 $(ECO1_SRC)/rtl/files_sky130.f
 eco1_final_EQUIV := build/eco1/layout/final.v 1 eco1 $(ECO1_SRC)/rtl/files_sky130.f
+r12_synth_EQUIV := build/r12/synth/manakin_rsp.v 0 r12 build/r12/files_sky130.f
+r12_final_EQUIV := build/r12/layout/final.v 1 r12 build/r12/files_sky130.f
 
 # Claims. Registers are free by default. The routed netlists keep every
 # register of the RTL by name, so they are compared register by register,
@@ -19,6 +21,7 @@ eco1_final_EQUIV := build/eco1/layout/final.v 1 eco1 $(ECO1_SRC)/rtl/files_sky13
 EQUIV_CLAIM := mode: replace
 final_EQUIV_CLAIM := registers: paired\ncloned_gates: allow
 eco1_final_EQUIV_CLAIM := $(final_EQUIV_CLAIM)
+r12_final_EQUIV_CLAIM := $(final_EQUIV_CLAIM)
 
 EQUIV_LIBS := $(filter %.lib,$(SKY130_LIBS))
 equiv_comma := ,
@@ -73,12 +76,14 @@ build/manakin_rsp/equiv/$(1)/pass: build/manakin_rsp/equiv/$(1)/inputs.sha256
 endef
 $(foreach check,$(EQUIV_CHECKS),$(eval $(call equiv_check,$(check),$(word 1,$($(check)_EQUIV)),$(word 2,$($(check)_EQUIV)),$(word 3,$($(check)_EQUIV)),$(word 4,$($(check)_EQUIV)))))
 
-.PHONY: equiv equiv-place equiv-final equiv-eco1 equiv-eco1-final equiv-final-faults
+.PHONY: equiv equiv-place equiv-final equiv-eco1 equiv-eco1-final equiv-r12 equiv-r12-final equiv-final-faults
 equiv: build/manakin_rsp/equiv/synth/pass
 equiv-place: build/manakin_rsp/equiv/place/pass
 equiv-final: build/manakin_rsp/equiv/final/pass
 equiv-eco1: build/manakin_rsp/equiv/eco1_synth/pass
 equiv-eco1-final: build/manakin_rsp/equiv/eco1_final/pass
+equiv-r12: build/manakin_rsp/equiv/r12_synth/pass
+equiv-r12-final: build/manakin_rsp/equiv/r12_final/pass
 
 # The routed claim must not pass a netlist with one gate changed (the first
 # two-input AND of the ECO layout becomes an OR), and the checker must name

@@ -7,14 +7,20 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
 LAYOUT_DIR := build/manakin_rsp/layout
+# Release 1.0's layout, which ECO 1 starts from, whatever LAYOUT_DIR a
+# sub-make sets for another release
+RELEASE10_LAYOUT_DIR := build/manakin_rsp/layout
 LAYOUT_NETLIST ?= build/manakin_rsp/synth/manakin_rsp.v
 LAYOUT_SDC ?= constraints/manakin_rsp_func.sdc
 
-# Scripts read these from the environment. The test controls are left free so
+# Scripts read these from the environment. LAYOUT_OUTLINE gives the core rows
+# and sites and the pin DEF of a release that keeps an earlier release's
+# outline, and LAYOUT_FLOORPLAN_INPUTS the files that it names. The test controls are left free so
 # that repair sees the shift paths too. The thread count is kept out of the
 # stamps, since it does not change the results.
+LAYOUT_OUTLINE ?=
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
-  FREE_TEST_CONTROLS=1 PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
+  FREE_TEST_CONTROLS=1 PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)$(if $(LAYOUT_OUTLINE), $(LAYOUT_OUTLINE))
 LAYOUT_RUN := $(LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS)
 LAYOUT_COMMON := flow/setup.tcl flow/layers.tcl
 
@@ -40,7 +46,8 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/stamps/$(1).sha256
 	  || { tail -20 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl flow/pdn.tcl,$(LAYOUT_NETLIST) $(LAYOUT_DIR)/views/stamp))
+LAYOUT_FLOORPLAN_INPUTS ?=
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl flow/pdn.tcl,$(LAYOUT_NETLIST) $(LAYOUT_DIR)/views/stamp $(LAYOUT_FLOORPLAN_INPUTS)))
 $(eval $(call layout_stage,1_scan,flow/scan.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,1_trunk,flow/clock_trunk.tcl,$(LAYOUT_DIR)/1_scan.odb $(LAYOUT_SDC) /opt/signoff/sdc.tcl))
 $(eval $(call layout_stage,2_place,flow/place.tcl flow/fanout_trees.tcl flow/scan_chains.tcl flow/path_report.tcl,$(LAYOUT_DIR)/1_trunk.odb $(LAYOUT_SDC) /opt/signoff/sdc.tcl))
@@ -53,17 +60,17 @@ $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_
 # ECO 1: a stage of its own on the final release 1.0 database, with the
 # netlist patch
 ECO1_LAYOUT_DIR := build/eco1/layout
-ECO1_LAYOUT_ENV := LAYOUT_DIR=$(ECO1_LAYOUT_DIR) START_DB=$(LAYOUT_DIR)/final.odb ECO_PATCH=$(ECO1_PATCH) \
+ECO1_LAYOUT_ENV := LAYOUT_DIR=$(ECO1_LAYOUT_DIR) START_DB=$(RELEASE10_LAYOUT_DIR)/final.odb ECO_PATCH=$(ECO1_PATCH) \
   SDC_FILE=$(LAYOUT_SDC) FREE_TEST_CONTROLS=1 PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 $(ECO1_LAYOUT_DIR)/views/stamp: scripts/macro_views.py
 	@mkdir -p $(@D)
 	python3 scripts/macro_views.py --pdk-root $(PDK_ROOT) --out $(@D)
 	@touch $@
 
-$(ECO1_LAYOUT_DIR)/stamps/final.sha256: layout-inputs $(ECO1_PATCH) $(LAYOUT_DIR)/final.odb $(LAYOUT_SDC) $(ECO1_LAYOUT_DIR)/views/stamp
+$(ECO1_LAYOUT_DIR)/stamps/final.sha256: layout-inputs $(ECO1_PATCH) $(RELEASE10_LAYOUT_DIR)/final.odb $(LAYOUT_SDC) $(ECO1_LAYOUT_DIR)/views/stamp
 	@mkdir -p $(@D)
 	@{ echo '$(ECO1_LAYOUT_ENV)'; $(LAYOUT) -version; \
-	   sha256sum flow/eco1.tcl $(LAYOUT_COMMON) $(ECO1_PATCH) $(LAYOUT_DIR)/final.odb $(LAYOUT_SDC) \
+	   sha256sum flow/eco1.tcl $(LAYOUT_COMMON) $(ECO1_PATCH) $(RELEASE10_LAYOUT_DIR)/final.odb $(LAYOUT_SDC) \
 	     $(ECO1_LAYOUT_DIR)/views/*.l*; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

@@ -45,13 +45,15 @@ IHP_DONT_USE := \
   sg13g2_sdf*
 
 # Designs: name, file list, LANES, kit, constraints
-SYNTH_DESIGNS := manakin_rsp manakin_rsp_ihp lanes1 eco1 eco1_ihp
+SYNTH_DESIGNS := manakin_rsp manakin_rsp_ihp lanes1 eco1 eco1_ihp r12
 manakin_rsp_SYNTH := rtl/files_sky130.f 2 SKY130 constraints/manakin_rsp_func.sdc
 manakin_rsp_ihp_SYNTH := rtl/files_ihp.f 2 IHP constraints/manakin_rsp_ihp_func.sdc
 lanes1_SYNTH := rtl/files_sky130.f 1 SKY130 constraints/manakin_rsp_func.sdc
 # ECO 1: the patched copy of the sources (Makefile)
 eco1_SYNTH := $(ECO1_SRC)/rtl/files_sky130.f 2 SKY130 constraints/manakin_rsp_func.sdc
 eco1_ihp_SYNTH := $(ECO1_SRC)/rtl/files_ihp.f 2 IHP constraints/manakin_rsp_ihp_func.sdc
+# Release 1.2: release 1.1's sources with the gated memory wrappers (Makefile)
+r12_SYNTH := build/r12/files_sky130.f 2 SKY130 constraints/manakin_rsp_func.sdc
 
 # Sources named by a file list, without comments and options
 synth_sources = $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' -e '/^[[:space:]]*[-+]/d' $(1) 2>/dev/null)
@@ -85,11 +87,13 @@ endef
 $(foreach design,$(SYNTH_DESIGNS),$(eval $(call synth_design,$(design),$(word 1,$($(design)_SYNTH)),$(word 2,$($(design)_SYNTH)),$(word 3,$($(design)_SYNTH)),$(word 4,$($(design)_SYNTH)))))
 
 build/eco1/synth/inputs.sha256 build/eco1_ihp/synth/inputs.sha256: $(ECO1_SRC)/stamp
+build/r12/synth/inputs.sha256: build/r12/files_sky130.f
 
-.PHONY: synth synth-ihp synth-lanes1 synth-all synth-inputs synth-eco1 synth-eco1-ihp
+.PHONY: synth synth-ihp synth-lanes1 synth-all synth-inputs synth-eco1 synth-eco1-ihp synth-r12
 synth: build/manakin_rsp/synth/manakin_rsp.v
 synth-ihp: build/manakin_rsp_ihp/synth/manakin_rsp.v
 synth-lanes1: build/lanes1/synth/manakin_rsp.v
 synth-all: synth synth-ihp synth-lanes1
 synth-eco1: build/eco1/synth/manakin_rsp.v
 synth-eco1-ihp: build/eco1_ihp/synth/manakin_rsp.v
+synth-r12: build/r12/synth/manakin_rsp.v
