@@ -74,7 +74,7 @@ r12-sources: $(R12_FILES)
 # are copied from release 1.0's floorplan, which CI builds too.
 R12_LAYOUT_DIR := $(R12_DIR)/layout
 R12_LAYOUT_VARS := LAYOUT_DIR=$(R12_LAYOUT_DIR) LAYOUT_NETLIST=$(R12_DIR)/synth/manakin_rsp.v \
-  LAYOUT_OUTLINE='CORE_ROWS=775 CORE_SITES=6874 PINS_DEF=$(RELEASE10_LAYOUT_DIR)/1_floorplan.def' \
+  LAYOUT_RELEASE_ENV='CORE_ROWS=775 CORE_SITES=6874 PINS_DEF=$(RELEASE10_LAYOUT_DIR)/1_floorplan.def PLACE_DENSITY=0.5' \
   LAYOUT_FLOORPLAN_INPUTS=$(RELEASE10_LAYOUT_DIR)/1_floorplan.def
 .PHONY: layout-r12-place layout-r12-cts layout-r12 layout-r12-gds
 layout-r12-place: build/r12/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorplan.odb
@@ -193,7 +193,7 @@ R12_OWN_CHECKS := checks layout-clocks layout-utilization layout-check equiv-r12
 r12-%: build/r12/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorplan.odb
 	$(MAKE) $* $(R12_CHECK_VARS)
 
-signoff-r12: layout-r12-gds synth-eco1-ihp $(R12_FILES)
+signoff-r12: layout-r12-gds synth-eco1-ihp $(R12_FILES) $(ECO1_LAYOUT_DIR)/final.def
 	@status=0; \
 	$(SIGNOFF) run signoff/manakin_rsp_r12.toml $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k $(R12_OWN_CHECKS) $(R12_CHECK_VARS) || status=1; \

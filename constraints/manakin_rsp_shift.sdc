@@ -9,7 +9,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 
 # Mode
 # While shifting, test_mode bypasses the reset synchronizers and opens every
-# clock gate, and scan_en selects the scan input of every register.
+# clock gate in front of registers, and scan_en selects the scan input of
+# every register. The gates at the SRAM clock pins of release 1.2 follow
+# their port enables.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

@@ -413,3 +413,105 @@ own text and are inherited by 1.1.
      - low
      - The claim is limited to the output stream, events and reports.
      - Bench run registers (ID, 0x030).
+
+Release 1.2 (clock gates at the SRAM clock pins)
+------------------------------------------------
+
+The plan of release 1.2 (a clock gate at each sky130 macro clock pin, made
+as a new layout on release 1.1's outline) was reviewed before the RTL was
+written, from the requirements, the plan and the specification, with a hunt
+for failures at limits, mode changes and timing budgets: a read in the first
+cycle after ``rst_n``, a read and a write to one bank in consecutive cycles, a
+late read enable at the slow corner, scan shift and capture with the gates,
+the macro clock later than the read data register's clock, and hold at the
+macro inputs. Its timing figures were read on release 1.1's routed database
+and on release 1.2's synthesized netlist with ideal clocks. It found no case
+that fails outright and eight faults of coverage, budget and text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The saving exists only in the macros' typical view, which charges
+       13.81 pJ for every clock edge of the 512x32 macro and 9.59 pJ of the
+       256x32 one, whatever the chip select. The silicon saves less, by what
+       the macro's own chip select already gates inside it.
+     - medium
+     - None in the design. The power figures are marked as estimates on the
+       typical view, with this caveat.
+     - The power check of ``manakin_rsp_r12`` and ``scripts/power_split.py``
+       on its run (macro share, clock network, rest, and the port duty).
+   * - G2
+     - No planned check told a gated macro clock from a free one. A gate
+       stuck open or left out gives the same reads and writes, because the
+       chip selects still follow the enables, so the bench, gate-level
+       simulation, the stream comparison and equivalence with the RTL all
+       pass.
+     - medium
+     - The wrapper bench counts the rising edges at each macro clock pin
+       against the cycles with the enable high, and requires the chip select
+       low at each edge.
+     - ``make check-sram-wrappers`` (edge count on the gated folder) and
+       ``make check-sram-wrappers-faults`` (a read gate always enabled fails
+       only the count), and the routed netlist's equivalence with its RTL,
+       whose macro clock pins are compared as gated clocks.
+   * - G3
+     - A read enable that misses the gate's setup loses the read without an
+       unknown value anywhere (``rd_data`` loads the previous word). The
+       gate closes at the same rising edge as ``csb1`` is taken, not half a
+       cycle earlier, but its clock pin comes about 0.35 ns before the macro
+       pin and its setup is 0.35 to 0.54 ns against 0.11 ns at ``csb1``.
+     - low
+     - None in the constraints. The gate's Liberty setup and hold make it an
+       ordinary check, and no exception goes onto the chip selects.
+     - Sign-off's gating slack at each corner of ``manakin_rsp_r12``.
+   * - G4
+     - The gate takes the place of a padding buffer in the macro branches, so
+       some macro pins land up to 0.08 ns later than in release 1.1, and the
+       half-cycle read paths lose that much.
+     - low
+     - None in the flow, which pads against the arrival at the macro pin
+       with the gate inside the branch.
+     - The clock report on the release 1.2 layout (insertion, skew, macro
+       pins) and sign-off's setup slack at ss_100C_1v60.
+   * - G5
+     - Hold at the macro inputs (least +0.236 ns at ``addr0`` at
+       ff_n40C_1v95 in release 1.1) and at the read capture (+0.101 ns) must
+       keep their checks, and the read data no longer goes unknown after
+       every edge of ``clk1``.
+     - low
+     - The zero-delay arc from ``clk1`` to ``dout1`` in the run-time macro
+       view stays. The specification's read capture text is corrected.
+     - Sign-off's hold slack at ff_n40C_1v95 of ``manakin_rsp_r12``.
+   * - G6
+     - The documents said that ``test_mode`` enables every clock gate, and
+       the port note listed 49 gates.
+     - low
+     - The specification, the integration notes and the shift SDC's comment
+       say that the 18 macro gates follow their port enables in every mode,
+       and the port note lists them.
+     - ``make check-scan`` on the release 1.2 netlist, and the scan stage's
+       count of the gates that ``test_mode`` opens.
+   * - G7
+     - The wrapper bench drove the ports at the falling edge, so it never
+       showed the rising-edge order in which the chip's registers change the
+       enables against the gated clock.
+     - low
+     - The bench drives the ports from flops loaded at the rising edge too
+       (``+drive=flops``), in which a gated clock 100 ps late fails.
+     - ``make check-sram-wrappers`` (both drive modes, both kit folders).
+   * - G8
+     - Equivalence compares release 1.2's netlist with its own RTL, with the
+       macros as black boxes, so it cannot show that release 1.2 behaves as
+       release 1.1.
+     - low
+     - That claim rests on simulation, and the plan and run record say so.
+     - ``make check-streams`` of the release 1.2 netlist against release
+       1.1's IHP reference (every case and seed), the locked bench on the
+       gated RTL, and the wrapper bench on both kit folders.

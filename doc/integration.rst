@@ -265,7 +265,11 @@ Scan is full, with eight chains. Chains 0 to 6 are on clk and chain 7 is on
 pclk, so no chain crosses a clock domain. Shift mode is ``test_mode`` = 1 and
 ``scan_en`` = 1, at 25 MHz on both clocks. ``test_mode`` bypasses both reset
 synchronizers, so the tester drives the resets directly, and enables every
-clock gate. It must be held at 1 for the whole test and at 0 otherwise.
+clock gate in front of registers. It must be held at 1 for the whole test and
+at 0 otherwise. In release 1.2 the 18 gates at the SRAM clock pins follow
+their port enables in every mode, as the chip selects did before, so the
+macros act in shift and capture exactly as in release 1.1 and their contents
+are undefined after a scan test.
 
 The layout flow swaps each flop for its scan version at floorplan and
 stitches the chains by location after the first global placement, with the
@@ -559,7 +563,7 @@ these cells and macros:
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``, port 0 write, port 1 read
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, port A write, port B read
    * - ``rsp_clock_gate``
-     - 49
+     - 49 (67 in release 1.2)
      - ``sky130_fd_sc_hd__sdlclkp_4``
      - ``sg13g2_slgcp_1``
    * - ``rsp_sync``
@@ -581,7 +585,11 @@ The instances are:
   in each of the four runs ``u_wrap_gate`` and one ``u_slot_gate`` for each
   of the four ring slots), eighteen
   in ``u_output`` (``u_clock_gate``, ``u_beat_gate`` and the sixteen
-  ``u_entry_gate``) and ``u_regs.u_register_gate``.
+  ``u_entry_gate``) and ``u_regs.u_register_gate``. Release 1.2 adds two in
+  each sky130 memory wrapper, ``u_write_gate`` in front of ``clk0`` and
+  ``u_read_gate`` in front of ``clk1``: 16 in
+  ``u_cube.g_bank[0..7].u_sram`` and two in ``u_pair.u_list``. Their test
+  enable is tied low, and the IHP build has none of them.
 - Synchronizers: in ``u_cdc``, the request and acknowledge of the
   configuration and of each of the five events.
 - Reset synchronizers: ``u_clk_reset`` and ``u_pclk_reset``.

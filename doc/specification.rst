@@ -170,7 +170,9 @@ The block has two modes. In functional mode ``test_mode`` and ``scan_en`` are
 on clk and chain 7 on pclk, so no chain crosses a domain. Clock gates are
 ``rsp_clock_gate`` instances in the input window datapath, each lane, the
 CFAR, pairing, the output and the register file. ``test_mode`` enables all of
-them and bypasses the reset synchronizers.
+them and bypasses the reset synchronizers. Release 1.2 adds a gate at each
+SRAM clock pin of the sky130 build, which follows its port enable in every
+mode (see "Clock gates at the SRAM clock pins").
 
 
 Cycle budget
@@ -362,6 +364,48 @@ each a 4:1 multiplexer. The write crossbar feeds each bank from its lane's
 result or from the input's skid buffer. The CFAR uses read slots 0 and 2 for
 the two channels of its cell.
 
+
+Clock gates at the SRAM clock pins
+----------------------------------
+
+Release 1.2 gates the clock of each sky130 macro port. The two wrappers in
+``rtl/kit/sky130_gated`` have the same ports and read data register as
+release 1.1's, and each adds two ``rsp_clock_gate`` instances. ``u_write_gate``
+drives ``clk0`` and is enabled by ``wr_en``, and ``u_read_gate`` drives ``clk1``
+and is enabled by ``rd_en``, the signals that drive ``csb0`` and ``csb1``. A
+port's clock pin therefore pulses only in the cycles whose enable is high,
+which are the only cycles in which the macro acts on that port. The chip
+selects stay as they were. Release 1.2's file list picks these wrappers, and
+the IHP kit layer, the RTL above the kit layer and releases 1.0 and 1.1 keep
+their files.
+
+A gate's latch is open while clk is low, so the enable must be settled at the
+rising edge, as ``csb`` must. This is the gate's setup check (the gating
+check of sign-off) against the gate's own clock pin, which comes about
+0.35 ns before the macro pin at ss_100C_1v60. The enables come from
+registers, so a read in the first cycle after reset, a read right after a
+write to the same bank and a read and a write in one cycle behave as in
+release 1.1. If a read enable missed the gate's setup, the macro would not
+see the read and ``rd_data`` would load the previous read's word, with no
+unknown value in simulation, so only the timing check guards that path.
+
+With ``clk1`` gated the macro's data no longer goes unknown after every rising
+edge, only after the rising edge of the next read. The read data register
+still loads only in the cycle after a read, and the capture is timed against
+that next read's edge, which comes at the same edge as the capture when
+reads follow each other.
+
+The test enable of these 18 gates is tied low, because the wrappers have no
+test input and the RTL above them does not change. In shift and in capture
+the macro clock pins pulse in exactly the cycles whose shifted enable is high,
+which are the cycles in which release 1.1's macros acted, since ``csb``
+follows the same enable. The macros are on no chain, and their contents are
+undefined after a scan test in both releases.
+
+The gates save the energy that the macros' Liberty views charge for each
+clock edge. Those views charge a deselected edge like a selected one, so the
+saving is what the typical view counts, and the silicon saving is smaller by
+what the macro's own chip select already gates inside it.
 
 Butterfly pipeline and hazards
 ==============================

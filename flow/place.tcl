@@ -21,7 +21,9 @@ set held [wide_nets]
 foreach net $held {
   $net setDoNotTouch 1
 }
-global_placement -timing_driven -density 0.6
+# A layout can ask for a lower target density (PLACE_DENSITY), which leaves
+# more of the channels between the banks to the bank buses.
+global_placement -timing_driven -density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.6}]
 
 # Scan chains and trees
 source $flow_dir/scan_chains.tcl
