@@ -13,14 +13,14 @@ RELEASE10_LAYOUT_DIR := build/manakin_rsp/layout
 LAYOUT_NETLIST ?= build/manakin_rsp/synth/manakin_rsp.v
 LAYOUT_SDC ?= constraints/manakin_rsp_func.sdc
 
-# Scripts read these from the environment. LAYOUT_OUTLINE gives the core rows
-# and sites and the pin DEF of a release that keeps an earlier release's
-# outline, and LAYOUT_FLOORPLAN_INPUTS the files that it names. The test controls are left free so
+# Scripts read these from the environment. LAYOUT_RELEASE_ENV holds a later
+# release's own settings (the core rows, sites and pin DEF of the outline it
+# keeps, and its slew rounds), and LAYOUT_FLOORPLAN_INPUTS the files it names. The test controls are left free so
 # that repair sees the shift paths too. The thread count is kept out of the
 # stamps, since it does not change the results.
-LAYOUT_OUTLINE ?=
+LAYOUT_RELEASE_ENV ?=
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
-  FREE_TEST_CONTROLS=1 PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)$(if $(LAYOUT_OUTLINE), $(LAYOUT_OUTLINE))
+  FREE_TEST_CONTROLS=1 PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)$(if $(LAYOUT_RELEASE_ENV), $(LAYOUT_RELEASE_ENV))
 LAYOUT_RUN := $(LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS)
 LAYOUT_COMMON := flow/setup.tcl flow/layers.tcl
 
