@@ -15,7 +15,8 @@ LAYOUT_SDC ?= constraints/manakin_rsp_func.sdc
 
 # Scripts read these from the environment. LAYOUT_RELEASE_ENV holds a later
 # release's own settings (the core rows, sites and pin DEF of the outline it
-# keeps, and its slew rounds), and LAYOUT_FLOORPLAN_INPUTS the files it names. The test controls are left free so
+# keeps, and its placement density), and LAYOUT_FLOORPLAN_INPUTS the files it
+# names. The test controls are left free so
 # that repair sees the shift paths too. The thread count is kept out of the
 # stamps, since it does not change the results.
 LAYOUT_RELEASE_ENV ?=
@@ -97,9 +98,9 @@ $(LAYOUT_DIR)/final.gds: flow/gds.py $(LAYOUT_DIR)/final.def
 
 # Hand-off views: netlists and abstract in one session, SPEF and Liberty in
 # one a corner, then each mode's SDC from the three SPEFs. They are made
-# from the layout of the current release (1.1, the ECO layout), or of
-# another one given by HANDOFF_LAYOUT_DIR.
-HANDOFF_LAYOUT_DIR ?= $(ECO1_LAYOUT_DIR)
+# from the layout of the current release (1.2), or of another one given by
+# HANDOFF_LAYOUT_DIR.
+HANDOFF_LAYOUT_DIR ?= build/r12/layout
 HANDOFF_DIR ?= build/handoff
 HANDOFF_VIEWS := netlist slow typical fast func shift
 HANDOFF_RUN := $(LAYOUT_RUN) LAYOUT_DIR=$(HANDOFF_LAYOUT_DIR) FREE_TEST_CONTROLS=0 HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -194,7 +195,7 @@ layout-eco1-clocks: $(ECO1_LAYOUT_DIR)/reports/clocks_final.txt
 layout-eco1-utilization: $(ECO1_LAYOUT_DIR)/reports/utilization.txt
 layout-eco1-image: $(ECO1_LAYOUT_DIR)/final.png
 
-.PHONY: layout-floorplan layout-scan layout-trunk layout-place layout-cts layout-route layout-eco layout-gds handoff handoff-1.0 \
+.PHONY: layout-floorplan layout-scan layout-trunk layout-place layout-cts layout-route layout-eco layout-gds handoff handoff-1.0 handoff-1.1 \
   layout-clocks layout-clocks-cts layout-utilization layout-check layout-image layout-inputs
 layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 layout-scan: $(LAYOUT_DIR)/1_scan.odb
@@ -208,6 +209,8 @@ handoff: $(HANDOFF_DIR)/stamp $(HANDOFF_DIR)/ihp/stamp check-handoff
 handoff-1.0:
 	$(MAKE) handoff HANDOFF_LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=build/manakin_rsp/handoff \
 	  HANDOFF_IHP_NETLIST=build/manakin_rsp_ihp/synth/manakin_rsp.v
+handoff-1.1:
+	$(MAKE) handoff HANDOFF_LAYOUT_DIR=$(ECO1_LAYOUT_DIR) HANDOFF_DIR=build/eco1/handoff
 # The final layout is held to the limits. The tree stage's report serves to
 # compare trees and usually fails the skew limit, because that stage's pads
 # stop 0.5 ns short of the latest leaf and the post-route round pads the rest.
