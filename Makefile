@@ -34,7 +34,7 @@ help:
 	@echo "make equiv-place   the placed netlist against the RTL"
 	@echo "make prove-survivor-29  mutant 29 proved invisible at the ports"
 	@echo "make early         early sign-off of both levels"
-	@echo "make handoff       hand-off views of release 1.1 and their check"
+	@echo "make handoff       hand-off views of release 1.2 and their check"
 	@echo "make layout-eco1   ECO 1 on the release 1.0 database"
 	@echo "make layout-figures  port slacks, read margins and clock figures of a layout for the documents"
 	@echo "make signoff       whole sign-off of releases 1.0, 1.1 (ECO 1) and 1.2"
@@ -248,8 +248,15 @@ HANDOFF_LEF ?= $(HANDOFF_DIR)/manakin_rsp.lef
 HANDOFF_TIMING = PDK_ROOT=$(PDK_ROOT) HANDOFF_DIR=$(HANDOFF_DIR) SRAM_VIEWS=$(HANDOFF_LAYOUT_DIR)/views \
   $(STA) scripts/handoff_timing.tcl
 
-.PHONY: check-handoff check-handoff-timing check-handoff-sdc check-handoff-abstract checks-handoff-faults
-check-handoff: check-handoff-timing check-handoff-sdc check-handoff-abstract
+.PHONY: check-handoff check-handoff-timing check-handoff-sdc check-handoff-abstract check-handoff-pins checks-handoff-faults
+check-handoff: check-handoff-timing check-handoff-sdc check-handoff-abstract check-handoff-pins
+
+# A drop-in replacement keeps the size and pins of the release it replaces:
+# release 1.2's LEF against release 1.1's
+HANDOFF_EARLIER_DIR ?= build/eco1/handoff
+check-handoff-pins: $(HANDOFF_DIR)/stamp scripts/check_handoff.py
+	@$(MAKE) -s $(HANDOFF_EARLIER_DIR)/stamp HANDOFF_LAYOUT_DIR=$(ECO1_LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_EARLIER_DIR)
+	@python3 scripts/check_handoff.py pins $(HANDOFF_LEF) $(HANDOFF_EARLIER_DIR)/manakin_rsp.lef
 
 check-handoff-timing: $(HANDOFF_DIR)/stamp scripts/handoff_timing.tcl scripts/check_handoff.py
 	@mkdir -p $(HANDOFF_CHECK_DIR)
@@ -295,6 +302,8 @@ checks-handoff-faults: $(HANDOFF_DIR)/stamp
 	  HANDOFF_CHECK_DIR=$(HANDOFF_FAULT_DIR) 2>/dev/null | tee /dev/stderr | grep -q '^handoff sdc .*: FAIL'
 	@$(HANDOFF_MAKE) check-handoff-abstract HANDOFF_LEF=$(HANDOFF_FAULT_DIR)/manakin_rsp.lef 2>/dev/null \
 	  | tee /dev/stderr | grep -q '^handoff abstract: FAIL'
+	@$(HANDOFF_MAKE) check-handoff-pins HANDOFF_LEF=$(HANDOFF_FAULT_DIR)/manakin_rsp.lef 2>/dev/null \
+	  | tee /dev/stderr | grep -q '^handoff pins: FAIL'
 	@echo "handoff faults: PASS, every part failed on its faulty input"
 
 # Picture of the ECO's new cells on the start layout

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks of the hand-off views: Liberty model against the block, SDC alone, LEF against GDS."""
+"""Checks of the hand-off views: Liberty model against the block, SDC alone, LEF against GDS, LEF pins against an earlier release's."""
 
 import argparse
 import re
@@ -224,6 +224,23 @@ def check_abstract(args):
     return verdict("handoff abstract", faults, summary)
 
 
+def check_pins(args):
+    size, pins = read_lef(args.lef)
+    earlier_size, earlier_pins = read_lef(args.earlier)
+    faults = []
+    if not pins:
+        faults.append(f"{args.lef} has no pin")
+    if size != earlier_size:
+        faults.append(f"size {size} against {earlier_size}")
+    for pin in sorted(set(pins) ^ set(earlier_pins)):
+        faults.append(f"{pin} only in {args.lef if pin in pins else args.earlier}")
+    for pin in sorted(set(pins) & set(earlier_pins)):
+        if sorted(pins[pin]) != sorted(earlier_pins[pin]):
+            faults.append(f"{pin} has other shapes")
+    return verdict("handoff pins", faults, f"{len(pins)} pins and the size {size[0]:.2f} x {size[1]:.2f} um "
+                   f"equal {args.earlier}'s" if size else "")
+
+
 def verdict(name, faults, summary):
     if faults:
         shown = "; ".join(faults[:6])
@@ -250,8 +267,11 @@ def main():
     abstract.add_argument("lef")
     abstract.add_argument("gds")
     abstract.add_argument("--top", default="manakin_rsp")
+    pins = commands.add_parser("pins", help="LEF size and pins against an earlier release's LEF")
+    pins.add_argument("lef")
+    pins.add_argument("earlier")
     args = parser.parse_args()
-    check = {"timing": check_timing, "sdc": check_sdc, "abstract": check_abstract}[args.command]
+    check = {"timing": check_timing, "sdc": check_sdc, "abstract": check_abstract, "pins": check_pins}[args.command]
     sys.exit(check(args))
 
 
