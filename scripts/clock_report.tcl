@@ -150,6 +150,7 @@ foreach clock [all_clocks] {
   set slew 0.0
   set earliest ""
   set latest ""
+  set macro_pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival > 1e6} {
@@ -158,6 +159,7 @@ foreach clock [all_clocks] {
     set master [$db findMaster [get_property [get_cells -of_objects $pin] ref_name]]
     if {[$master isBlock]} {
       incr macros
+      lappend macro_pins [list $arrival [get_full_name $pin]]
     } else {
       incr flops
     }
@@ -191,6 +193,17 @@ foreach clock [all_clocks] {
   puts "       earliest [lindex $earliest 1]"
   puts "       latest   [lindex $latest 1]"
   stage_table [get_pins [lindex $latest 1]]
+
+  # Macro clock pins, latest first, with the cell that drives each
+  if {[llength $macro_pins]} {
+    puts [format "       %-44s %-28s %8s" "macro pin" "driven by" late_ns]
+  }
+  foreach entry [lsort -real -decreasing -index 0 $macro_pins] {
+    lassign $entry arrival pin
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    set driver_cell [expr {$driver eq "" ? "-" : [get_property [get_cells -of_objects $driver] ref_name]}]
+    puts [format "       %-44s %-28s %8.3f" $pin [string map {sky130_fd_sc_hd__ ""} $driver_cell] $arrival]
+  }
   if {[llength $problems]} {
     incr failures
   }
