@@ -291,4 +291,42 @@ if {$corner eq "ss_100C_1v60"} {
   puts [format "cells %-15s %5d" all_gates [llength $gates]]
 }
 
+# Clock gate enables
+# The enable of an integrated clock gate is timed at its GATE pin against the
+# gate's own clock pin. The gates in front of SRAM clock pins are listed one
+# by one, each beside the chip select of its port.
+proc worst_slack {pins delay} {
+  set worst ""
+  foreach path [find_timing_paths -to $pins -path_delay $delay -group_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < $worst} {
+      set worst [get_property $path slack]
+    }
+  }
+  return $worst
+}
+set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *] -filter "lib_pin_name == GATE"]
+if {[llength $gate_pins] > 0} {
+  set setup [worst_slack $gate_pins max]
+  set hold [worst_slack $gate_pins min]
+  if {$setup eq "" || $hold eq ""} {
+    fail "no timed path to a clock gate's enable"
+  }
+  puts [format "gating all gates      setup %+.3f ns, hold %+.3f ns over %d gates" $setup $hold [llength $gate_pins]]
+}
+foreach macro $macros {
+  foreach {clock_name select_name} {clk0 csb0 clk1 csb1} {
+    set clock_pin [get_pins -of_objects $macro -filter "lib_pin_name == $clock_name"]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    set cell [get_cells -quiet -of_objects $driver]
+    if {$cell eq "" || ![string match *sdlclkp* [get_property $cell ref_name]]} {
+      continue
+    }
+    set gate [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
+    set select [get_pins -of_objects $macro -filter "lib_pin_name == $select_name"]
+    puts [format "gating %-40s setup %+.3f hold %+.3f ns; %s setup %+.3f hold %+.3f ns" \
+      [get_full_name $cell] [worst_slack $gate max] [worst_slack $gate min] \
+      $select_name [worst_slack $select max] [worst_slack $select min]]
+  }
+}
+
 puts "PASS: figures of $layout_dir at $corner"
