@@ -1343,7 +1343,20 @@ coarse list macro gets the same arc. These are the tightest hold paths of the
 block. The worst, bank 2's ``dout1[18]``, keeps +0.101 ns at ff_n40C_1v95
 on the ECO 1 layout as in release 1.0 (``reports/eco1_final_checks.rpt``), and
 the read paths pay for the hold buffers on the setup side out of their
-half-cycle margin.
+half-cycle margin. In release 1.2 the data goes unknown only after the rising
+edge of ``clk1`` of the next read, and when reads follow each other that is
+the edge of the capture, so the arc and its check stay.
+
+**Release 1.2.** Each macro clock pin sits behind its gate, and the gate
+takes the place that the pin had in the tree: the gate is placed just
+outside the halo level with the pin, and gets a ``clkinv_8`` leaf of its own
+below its tap. A branch is then tap, leaf, gate and pin, as for the registers
+behind a gate copy, and the padding balances the arrival at the pin itself,
+so the gate's delay of about 0.35 ns at ss_100C_1v60 is inside the balanced
+branch and not added after it. A tap front drives at most seven tap
+inverters, and any more hang on a second front (``clk_tap_TAP_b``) on the
+same trunk net, because an eighth took a front past the 0.75 ns slew limit.
+The figures of release 1.2's tree are in ``runs/release12.rst``.
 
 
 Power grid and IR drop

@@ -56,3 +56,11 @@ equiv_routed,function,,,,,,,,16feaf2,routed netlists against their RTL register 
 survivors_long,function,,,,,,,,e5435ee,mutants 24 and 29 against the RTL with 7200 s and three threads: 24 undecided (search share used up at 4737 s); 29 undecided (no relation at 2714 s)
 survivor29_sat,function,,,,,,,,e301c21,mutant 29 by two SAT proofs on the RTL: flag equal to the RTL's out of reset (induction of length 1); no register memory clock-gate or port input depends on agu_done while rst_sync_n is 0 (1209 shared inputs 2518 points); both parts fail on faulty inputs
 signoff_e5435ee,signoff,0.723,0.00,0.101,0,0,507926,43761,e5435ee,make signoff RECORD=1 on a clean checkout with the rst_n sweep and the routed netlist proofs: SIGNOFF PASS manakin_rsp 29 checks and manakin_rsp_eco1 30 checks with figures equal to run signoff_releases (frozen: 582 added 0 moved); IHP runs pass; own checks pass on both layouts (streams 68 and 72 runs; IHP bench 12/12; release comparison 68 runs; both routed netlists equivalent)
+signoff_ff73586,signoff,0.723,0.00,0.101,0,0,507926,43761,ff73586,make signoff on a clean checkout at release 1.2's lock: SIGNOFF PASS manakin_rsp 30 checks and manakin_rsp_eco1 31 checks with the record check against runs/signoff.csv; own checks pass on both layouts (streams 68 and 72 runs; release comparison 68 runs; both routed netlists equivalent)
+r12_density06,layout,0.456,0.00,0.092,2324,,,,bfb5980,release 1.2 first layout at target density 0.6: sign-off --only slack electrical clocks passed slack and clocks and failed electrical (8 pins over 0.75 ns on four bank write-address nets routed round bank 1); clk 3.190/0.497 ns
+r12_slew_rounds,layout,-0.659,-22.06,0.528,2324,,,,bfb5980,two repair and reroute rounds on the extracted wires after the post-route round: 6 pins still over the slew limit (up to 4.13 ns) and setup -0.659 ns by the layout's own timing; dropped
+r12_routability,layout,0.181,0.00,0.528,2324,,,,bfb5980,routability-driven global placement at density 0.6 gave the same placement; dropped
+r12_density05,layout,0.899,0.00,0.459,702,0,512574,43964,933235b,release 1.2 layout at target density 0.5: 0 pins over the slew limit; clk insertion 3.384 ns skew 0.514 ns (own clock report); layout's own timing
+r12_figures,layout,1.897,,0.322,,,,,87c3225,make layout-figures on the release 1.2 layout (its own extraction): clock gate enables over 1441 gates setup +1.897 ns at ss and hold +0.322 ns at ff; SRAM read gates +2.983 to +4.309 ns at ss against their csb1 +3.805 to +5.089 ns; worst bank read +3.294 ns
+handoff_12,handoff,,,,,,,,99ecd4f,make handoff on release 1.2: model against block 444 port checks at three corners; SDC read alone; LEF against GDS; LEF size and 244 pins equal release 1.1's; checks-handoff-faults PASS
+signoff_r12,signoff,1.082,0.00,0.096,0,0,512574,43964,9abddd6,make signoff-r12 RECORD=1 on a clean checkout: SIGNOFF PASS manakin_rsp_r12 30 checks with frozen ports pins pin order and outline of release 1.1 and power 78.20 mW (goal 85); own checks pass (streams 72 runs against release 1.1's IHP reference; routed netlist equivalent register by register; clk 3.384/0.514 ns; wrapper bench 12 runs)

@@ -29,3 +29,18 @@ manakin_rsp_eco1,setup_slack_ns,0.723158
 manakin_rsp_eco1,synth_cells,31309
 manakin_rsp_eco1,timed_endpoints,42813
 manakin_rsp_eco1,wire_length_um,2.75651e+06
+manakin_rsp_r12,bench_ramp_cycles,460
+manakin_rsp_r12,bench_sequence_cycles,8325
+manakin_rsp_r12,cell_area_um2,512574
+manakin_rsp_r12,core_area_um2,6.66558e+06
+manakin_rsp_r12,die_area_um2,6.78141e+06
+manakin_rsp_r12,excepted_endpoints,4204
+manakin_rsp_r12,exceptions,18
+manakin_rsp_r12,hold_slack_ns,0.095813
+manakin_rsp_r12,max_delays_ns,97.5
+manakin_rsp_r12,period_ns,12.5
+manakin_rsp_r12,power_mw,78.2013
+manakin_rsp_r12,setup_slack_ns,1.08234
+manakin_rsp_r12,synth_cells,31185
+manakin_rsp_r12,timed_endpoints,42794
+manakin_rsp_r12,wire_length_um,2.89967e+06

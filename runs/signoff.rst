@@ -250,3 +250,25 @@ UTC)::
     PASS  goals        4 of 4 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS manakin_rsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Repeat during release 1.2 (run ``signoff_ff73586``)
+---------------------------------------------------
+
+``make signoff`` (without ``RECORD``) ran again on a clean checkout of
+ff73586, the commit that took release 1.2's lock, from 03:57 to 06:48 UTC,
+while release 1.2 was being built elsewhere. Both levels were rebuilt from
+their sources and compared with ``runs/signoff.csv`` by the record check::
+
+    SIGNOFF PASS manakin_rsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS manakin_rsp_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The figures equal those of the release runs (power 111.05 and 111.30 mW,
+setup +0.723 ns, hold +0.101 ns, 30,941 and 31,309 cells), and every own
+check passed on both layouts, among them the clock reports (clk 3.107 /
+0.427 ns and 3.256 / 0.575 ns), the streams against the IHP references
+(68 and 72 runs), the release comparison (68 runs) and both routed netlists'
+register-by-register proofs. The flow scripts gained release 1.2's steps
+after ff73586. Release 1.0's layout rebuilt with them gave byte-identical
+databases (``1_scan.odb``, ``2_place.odb`` and ``3_cts.odb``, and so every
+later stage and ``final.def``), and release 1.1's ECO, which starts from that
+database, did not run again.
