@@ -300,6 +300,19 @@ The clock report's latest macro pins (``make r12-layout-clocks``)::
     ...
     u_cube.g_bank[6].u_sram.u_macro/clk0         sdlclkp_4                       2.870
 
+Release bars
+------------
+
+``signoff run signoff/manakin_rsp_r12.toml --release --out
+build/signoff-runs/r12_release`` ran next on the same build (07:19 to 08:22
+UTC), while the own checks were still running::
+
+    PASS  lvs          11 of 11 items passed, 2511 s
+    PASS  drc          3 of 3 items passed, 3769 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS manakin_rsp_r12: 31 passed; not applicable: rebuilt, levels, faults
+
 Own checks
 ----------
 

@@ -64,3 +64,5 @@ r12_density05,layout,0.899,0.00,0.459,702,0,512574,43964,933235b,release 1.2 lay
 r12_figures,layout,1.897,,0.322,,,,,87c3225,make layout-figures on the release 1.2 layout (its own extraction): clock gate enables over 1441 gates setup +1.897 ns at ss and hold +0.322 ns at ff; SRAM read gates +2.983 to +4.309 ns at ss against their csb1 +3.805 to +5.089 ns; worst bank read +3.294 ns
 handoff_12,handoff,,,,,,,,99ecd4f,make handoff on release 1.2: model against block 444 port checks at three corners; SDC read alone; LEF against GDS; LEF size and 244 pins equal release 1.1's; checks-handoff-faults PASS
 signoff_r12,signoff,1.082,0.00,0.096,0,0,512574,43964,9abddd6,make signoff-r12 RECORD=1 on a clean checkout: SIGNOFF PASS manakin_rsp_r12 30 checks with frozen ports pins pin order and outline of release 1.1 and power 78.20 mW (goal 85); own checks pass (streams 72 runs against release 1.1's IHP reference; routed netlist equivalent register by register; clk 3.384/0.514 ns; wrapper bench 12 runs)
+release_r12,signoff,1.082,0.00,0.096,0,0,512574,43964,9abddd6,signoff run manakin_rsp_r12 --release on the build of signoff_r12: SIGNOFF PASS 31 checks with the record against runs/signoff.csv
+ci_74de0f8,ci,,,,,,,,74de0f8,.ci/run on a clean clone with an empty HOME: ci 9 passed 0 failed in 1309 s (the machine also ran the release bars)
