@@ -8,7 +8,7 @@ ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCH := $(ECO1_DIR)/patch/patch.tcl
 
 include tools/synth.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/checks.mk

@@ -1,4 +1,4 @@
-# Surviving mutants against the RTL (gatesyn, eqcheck); needs tools/synth.mk and tools/eqcheck.mk
+# Surviving mutants against the RTL (gatesyn, eqcheck); needs tools/synth.mk and tools/equiv.mk
 
 SURVIVOR_DIR := build/survivors
 SURVIVOR_WALL_S := 900

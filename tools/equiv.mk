@@ -38,7 +38,7 @@ $(1)_EQUIV_REF_WORDS := --top manakin_rsp -G LANES=2 -f $(5) \
 build/manakin_rsp/equiv/$(1)/inputs.sha256: synth-inputs $(2) build/$(4)/synth/manakin_rsp.v
 	@mkdir -p $$(@D)
 	@{ echo '$(SYNTH) $$($(1)_EQUIV_REF_WORDS) $(EQUIV) $(EQUIV_WALL_S)'; $(EQUIV) --version; \
-	   echo '$(or $($(1)_EQUIV_CLAIM),$(EQUIV_CLAIM))'; sha256sum tools/eqcheck.mk tools/strip_outputs.py $(2) $(5) $$(call synth_sources,$(5)); } \
+	   echo '$(or $($(1)_EQUIV_CLAIM),$(EQUIV_CLAIM))'; sha256sum tools/equiv.mk tools/strip_outputs.py $(2) $(5) $$(call synth_sources,$(5)); } \
 	  | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
