@@ -184,8 +184,8 @@ The last round by mode and corner, as sign-off reads it:
 All eight checks pass, with no slew, capacitance or fanout miss in either
 mode, and the routing check finds no marker. Sign-off's own clock figures are
 a mean arrival of 3.350 ns and a skew of 0.475 ns at ss_100C_1v60. The final
-netlist was proven equal to the RTL with ``scan_en`` held low (eqcheck
-through the rules of ``tools/eqcheck.mk`` with ``final.v`` as the netlist,
+netlist was proven equal to the RTL with ``scan_en`` held low (by the
+equivalence rules of ``tools/equiv.mk`` with ``final.v`` as the netlist,
 since no rule names it). ``make layout-utilization`` reads 45.19% and
 ``make layout-check`` passes.
 

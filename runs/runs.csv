@@ -49,7 +49,7 @@ eco1_clock_leaves,layout,0.497,0.00,0.101,0,0,,,9ae6869,first ECO layout: new fl
 eco1,layout,0.497,0.00,0.101,0,0,507926,43761,cf1a05d,ECO layout with new flops on nets within 60 um that stay within the start layout's fullest net of their driver cell and 10 new leaf or gate copies for the rest; 582 cells added 164 removed 0 moved 0 resized; 3 repair rounds; own extraction worst new clock net 109 ps at tt; clk 3.256 ns insertion 0.575 skew (release 1.0 3.107/0.427)
 signoff_releases,signoff,0.723,0.00,0.101,0,0,507926,43761,decf8bb,make signoff RECORD=1 on a clean checkout (release 1.0 part on cf1a05d): SIGNOFF PASS manakin_rsp 29 checks (figures equal release 1.0's record) and manakin_rsp_eco1 30 checks (frozen 7/7; goals 6/6: 582 added 0 moved); IHP runs pass; own checks pass on both layouts (scan 302 to 1183; streams 68 runs; IHP bench 12/12; release comparison 64 runs); power 111.30 mW; IR 0.052%; 45.64%
 handoff_11,handoff,,,,,,,,5b8cc0c,"make handoff on the ECO 1 layout: model against block 444 port checks at each corner (optimistic at most 1.4 ps, pessimistic at most 26.5 ps); each SDC read alone at three corners; LEF 244 pins in the GDS; faults target sees each part fail; first run failed on unloaded inputs and the resets' hold side (check) and on the SDC's library name (views)"
-survivors_eqcheck,function,,,,,,,,05848ab,surviving mutants against the RTL at the ports with test_mode and scan_en at 0 and 900 s a job: 13 proved equal (308 s); 17 24 29 undecided (752 785 776 s); visible ID mutant differs (42 s)
+survivors_equivalence,function,,,,,,,,05848ab,surviving mutants against the RTL at the ports with test_mode and scan_en at 0 and 900 s a job: 13 proved equal (308 s); 17 24 29 undecided (752 785 776 s); visible ID mutant differs (42 s)
 release_bars_11,signoff,0.723,0.00,0.101,0,0,507926,43761,decf8bb,signoff run --release on the build of run signoff_releases: manakin_rsp_eco1 SIGNOFF PASS 31 checks and manakin_rsp SIGNOFF PASS 30 checks (record against runs/signoff.csv included in both)
 reset_commit_sweep,function,,,,,,,,f29b79f,bench run reset_clk with rst_n alone swept from -12 to +24 clk cycles around a commit's frame start (widths 2 and 12; refused second commit): 10 rows equal on the 1.0 RTL and the patched 1.1 copy in the simulator and Verilator; loaded at offsets up to 1 and lost from 2; sign-off bench 16/16 in 37.8 s (1.0) and 46.2 s (1.1)
 equiv_routed,function,,,,,,,,16feaf2,routed netlists against their RTL register by register with clock gate copies allowed and scan_en at 0: release 1.0 final.v equivalent in 47 s; release 1.1 final.v equivalent in 48 s; one gate changed fails (exit 2) with that gate named
