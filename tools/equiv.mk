@@ -5,7 +5,7 @@ EQUIV_WALL_S := 3600
 
 # Checks: name, netlist, scan (1 if the netlist holds stitched scan chains),
 # synthesis folder of the RTL (its file list, hints and source hashes)
-EQUIV_CHECKS := synth place final eco1_synth eco1_final r12_synth r12_final
+EQUIV_CHECKS := synth place final eco1_synth eco1_final r12_synth r12_final r13_synth r13_final
 synth_EQUIV := build/manakin_rsp/synth/manakin_rsp.v 0 manakin_rsp rtl/files_sky130.f
 place_EQUIV := build/manakin_rsp/layout/2_place.v 1 manakin_rsp rtl/files_sky130.f
 final_EQUIV := build/manakin_rsp/layout/final.v 1 manakin_rsp rtl/files_sky130.f
@@ -13,6 +13,8 @@ eco1_synth_EQUIV := build/eco1/synth/manakin_rsp.v 0 eco1 $(ECO1_SRC)/rtl/files_
 eco1_final_EQUIV := build/eco1/layout/final.v 1 eco1 $(ECO1_SRC)/rtl/files_sky130.f
 r12_synth_EQUIV := build/r12/synth/manakin_rsp.v 0 r12 build/r12/files_sky130.f
 r12_final_EQUIV := build/r12/layout/final.v 1 r12 build/r12/files_sky130.f
+r13_synth_EQUIV := build/r13/synth/manakin_rsp.v 0 r13 build/r13/files_sky130.f
+r13_final_EQUIV := build/r13/layout/final.v 1 r13 build/r13/files_sky130.f
 
 # Claims. Registers are free by default. The routed netlists keep every
 # register of the RTL by name, so they are compared register by register,
@@ -22,6 +24,7 @@ EQUIV_CLAIM := mode: replace
 final_EQUIV_CLAIM := registers: paired\ncloned_gates: allow
 eco1_final_EQUIV_CLAIM := $(final_EQUIV_CLAIM)
 r12_final_EQUIV_CLAIM := $(final_EQUIV_CLAIM)
+r13_final_EQUIV_CLAIM := $(final_EQUIV_CLAIM)
 
 EQUIV_LIBS := $(filter %.lib,$(SKY130_LIBS))
 equiv_comma := ,
@@ -39,8 +42,8 @@ build/manakin_rsp/equiv/$(1)/inputs.sha256: synth-inputs $(2) build/$(4)/synth/m
 	@mkdir -p $$(@D)
 	@{ echo '$(SYNTH) $$($(1)_EQUIV_REF_WORDS) $(EQUIV) $(EQUIV_WALL_S)'; $(EQUIV) --version; \
 	   echo '$(or $($(1)_EQUIV_CLAIM),$(EQUIV_CLAIM))'; sha256sum tools/equiv.mk tools/strip_outputs.py $(2) $(5) $$(call synth_sources,$(5)); } \
-	  | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	  | sha256sum > $$@.$$$$$$$$; \
+	  if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 
 build/manakin_rsp/equiv/$(1)/pass: build/manakin_rsp/equiv/$(1)/inputs.sha256
 	rm -rf $$(@D)/in $$(@D)/pass
@@ -76,7 +79,7 @@ build/manakin_rsp/equiv/$(1)/pass: build/manakin_rsp/equiv/$(1)/inputs.sha256
 endef
 $(foreach check,$(EQUIV_CHECKS),$(eval $(call equiv_check,$(check),$(word 1,$($(check)_EQUIV)),$(word 2,$($(check)_EQUIV)),$(word 3,$($(check)_EQUIV)),$(word 4,$($(check)_EQUIV)))))
 
-.PHONY: equiv equiv-place equiv-final equiv-eco1 equiv-eco1-final equiv-r12 equiv-r12-final equiv-final-faults
+.PHONY: equiv equiv-place equiv-final equiv-eco1 equiv-eco1-final equiv-r12 equiv-r12-final equiv-r13 equiv-r13-final equiv-final-faults
 equiv: build/manakin_rsp/equiv/synth/pass
 equiv-place: build/manakin_rsp/equiv/place/pass
 equiv-final: build/manakin_rsp/equiv/final/pass
@@ -84,6 +87,8 @@ equiv-eco1: build/manakin_rsp/equiv/eco1_synth/pass
 equiv-eco1-final: build/manakin_rsp/equiv/eco1_final/pass
 equiv-r12: build/manakin_rsp/equiv/r12_synth/pass
 equiv-r12-final: build/manakin_rsp/equiv/r12_final/pass
+equiv-r13: build/manakin_rsp/equiv/r13_synth/pass
+equiv-r13-final: build/manakin_rsp/equiv/r13_final/pass
 
 # The routed claim must not pass a netlist with one gate changed (the first
 # two-input AND of the ECO layout becomes an OR), and the checker must name

@@ -20,7 +20,7 @@ LAYOUT_SDC ?= constraints/manakin_rsp_func.sdc
 # that repair sees the shift paths too. The thread count is kept out of the
 # stamps, since it does not change the results.
 LAYOUT_RELEASE_ENV ?=
-LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
+LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) CLK_PERIOD=$(CLK_PERIOD) \
   FREE_TEST_CONTROLS=1 PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)$(if $(LAYOUT_RELEASE_ENV), $(LAYOUT_RELEASE_ENV))
 LAYOUT_RUN := $(LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS)
 LAYOUT_COMMON := flow/setup.tcl flow/layers.tcl
@@ -38,8 +38,8 @@ define layout_stage
 $(LAYOUT_DIR)/stamps/$(1).sha256: layout-inputs $(3)
 	@mkdir -p $$(@D)
 	@{ echo '$(LAYOUT_ENV)'; $(LAYOUT) -version; \
-	   sha256sum $(2) $(LAYOUT_COMMON) $(3) $(LAYOUT_DIR)/views/*.l*; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	   sha256sum $(2) $(LAYOUT_COMMON) $(3) $(LAYOUT_DIR)/views/*.l*; } | sha256sum > $$@.$$$$$$$$; \
+	  if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/stamps/$(1).sha256
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
@@ -62,7 +62,7 @@ $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_
 # netlist patch
 ECO1_LAYOUT_DIR := build/eco1/layout
 ECO1_LAYOUT_ENV := LAYOUT_DIR=$(ECO1_LAYOUT_DIR) START_DB=$(RELEASE10_LAYOUT_DIR)/final.odb ECO_PATCH=$(ECO1_PATCH) \
-  SDC_FILE=$(LAYOUT_SDC) FREE_TEST_CONTROLS=1 PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
+  SDC_FILE=$(LAYOUT_SDC) CLK_PERIOD=$(CLK_PERIOD) FREE_TEST_CONTROLS=1 PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 $(ECO1_LAYOUT_DIR)/views/stamp: scripts/macro_views.py
 	@mkdir -p $(@D)
 	python3 scripts/macro_views.py --pdk-root $(PDK_ROOT) --out $(@D)
@@ -72,8 +72,8 @@ $(ECO1_LAYOUT_DIR)/stamps/final.sha256: layout-inputs $(ECO1_PATCH) $(RELEASE10_
 	@mkdir -p $(@D)
 	@{ echo '$(ECO1_LAYOUT_ENV)'; $(LAYOUT) -version; \
 	   sha256sum flow/eco1.tcl $(LAYOUT_COMMON) $(ECO1_PATCH) $(RELEASE10_LAYOUT_DIR)/final.odb $(LAYOUT_SDC) \
-	     $(ECO1_LAYOUT_DIR)/views/*.l*; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	     $(ECO1_LAYOUT_DIR)/views/*.l*; } | sha256sum > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(ECO1_LAYOUT_DIR)/final.odb: $(ECO1_LAYOUT_DIR)/stamps/final.sha256
 	@mkdir -p $(ECO1_LAYOUT_DIR)/logs $(ECO1_LAYOUT_DIR)/reports
@@ -98,13 +98,14 @@ $(LAYOUT_DIR)/final.gds: flow/gds.py $(LAYOUT_DIR)/final.def
 
 # Hand-off views: netlists and abstract in one session, SPEF and Liberty in
 # one a corner, then each mode's SDC from the three SPEFs. They are made
-# from the layout of the current release (1.2), or of another one given by
-# HANDOFF_LAYOUT_DIR.
-HANDOFF_LAYOUT_DIR ?= build/r12/layout
+# from the layout of the current release (1.3, at its 10 ns clk), or of
+# another one given by HANDOFF_LAYOUT_DIR and HANDOFF_PERIOD.
+HANDOFF_LAYOUT_DIR ?= build/r13/layout
 HANDOFF_DIR ?= build/handoff
+HANDOFF_PERIOD ?= 10.0
 HANDOFF_VIEWS := netlist slow typical fast func shift
 HANDOFF_RUN := $(LAYOUT_RUN) LAYOUT_DIR=$(HANDOFF_LAYOUT_DIR) FREE_TEST_CONTROLS=0 HANDOFF_DIR=$(HANDOFF_DIR) \
-  MODEL_SDC=$(HANDOFF_DIR)/model.sdc
+  MODEL_SDC=$(HANDOFF_DIR)/model.sdc CLK_PERIOD=$(HANDOFF_PERIOD)
 
 $(HANDOFF_DIR)/model.sdc: $(LAYOUT_SDC)
 	@mkdir -p $(@D)
@@ -195,7 +196,7 @@ layout-eco1-clocks: $(ECO1_LAYOUT_DIR)/reports/clocks_final.txt
 layout-eco1-utilization: $(ECO1_LAYOUT_DIR)/reports/utilization.txt
 layout-eco1-image: $(ECO1_LAYOUT_DIR)/final.png
 
-.PHONY: layout-floorplan layout-scan layout-trunk layout-place layout-cts layout-route layout-eco layout-gds handoff handoff-1.0 handoff-1.1 \
+.PHONY: layout-floorplan layout-scan layout-trunk layout-place layout-cts layout-route layout-eco layout-gds handoff handoff-1.0 handoff-1.1 handoff-1.2 \
   layout-clocks layout-clocks-cts layout-utilization layout-check layout-image layout-inputs
 layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 layout-scan: $(LAYOUT_DIR)/1_scan.odb
@@ -207,10 +208,13 @@ layout-eco: $(LAYOUT_DIR)/final.odb
 layout-gds: $(LAYOUT_DIR)/final.gds
 handoff: $(HANDOFF_DIR)/stamp $(HANDOFF_DIR)/ihp/stamp check-handoff
 handoff-1.0:
-	$(MAKE) handoff HANDOFF_LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=build/manakin_rsp/handoff \
+	$(MAKE) handoff HANDOFF_LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=build/manakin_rsp/handoff HANDOFF_PERIOD=12.5 \
 	  HANDOFF_IHP_NETLIST=build/manakin_rsp_ihp/synth/manakin_rsp.v
 handoff-1.1:
-	$(MAKE) handoff HANDOFF_LAYOUT_DIR=$(ECO1_LAYOUT_DIR) HANDOFF_DIR=build/eco1/handoff
+	$(MAKE) handoff HANDOFF_LAYOUT_DIR=$(ECO1_LAYOUT_DIR) HANDOFF_DIR=build/eco1/handoff HANDOFF_PERIOD=12.5
+handoff-1.2:
+	$(MAKE) handoff HANDOFF_LAYOUT_DIR=build/r12/layout HANDOFF_DIR=build/r12/handoff HANDOFF_PERIOD=12.5 \
+	  HANDOFF_EARLIER_DIR=build/eco1/handoff HANDOFF_EARLIER_LAYOUT_DIR=$(ECO1_LAYOUT_DIR)
 # The final layout is held to the limits. The tree stage's report serves to
 # compare trees and usually fails the skew limit, because that stage's pads
 # stop 0.5 ns short of the latest leaf and the post-route round pads the rest.
