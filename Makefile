@@ -17,12 +17,17 @@ include tools/survivors.mk
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff-runs
 
+# clk period in ns, read by the functional constraints. Release 1.3's rules
+# set 10.
+CLK_PERIOD ?= 12.5
+export CLK_PERIOD
+
 # A stage that fails after saving its output (the clock trunk saves its
 # database before checking its budget) must not leave that output behind,
 # or the next make takes it as built.
 .DELETE_ON_ERROR:
 
-.PHONY: help ci model cases roms early function function-eco1 function-r12 early-r12
+.PHONY: help ci model cases roms early function function-eco1 function-r12 early-r12 early-r13
 help:
 	@echo "make ci            the continuous-integration checks (README)"
 	@echo "make bench         every testbench run on the RTL"
@@ -37,8 +42,9 @@ help:
 	@echo "make handoff       hand-off views of release 1.2 and their check"
 	@echo "make layout-eco1   ECO 1 on the release 1.0 database"
 	@echo "make layout-figures  port slacks, read margins and clock figures of a layout for the documents"
-	@echo "make signoff       whole sign-off of releases 1.0, 1.1 (ECO 1) and 1.2"
+	@echo "make signoff       whole sign-off of releases 1.0, 1.1 (ECO 1), 1.2 and 1.3"
 	@echo "make signoff-r12   release 1.2 alone: its layout, sign-off and own checks"
+	@echo "make signoff-r13   release 1.3 alone, at 100 MHz"
 
 # ECO 1 sources: the release 1.0 sources with the patches of eco/eco1 applied
 # to a copy. The file lists and the design description of the copy name its
@@ -85,6 +91,33 @@ layout-r12: build/r12/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorplan.od
 	$(MAKE) layout-eco $(R12_LAYOUT_VARS)
 layout-r12-gds: build/r12/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorplan.odb
 	$(MAKE) layout-gds $(R12_LAYOUT_VARS)
+
+# Release 1.3: release 1.2's sources and outline at 100 MHz. Its design
+# description gives the 10 ns clk, and its layout is a new one in a folder of
+# its own.
+R13_DIR := build/r13
+R13_FILES := $(R13_DIR)/files_sky130.f
+R13_PERIOD := 10.0
+$(R13_FILES) $(R13_DIR)/design.json $(R13_DIR)/lanes1/files.f &: scripts/gated_sources.py $(ECO1_SRC)/stamp $(ECO1_DIR)/lanes1/files.f
+	python3 scripts/gated_sources.py --source $(ECO1_SRC) --lanes1 $(ECO1_DIR)/lanes1/files.f --out $(R13_DIR) --clk-period $(R13_PERIOD)
+
+.PHONY: r13-sources
+r13-sources: $(R13_FILES)
+
+R13_LAYOUT_DIR := $(R13_DIR)/layout
+# Its gate copies get leaves of eight, and its SRAM clock pins are padded like
+# the registers (runs/release13.rst).
+R13_LAYOUT_VARS := CLK_PERIOD=$(R13_PERIOD) LAYOUT_DIR=$(R13_LAYOUT_DIR) LAYOUT_NETLIST=$(R13_DIR)/synth/manakin_rsp.v \
+  LAYOUT_RELEASE_ENV='CORE_ROWS=775 CORE_SITES=6874 PINS_DEF=$(RELEASE10_LAYOUT_DIR)/1_floorplan.def PLACE_DENSITY=0.5 \
+    GATE_LEAF_SIZE=8 MACRO_MARGIN=0' \
+  LAYOUT_FLOORPLAN_INPUTS=$(RELEASE10_LAYOUT_DIR)/1_floorplan.def
+.PHONY: layout-r13-place layout-r13 layout-r13-gds
+layout-r13-place: build/r13/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorplan.odb
+	$(MAKE) layout-place $(R13_LAYOUT_VARS)
+layout-r13: build/r13/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorplan.odb
+	$(MAKE) layout-eco $(R13_LAYOUT_VARS)
+layout-r13-gds: build/r13/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorplan.odb
+	$(MAKE) layout-gds $(R13_LAYOUT_VARS)
 
 # ECO 1 netlist patch: the release 1.0 netlist against the resynthesized one.
 # The registers whose function the change touches get the new cones; every
@@ -141,22 +174,39 @@ function-r12: $(R12_FILES)
 early-r12: layout-r12-place
 	$(SIGNOFF) run signoff/manakin_rsp_r12.toml --early $(R12_LAYOUT_DIR)/2_place.def
 
+# Release 1.3: the early checks on its placement at 10 ns
+early-r13: layout-r13-place
+	$(SIGNOFF) run signoff/manakin_rsp_r13.toml --early $(R13_LAYOUT_DIR)/2_place.def
+
 # Every step stops make on a failure, so reaching the end means all passed
-CI_STEPS := model function function-eco1 function-r12 layout-place equiv-place early layout-check early-r12
+CI_STEPS := model function function-eco1 function-r12 layout-place equiv-place early layout-check early-r12 early-r13
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Whole sign-off: every level rebuilt from its sources, then the project's own
-# checks. Every step runs, and the target fails if any of them failed.
-# RECORD=1 writes the run's figures to runs/signoff.csv.
+# checks. The inputs of all levels are built first. The four levels then run
+# side by side, each with its log in SIGNOFF_LOGS, and the target fails if
+# any step of any level failed. RECORD=1 writes the run's figures to
+# runs/signoff.csv.
 OWN_CHECKS := checks layout-clocks layout-utilization layout-check equiv-final
-.PHONY: signoff signoff-1.0 signoff-eco1 signoff-r12
-signoff:
-	@status=0; \
-	$(MAKE) signoff-1.0 || status=1; \
-	$(MAKE) signoff-eco1 || status=1; \
-	$(MAKE) signoff-r12 || status=1; \
-	exit $$status
+SIGNOFF_LEVELS := 1.0 eco1 r12 r13
+SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_STREAM_JOBS := 4
+.PHONY: signoff signoff-inputs signoff-1.0 signoff-eco1 signoff-r12 signoff-r13
+signoff: signoff-inputs
+	@mkdir -p $(SIGNOFF_LOGS)
+	@for level in $(SIGNOFF_LEVELS); do \
+	  { $(MAKE) signoff-$$level STREAM_JOBS=$(SIGNOFF_STREAM_JOBS) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$level.status; date -u +%H:%M >> $(SIGNOFF_LOGS)/times; echo "signoff-$$level done"; } & \
+	done; wait
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff-$$level: exit $$(cat $(SIGNOFF_LOGS)/$$level.status)"; \
+	  grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$level.log; \
+	  test "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 || status=1; \
+	done; exit $$status
+
+signoff-inputs: layout-gds synth-ihp layout-eco1-gds synth-eco1-ihp $(ECO1_DIR)/lanes1/files.f \
+  layout-r12-gds $(R12_FILES) layout-r13-gds $(R13_FILES)
 
 signoff-1.0: layout-gds synth-ihp
 	@status=0; \
@@ -193,6 +243,24 @@ R12_OWN_CHECKS := checks layout-clocks layout-utilization layout-check equiv-r12
 r12-%: build/r12/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorplan.odb
 	$(MAKE) $* $(R12_CHECK_VARS)
 
+# Release 1.3: the same checks on its layout, with the 10 ns clk
+R13_CHECK_VARS := $(R13_LAYOUT_VARS) SKY130_NETLIST=$(R13_LAYOUT_DIR)/final.v \
+  SCAN_CHAINS=$(R13_LAYOUT_DIR)/reports/2_place_chains.rpt IHP_NETLIST=build/eco1_ihp/synth/manakin_rsp.v \
+  CHECK_SRC=$(ECO1_SRC) CHECK_DIR=build/checks_r13 CHECK_FILES=$(R13_FILES) CHECK_LANES1_FILES=$(R13_DIR)/lanes1/files.f \
+  LAYOUT_FIGURES_DIR=$(R13_LAYOUT_DIR) SRAM_BENCH_DIR=build/checks_r13/sram_wrappers
+R13_OWN_CHECKS := checks layout-clocks layout-utilization layout-check equiv-r13-final check-sram-wrappers layout-figures \
+  check-mtbf
+# Any rule on release 1.3's layout and checks: make r13-TARGET
+r13-%: build/r13/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorplan.odb
+	$(MAKE) $* $(R13_CHECK_VARS)
+
+# The [frozen] table starts from release 1.2's final DEF
+signoff-r13: layout-r13-gds synth-eco1-ihp $(R13_FILES) layout-r12
+	@status=0; \
+	$(SIGNOFF) run signoff/manakin_rsp_r13.toml $(if $(RECORD),--record) || status=1; \
+	$(MAKE) -k $(R13_OWN_CHECKS) $(R13_CHECK_VARS) || status=1; \
+	exit $$status
+
 signoff-r12: layout-r12-gds synth-eco1-ihp $(R12_FILES) $(ECO1_LAYOUT_DIR)/final.def
 	@status=0; \
 	$(SIGNOFF) run signoff/manakin_rsp_r12.toml $(if $(RECORD),--record) || status=1; \
@@ -207,6 +275,19 @@ $(ECO1_DIR)/lanes1/rtl/manakin_rsp.sv: $(ECO1_SRC)/stamp
 $(ECO1_DIR)/lanes1/files.f: $(ECO1_DIR)/lanes1/rtl/manakin_rsp.sv
 	sed 's#^$(ECO1_SRC)/rtl/manakin_rsp.sv#$(ECO1_DIR)/lanes1/rtl/manakin_rsp.sv#' $(ECO1_SRC)/rtl/files_sky130.f > $@
 
+# MTBF of the clk-side synchronizers at the clk period, from the slow
+# Liberty's setup, hold and clock-to-output of the cells in the netlist. The
+# fault run at 4 ns must fail.
+MTBF_NETLIST ?= $(SKY130_NETLIST)
+MTBF_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+MTBF_RUN = python3 scripts/sync_mtbf.py --netlist $(MTBF_NETLIST) --liberty $(MTBF_LIBERTY)
+.PHONY: check-mtbf check-mtbf-faults
+check-mtbf: scripts/sync_mtbf.py $(MTBF_NETLIST)
+	@$(MTBF_RUN) --period $(CLK_PERIOD) --uncertainty $$(python3 -c 'print($(CLK_PERIOD) * 3 / 100)')
+check-mtbf-faults: scripts/sync_mtbf.py $(MTBF_NETLIST)
+	@! $(MTBF_RUN) --period 4 --uncertainty 0.12 | tee /dev/stderr | grep -q 'mtbf: PASS'
+	@echo "mtbf faults: PASS, the check failed at a 4 ns clk"
+
 # Figures of the documents from a routed layout: port slacks, read margins,
 # trunk and taps, and the clock cells the layout added. One OpenSTA session a
 # corner, on the layout's netlist and its own extraction of that corner.
@@ -220,7 +301,7 @@ layout-figures: scripts/layout_figures.tcl constraints/manakin_rsp_func.sdc
 	  PDK_ROOT=$(PDK_ROOT) LAYOUT_DIR=$(LAYOUT_FIGURES_DIR) FIGURES_CORNER=$$corner FIGURES_SDC=constraints/manakin_rsp_func.sdc \
 	    $(STA) scripts/layout_figures.tcl > $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt 2>&1 \
 	    || { grep '^FAIL' $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt || tail -5 $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt; exit 1; }; \
-	  grep -E '^(layout|setup|hold|gating all|read  (worst|other)|PASS)' $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt; \
+	  grep -E '^(layout|setup|hold|class|gating all|read  (worst|other)|PASS)' $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt; \
 	done
 
 # Hand-off of the IHP reference: netlist, constraints as read, and its timing
@@ -245,18 +326,24 @@ HANDOFF_CHECK_MODES ?= func shift
 HANDOFF_MODEL_DIR ?= $(HANDOFF_DIR)
 HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
 HANDOFF_LEF ?= $(HANDOFF_DIR)/manakin_rsp.lef
-HANDOFF_TIMING = PDK_ROOT=$(PDK_ROOT) HANDOFF_DIR=$(HANDOFF_DIR) SRAM_VIEWS=$(HANDOFF_LAYOUT_DIR)/views \
+HANDOFF_TIMING = PDK_ROOT=$(PDK_ROOT) HANDOFF_DIR=$(HANDOFF_DIR) SRAM_VIEWS=$(HANDOFF_LAYOUT_DIR)/views CLK_PERIOD=$(HANDOFF_PERIOD) \
   $(STA) scripts/handoff_timing.tcl
 
 .PHONY: check-handoff check-handoff-timing check-handoff-sdc check-handoff-abstract check-handoff-pins checks-handoff-faults
-check-handoff: check-handoff-timing check-handoff-sdc check-handoff-abstract check-handoff-pins
+check-handoff: check-handoff-timing check-handoff-sdc check-handoff-abstract check-handoff-pins check-handoff-period
 
 # A drop-in replacement keeps the size and pins of the release it replaces:
-# release 1.2's LEF against release 1.1's
-HANDOFF_EARLIER_DIR ?= build/eco1/handoff
+# release 1.3's LEF against release 1.2's (whose clk runs at 12.5 ns)
+HANDOFF_EARLIER_DIR ?= build/r12/handoff
+HANDOFF_EARLIER_LAYOUT_DIR ?= build/r12/layout
 check-handoff-pins: $(HANDOFF_DIR)/stamp scripts/check_handoff.py
-	@$(MAKE) -s $(HANDOFF_EARLIER_DIR)/stamp HANDOFF_LAYOUT_DIR=$(ECO1_LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_EARLIER_DIR)
+	@$(MAKE) -s $(HANDOFF_EARLIER_DIR)/stamp HANDOFF_LAYOUT_DIR=$(HANDOFF_EARLIER_LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_EARLIER_DIR) \
+	  HANDOFF_PERIOD=12.5
 	@python3 scripts/check_handoff.py pins $(HANDOFF_LEF) $(HANDOFF_EARLIER_DIR)/manakin_rsp.lef
+
+# The functional SDC of the hand-off gives the release's clk period
+check-handoff-period: $(HANDOFF_DIR)/stamp scripts/check_handoff.py
+	@python3 scripts/check_handoff.py period $(HANDOFF_SDC_DIR)/manakin_rsp_func.sdc --period $(HANDOFF_PERIOD)
 
 check-handoff-timing: $(HANDOFF_DIR)/stamp scripts/handoff_timing.tcl scripts/check_handoff.py
 	@mkdir -p $(HANDOFF_CHECK_DIR)
@@ -304,6 +391,8 @@ checks-handoff-faults: $(HANDOFF_DIR)/stamp
 	  | tee /dev/stderr | grep -q '^handoff abstract: FAIL'
 	@$(HANDOFF_MAKE) check-handoff-pins HANDOFF_LEF=$(HANDOFF_FAULT_DIR)/manakin_rsp.lef 2>/dev/null \
 	  | tee /dev/stderr | grep -q '^handoff pins: FAIL'
+	@$(HANDOFF_MAKE) check-handoff-period HANDOFF_PERIOD=12.5 2>/dev/null \
+	  | tee /dev/stderr | grep -q '^handoff period: FAIL'
 	@echo "handoff faults: PASS, every part failed on its faulty input"
 
 # Picture of the ECO's new cells on the start layout

@@ -1,9 +1,20 @@
 # Manakin-RSP, functional mode, sky130hd
 
+# Clock period
+# Each run names the clk period (12.5 ns for releases 1.0 to 1.2, 10 ns for
+# release 1.3), and every bound below that follows it is derived from it.
+if {[info exists ::CLK_PERIOD]} {
+  set clk_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+  set clk_period $::env(CLK_PERIOD)
+} else {
+  error "manakin_rsp_func.sdc: CLK_PERIOD is not set"
+}
+
 # Clocks
-create_clock -name clk -period 12.5 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 25.0 [get_ports pclk]
-set_clock_uncertainty -setup 0.375 [get_clocks clk]
+set_clock_uncertainty -setup [expr {$clk_period * 3 / 100.0}] [get_clocks clk]
 set_clock_uncertainty -setup 0.75 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 
@@ -69,9 +80,9 @@ set_output_delay {*}$pclk_reference -min 0.0 $apb_outputs
 # port stays constrained. Chain 7 runs on pclk, the others on clk.
 set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$clk_reference -max 6.25 $clk_scan_in
+set_input_delay {*}$clk_reference -max [expr {$clk_period / 2}] $clk_scan_in
 set_input_delay {*}$clk_reference -min 0.0 $clk_scan_in
-set_output_delay {*}$clk_reference -max 6.25 $clk_scan_out
+set_output_delay {*}$clk_reference -max [expr {$clk_period / 2}] $clk_scan_out
 set_output_delay {*}$clk_reference -min 0.0 $clk_scan_out
 set_input_delay {*}$pclk_reference -max 12.5 [get_ports {scan_in[7]}]
 set_input_delay {*}$pclk_reference -min 0.0 [get_ports {scan_in[7]}]
@@ -83,7 +94,7 @@ set_output_delay {*}$pclk_reference -min 0.0 [get_ports {scan_out[7]}]
 # reset synchronizers in this mode. Each is bounded by one period of its own
 # clock so that an assertion acts within a cycle, and has no hold check
 # because the release is resynchronized.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
@@ -97,7 +108,7 @@ if {$free_test_controls} {
   # check.
   set_input_delay 0.0 -clock clk $test_controls
   set_input_delay 0.0 -clock pclk -add_delay $test_controls
-  set_max_delay 12.5 -ignore_clock_latency -from $test_controls
+  set_max_delay $clk_period -ignore_clock_latency -from $test_controls
   set_false_path -hold -from $test_controls
 }
 
@@ -106,7 +117,7 @@ if {$free_test_controls} {
 # data that a synchronized handshake holds still, so we bound it to one clk
 # period, to keep the bus skew well below the two-stage handshake delay, and
 # drop its hold check.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

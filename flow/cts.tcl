@@ -149,7 +149,10 @@ detailed_placement
 # of its leaves.
 set leaf_size 16
 set leaf_span [expr {250 * [$block getDbUnitsPerMicron]}]
-set tap_leaves 12
+# Release 1.3 gives the gate copies smaller leaves: sixteen copies on one leaf
+# (0.13 pF) set its latest clock pin.
+set gate_leaf_size [expr {[info exists ::env(GATE_LEAF_SIZE)] ? $::env(GATE_LEAF_SIZE) : $leaf_size}]
+set tap_leaves [expr {[info exists ::env(TAP_LEAVES)] ? $::env(TAP_LEAVES) : 12}]
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
 set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 proc add_driver {master name input items} {
@@ -217,7 +220,8 @@ dict for {tap tap_net} $taps {
     if {[llength $sinks] == 0} {
       continue
     }
-    foreach group [expr {$kind eq "macro" ? [lmap sink $sinks {list $sink}] : [bisect $sinks $leaf_size $leaf_span]}] {
+    set size [expr {$kind eq "gate" ? $gate_leaf_size : $leaf_size}]
+    foreach group [expr {$kind eq "macro" ? [lmap sink $sinks {list $sink}] : [bisect $sinks $size $leaf_span]}] {
       lappend leaves [list $group {*}[centre $group]]
     }
   }

@@ -203,7 +203,10 @@ set pads [get_cells -quiet clk_pad_*]
 if {[llength $pads] > 0} {
   unset_dont_touch $pads
 }
-set macro_margin 0.15
+# Release 1.3 pads the SRAM leaves like the others (MACRO_MARGIN = 0): at 10 ns
+# its half-cycle reads keep over 1.5 ns, and the earlier macro pins set the
+# clk skew.
+set macro_margin [expr {[info exists ::env(MACRO_MARGIN)] ? $::env(MACRO_MARGIN) : 0.15}]
 set windows [leaf_windows]
 set latest [tcl::mathfunc::max {*}[lmap window [dict values $windows] {lindex $window 1}]]
 set target [expr {$latest - $pad_short}]
@@ -299,6 +302,13 @@ dict for {leaf window} $windows {
 puts "eco: [expr {$pad_count - $pads_before}] padding buffers in the second pass"
 set_dont_touch [get_cells clk_pad_*]
 repair_timing -hold -hold_margin 0.05
+
+# A hold buffer of this pass can sit at the far end of a long net from its
+# load (release 1.3: a clkbuf_1 836 um from a bank's read data register, 3 ns
+# of slew at ss), so any slew or load miss gets one more repair.
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design -slew_margin 30
+}
 route_changes
 
 save_stage 5_eco

@@ -241,6 +241,20 @@ def check_pins(args):
                    f"equal {args.earlier}'s" if size else "")
 
 
+def check_period(args):
+    periods = {}
+    for line in open(args.sdc):
+        match = re.search(r"create_clock\s.*-name\s+(\S+)\s.*-period\s+([0-9.]+)", line)
+        if match:
+            periods[match.group(1)] = float(match.group(2))
+    faults = []
+    if "clk" not in periods:
+        faults.append(f"{args.sdc} creates no clk")
+    elif abs(periods["clk"] - args.period) > 1e-6:
+        faults.append(f"clk at {periods['clk']:g} ns, the release runs at {args.period:g} ns")
+    return verdict("handoff period", faults, f"clk at {args.period:g} ns in {args.sdc}")
+
+
 def verdict(name, faults, summary):
     if faults:
         shown = "; ".join(faults[:6])
@@ -270,8 +284,12 @@ def main():
     pins = commands.add_parser("pins", help="LEF size and pins against an earlier release's LEF")
     pins.add_argument("lef")
     pins.add_argument("earlier")
+    period = commands.add_parser("period", help="the clk period of a hand-off SDC")
+    period.add_argument("sdc")
+    period.add_argument("--period", type=float, required=True)
     args = parser.parse_args()
-    check = {"timing": check_timing, "sdc": check_sdc, "abstract": check_abstract, "pins": check_pins}[args.command]
+    check = {"timing": check_timing, "sdc": check_sdc, "abstract": check_abstract, "pins": check_pins,
+             "period": check_period}[args.command]
     sys.exit(check(args))
 
 

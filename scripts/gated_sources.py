@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Release 1.2's file lists and design description: release 1.1's, with the gated sky130 memory wrappers."""
+"""File lists and design description of releases 1.2 and 1.3: release 1.1's, with the gated sky130 memory wrappers."""
 import argparse
 import json
 import pathlib
@@ -7,7 +7,8 @@ import pathlib
 parser = argparse.ArgumentParser()
 parser.add_argument("--source", required=True, help="release 1.1's source copy")
 parser.add_argument("--lanes1", required=True, help="release 1.1's LANES = 1 file list")
-parser.add_argument("--out", required=True, help="folder for release 1.2's lists")
+parser.add_argument("--out", required=True, help="folder for the release's lists")
+parser.add_argument("--clk-period", type=float, help="clk period in ns, where the release changes it")
 args = parser.parse_args()
 out = pathlib.Path(args.out)
 (out / "lanes1").mkdir(parents=True, exist_ok=True)
@@ -36,5 +37,10 @@ lanes1 = gated(pathlib.Path(args.lanes1).read_text().splitlines())
 # The design description names the files one by one, in the list's order
 design = json.loads((source / "design.json").read_text())
 design["files"] = files
+if args.clk_period:
+    clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
+    if len(clocks) != 1:
+        raise SystemExit("gated sources: the design description has no single clk")
+    clocks[0]["period_ns"] = clocks[0]["target_ns"] = args.clk_period
 (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 print(f"gated sources: {len(files)} files in {out / 'files_sky130.f'}")

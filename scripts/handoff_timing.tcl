@@ -62,7 +62,7 @@ if {$side eq "sdc"} {
 # model's arc. The model keeps the derates in its checks but not in its
 # delays, which the top derates again, so both sides get the same derates.
 # The SRAM derates find cells in the block only.
-create_clock -name clk -period 12.5 [get_ports clk]
+create_clock -name clk -period $::env(CLK_PERIOD) [get_ports clk]
 create_clock -name pclk -period 25.0 [get_ports pclk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {test_mode scan_en}]

@@ -110,6 +110,38 @@ if {$corner eq "ss_100C_1v60"} {
   }
 }
 
+# Worst setup by path class at ss, in the order of the release 1.3 plan's
+# table and then the classes that its review added
+set path_classes {
+  power_sum      {cells u_cube.rd_data*}                 {u_cfar.new_power*}
+  cfar_window    {cells u_cfar.new_power*}               {u_cfar.window_*}
+  cfar_ranked    {cells u_cfar.ranked*}                  {u_cfar.*}
+  output_tready  {ports m_axis_tready}                   {u_output.*}
+  delay_window   {cells u_agu.delay_window*}             {g_lane*}
+  lane_coef      {cells *lane_coef_re*}                  {g_lane*}
+  lane_to_lane   {cells g_lane*}                         {g_lane*}
+  input_window   {cells u_input.u_window_rom.value*}     {u_input.product*}
+  pair_merge     {cells u_cfar.det_range*}               {u_pair.held_doppler*}
+  pair_run       {cells u_cfar.out_cell*}                {u_pair.g_run*}
+}
+if {$corner eq "ss_100C_1v60"} {
+  foreach {name from to} $path_classes {
+    lassign $from kind pattern
+    set starts [expr {$kind eq "ports" ? [get_ports -quiet $pattern] : [get_cells -quiet $pattern]}]
+    set ends [get_cells -quiet $to]
+    if {[llength $starts] == 0 || [llength $ends] == 0} {
+      fail "path class $name matches no start or no end"
+    }
+    set paths [find_timing_paths -from $starts -to $ends -path_delay max -group_path_count 1]
+    if {[llength $paths] == 0} {
+      fail "path class $name has no timed path"
+    }
+    set path [lindex $paths 0]
+    puts [format "class %-14s %+.3f ns, %s to %s" $name [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 # Least hold over every port with a path
 set least ""
 foreach port [concat [all_inputs] [all_outputs]] {
@@ -312,6 +344,9 @@ if {[llength $gate_pins] > 0} {
     fail "no timed path to a clock gate's enable"
   }
   puts [format "gating all gates      setup %+.3f ns, hold %+.3f ns over %d gates" $setup $hold [llength $gate_pins]]
+  if {$setup < 0 || $hold < 0} {
+    fail "a clock gate's enable misses its setup or hold check"
+  }
 }
 foreach macro $macros {
   foreach {clock_name select_name} {clk0 csb0 clk1 csb1} {

@@ -11,6 +11,7 @@ gds = "build/manakin_rsp/layout/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/manakin_rsp_func.sdc"]
+vars = { CLK_PERIOD = "12.5" }
 
 [[mode]]
 name = "shift"

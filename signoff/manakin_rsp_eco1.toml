@@ -33,6 +33,7 @@ max = 736
 [[mode]]
 name = "func"
 sdc = ["constraints/manakin_rsp_func.sdc"]
+vars = { CLK_PERIOD = "12.5" }
 
 [[mode]]
 name = "shift"

@@ -24,6 +24,7 @@ max = 85
 [[mode]]
 name = "func"
 sdc = ["constraints/manakin_rsp_func.sdc"]
+vars = { CLK_PERIOD = "12.5" }
 
 [[mode]]
 name = "shift"
