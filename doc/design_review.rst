@@ -515,3 +515,163 @@ that fails outright and eight faults of coverage, budget and text.
      - ``make check-streams`` of the release 1.2 netlist against release
        1.1's IHP reference (every case and seed), the locked bench on the
        gated RTL, and the wrapper bench on both kit folders.
+
+Release 1.3: the 100 MHz speed grade
+------------------------------------
+
+The plan of release 1.3 (release 1.2's block closed at a clk of 10 ns, with
+its function, pins and outline) was reviewed before the change, from the
+requirements, the plan and the specification. The review hunted failures at
+limits, mode changes and timing budgets. It projected release 1.2's routed
+slacks at ss_100C_1v60 to 10 ns (2.425 ns off a full-cycle path and 1.175 ns
+off a path launched at the falling edge), read the Liberty files for the
+synchronizer and macro figures, and ran no layout. The projection assumes
+release 1.2's netlist, which synthesis made for 12.5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The plan's table lists one failing class, but 522 endpoints of
+       release 1.2 in about 25 classes have less than 2.425 ns: the power
+       sum (-1.34 ns projected), the butterflies' multiplier inputs from
+       ``delay_window`` and ``lane_coef_re`` (-1.22 and -1.17 ns), lane to
+       lane (-1.13 ns), the input window multiply (-1.00 ns), the pairing
+       merge (-0.83 ns) and the CFAR thresholds (-0.76 ns). None can take a
+       pipeline stage.
+     - high
+     - Synthesis targets 10 ns, so that it picks faster adder and
+       multiplier structures for every class at once. A class still short
+       after placement gets a combinational rewrite proved equal to release
+       1.2's RTL. The layout figures report the worst slack of each class.
+     - ``make r13-layout-figures`` (worst setup by class at ss, beside
+       release 1.2's) and sign-off's setup slack of ``manakin_rsp_r13`` at
+       every corner.
+   * - H2
+     - The plan quotes ``m_axis_tready`` to the output counter at +3.68 ns
+       at tt, which is the design's typical WNS. At ss that path keeps
+       +1.63 ns at 12.5 ns and projects to -0.80 ns at 10 ns, and the read
+       pointer, the beat gate enables and ``m_axis_tlast`` follow it. The
+       6.2 ns input delay stays, and registering ``m_axis_tready`` would
+       change a load cycle.
+     - high
+     - Synthesis at 10 ns first. Should the path still miss, ``rsp_output``
+       computes both outcomes ahead and selects with ``m_axis_tready`` last,
+       proved equal register by register.
+     - The layout figures' ``m_axis_tready`` port group and its
+       ``output_tready`` class (gating checks of the beat gates included),
+       and sign-off's setup slack at ss.
+   * - H3
+     - The half-cycle SRAM read rests on the macros' typical view with 10%
+       of derate, while the standard cells are 2.0 to 2.7 times slower at ss
+       than at tt. The read keeps about +2.1 ns at 10 ns by projection, so
+       it fails only if the real access takes more than about 2.7 ns, 5.1
+       times the view.
+     - medium
+     - The specification's read margin gives the 10 ns case, the access
+       time at which the read breaks even, and marks it as an estimate. The
+       integration notes say that the speed grade depends on that access
+       time.
+     - The layout figures' read margin of every macro at ss on the release
+       1.3 layout, and the specification's calculation.
+   * - H4
+     - The read gates' enables come from one ``cfar_phase`` flop across the
+       die and project to about +0.6 ns. A late enable loses a read with no
+       unknown value anywhere (G3), so only timing guards it.
+     - medium
+     - None in the RTL unless the slack falls under 0.3 ns at ss. Then the
+       flop is copied for each bank column, proved equal.
+     - The layout figures' enable slack of every clock gate at each corner,
+       with each SRAM gate listed beside its chip select, and sign-off's
+       gating slack.
+   * - H5
+     - Hold at ff at the macro pins is squeezed from both sides: upsizing
+       for setup speeds the launching registers, the macro's own hold is a
+       typical figure without derate, and the read capture hold (+0.112 ns
+       in release 1.2) falls as ``clk1`` comes earlier to help the
+       half-cycle read.
+     - medium
+     - The flow keeps its hold margin at ff and its macro padding rule, and
+       the run record lists the worst hold at the macro pins.
+     - Sign-off's hold slack of ``manakin_rsp_r13`` at ff_n40C_1v95 in both
+       modes.
+   * - H6
+     - The CFAR window loop (``new_power`` to ``window_power``, 18 bits, not
+       the plan's 20, with a fan-out of about 300) projects to -0.44 ns.
+       Moving the power stage next to the cube's read registers would pull
+       ``new_power`` away from its loads.
+     - medium
+     - The power stage stays where placement puts it. Synthesis at 10 ns
+       first, and a rewrite proved equal if a class still misses.
+     - The layout figures' ``cfar_window`` and ``power_sum`` classes, and
+       sign-off's setup slack at ss.
+   * - H7
+     - The tree's aims (3.2 ns insertion and 0.45 ns skew) are global
+       figures, while the worst paths need local skew. Smaller leaf groups
+       add leaves and tap inverters, and a tap front is already at 0.699 ns
+       of its 0.75 ns slew limit.
+     - medium
+     - Smaller leaf groups only behind the gate copies, each tap front
+       within the slew limit, and the clock report at every flop and macro
+       pin.
+     - ``make r13-layout-clocks`` (insertion, skew and each macro pin with
+       its gate) and sign-off's slew check on the clock nets at ss.
+   * - H8
+     - The clk-side synchronizers lose 22% of their resolution time at
+       10 ns, and the layout makes their flops scan flops (``sdfrtp_1``,
+       whose setup window is wider than ``dfrtp_1``'s).
+     - low
+     - The specification works out the MTBF at 100 MHz from the slow
+       Liberty's setup, hold and clock-to-output of the cells in the
+       netlist, with the resolution constant assumed and the largest one
+       that still holds the goal.
+     - ``make r13-check-mtbf`` (fails at a 4 ns clk,
+       ``make r13-check-mtbf-faults``).
+   * - H9
+     - Not every 12.5 in the SDC is a clk period: chain 7's scan ports are
+       half of pclk and must stay 12.5 ns, and a single ``scan_*`` budget in
+       the configuration would give them 5 ns. The one-period bound on the
+       test controls also tightens with the clk, which the layout must meet
+       through the reset bypass.
+     - low
+     - The SDC derives only clk-bound figures from the period (the clk scan
+       ports at half of it, and one period on ``rst_n``, the test controls
+       and the crossings). The configuration gives chain 7's ports their own
+       entry.
+     - Sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks of
+       ``manakin_rsp_r13``, and ``signoff run --early`` in CI.
+   * - H10
+     - The bench spaces its beats in cycles, so at 10 ns the same workload
+       arrives 1.25 times as fast as at 12.5 ns. The power figure scales
+       with it, and the stream comparison with the IHP reference compares
+       cycles, not times.
+     - medium
+     - None in the bench, which is locked. The run record states that the
+       power is for the bench's workload at 10 ns, and that the stream
+       comparison holds cycle for cycle.
+     - Sign-off's power check of ``manakin_rsp_r13`` and ``make
+       r13-check-streams`` against release 1.1's IHP reference.
+   * - H11
+     - Shift hold rests on the rebuilt tree (the worst hold of release 1.2
+       is a scan hop in the CFAR at +0.096 ns), and the scan shift
+       simulation runs without delays.
+     - low
+     - The flow's hold repair sees the shift paths (test controls free),
+       and the chains are checked on the routed netlist.
+     - Sign-off's hold slack in shift mode at ff_n40C_1v95, and ``make
+       r13-check-scan`` (every chain).
+   * - H12
+     - The plan misstates figures: 0.6 ns of skew is 6% of 10 ns, not 5%;
+       +3.68 ns is the typical WNS and not the output path's slack; the read
+       gates kept +3.14 ns in sign-off, not +2.98 ns; the window carries 18
+       bits; insertion and skew are not in the locked limits but in the
+       specification's clock section and the clock report.
+     - low
+     - The specification and the run record use the measured figures.
+     - The run record of release 1.3 (``runs/release13.rst``).
