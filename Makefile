@@ -7,6 +7,11 @@ ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCH := $(ECO1_DIR)/patch/patch.tcl
 
+# clk period in ns, read by the functional constraints. Release 1.3's rules
+# set 10. The tool rules below take it in when they are read.
+CLK_PERIOD ?= 12.5
+export CLK_PERIOD
+
 include tools/synth.mk
 include tools/equiv.mk
 include tools/layout.mk
@@ -17,10 +22,6 @@ include tools/survivors.mk
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff-runs
 
-# clk period in ns, read by the functional constraints. Release 1.3's rules
-# set 10.
-CLK_PERIOD ?= 12.5
-export CLK_PERIOD
 
 # A stage that fails after saving its output (the clock trunk saves its
 # database before checking its budget) must not leave that output behind,

@@ -155,7 +155,7 @@ Clocks and modes
      - Period
      - Source
    * - clk
-     - 12.5 ns (80 MHz)
+     - 12.5 ns (80 MHz), 10 ns (100 MHz) in release 1.3
      - chip clock generator, enters at the south-west corner
    * - pclk
      - 25 ns (40 MHz)
@@ -173,6 +173,15 @@ CFAR, pairing, the output and the register file. ``test_mode`` enables all of
 them and bypasses the reset synchronizers. Release 1.2 adds a gate at each
 SRAM clock pin of the sky130 build, which follows its port enable in every
 mode (see "Clock gates at the SRAM clock pins").
+
+Release 1.3 is the 100 MHz speed grade of release 1.2: the same RTL, pins
+and outline in a layout closed at a clk of 10 ns. The cycle behaviour is
+unchanged, so every budget given in cycles holds, and every budget given in
+ns (the port budgets, insertion delay and skew) stays in ns. The
+constraints take the clk period as a parameter (``CLK_PERIOD``), from which
+they derive the setup uncertainty, the clk scan port budgets (half a period)
+and the one-period bounds on ``rst_n``, the test controls and the clk/pclk
+crossings.
 
 
 Cycle budget
@@ -836,7 +845,8 @@ The holding copy is stable from at least two clk edges before the clk side
 can sample it until the handshake has closed, so its 65 bits (45 in release
 1.0) cross without
 synchronizers. The constraints bound every path between the two clocks to
-one clk period (12.5 ns) and drop its hold check, with this as the reason.
+one clk period (12.5 ns, or 10 ns in release 1.3) and drop its hold check,
+with this as the reason.
 The bound keeps the skew across a bus well below the two-flop delay of the
 handshake that holds it. The shadow resets with ``rst_n`` to the
 registers' reset values, and a frame uses it for all its processing.
@@ -867,6 +877,52 @@ two pclk edges before the copy until the handshake has closed, also when
 its report in the snapshot, where a later one replaces it, and the newest
 goes out with the next handshake. FRAME_COUNT therefore counts the reports
 that cross, not the frames.
+
+**Synchronizer MTBF.** On the clk side seven synchronizers resolve
+asynchronous levels: the configuration request, the five event acknowledges
+and the clk reset synchronizer. The layout makes their flops ``sdfrtp_1``
+scan flops. The resolution time is the clk period less the first stage's
+clock-to-output, the second stage's setup, the setup uncertainty and 0.1 ns
+of skew between the two stages. The capture window is the setup plus the
+hold of the second stage. We take the larger figure of each from the slow
+Liberty (ss_100C_1v60), which widens the window. The resolution constant tau
+is not in the Liberty. We assume 0.1 ns, about twice the delay of a
+``inv_1`` driving four of its kind at ss, and give the largest tau at which
+the chip still meets an MTBF of 1,000 years. A level toggles at most at
+5 MHz, the rate of back-to-back four-phase handshakes, and a chip holds
+8 x 7 = 56 such synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - clk period
+     - clock to Q
+     - setup
+     - hold
+     - resolution
+     - chip MTBF at tau 0.1 ns
+     - largest tau
+   * - 12.5 ns
+     - 0.589 to 0.659 ns
+     - 0.650 ns
+     - -0.192 ns
+     - 10.72 ns
+     - 1e32 years
+     - 0.266 ns
+   * - 10 ns (release 1.3)
+     - 0.589 to 0.659 ns
+     - 0.650 ns
+     - -0.192 ns
+     - 8.29 ns
+     - 2.5e21 years
+     - 0.204 ns
+
+At 10 ns the resolution time falls by 22%, and tau may be twice the assumed
+value before the goal is missed. ``make r13-check-mtbf``
+(``scripts/sync_mtbf.py``) reads the cells from the routed netlist, works
+out these figures from the Liberty and fails if the largest tau falls below
+the assumed one. The table comes from its runs on the release 1.3 netlist.
 
 
 Resets
@@ -1357,6 +1413,14 @@ branch and not added after it. A tap front drives at most seven tap
 inverters, and any more hang on a second front (``clk_tap_TAP_b``) on the
 same trunk net, because an eighth took a front past the 0.75 ns slew limit.
 The figures of release 1.2's tree are in ``runs/release12.rst``.
+
+**Release 1.3.** At density 0.5 the leaves behind the gate copies grew to
+sixteen copies at 0.13 pF, and the gated registers behind them set the
+insertion delay. Release 1.3 groups the gate copies in leaves of at most
+eight (``GATE_LEAF_SIZE``), and pads its SRAM leaves to the same target as
+the registers (``MACRO_MARGIN`` = 0), because at 10 ns the half-cycle reads
+keep more than 1.5 ns and the earlier macro pins set the skew. The
+attempts and figures are in ``runs/release13.rst``.
 
 
 Power grid and IR drop
