@@ -16,6 +16,7 @@ include tools/synth.mk
 include tools/equiv.mk
 include tools/layout.mk
 include tools/sim.mk
+include tools/bench_ratio.mk
 include tools/checks.mk
 include tools/survivors.mk
 
@@ -250,7 +251,7 @@ R13_CHECK_VARS := $(R13_LAYOUT_VARS) SKY130_NETLIST=$(R13_LAYOUT_DIR)/final.v \
   CHECK_SRC=$(ECO1_SRC) CHECK_DIR=build/checks_r13 CHECK_FILES=$(R13_FILES) CHECK_LANES1_FILES=$(R13_DIR)/lanes1/files.f \
   LAYOUT_FIGURES_DIR=$(R13_LAYOUT_DIR) SRAM_BENCH_DIR=build/checks_r13/sram_wrappers
 R13_OWN_CHECKS := checks layout-clocks layout-utilization layout-check equiv-r13-final check-sram-wrappers layout-figures \
-  check-mtbf
+  check-mtbf check-bench-ratio
 # Any rule on release 1.3's layout and checks: make r13-TARGET
 r13-%: build/r13/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorplan.odb
 	$(MAKE) $* $(R13_CHECK_VARS)
@@ -302,7 +303,7 @@ layout-figures: scripts/layout_figures.tcl constraints/manakin_rsp_func.sdc
 	  PDK_ROOT=$(PDK_ROOT) LAYOUT_DIR=$(LAYOUT_FIGURES_DIR) FIGURES_CORNER=$$corner FIGURES_SDC=constraints/manakin_rsp_func.sdc \
 	    $(STA) scripts/layout_figures.tcl > $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt 2>&1 \
 	    || { grep '^FAIL' $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt || tail -5 $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt; exit 1; }; \
-	  grep -E '^(layout|setup|hold|class|gating all|read  (worst|other)|PASS)' $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt; \
+	  grep -E '^(layout|setup|hold|class|gating all|read  (worst|other)|clock pin|PASS)' $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt; \
 	done
 
 # Hand-off of the IHP reference: netlist, constraints as read, and its timing

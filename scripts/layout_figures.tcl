@@ -364,4 +364,23 @@ foreach macro $macros {
   }
 }
 
+# Slew at every register and macro clock pin, held to the specification's
+# 150 ps at tt_025C_1v80
+set worst_slew 0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+if {$worst_pin eq ""} {
+  fail "no clock pin has a slew"
+}
+puts [format "clock pin slew        %.1f ps at %s" [expr {$worst_slew * 1000}] $worst_pin]
+if {$corner eq "tt_025C_1v80" && $worst_slew > 0.150} {
+  fail "clock pin slew over 150 ps at $corner"
+}
+
 puts "PASS: figures of $layout_dir at $corner"
