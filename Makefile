@@ -180,9 +180,13 @@ early-r12: layout-r12-place
 early-r13: layout-r13-place
 	$(SIGNOFF) run signoff/manakin_rsp_r13.toml --early $(R13_LAYOUT_DIR)/2_place.def
 
-# Every step stops make on a failure, so reaching the end means all passed
+# Every step stops make on a failure, so reaching the end means all passed.
+# Three steps run at a time to keep CI near 20 minutes. Shared inputs are
+# file targets of this make, which builds each once.
 CI_STEPS := model function function-eco1 function-r12 layout-place equiv-place early layout-check early-r12 early-r13
-ci: $(CI_STEPS)
+CI_JOBS := 3
+ci:
+	$(MAKE) -j $(CI_JOBS) $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Whole sign-off: every level rebuilt from its sources, then the project's own
