@@ -6,6 +6,9 @@ BENCH_RATIO_PATCH := tests/bench_ratio.patch
 BENCH_RATIO_BENCH := $(BENCH_RATIO_DIR)/manakin_rsp_tb.sv
 BENCH_RATIO_FILES := build/r13/files_sky130.f
 BENCH_RATIO_PERIODS := 10 12.5
+# The routed netlist runs at release 1.3's period only
+BENCH_RATIO_NETLIST ?= build/r13/layout/final.v
+BENCH_RATIO_NETLIST_PERIOD := 10
 
 # The two runs of release 1.3's bench that placed edges for clk at twice pclk
 BENCH_RATIO_RUNS = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in \
@@ -35,13 +38,17 @@ define bench_ratio_runs
 endef
 
 .PHONY: check-bench-ratio check-bench-ratio-faults
-check-bench-ratio: $(BENCH_RATIO_BENCH) $(BENCH_RATIO_FILES)
+check-bench-ratio: $(BENCH_RATIO_BENCH) $(BENCH_RATIO_FILES) $(BENCH_RATIO_NETLIST)
 	@[ $(words $(BENCH_RATIO_RUNS)) -eq 2 ] || { echo "bench ratio: design.json lacks the reset_clk or registers run"; exit 1; }
-	@rm -f $(BENCH_RATIO_DIR)/*.log
+	@rm -rf $(BENCH_RATIO_DIR)/*.log $(BENCH_RATIO_DIR)/netlist
+	@mkdir -p $(BENCH_RATIO_DIR)/netlist
+	@echo $(BENCH_RATIO_NETLIST) > $(BENCH_RATIO_DIR)/netlist/files.f
 	$(call bench_ratio_runs,$(BENCH_RATIO_BENCH),$(BENCH_RATIO_FILES),$(BENCH_RATIO_DIR),$(BENCH_RATIO_PERIODS),$(BENCH_RATIO_RUNS))
-	@passed=$$(grep -l 'BENCH PASS' $(BENCH_RATIO_DIR)/*.log | wc -l); \
-	if [ $$passed -eq $$(( $(words $(BENCH_RATIO_PERIODS)) * 2 )) ]; then echo "bench ratio: PASS, $$passed runs"; \
-	else echo "bench ratio: FAIL, $$passed runs of $$(( $(words $(BENCH_RATIO_PERIODS)) * 2 )) passed"; exit 1; fi
+	$(call bench_ratio_runs,$(BENCH_RATIO_BENCH),$(BENCH_RATIO_DIR)/netlist/files.f,$(BENCH_RATIO_DIR)/netlist,$(BENCH_RATIO_NETLIST_PERIOD),$(BENCH_RATIO_RUNS))
+	@expected=$$(( $(words $(BENCH_RATIO_PERIODS)) * 2 + 2 )); \
+	passed=$$(grep -l 'BENCH PASS' $(BENCH_RATIO_DIR)/*.log $(BENCH_RATIO_DIR)/netlist/*.log | wc -l); \
+	if [ $$passed -eq $$expected ]; then echo "bench ratio: PASS, $$passed runs, the routed netlist's included"; \
+	else echo "bench ratio: FAIL, $$passed runs of $$expected passed"; exit 1; fi
 
 # Faults at 10 ns: the unpatched bench, and the patched bench on two copies of
 # the register file. refusal_at_access registers the pslverr of a CONTROL

@@ -57,6 +57,8 @@ $(eval $(call layout_stage,4_route,flow/route.tcl,$(LAYOUT_DIR)/3_cts.odb $(LAYO
 $(eval $(call layout_stage,5_eco,flow/eco.tcl,$(LAYOUT_DIR)/4_route.odb $(LAYOUT_SDC) /opt/signoff/sdc.tcl))
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/5_eco.odb
 	@test -f $@
+$(LAYOUT_DIR)/2_place.def $(LAYOUT_DIR)/2_place.v $(LAYOUT_DIR)/reports/2_place_chains.rpt: $(LAYOUT_DIR)/2_place.odb
+	@test -f $@
 
 # ECO 1: a stage of its own on the final release 1.0 database, with the
 # netlist patch
