@@ -24,6 +24,49 @@ depend on the SRAM macros' timing or power are estimates, because the macros
 have typical views only.
 
 
+Speed grades
+============
+
+Every release has the same ports, pin positions and outline, so a later one
+drops into the place of an earlier one. They differ in their clk rate and in
+what they add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Release
+     - clk
+     - Use
+   * - 1.0
+     - 80 MHz
+     - the block as first closed
+   * - 1.1
+     - 80 MHz
+     - adds CFAR_FLOOR_FINE, so that the two ramp sequences get CFAR floors
+       of their own
+   * - 1.2
+     - 80 MHz
+     - release 1.1's function with a clock gate at each SRAM clock pin, for
+       chips whose power budget release 1.1 does not meet
+   * - 1.3
+     - 100 MHz
+     - the speed grade of release 1.2, for chips that run their radar clock
+       at 100 MHz
+
+Release 1.3 has release 1.2's RTL and cycle behaviour, closed at a clk of
+10 ns with 0.3 ns of setup uncertainty. Its port budgets keep the
+specification's figures in ns (input stream 4.4 ns, output stream 6.2 ns,
+APB 11 ns on pclk, which stays at 40 MHz), so inside a 10 ns cycle the block
+keeps 5.3 ns for the input stream and 3.5 ns for the output stream. Its
+hand-off views (``make handoff``) are timed at 10 ns. A slower clk only adds
+setup slack, so release 1.3 also runs at 80 MHz. The IHP reference stays
+release 1.1's 80 MHz netlist, and release 1.3's detection streams equal it
+cycle for cycle (``make r13-check-streams``), not in time. The figures of
+release 1.3 are in ``runs/release13.rst``. The rest of these notes give
+release 1.1's figures unless a paragraph names another release.
+
+
 Outline and pin edges
 =====================
 
@@ -418,6 +461,39 @@ against at most 0.53 ns in the typical view, before a read fails. The read
 paths of the other macros keep between 3.40 and 4.00 ns. The worst read path
 keeps 4.27 ns at tt_025C_1v80 and 4.70 ns at ff_n40C_1v95, each corner timed
 in its own session with its own extraction.
+
+**Release 1.3.** At 10 ns the half period is 5 ns. The worst read path is
+bank 0's ``dout1[6]`` on the release 1.3 layout (``make r13-layout-figures``
+at ss_100C_1v60):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ns
+   * - half period, falling edge to rising edge
+     - 5.000
+   * - bank 0 ``clk1`` later than the register clock (3.111 late against
+       2.863 early), plus 0.037 of common path
+     - -0.211
+   * - clock uncertainty
+     - -0.300
+   * - setup of the wrapper register (``sedfxtp_1``)
+     - -0.974
+   * - ``dout1`` to the register, with its hold delay and wires
+     - -1.326
+   * - access time, typical view with the 10% derate
+     - -0.474
+   * - slack
+     - +1.713
+
+The access could grow by 1.71 ns at ss, to about 2.2 ns or 4.6 times the
+typical view, before a read fails. The standard cells are 2.0 to 2.7 times
+slower at ss than at tt, so a macro that slows down as much keeps about
+1.0 to 1.3 ns. Release 1.3's speed depends on that access time, which no
+view of the macro gives. The other macros keep 2.21 to 2.67 ns, and the worst
+read keeps 3.00 ns at tt_025C_1v80 and 3.47 ns at ff_n40C_1v95.
 
 
 Hand-off views
