@@ -639,7 +639,7 @@ these cells and macros:
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``, port 0 write, port 1 read
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, port A write, port B read
    * - ``rsp_clock_gate``
-     - 49 (67 in release 1.2)
+     - 49 (67 in releases 1.2 and 1.3)
      - ``sky130_fd_sc_hd__sdlclkp_4``
      - ``sg13g2_slgcp_1``
    * - ``rsp_sync``
@@ -661,8 +661,8 @@ The instances are:
   in each of the four runs ``u_wrap_gate`` and one ``u_slot_gate`` for each
   of the four ring slots), eighteen
   in ``u_output`` (``u_clock_gate``, ``u_beat_gate`` and the sixteen
-  ``u_entry_gate``) and ``u_regs.u_register_gate``. Release 1.2 adds two in
-  each sky130 memory wrapper, ``u_write_gate`` in front of ``clk0`` and
+  ``u_entry_gate``) and ``u_regs.u_register_gate``. Releases 1.2 and 1.3 add
+  two in each sky130 memory wrapper, ``u_write_gate`` in front of ``clk0`` and
   ``u_read_gate`` in front of ``clk1``: 16 in
   ``u_cube.g_bank[0..7].u_sram`` and two in ``u_pair.u_list``. Their test
   enable is tied low, and the IHP build has none of them.

@@ -16,6 +16,94 @@ of pclk. Releases 1.0, 1.1 and 1.2, rebuilt with these constraints and the
 changed flow scripts, gave byte-identical final DEFs (md5 ``320242db``,
 ``9618ec92`` and ``ca25adb7``).
 
+Sign-off
+--------
+
+Run ``r13_full1`` (``signoff run signoff/manakin_rsp_r13.toml`` on the
+working tree at the build of commit 0da36e6) passed 26 checks and failed
+bench, coverage, mutants and gatesim on two runs of the locked testbench
+(below), and record for want of a row. DRC and LVS are clean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Worst slack, ns
+     - func setup
+     - func hold
+     - shift setup
+     - shift hold
+   * - ss_100C_1v60
+     - +0.185
+     - +0.456
+     - +11.349
+     - +0.456
+   * - tt_025C_1v80
+     - +1.805
+     - +0.212
+     - +15.237
+     - +0.212
+   * - ff_n40C_1v95
+     - +2.407
+     - +0.100
+     - +16.832
+     - +0.100
+
+Sign-off's own clock figures are a skew of 0.425 ns, port registers within
+0.175 ns of the mean arrival (limit 0.5 ns) and a clock-pin slew of
+124.5 ps at tt (limit 150 ps). The [frozen] table against release 1.2's
+final DEF finds 0 changes in ports, pins, pin order and outline. Being a new
+layout, release 1.3 adds 14,476 cells, removes 11,339, resizes 22,044, moves
+32,470 and reroutes 55,544 nets against release 1.2. Utilization is 46.03%,
+the IR drop 0.032% (0.572 mV, estimate), synthesis 33,156 cells, and the
+workload's sequence and ramp take 8,325 and 460 cycles, as in release 1.2.
+
+Open items
+----------
+
+The locked testbench fails two of its runs at 10 ns, on the RTL and on both
+netlists, because it converts between clk and pclk edges as if clk ran at
+twice pclk. ``reset_clk`` sets its refused commit up
+``(40 + REFUSED_AT) / 2`` pclk edges after the anchor, which at 10 ns is
+11 clk edges late, after A's handshake has closed. ``registers`` aligns its
+commit probes and floor commits by one pclk edge and one clk edge, which
+holds one phase only at a 2:1 ratio, so at 10 ns a read probe and a write
+probe at the same offset meet the handshake at different phases. Coverage
+and mutants need every run to pass first. These items stand in
+``tb/pending``, so ``manakin_rsp_r13`` signs off OPEN, not PASS, and its
+release bars cannot pass while they are open.
+
+``tests/bench_ratio.patch`` makes a copy of the ECO 1 bench count both
+clocks' edges from their measured periods and wait for one fixed phase, and
+changes nothing else. At 12.5 ns the patched runs print the same lines as
+the locked ones. ``make r13-check-bench-ratio`` runs it as the stand-in:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Run
+     - Locked bench
+     - Patched copy
+   * - ``reset_clk``, RTL, 10 ns
+     - fails (5 errors)
+     - passes
+   * - ``registers`` then ``floors``, RTL, 10 ns
+     - fails (20 errors)
+     - passes
+   * - both, RTL, 12.5 ns
+     - pass
+     - pass
+   * - both, routed netlist, 10 ns
+     - fail (sign-off's gatesim)
+     - pass
+
+``make check-bench-ratio-faults`` sees the check fail on the locked bench at
+10 ns and on two faulty register files, one that answers a refused commit's
+``apb_pslverr`` at the access edge and one that takes the commit on the
+request state of the access edge. The coverage and mutant figures of this
+RTL are release 1.2's (``manakin_rsp_r12``), since the RTL is the same.
+
 Synthesis and layout
 --------------------
 

@@ -66,3 +66,17 @@ handoff_12,handoff,,,,,,,,99ecd4f,make handoff on release 1.2: model against blo
 signoff_r12,signoff,1.082,0.00,0.096,0,0,512574,43964,9abddd6,make signoff-r12 RECORD=1 on a clean checkout: SIGNOFF PASS manakin_rsp_r12 30 checks with frozen ports pins pin order and outline of release 1.1 and power 78.20 mW (goal 85); own checks pass (streams 72 runs against release 1.1's IHP reference; routed netlist equivalent register by register; clk 3.384/0.514 ns; wrapper bench 12 runs)
 release_r12,signoff,1.082,0.00,0.096,0,0,512574,43964,9abddd6,signoff run manakin_rsp_r12 --release on the build of signoff_r12: SIGNOFF PASS 31 checks with the record against runs/signoff.csv
 ci_74de0f8,ci,,,,,,,,74de0f8,.ci/run on a clean clone with an empty HOME: ci 9 passed 0 failed in 1309 s (the machine also ran the release bars)
+synth_r13,synthesis,0.11,,,,,2822480,33165,2027093,sky130hd at clk 10 ns (release 1.2's sources): slack by the synthesis estimate; 31185 cells at 12.5 ns
+r13_first,layout,0.039,0.00,0.113,,,,,2027093,release 1.3 first layout with release 1.2's settings: clk insertion 3.536 ns over the 3.5 ns limit (latest u_output.count behind a gate on a leaf of 16) and skew 0.473 ns; layout's own timing at ss and ff
+r13_try1,signoff,0.140,0.00,0.105,,,,,2027093,signoff --only slack electrical on r13_first: slack PASS (setup +0.140 ns ss; hold +0.105 ns ff); electrical FAIL on one hold buffer 836 um from bank 3's rd_data[0] register (3.03 ns slew at ss); the second hold pass now repairs slew and load once more
+r13_exp1,layout,0.020,0.00,0.114,,,,,2027093,gate copies on leaves of at most 8: clk 3.433/0.521 ns
+r13_exp2,layout,-0.003,-0.003,0.061,,,,,2027093,leaves of 8 and tap inverters of at most 8 leaves: clk 3.352/0.577 ns (registers left up to 0.58 ns early); dropped
+r13_exp3,layout,0.006,0.00,0.111,,,,,2027093,leaves of 8 and pads placed to the nearest step: clk 3.853/0.917 ns (overshoot); dropped
+r13_exp4,layout,-0.496,-60.509,0.113,,,,,2027093,leaves of 4 and pads to the nearest step: clk 3.835/0.727 ns; dropped
+r13_exp5,layout,0.021,0.00,0.107,,,,,2027093,leaves of 8 and SRAM leaves padded like the registers: clk 3.433/0.498 ns; taken as release 1.3 (final DEF md5 ea0ece9b in two folders)
+r13_full1,signoff,0.185,0.00,0.100,0,0,533708,47149,0da36e6,signoff run manakin_rsp_r13 on the working tree: 26 checks pass with DRC and LVS clean; bench coverage mutants gatesim fail on the locked bench's reset_clk and registers runs (clk to pclk edges for a 2:1 ratio); record has no row; power 89.73 mW
+r13_bench_ratio,function,,,,,,,,bdc65c1,make r13-check-bench-ratio: the two runs with tests/bench_ratio.patch pass on the RTL at 10 and 12.5 ns and on the routed netlist at 10 ns; check-bench-ratio-faults fails the locked bench and two faulty register files
+r13_figures,layout,0.022,,0.246,,,,,0da36e6,make r13-layout-figures: worst class delay_window +0.022 ns at ss; all 1471 gate enables setup +0.118 ns ss and hold +0.246 ns ff; read gates +1.575 to +2.446 ns; worst half-cycle read +1.713 ns; clock-pin slew 132.6 ps at tt
+handoff_13,handoff,,,,,,,,bdc65c1,make handoff on release 1.3: model against block 444 port checks at three corners; SDCs read alone; LEF against GDS; LEF size and 244 pins equal release 1.2's; clk at 10 ns in the hand-off SDC; checks-handoff-faults PASS
+rebuild_r13,layout,,,,,,,,375072c,releases 1.0 1.1 1.2 rebuilt with the clk period from the run and release 1.3's script changes: final DEF md5 320242db 9618ec92 ca25adb7 as before
+ci_bdc65c1,ci,,,,,,,,bdc65c1,.ci/run on a clean clone with an empty HOME: ci 10 passed 0 failed in 618 s with three steps at a time (the machine also ran a sign-off)
