@@ -190,37 +190,52 @@ ci:
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Whole sign-off: every level rebuilt from its sources, then the project's own
-# checks. The inputs of all levels are built first. The four levels then run
-# side by side, each with its log in SIGNOFF_LOGS, and the target fails if
-# any step of any level failed. RECORD=1 writes the run's figures to
-# runs/signoff.csv.
-OWN_CHECKS := checks layout-clocks layout-utilization layout-check equiv-final
-SIGNOFF_LEVELS := 1.0 eco1 r12 r13
+# checks. The inputs of all levels are built first. Then two chains run the
+# levels' sign-off, two at a time, because four at once ran out of memory
+# (about 7 GB each), and two more chains run the own checks beside them. Each
+# part logs in SIGNOFF_LOGS, and the target fails if any step failed.
+# RECORD=1 writes the run's figures to runs/signoff.csv.
 SIGNOFF_LOGS := build/signoff-logs
 SIGNOFF_STREAM_JOBS := 4
-.PHONY: signoff signoff-inputs signoff-1.0 signoff-eco1 signoff-r12 signoff-r13
+SIGNOFF_CHAINS := "1.0-levels eco1-levels" "r13-levels r12-levels" "1.0-checks eco1-checks" "r12-checks r13-checks"
+.PHONY: signoff signoff-inputs
 signoff: signoff-inputs
 	@mkdir -p $(SIGNOFF_LOGS)
-	@for level in $(SIGNOFF_LEVELS); do \
-	  { $(MAKE) signoff-$$level STREAM_JOBS=$(SIGNOFF_STREAM_JOBS) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
-	    echo $$? > $(SIGNOFF_LOGS)/$$level.status; date -u +%H:%M >> $(SIGNOFF_LOGS)/times; echo "signoff-$$level done"; } & \
+	@for chain in $(SIGNOFF_CHAINS); do \
+	  { for part in $$chain; do \
+	      $(MAKE) signoff-$$part STREAM_JOBS=$(SIGNOFF_STREAM_JOBS) > $(SIGNOFF_LOGS)/$$part.log 2>&1; \
+	      echo $$? > $(SIGNOFF_LOGS)/$$part.status; echo "signoff-$$part done at $$(date -u +%H:%M)"; \
+	    done; } & \
 	done; wait
-	@status=0; for level in $(SIGNOFF_LEVELS); do \
-	  echo "signoff-$$level: exit $$(cat $(SIGNOFF_LOGS)/$$level.status)"; \
-	  grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$level.log; \
-	  test "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 || status=1; \
+	@status=0; for part in $(subst ",,$(SIGNOFF_CHAINS)); do \
+	  echo "signoff-$$part: exit $$(cat $(SIGNOFF_LOGS)/$$part.status)"; \
+	  grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$part.log || true; \
+	  test "$$(cat $(SIGNOFF_LOGS)/$$part.status)" = 0 || status=1; \
 	done; exit $$status
 
 signoff-inputs: layout-gds synth-ihp layout-eco1-gds synth-eco1-ihp $(ECO1_DIR)/lanes1/files.f \
   layout-r12-gds $(R12_FILES) layout-r13-gds $(R13_FILES)
 
-signoff-1.0: layout-gds synth-ihp
+# One release: its sign-off levels, then its own checks
+SIGNOFF_RELEASES := 1.0 eco1 r12 r13
+.PHONY: $(addprefix signoff-,$(SIGNOFF_RELEASES))
+$(addprefix signoff-,$(SIGNOFF_RELEASES)): signoff-%:
+	@status=0; \
+	$(MAKE) signoff-$*-levels || status=1; \
+	$(MAKE) signoff-$*-checks || status=1; \
+	exit $$status
+
+# Release 1.0
+OWN_CHECKS := checks layout-clocks layout-utilization layout-check equiv-final
+.PHONY: signoff-1.0-levels signoff-1.0-checks
+signoff-1.0-levels: layout-gds synth-ihp
 	@status=0; \
 	$(SIGNOFF) run signoff/manakin_rsp.toml $(if $(RECORD),--record) || status=1; \
 	$(SIGNOFF) run signoff/manakin_rsp_ihp.toml --only design,bench,size --out $(SIGNOFF_OUT)/ihp || status=1; \
 	$(SIGNOFF) run signoff/manakin_rsp_ihp.toml --early build/manakin_rsp_ihp/synth/manakin_rsp.v || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) SKY130_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
 	exit $$status
+signoff-1.0-checks: layout-gds synth-ihp
+	$(MAKE) -k $(OWN_CHECKS) SKY130_NETLIST=$(LAYOUT_DIR)/final.v
 
 # ECO 1: its sign-off level, the IHP reference from the changed RTL, and the
 # project's checks on the ECO layout and the changed sources. The placed
@@ -230,13 +245,15 @@ ECO1_CHECK_VARS := SKY130_NETLIST=build/eco1/layout/final.v SCAN_CHAINS=build/ec
   IHP_NETLIST=build/eco1_ihp/synth/manakin_rsp.v CHECK_SRC=$(ECO1_SRC) CHECK_DIR=build/checks_eco1 \
   CHECK_LANES1_FILES=$(ECO1_DIR)/lanes1/files.f
 ECO1_OWN_CHECKS := checks check-release-rtl layout-eco1-clocks layout-eco1-utilization equiv-eco1-final
-signoff-eco1: layout-eco1-gds synth-eco1-ihp $(ECO1_DIR)/lanes1/files.f
+.PHONY: signoff-eco1-levels signoff-eco1-checks
+signoff-eco1-levels: layout-eco1-gds synth-eco1-ihp $(ECO1_DIR)/lanes1/files.f
 	@status=0; \
 	$(SIGNOFF) run signoff/manakin_rsp_eco1.toml $(if $(RECORD),--record) || status=1; \
 	$(SIGNOFF) run signoff/manakin_rsp_ihp_eco1.toml --only design,bench,size --out $(SIGNOFF_OUT)/ihp_eco1 || status=1; \
 	$(SIGNOFF) run signoff/manakin_rsp_ihp_eco1.toml --early build/eco1_ihp/synth/manakin_rsp.v || status=1; \
-	$(MAKE) -k $(ECO1_OWN_CHECKS) $(ECO1_CHECK_VARS) || status=1; \
 	exit $$status
+signoff-eco1-checks: layout-eco1-gds synth-eco1-ihp $(ECO1_DIR)/lanes1/files.f
+	$(MAKE) -k $(ECO1_OWN_CHECKS) $(ECO1_CHECK_VARS)
 
 # Release 1.2: its sign-off level, and the project's checks on its layout and
 # the gated RTL. Its streams are compared with release 1.1's IHP reference,
@@ -248,6 +265,12 @@ R12_OWN_CHECKS := checks layout-clocks layout-utilization layout-check equiv-r12
 # Any rule on release 1.2's layout and checks: make r12-TARGET
 r12-%: build/r12/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorplan.odb
 	$(MAKE) $* $(R12_CHECK_VARS)
+
+.PHONY: signoff-r12-levels signoff-r12-checks
+signoff-r12-levels: layout-r12-gds synth-eco1-ihp $(R12_FILES) $(ECO1_LAYOUT_DIR)/final.def
+	$(SIGNOFF) run signoff/manakin_rsp_r12.toml $(if $(RECORD),--record)
+signoff-r12-checks: layout-r12-gds synth-eco1-ihp $(R12_FILES)
+	$(MAKE) -k $(R12_OWN_CHECKS) $(R12_CHECK_VARS)
 
 # Release 1.3: the same checks on its layout, with the 10 ns clk
 R13_CHECK_VARS := $(R13_LAYOUT_VARS) SKY130_NETLIST=$(R13_LAYOUT_DIR)/final.v \
@@ -261,17 +284,11 @@ r13-%: build/r13/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorplan.odb
 	$(MAKE) $* $(R13_CHECK_VARS)
 
 # The [frozen] table starts from release 1.2's final DEF
-signoff-r13: layout-r13-gds synth-eco1-ihp $(R13_FILES) layout-r12
-	@status=0; \
-	$(SIGNOFF) run signoff/manakin_rsp_r13.toml $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k $(R13_OWN_CHECKS) $(R13_CHECK_VARS) || status=1; \
-	exit $$status
-
-signoff-r12: layout-r12-gds synth-eco1-ihp $(R12_FILES) $(ECO1_LAYOUT_DIR)/final.def
-	@status=0; \
-	$(SIGNOFF) run signoff/manakin_rsp_r12.toml $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k $(R12_OWN_CHECKS) $(R12_CHECK_VARS) || status=1; \
-	exit $$status
+.PHONY: signoff-r13-levels signoff-r13-checks
+signoff-r13-levels: layout-r13-gds synth-eco1-ihp $(R13_FILES) layout-r12
+	$(SIGNOFF) run signoff/manakin_rsp_r13.toml $(if $(RECORD),--record)
+signoff-r13-checks: layout-r13-gds synth-eco1-ihp $(R13_FILES)
+	$(MAKE) -k $(R13_OWN_CHECKS) $(R13_CHECK_VARS)
 
 # LANES = 1 copy of the ECO's top
 $(ECO1_DIR)/lanes1/rtl/manakin_rsp.sv: $(ECO1_SRC)/stamp
