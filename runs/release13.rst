@@ -19,10 +19,17 @@ changed flow scripts, gave byte-identical final DEFs (md5 ``320242db``,
 Sign-off
 --------
 
-Run ``r13_full1`` (``signoff run signoff/manakin_rsp_r13.toml`` on the
-working tree at the build of commit 0da36e6) passed 26 checks and failed
-bench, coverage, mutants and gatesim on two runs of the locked testbench
-(below), and record for want of a row. DRC and LVS are clean.
+The whole run ``make signoff RECORD=1`` on a clean checkout of 02b9e3b
+(run ``signoff_02b9e3b``, ``runs/signoff.rst``) built release 1.3 from its
+sources beside the other levels and gave::
+
+    SIGNOFF OPEN manakin_rsp_r13 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults, record
+
+The four open checks are the two runs of the locked testbench below and the
+checks that need them; every other check passed, DRC and LVS clean, and the
+run wrote release 1.3's rows to ``runs/signoff.csv``. Its figures equal
+those of the earlier run ``r13_full1`` on the working tree of 0da36e6 to the
+last digit, since the final DEF is the same (md5 ``ea0ece9b``).
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +353,7 @@ Split by ``scripts/power_split.py``:
 
    * - mW at tt_025C_1v80, workload
      - Release 1.2 (run ``signoff_r12``)
-     - Release 1.3 (run ``r13_full1``)
+     - Release 1.3 (run ``signoff_02b9e3b``)
      - Ratio
    * - macros, 5 mW each (sign-off settings)
      - 45.00

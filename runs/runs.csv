@@ -80,3 +80,4 @@ r13_figures,layout,0.022,,0.246,,,,,0da36e6,make r13-layout-figures: worst class
 handoff_13,handoff,,,,,,,,bdc65c1,make handoff on release 1.3: model against block 444 port checks at three corners; SDCs read alone; LEF against GDS; LEF size and 244 pins equal release 1.2's; clk at 10 ns in the hand-off SDC; checks-handoff-faults PASS
 rebuild_r13,layout,,,,,,,,375072c,releases 1.0 1.1 1.2 rebuilt with the clk period from the run and release 1.3's script changes: final DEF md5 320242db 9618ec92 ca25adb7 as before
 ci_bdc65c1,ci,,,,,,,,bdc65c1,.ci/run on a clean clone with an empty HOME: ci 10 passed 0 failed in 618 s with three steps at a time (the machine also ran a sign-off)
+signoff_02b9e3b,signoff,0.185,0.00,0.100,0,0,533708,47149,02b9e3b,make signoff RECORD=1 on one clean checkout (11:46 to 14:21 UTC): SIGNOFF PASS manakin_rsp 29 / manakin_rsp_eco1 30 / manakin_rsp_r12 30 checks; manakin_rsp_r13 OPEN 26 passed with bench coverage mutants gatesim open on the locked bench's reset_clk and registers runs; IHP levels pass their runs; every own check passes on all four layouts; figures are release 1.3's

@@ -44,3 +44,18 @@ manakin_rsp_r12,setup_slack_ns,1.08234
 manakin_rsp_r12,synth_cells,31185
 manakin_rsp_r12,timed_endpoints,42794
 manakin_rsp_r12,wire_length_um,2.89967e+06
+manakin_rsp_r13,bench_ramp_cycles,460
+manakin_rsp_r13,bench_sequence_cycles,8325
+manakin_rsp_r13,cell_area_um2,533708
+manakin_rsp_r13,core_area_um2,6.66558e+06
+manakin_rsp_r13,die_area_um2,6.78141e+06
+manakin_rsp_r13,excepted_endpoints,4204
+manakin_rsp_r13,exceptions,18
+manakin_rsp_r13,hold_slack_ns,0.099619
+manakin_rsp_r13,max_delays_ns,95
+manakin_rsp_r13,period_ns,10
+manakin_rsp_r13,power_mw,89.7305
+manakin_rsp_r13,setup_slack_ns,0.185149
+manakin_rsp_r13,synth_cells,33156
+manakin_rsp_r13,timed_endpoints,42854
+manakin_rsp_r13,wire_length_um,2.92759e+06

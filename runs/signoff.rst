@@ -272,3 +272,87 @@ after ff73586. Release 1.0's layout rebuilt with them gave byte-identical
 databases (``1_scan.odb``, ``2_place.odb`` and ``3_cts.odb``, and so every
 later stage and ``final.def``), and release 1.1's ECO, which starts from that
 database, did not run again.
+
+Whole sign-off of all four levels (run ``signoff_02b9e3b``)
+-----------------------------------------------------------
+
+``make signoff RECORD=1`` ran on one clean checkout of 02b9e3b, with
+``build`` empty, from 11:46 to 14:21 UTC. It synthesized both kits' netlists
+of every release, built the four layouts to GDS (releases 1.0, 1.2 and 1.3
+from their netlists, release 1.1 by ECO 1 on release 1.0's routed database)
+in about 15 minutes, and then ran the sign-off command with ``--record`` on
+the four sky130hd levels, two at a time, beside two chains of the project's
+own checks (logs in ``build/signoff-logs``). The four final DEFs equal those
+of the earlier builds (md5 ``320242db``, ``9618ec92``, ``ca25adb7`` and
+``ea0ece9b``). Each part ended with exit 0::
+
+    signoff-1.0-checks done at 12:31
+    signoff-r12-checks done at 12:39
+    signoff-eco1-checks done at 12:54
+    signoff-1.0-levels done at 13:04
+    signoff-r13-levels done at 13:05
+    signoff-r13-checks done at 13:15
+    SIGNOFF PASS manakin_rsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS manakin_rsp_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS manakin_rsp_r12: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN manakin_rsp_r13 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults, record
+
+Release 1.3's open checks are the locked testbench's ``reset_clk`` and
+``registers`` runs at a clk of 10 ns and the checks that need every run to
+pass (``tb/pending``, ``runs/release13.rst``)::
+
+    OPEN  bench        14 of 16 items passed, 406 s
+    OPEN  coverage     1 of 2 items passed, 417 s
+    OPEN  mutants      0 of 1 items passed, 421 s
+    OPEN  gatesim      20 of 24 items passed, 2215 s
+    PASS  lvs          11 of 11 items passed, 2713 s
+    PASS  drc          3 of 3 items passed, 4032 s
+
+The IHP references of releases 1.0 and 1.1 passed every check they ran
+(design, bench and size; lock, exceptions, constrained and sdc at
+``--early``). The record wrote release 1.3's 15 rows to
+``runs/signoff.csv``; the rows of the other three levels came out equal.
+
+Own checks, all passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Check
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+     - Release 1.3
+   * - clk insertion / skew, ss (ns)
+     - 3.107 / 0.427
+     - 3.256 / 0.575
+     - 3.384 / 0.514
+     - 3.433 / 0.498
+   * - pclk insertion / skew, ss (ns)
+     - 1.029 / 0.079
+     - 1.153 / 0.197
+     - 1.061 / 0.092
+     - 1.314 / 0.089
+   * - streams against the IHP reference
+     - 68 runs equal
+     - 72 runs equal
+     - 72 runs equal (release 1.1's reference)
+     - 72 runs equal (release 1.1's reference)
+   * - routed netlist equal to its RTL, register by register
+     - EQUIVALENT
+     - EQUIVALENT
+     - EQUIVALENT
+     - EQUIVALENT
+   * - scan shift, every chain; reset from an unknown state
+     - pass; pass
+     - pass; pass
+     - pass; pass
+     - pass (8 chains, 8,338 flops); pass
+   * - further checks
+     - utilization; floorplan and scan check
+     - utilization; the two releases compared (68 runs equal)
+     - utilization; floorplan and scan check; memory wrapper bench
+     - utilization 46.03%; floorplan and scan check; memory wrapper
+       bench; layout figures at three corners; MTBF 2.4e21 years
+       (tau 0.1 ns); bench stand-in (6 runs)
