@@ -78,7 +78,20 @@ holds one phase only at a 2:1 ratio, so at 10 ns a read probe and a write
 probe at the same offset meet the handshake at different phases. Coverage
 and mutants need every run to pass first. These items stand in
 ``tb/pending``, so ``manakin_rsp_r13`` signs off OPEN, not PASS, and its
-release bars cannot pass while they are open.
+release bars cannot pass while they are open. ``signoff run
+signoff/manakin_rsp_r13.toml --release --out
+build/signoff-runs/release_r13`` ran on the build of run
+``signoff_02b9e3b`` (14:22 to 15:24 UTC) and failed on exactly these items,
+the record against ``runs/signoff.csv`` passing::
+
+    FAIL  bench        14 of 16 items passed, 200 s
+    ERROR coverage     1 of 2 items passed, 215 s
+    ERROR mutants      0 of 1 items passed, 224 s
+    FAIL  gatesim      20 of 24 items passed, 1656 s
+    PASS  lvs          11 of 11 items passed, 2217 s
+    PASS  drc          3 of 3 items passed, 3492 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL manakin_rsp_r13 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults
 
 ``tests/bench_ratio.patch`` makes a copy of the ECO 1 bench count both
 clocks' edges from their measured periods and wait for one fixed phase, and

@@ -81,3 +81,6 @@ handoff_13,handoff,,,,,,,,bdc65c1,make handoff on release 1.3: model against blo
 rebuild_r13,layout,,,,,,,,375072c,releases 1.0 1.1 1.2 rebuilt with the clk period from the run and release 1.3's script changes: final DEF md5 320242db 9618ec92 ca25adb7 as before
 ci_bdc65c1,ci,,,,,,,,bdc65c1,.ci/run on a clean clone with an empty HOME: ci 10 passed 0 failed in 618 s with three steps at a time (the machine also ran a sign-off)
 signoff_02b9e3b,signoff,0.185,0.00,0.100,0,0,533708,47149,02b9e3b,make signoff RECORD=1 on one clean checkout (11:46 to 14:21 UTC): SIGNOFF PASS manakin_rsp 29 / manakin_rsp_eco1 30 / manakin_rsp_r12 30 checks; manakin_rsp_r13 OPEN 26 passed with bench coverage mutants gatesim open on the locked bench's reset_clk and registers runs; IHP levels pass their runs; every own check passes on all four layouts; figures are release 1.3's
+ci_ebaf68b,ci,,,,,,,,ebaf68b,.ci/run on a clean clone with an empty HOME: ci 10 passed 0 failed in 970 s with three steps at a time (the machine also ran release 1.3's release-bar sign-off)
+handoff_02b9e3b,handoff,,,,,,,,02b9e3b,make handoff on the build of run signoff_02b9e3b (release 1.3): 444 port checks at each corner (model optimistic by 1.5 ps at most); SDCs read alone at three corners; LEF 244 pins and size equal release 1.2's; clk at 10 ns; 7 min
+release_r13,signoff,0.185,0.00,0.100,0,0,533708,47149,02b9e3b,signoff run manakin_rsp_r13 --release on the build of signoff_02b9e3b: SIGNOFF FAIL 27 passed (record included; DRC and LVS clean); bench gatesim fail and coverage mutants error on the locked bench's reset_clk and registers runs at 10 ns
