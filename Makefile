@@ -7,6 +7,9 @@ ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCH := $(ECO1_DIR)/patch/patch.tcl
 
+# Release 1.3's bench: the ECO 1 bench with tests/bench_ratio.patch (below)
+R13_BENCH := build/r13/tb/manakin_rsp_tb.sv
+
 # clk period in ns, read by the functional constraints. Release 1.3's rules
 # set 10. The tool rules below take it in when they are read.
 CLK_PERIOD ?= 12.5
@@ -100,8 +103,23 @@ layout-r12-gds: build/r12/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorpla
 R13_DIR := build/r13
 R13_FILES := $(R13_DIR)/files_sky130.f
 R13_PERIOD := 10.0
-$(R13_FILES) $(R13_DIR)/design.json $(R13_DIR)/lanes1/files.f &: scripts/gated_sources.py $(ECO1_SRC)/stamp $(ECO1_DIR)/lanes1/files.f
-	python3 scripts/gated_sources.py --source $(ECO1_SRC) --lanes1 $(ECO1_DIR)/lanes1/files.f --out $(R13_DIR) --clk-period $(R13_PERIOD)
+$(R13_FILES) $(R13_DIR)/design.json $(R13_DIR)/lanes1/files.f &: scripts/gated_sources.py $(ECO1_SRC)/stamp $(ECO1_DIR)/lanes1/files.f \
+  $(R13_BENCH)
+	python3 scripts/gated_sources.py --source $(ECO1_SRC) --lanes1 $(ECO1_DIR)/lanes1/files.f --out $(R13_DIR) --clk-period $(R13_PERIOD) \
+	  --bench $(R13_BENCH)
+
+# Release 1.3's bench. The ECO 1 bench places some clk and pclk edges by
+# counting one clock in the other, which holds only while clk runs at twice
+# pclk. tests/bench_ratio.patch works those edges out from the measured
+# periods instead, so the bench holds at 10 ns. The copy is taken only if the
+# patch applies exactly. Releases 1.0 to 1.2 keep their benches as released.
+R13_BENCH_PATCH := tests/bench_ratio.patch
+$(R13_BENCH): $(ECO1_SRC)/stamp $(R13_BENCH_PATCH)
+	@mkdir -p $(@D)
+	@rm -f $@ $@.rejected
+	cp $(ECO1_SRC)/tb/manakin_rsp_tb.sv $@.new
+	patch -s -F 0 --no-backup-if-mismatch -r $@.rejected $@.new $(R13_BENCH_PATCH) || { rm -f $@.new; exit 1; }
+	mv $@.new $@
 
 .PHONY: r13-sources
 r13-sources: $(R13_FILES)
@@ -278,7 +296,7 @@ R13_CHECK_VARS := $(R13_LAYOUT_VARS) SKY130_NETLIST=$(R13_LAYOUT_DIR)/final.v \
   CHECK_SRC=$(ECO1_SRC) CHECK_DIR=build/checks_r13 CHECK_FILES=$(R13_FILES) CHECK_LANES1_FILES=$(R13_DIR)/lanes1/files.f \
   LAYOUT_FIGURES_DIR=$(R13_LAYOUT_DIR) SRAM_BENCH_DIR=build/checks_r13/sram_wrappers
 R13_OWN_CHECKS := checks layout-clocks layout-utilization layout-check equiv-r13-final check-sram-wrappers layout-figures \
-  check-mtbf check-bench-ratio
+  check-mtbf check-bench-ratio-faults
 # Any rule on release 1.3's layout and checks: make r13-TARGET
 r13-%: build/r13/synth/manakin_rsp.v $(RELEASE10_LAYOUT_DIR)/1_floorplan.odb
 	$(MAKE) $* $(R13_CHECK_VARS)
