@@ -1,26 +1,17 @@
-# Release 1.3 bench runs that hold at any clk/pclk ratio (poppy)
+# Faults of release 1.3's bench change (poppy). Release 1.3's bench is the
+# ECO 1 bench with tests/bench_ratio.patch (R13_BENCH, built in the Makefile),
+# and sign-off runs it. These runs show what the patch changes: the ECO 1
+# bench must fail the two runs at 10 ns, and the patched bench must fail them
+# on two register files that move the APB handshake's edges.
 
 BENCH_RATIO_DIR := build/bench_ratio
 BENCH_RATIO_SOURCE := build/eco1/src/tb/manakin_rsp_tb.sv
-BENCH_RATIO_PATCH := tests/bench_ratio.patch
-BENCH_RATIO_BENCH := $(BENCH_RATIO_DIR)/manakin_rsp_tb.sv
+BENCH_RATIO_BENCH := $(R13_BENCH)
 BENCH_RATIO_FILES := build/r13/files_sky130.f
-BENCH_RATIO_PERIODS := 10 12.5
-# The routed netlist runs at release 1.3's period only
-BENCH_RATIO_NETLIST ?= build/r13/layout/final.v
-BENCH_RATIO_NETLIST_PERIOD := 10
 
-# The two runs of release 1.3's bench that placed edges for clk at twice pclk
+# The two runs of release 1.3's bench whose edges the patch places
 BENCH_RATIO_RUNS = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in \
   json.load(open('build/r13/design.json'))['bench']['plusargs'] if r.split()[0] in ('+test=reset_clk', '+test=registers')))")
-
-# Patched bench. The copy is taken only if the patch applies exactly.
-$(BENCH_RATIO_BENCH): build/eco1/src/stamp $(BENCH_RATIO_PATCH)
-	@mkdir -p $(@D)
-	@rm -f $@ $@.rejected
-	cp $(BENCH_RATIO_SOURCE) $@.new
-	patch -s -F 0 --no-backup-if-mismatch -r $@.rejected $@.new $(BENCH_RATIO_PATCH) || { rm -f $@.new; exit 1; }
-	mv $@.new $@
 
 # One log a run and period, named after its tests, and one line each with the
 # run time and the BENCH line. Arguments: bench, file list, log folder,
@@ -37,19 +28,7 @@ define bench_ratio_runs
 	done; done
 endef
 
-.PHONY: check-bench-ratio check-bench-ratio-faults
-check-bench-ratio: $(BENCH_RATIO_BENCH) $(BENCH_RATIO_FILES) $(BENCH_RATIO_NETLIST)
-	@[ $(words $(BENCH_RATIO_RUNS)) -eq 2 ] || { echo "bench ratio: design.json lacks the reset_clk or registers run"; exit 1; }
-	@rm -rf $(BENCH_RATIO_DIR)/*.log $(BENCH_RATIO_DIR)/netlist
-	@mkdir -p $(BENCH_RATIO_DIR)/netlist
-	@echo $(BENCH_RATIO_NETLIST) > $(BENCH_RATIO_DIR)/netlist/files.f
-	$(call bench_ratio_runs,$(BENCH_RATIO_BENCH),$(BENCH_RATIO_FILES),$(BENCH_RATIO_DIR),$(BENCH_RATIO_PERIODS),$(BENCH_RATIO_RUNS))
-	$(call bench_ratio_runs,$(BENCH_RATIO_BENCH),$(BENCH_RATIO_DIR)/netlist/files.f,$(BENCH_RATIO_DIR)/netlist,$(BENCH_RATIO_NETLIST_PERIOD),$(BENCH_RATIO_RUNS))
-	@expected=$$(( $(words $(BENCH_RATIO_PERIODS)) * 2 + 2 )); \
-	passed=$$(grep -l 'BENCH PASS' $(BENCH_RATIO_DIR)/*.log $(BENCH_RATIO_DIR)/netlist/*.log | wc -l); \
-	if [ $$passed -eq $$expected ]; then echo "bench ratio: PASS, $$passed runs, the routed netlist's included"; \
-	else echo "bench ratio: FAIL, $$passed runs of $$expected passed"; exit 1; fi
-
+.PHONY: check-bench-ratio-faults
 # Faults at 10 ns: the unpatched bench, and the patched bench on two copies of
 # the register file. refusal_at_access registers the pslverr of a CONTROL
 # write at the access edge, so a refused commit completes without it.
@@ -66,7 +45,7 @@ BENCH_RATIO_FAULTS := refusal_at_access commit_at_access
 BENCH_RATIO_FAULT_RUNS_refusal_at_access = $(BENCH_RATIO_RUNS)
 BENCH_RATIO_FAULT_RUNS_commit_at_access = $(filter +test=registers%,$(BENCH_RATIO_RUNS))
 
-check-bench-ratio-faults: $(BENCH_RATIO_BENCH) $(BENCH_RATIO_FILES)
+check-bench-ratio-faults: $(BENCH_RATIO_BENCH) $(BENCH_RATIO_FILES) build/r13/design.json
 	@[ $(words $(BENCH_RATIO_RUNS)) -eq 2 ] || { echo "bench ratio: design.json lacks the reset_clk or registers run"; exit 1; }
 	@rm -rf $(BENCH_RATIO_FAULT_DIR)
 	@mkdir -p $(addprefix $(BENCH_RATIO_FAULT_DIR)/,unpatched $(BENCH_RATIO_FAULTS))
