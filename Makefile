@@ -342,7 +342,7 @@ layout-figures: scripts/layout_figures.tcl constraints/manakin_rsp_func.sdc
 	  PDK_ROOT=$(PDK_ROOT) LAYOUT_DIR=$(LAYOUT_FIGURES_DIR) FIGURES_CORNER=$$corner FIGURES_SDC=constraints/manakin_rsp_func.sdc \
 	    $(STA) scripts/layout_figures.tcl > $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt 2>&1 \
 	    || { grep '^FAIL' $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt || tail -5 $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt; exit 1; }; \
-	  grep -E '^(layout|setup|hold|class|gating all|read  (worst|other)|clock pin|PASS)' $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt; \
+	  grep -E '^(layout|setup|hold|class|margin|gating (all|worst)|read  (worst|other)|clock pin|PASS)' $(LAYOUT_FIGURES_OUT)/figures_$$corner.txt; \
 	done
 
 # Hand-off of the IHP reference: netlist, constraints as read, and its timing

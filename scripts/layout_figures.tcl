@@ -124,6 +124,16 @@ set path_classes {
   pair_merge     {cells u_cfar.det_range*}               {u_pair.held_doppler*}
   pair_run       {cells u_cfar.out_cell*}                {u_pair.g_run*}
 }
+# Delay from the launching register's clock pin to the end, clock-to-Q
+# included
+proc data_path_delay {path} {
+  set points [get_property $path points]
+  if {[llength $points] < 2} {
+    fail "a path class's worst path has [llength $points] points"
+  }
+  return [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+}
+set class_margins {}
 if {$corner eq "ss_100C_1v60"} {
   foreach {name from to} $path_classes {
     lassign $from kind pattern
@@ -139,6 +149,7 @@ if {$corner eq "ss_100C_1v60"} {
     set path [lindex $paths 0]
     puts [format "class %-14s %+.3f ns, %s to %s" $name [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    lappend class_margins [list $name [get_property $path slack] [data_path_delay $path]]
   }
 }
 
@@ -344,6 +355,15 @@ if {[llength $gate_pins] > 0} {
     fail "no timed path to a clock gate's enable"
   }
   puts [format "gating all gates      setup %+.3f ns, hold %+.3f ns over %d gates" $setup $hold [llength $gate_pins]]
+  set worst_gate ""
+  foreach path [find_timing_paths -to $gate_pins -path_delay max -group_path_count 1] {
+    if {$worst_gate eq "" || [get_property $path slack] < [get_property $worst_gate slack]} {
+      set worst_gate $path
+    }
+  }
+  puts [format "gating worst enable   %+.3f ns, %s to %s" [get_property $worst_gate slack] \
+    [get_full_name [get_property $worst_gate startpoint]] [get_full_name [get_property $worst_gate endpoint]]]
+  lappend class_margins [list gate_enables $setup [data_path_delay $worst_gate]]
   if {$setup < 0 || $hold < 0} {
     fail "a clock gate's enable misses its setup or hold check"
   }
@@ -381,6 +401,25 @@ if {$worst_pin eq ""} {
 puts [format "clock pin slew        %.1f ps at %s" [expr {$worst_slew * 1000}] $worst_pin]
 if {$corner eq "tt_025C_1v80" && $worst_slew > 0.150} {
   fail "clock pin slew over 150 ps at $corner"
+}
+
+# Margin of each path class and of the clock gate enables at ss: the slack as
+# a share of its worst path's data delay, that is how much slower that path's
+# cells and wires may be, to first order, before it fails, thinnest first.
+# The thinnest decide the speed grade. A path from a port counts from the
+# port, so the budget outside the block is left out.
+if {$corner eq "ss_100C_1v60"} {
+  set shares {}
+  foreach margin $class_margins {
+    lassign $margin name slack delay
+    if {$delay <= 0} {
+      fail "path class $name has a data delay of $delay ns"
+    }
+    lappend shares [list $name $slack $delay [expr {100.0 * $slack / $delay}]]
+  }
+  foreach share [lsort -real -index 3 $shares] {
+    puts [format "margin %-14s %+.3f ns of a %.3f ns data path, %.2f%%" {*}$share]
+  }
 }
 
 puts "PASS: figures of $layout_dir at $corner"
