@@ -66,6 +66,63 @@ cycle for cycle (``make r13-check-streams``), not in time. The figures of
 release 1.3 are in ``runs/release13.rst``. The rest of these notes give
 release 1.1's figures unless a paragraph names another release.
 
+Paths that decide the speed grade
+---------------------------------
+
+Release 1.3 meets 10 ns at every corner, but a few paths hold little
+slack at ss_100C_1v60, the slowest and hottest corner. They are where a
+slower library, a hotter corner or a faster clk would fail first. The table
+gives each class's worst path at ss and its slack as a share of that path's
+data delay (launching clock pin to the end, clock-to-Q included): to first
+order, how much slower the path's cells and wires may be before it fails.
+Figures from ``make r13-layout-figures`` (run ``r13_margins``, on the
+layout of run ``signoff_812f3ae``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 10 10 10
+
+   * - Path class
+     - Worst path
+     - Slack, ns
+     - Data delay, ns
+     - Share
+   * - AGU ``delay_window`` into the butterflies
+     - ``u_agu.delay_window[3]`` to
+       ``g_lane[1].g_used.u_butterfly.product_low[40]``
+     - +0.022
+     - 8.306
+     - 0.26%
+   * - CFAR window loop
+     - ``u_cfar.new_power[3]`` to ``u_cfar.window_power[10][8]``
+     - +0.040
+     - 8.096
+     - 0.50%
+   * - ``lane_coef_re`` into the butterflies
+     - ``u_agu.lane_coef_re[1]`` to
+       ``g_lane[0].g_used.u_butterfly.product_low[44]``
+     - +0.127
+     - 8.244
+     - 1.54%
+   * - clock gate enables (all 1,471 gates)
+     - ``u_cfar.det_range[1]`` to the enable of
+       ``u_output.g_entry[7].u_entry_gate``
+     - +0.118
+     - 7.596
+     - 1.55%
+
+The next classes keep 2% or more: the pairing merge (+0.157 ns, 1.98%),
+lane to lane (+0.206 ns, 2.60%) and the input window multiply (+0.291 ns,
+3.69%). All others keep more than 7%. The first two rows are the
+butterflies' multiplier paths and the CFAR's insertion of a new cell into
+its sorted window. Both run nearly the whole cycle through arithmetic, so,
+to first order, cells 0.26% slower than sky130hd's ss_100C_1v60 view would
+make release 1.3 miss 10 ns, while release 1.2 at 12.5 ns keeps 1.082 ns
+of setup slack on its worst path. A clock gate's enable is timed against the
+gate's own clock pin, which lies above the registers' leaves, so insertion
+added below the gates delays the launching registers but not that pin, and
+comes off the enables' slack.
+
 
 Outline and pin edges
 =====================

@@ -1482,6 +1482,66 @@ typical view, so the power and the IR figures with the macros in them are
 estimates.
 
 
+Verification
+============
+
+The block's testbench, ``tb/manakin_rsp_tb.sv``, checks every output beat,
+register read and interrupt against the cases that the reference model
+writes (``tests/cases``). It has twelve runs, named in ``design.json``, and
+sign-off runs each of them on the RTL, on the synthesized netlist and on the
+final netlist, and measures the coverage and the mutants that they catch.
+The testbench and the patches below are locked files. Each release has its
+own bench, which make builds from them and names in the release's design
+description:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Release
+     - Bench
+   * - 1.0
+     - ``tb/manakin_rsp_tb.sv`` as it stands
+   * - 1.1, 1.2
+     - the ECO 1 bench: the same with ``eco/eco1/bench.patch``, which adds
+       CFAR_FLOOR_FINE and the ``floors`` part of the ``registers`` run,
+       applied to the copy of the sources in ``build/eco1/src``
+   * - 1.3
+     - the ECO 1 bench with ``tests/bench_ratio.patch``, built into
+       ``build/r13/tb/manakin_rsp_tb.sv``; the copy is taken only if the
+       patch applies exactly
+
+Releases 1.0, 1.1 and 1.2 keep their benches as released, so their levels
+build from exactly the files they built from.
+
+The ECO 1 bench places some edges of one clock by counting edges of the
+other, which holds only while clk runs at twice pclk (12.5 ns and 25 ns).
+The ``reset_clk`` run sets its refused commit up ``(40 + REFUSED_AT) / 2``
+pclk edges after its anchor, and the ``registers`` run aligns its commit
+probes and floor commits by one pclk edge and one clk edge. At a clk of
+10 ns the first lands 11 clk edges late, after the first commit's handshake
+has closed, and the second meets the handshake at a different phase for
+each probe, so both runs fail on a correct design. ``tests/bench_ratio.patch``
+measures both clock periods, waits for pclk edges of one fixed phase to
+clk, and works these edges out from the measured periods. It changes the
+anchor and the refused commit's edge of ``reset_clk``, and the one offset
+that must come after CONTROL.COMMIT has cleared (24 clk cycles at 2:1, which
+it scales by the ratio), and the edges of the commit probes and floor
+commits of ``registers``; nothing else. At 12.5 ns both runs print the same
+lines with either bench (run ``bench_ratio_same``, release 1.3's RTL).
+
+``make check-bench-ratio-faults`` tests the change at 10 ns: the ECO 1 bench
+must fail both runs, and the patched bench must fail them on two copies of
+the register file, one that answers a refused commit's ``apb_pslverr`` at
+the access edge instead of the setup edge, and one that takes a commit on
+the request state of the access edge. Each fault moves what the register
+file does by one pclk edge. Sign-off's mutants invert or stick one bit of
+one operator, condition, constant or register, so none of them is such a
+move, and these runs stay beside the mutant check. The figures of each
+release's bench are in ``runs/signoff.rst`` and, for release 1.3,
+``runs/release13.rst``.
+
+
 Estimates and measured figures
 ==============================
 

@@ -19,17 +19,21 @@ changed flow scripts, gave byte-identical final DEFs (md5 ``320242db``,
 Sign-off
 --------
 
-The whole run ``make signoff RECORD=1`` on a clean checkout of 02b9e3b
-(run ``signoff_02b9e3b``, ``runs/signoff.rst``) built release 1.3 from its
-sources beside the other levels and gave::
+The whole run ``make signoff RECORD=1`` on one clean checkout of 812f3ae
+(run ``signoff_812f3ae``, ``runs/signoff.rst``) built release 1.3 from its
+sources beside the other levels, with its own bench (below), and gave::
 
-    SIGNOFF OPEN manakin_rsp_r13 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS manakin_rsp_r13: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The four open checks are the two runs of the locked testbench below and the
-checks that need them; every other check passed, DRC and LVS clean, and the
-run wrote release 1.3's rows to ``runs/signoff.csv``. Its figures equal
-those of the earlier run ``r13_full1`` on the working tree of 0da36e6 to the
-last digit, since the final DEF is the same (md5 ``ea0ece9b``).
+Every check passed, DRC and LVS clean, and the run wrote release 1.3's rows
+to ``runs/signoff.csv``. The final DEF is the one of the earlier runs (md5
+``ea0ece9b``), so the layout figures below equal those of run
+``signoff_02b9e3b`` and of ``r13_full1`` to the last digit. The earlier
+whole run ``signoff_02b9e3b`` on 02b9e3b had left release 1.3 OPEN on one
+cause only: the ECO 1 bench, which it ran then, converts between clk and
+pclk edges as if clk ran at twice pclk, so its ``reset_clk`` and
+``registers`` runs failed at 10 ns, and coverage, mutants and the
+gate-level runs failed with them.
 
 .. list-table::
    :header-rows: 1
@@ -65,64 +69,112 @@ layout, release 1.3 adds 14,476 cells, removes 11,339, resizes 22,044, moves
 the IR drop 0.032% (0.572 mV, estimate), synthesis 33,156 cells, and the
 workload's sequence and ramp take 8,325 and 460 cycles, as in release 1.2.
 
-Open items
-----------
+Bench at 10 ns
+--------------
 
-The locked testbench fails two of its runs at 10 ns, on the RTL and on both
-netlists, because it converts between clk and pclk edges as if clk ran at
-twice pclk. ``reset_clk`` sets its refused commit up
-``(40 + REFUSED_AT) / 2`` pclk edges after the anchor, which at 10 ns is
-11 clk edges late, after A's handshake has closed. ``registers`` aligns its
-commit probes and floor commits by one pclk edge and one clk edge, which
-holds one phase only at a 2:1 ratio, so at 10 ns a read probe and a write
-probe at the same offset meet the handshake at different phases. Coverage
-and mutants need every run to pass first. These items stand in
-``tb/pending``, so ``manakin_rsp_r13`` signs off OPEN, not PASS, and its
-release bars cannot pass while they are open. ``signoff run
-signoff/manakin_rsp_r13.toml --release --out
-build/signoff-runs/release_r13`` ran on the build of run
-``signoff_02b9e3b`` (14:22 to 15:24 UTC) and failed on exactly these items,
-the record against ``runs/signoff.csv`` passing::
+Release 1.3's bench is the ECO 1 bench with ``tests/bench_ratio.patch``,
+which make builds into ``build/r13/tb/manakin_rsp_tb.sv`` from the locked
+files and names in ``build/r13/design.json``; releases 1.0 to 1.2 keep
+their benches (``doc/specification.rst``, Verification). The patch measures
+both clock periods, waits for pclk edges of one fixed phase to clk, and
+works out from the periods the edges that the ECO 1 bench counted for a 2:1
+ratio: the anchor and the refused commit of ``reset_clk``, the offset that
+must follow CONTROL.COMMIT's close, and the commit probes and floor commits
+of ``registers``. At 12.5 ns both runs print the same lines with either
+bench (run ``bench_ratio_same``).
 
-    FAIL  bench        14 of 16 items passed, 200 s
-    ERROR coverage     1 of 2 items passed, 215 s
-    ERROR mutants      0 of 1 items passed, 224 s
-    FAIL  gatesim      20 of 24 items passed, 1656 s
-    PASS  lvs          11 of 11 items passed, 2217 s
-    PASS  drc          3 of 3 items passed, 3492 s
-    PASS  record       17 of 17 items passed, 0 s
-    SIGNOFF FAIL manakin_rsp_r13 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults
+Sign-off's function checks of ``manakin_rsp_r13`` at 10 ns in run
+``signoff_812f3ae``::
 
-``tests/bench_ratio.patch`` makes a copy of the ECO 1 bench count both
-clocks' edges from their measured periods and wait for one fixed phase, and
-changes nothing else. At 12.5 ns the patched runs print the same lines as
-the locked ones. ``make r13-check-bench-ratio`` runs it as the stand-in:
+    PASS  bench        16 of 16 items passed, 425 s
+    PASS  coverage     3 of 3 items passed, 668 s
+    PASS  mutants      2 of 2 items passed, 3023 s
+    PASS  gatesim      24 of 24 items passed, 3053 s
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 30 30
 
-   * - Run
-     - Locked bench
-     - Patched copy
-   * - ``reset_clk``, RTL, 10 ns
-     - fails (5 errors)
-     - passes
-   * - ``registers`` then ``floors``, RTL, 10 ns
-     - fails (20 errors)
-     - passes
-   * - both, RTL, 12.5 ns
-     - pass
-     - pass
-   * - both, routed netlist, 10 ns
-     - fail (sign-off's gatesim)
-     - pass
+   * - Check
+     - Release 1.2 at 12.5 ns (run ``signoff_812f3ae``)
+     - Release 1.3 at 10 ns (run ``signoff_812f3ae``)
+   * - bench runs on the RTL
+     - 12 of 12
+     - 12 of 12
+   * - gate-level runs (synthesized and final netlist, three random starts
+       and all ones)
+     - 24 of 24
+     - 24 of 24
+   * - coverage, lines / branches
+     - 99.08% (1,294 of 1,306) / 98.26% (620 of 631)
+     - 99.08% (1,294 of 1,306) / 98.26% (620 of 631)
+   * - mutants caught, all / control
+     - 26 of 30 / 20 of 20
+     - 26 of 30 / 20 of 20
+   * - survivors
+     - 13, 17, 24, 29
+     - 13, 17, 24, 29
 
-``make check-bench-ratio-faults`` sees the check fail on the locked bench at
-10 ns and on two faulty register files, one that answers a refused commit's
-``apb_pslverr`` at the access edge and one that takes the commit on the
-request state of the access edge. The coverage and mutant figures of this
-RTL are release 1.2's (``manakin_rsp_r12``), since the RTL is the same.
+The same RTL gives the same figures at both periods: the same lines and
+branches are left uncovered, and the draw of mutants, which follows the
+RTL's text, is the same. The survivors are those of releases 1.1 and 1.2,
+argued or proved invisible at the ports in ``runs/mutant_survivors.rst``
+and ``runs/verification_11.rst`` (24 by argument only). The workload's sequence and fine ramp took 8,325 and
+460 cycles in every run, as at 12.5 ns. Sign-off notes that the twelve runs
+took 64 s together, over the 40 s that it asks for so that the gate-level
+and mutant runs stay short; release 1.2's took 65 s in the same run. It is
+a note, not a failed item.
+
+``make check-bench-ratio-faults`` (run ``signoff_812f3ae``, among release
+1.3's own checks) tests the bench change at 10 ns: the ECO 1 bench fails
+both runs (5 and 20 errors), and the patched bench fails them on two copies
+of the register file, one that answers a refused commit's ``apb_pslverr``
+at the access edge and one that takes a commit on the request state of the
+access edge (5 runs, each failed). Each fault moves what the register file
+does by one pclk edge, which no mutant of sign-off's draw does (one bit of
+one operator, condition, constant or register), so these runs stay beside
+the mutant check. The stand-in ``make r13-check-bench-ratio``, which ran the
+two runs with the patched bench while sign-off ran the ECO 1 bench, was
+removed, since sign-off's bench and gate-level runs now cover the same runs.
+
+Release bars
+------------
+
+``signoff run signoff/manakin_rsp_r13.toml --release --out
+build/signoff-runs/release_r13`` ran next on the same build (run
+``release_r13_812f3ae``, 19:03 to 19:56 UTC) and passed every bar, nothing
+open::
+
+    PASS  bench        16 of 16 items passed, 156 s
+    PASS  coverage     3 of 3 items passed, 428 s
+    PASS  mutants      2 of 2 items passed, 1108 s
+    PASS  gatesim      24 of 24 items passed, 1137 s
+    PASS  lvs          11 of 11 items passed, 1940 s
+    PASS  drc          3 of 3 items passed, 3148 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS manakin_rsp_r13: 31 passed; not applicable: rebuilt, levels, faults
+
+The earlier release-bar run on the build of ``signoff_02b9e3b`` had failed
+on the ECO 1 bench's two runs at 10 ns and the checks that need them
+(SIGNOFF FAIL, 27 passed).
+
+Hand-off
+--------
+
+``make handoff`` ran on the build of run ``signoff_02b9e3b`` (run
+``handoff_02b9e3b``, 7 minutes) and passed: the timing model against the
+flat block at 444 port checks at each of the three corners (the model
+optimistic by 1.5 ps at most), each mode's SDC read alone at the three
+corners, the LEF against the GDS, the LEF's 244 pins and size equal to
+release 1.2's, and clk at 10 ns in the functional SDC. ``make
+checks-handoff-faults`` saw each part fail on a faulty input. It was not
+run again on the build of ``signoff_812f3ae``, because none of its inputs
+changed: ``final.odb`` and ``final.v`` are byte-identical to those of
+``signoff_02b9e3b``, ``final.gds`` differs only in the dates of its library
+and structure headers (equal with those dates zeroed, run
+``handoff_inputs_812f3ae``), and no constraint, flow script or hand-off
+script changed between 02b9e3b and the release commit.
 
 Synthesis and layout
 --------------------
@@ -213,7 +265,12 @@ netlist with 2.425 ns taken off) and the layouts, by class at ss_100C_1v60
 All figures are in ns. The worst ``m_axis_tready`` path ends at a beat
 gate's enable (``u_output.u_beat_gate``), a gating check. The classes lost
 between 0.1 and 0.4 ns from the first layout to release 1.3 as the new tree
-moved their clock arrivals, and all stay positive.
+moved their clock arrivals, and all stay positive. The same run of the
+figures (run ``r13_margins`` on the layout of run ``signoff_812f3ae``) gives
+each class's slack as a share of its worst path's data delay: 0.26% for
+``delay_window``, 0.50% for the CFAR window loop, 1.54% for ``lane_coef``,
+1.55% for the clock gate enables and 2% or more for the rest. The
+integration notes list these as the paths that decide the speed grade.
 
 The first layout failed sign-off's electrical check (run ``r13_try1``,
 ``--only slack,electrical``) on one net: a hold buffer that the post-route
@@ -339,8 +396,13 @@ the layout's extraction and fails on a negative slack.
      - 
      - 
 
-The worst gate is a beat gate of the output stage, whose enable comes from
-``m_axis_tready``. Each SRAM gate is listed beside its chip select in
+At ss the worst gate is an output entry gate,
+``u_output.g_entry[7].u_entry_gate``, whose enable comes from the CFAR's
+detection (``u_cfar.det_range[1]``); at tt and ff it is a beat gate of the
+output stage, whose enable comes from ``m_axis_tready`` (``make
+r13-layout-figures`` names the worst enable at each corner since run
+``r13_margins``). This record named the beat gate for every corner before,
+which was wrong at ss. Each SRAM gate is listed beside its chip select in
 ``build/r13/layout/reports/figures_*.txt``.
 
 Synchronizers

@@ -84,3 +84,9 @@ signoff_02b9e3b,signoff,0.185,0.00,0.100,0,0,533708,47149,02b9e3b,make signoff R
 ci_ebaf68b,ci,,,,,,,,ebaf68b,.ci/run on a clean clone with an empty HOME: ci 10 passed 0 failed in 970 s with three steps at a time (the machine also ran release 1.3's release-bar sign-off)
 handoff_02b9e3b,handoff,,,,,,,,02b9e3b,make handoff on the build of run signoff_02b9e3b (release 1.3): 444 port checks at each corner (model optimistic by 1.5 ps at most); SDCs read alone at three corners; LEF 244 pins and size equal release 1.2's; clk at 10 ns; 7 min
 release_r13,signoff,0.185,0.00,0.100,0,0,533708,47149,02b9e3b,signoff run manakin_rsp_r13 --release on the build of signoff_02b9e3b: SIGNOFF FAIL 27 passed (record included; DRC and LVS clean); bench gatesim fail and coverage mutants error on the locked bench's reset_clk and registers runs at 10 ns
+bench_ratio_same,function,,,,,,,,812f3ae,reset_clk and registers-then-floors at 12.5 ns on release 1.3's RTL with the ECO 1 bench and with release 1.3's bench (tests/bench_ratio.patch): the simulator's logs equal line for line (28 and 42 lines); BENCH PASS with both
+signoff_812f3ae,signoff,0.185,0.00,0.100,0,0,533708,47149,812f3ae,make signoff RECORD=1 on one clean checkout (16:04 to 18:59 UTC): SIGNOFF PASS manakin_rsp 29 / manakin_rsp_eco1 30 / manakin_rsp_r12 30 / manakin_rsp_r13 30 checks; release 1.3 with its own bench: bench 12/12 runs; gatesim 24/24; coverage 99.08/98.26 %; mutants 26/30 and 20/20 (survivors 13 17 24 29) at 10 ns; IHP levels pass their runs; every own check passes on all four layouts; final DEFs 320242db 9618ec92 ca25adb7 ea0ece9b as before; runs/signoff.csv unchanged
+ci_b1a4b7a,ci,,,,,,,,b1a4b7a,.ci/run on a clean clone with an empty HOME: ci 10 passed 0 failed in 1906 s with three steps at a time (the machine also ran the whole sign-off signoff_812f3ae)
+r13_margins,layout,,,,,,,,b1a4b7a,make layout-figures on release 1.3's layout of run signoff_812f3ae at 10 ns: every figure as before; margins at ss (slack over data delay) delay_window 0.26% cfar_window 0.50% lane_coef 1.54% gate enables 1.55% pair_merge 1.98% and 2.6% or more for the rest; worst gate enable at ss u_output.g_entry[7] entry gate from u_cfar.det_range[1] (+0.118 ns); at tt and ff the beat gate from m_axis_tready
+handoff_inputs_812f3ae,handoff,,,,,,,,812f3ae,release 1.3's hand-off inputs of run signoff_812f3ae against run signoff_02b9e3b: final.odb and final.v byte-identical; final.gds equal with its BGNLIB and BGNSTR dates zeroed (558 records); no constraint flow or hand-off script changed since 02b9e3b; make handoff not rerun
+release_r13_812f3ae,signoff,0.185,0.00,0.100,0,0,533708,47149,812f3ae,signoff run manakin_rsp_r13 --release on the build of signoff_812f3ae (19:03 to 19:56 UTC): SIGNOFF PASS 31 checks (bench 16/16 coverage 3/3 mutants 2/2 gatesim 24/24 DRC LVS record included); nothing open

@@ -273,45 +273,78 @@ databases (``1_scan.odb``, ``2_place.odb`` and ``3_cts.odb``, and so every
 later stage and ``final.def``), and release 1.1's ECO, which starts from that
 database, did not run again.
 
-Whole sign-off of all four levels (run ``signoff_02b9e3b``)
+Whole sign-off of all four levels (run ``signoff_812f3ae``)
 -----------------------------------------------------------
 
-``make signoff RECORD=1`` ran on one clean checkout of 02b9e3b, with
-``build`` empty, from 11:46 to 14:21 UTC. It synthesized both kits' netlists
-of every release, built the four layouts to GDS (releases 1.0, 1.2 and 1.3
-from their netlists, release 1.1 by ECO 1 on release 1.0's routed database)
-in about 15 minutes, and then ran the sign-off command with ``--record`` on
-the four sky130hd levels, two at a time, beside two chains of the project's
-own checks (logs in ``build/signoff-logs``). The four final DEFs equal those
-of the earlier builds (md5 ``320242db``, ``9618ec92``, ``ca25adb7`` and
-``ea0ece9b``). Each part ended with exit 0::
+``make signoff RECORD=1`` ran on one clean checkout of 812f3ae, with
+``build`` empty, from 16:04 to 18:59 UTC. It synthesized both kits' netlists
+of every release and built the four layouts to GDS (releases 1.0, 1.2 and
+1.3 from their netlists, release 1.1 by ECO 1 on release 1.0's routed
+database) by 16:20, then ran the sign-off command with ``--record`` on the
+four sky130hd levels, two at a time, beside two chains of the project's own
+checks (logs in ``build/signoff-logs``). Release 1.3 ran its own bench, the
+ECO 1 bench with ``tests/bench_ratio.patch`` (``doc/specification.rst``,
+Verification); the other levels ran their benches as released. The four
+final DEFs equal those of the earlier builds (md5 ``320242db``,
+``9618ec92``, ``ca25adb7`` and ``ea0ece9b``). Each part ended with exit 0::
 
-    signoff-1.0-checks done at 12:31
-    signoff-r12-checks done at 12:39
-    signoff-eco1-checks done at 12:54
-    signoff-1.0-levels done at 13:04
-    signoff-r13-levels done at 13:05
-    signoff-r13-checks done at 13:15
+    signoff-1.0-checks done at 17:13
+    signoff-r12-checks done at 17:21
+    signoff-eco1-checks done at 17:38
+    signoff-1.0-levels done at 17:44
+    signoff-r13-levels done at 17:45
+    signoff-r13-checks done at 17:56
+    signoff-r12-levels done at 18:58
+    signoff-eco1-levels done at 18:59
     SIGNOFF PASS manakin_rsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS manakin_rsp_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS manakin_rsp_r12: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF OPEN manakin_rsp_r13 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS manakin_rsp_r13: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Release 1.3's open checks are the locked testbench's ``reset_clk`` and
-``registers`` runs at a clk of 10 ns and the checks that need every run to
-pass (``tb/pending``, ``runs/release13.rst``)::
+Release 1.3's function checks at a clk of 10 ns::
 
-    OPEN  bench        14 of 16 items passed, 406 s
-    OPEN  coverage     1 of 2 items passed, 417 s
-    OPEN  mutants      0 of 1 items passed, 421 s
-    OPEN  gatesim      20 of 24 items passed, 2215 s
-    PASS  lvs          11 of 11 items passed, 2713 s
-    PASS  drc          3 of 3 items passed, 4032 s
+    PASS  bench        16 of 16 items passed, 425 s
+    PASS  coverage     3 of 3 items passed, 668 s
+    PASS  mutants      2 of 2 items passed, 3023 s
+    PASS  gatesim      24 of 24 items passed, 3053 s
+    PASS  lvs          11 of 11 items passed, 3691 s
+    PASS  drc          3 of 3 items passed, 5119 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Function check
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+     - Release 1.3 (10 ns)
+   * - bench runs on the RTL; gate-level runs
+     - 12 of 12; 24 of 24
+     - 12 of 12; 24 of 24
+     - 12 of 12; 24 of 24
+     - 12 of 12; 24 of 24
+   * - coverage, lines / branches
+     - 99.07% / 98.24%
+     - 99.08% / 98.26%
+     - 99.08% / 98.26%
+     - 99.08% / 98.26%
+   * - mutants caught, all / control; survivors
+     - 26 of 30 / 20 of 20; 13, 17, 24, 29
+     - 26 of 30 / 20 of 20; 13, 17, 24, 29
+     - 26 of 30 / 20 of 20; 13, 17, 24, 29
+     - 26 of 30 / 20 of 20; 13, 17, 24, 29
 
 The IHP references of releases 1.0 and 1.1 passed every check they ran
 (design, bench and size; lock, exceptions, constrained and sdc at
-``--early``). The record wrote release 1.3's 15 rows to
-``runs/signoff.csv``; the rows of the other three levels came out equal.
+``--early``). The record left ``runs/signoff.csv`` unchanged: every
+recorded figure of the four levels came out equal to the rows of run
+``signoff_02b9e3b``. The earlier whole run ``signoff_02b9e3b`` on 02b9e3b
+gave the same verdicts for releases 1.0 to 1.2 and left release 1.3 OPEN
+(26 passed), because the ECO 1 bench, which release 1.3 ran then, converts
+between clk and pclk edges as if clk ran at twice pclk and failed its
+``reset_clk`` and ``registers`` runs at 10 ns, with coverage, mutants and
+the gate-level runs after them.
 
 Own checks, all passed:
 
@@ -355,4 +388,14 @@ Own checks, all passed:
      - utilization; floorplan and scan check; memory wrapper bench
      - utilization 46.03%; floorplan and scan check; memory wrapper
        bench; layout figures at three corners; MTBF 2.4e21 years
-       (tau 0.1 ns); bench stand-in (6 runs)
+       (tau 0.1 ns); the bench change's fault runs (5 runs, each failed)
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/manakin_rsp_r13.toml --release --out
+build/signoff-runs/release_r13`` ran after the whole run on the same build
+(19:03 to 19:56 UTC) and gave SIGNOFF PASS with 31 checks, the record
+against ``runs/signoff.csv`` included (``runs/release13.rst``, Release
+bars). Releases 1.0 to 1.2 keep their release-bar runs above and in
+``runs/release12.rst``; their levels, benches and figures did not change.
