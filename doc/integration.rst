@@ -169,6 +169,21 @@ the north edge, is asynchronous to ``clk``, and has a tree of its own. The
 block synchronizes everything that crosses between the two, so the chip need
 not relate them. In shift mode both pins take the tester's 25 MHz clock.
 
+The block is timed with ``clk`` at a 50% duty cycle, the default waveform of
+the functional SDC. Every bank and list read is launched by the falling edge
+of the macro's ``clk1`` and captured at the next rising edge of ``clk``, so it
+has the low phase of ``clk``, not the period, and the hand-off timing model,
+which has boundary arcs only, does not show it. The low phase may be shorter
+than half the period by at most the worst read's slack at ss_100C_1v60
+(`Read margin at the slow corner (estimate)`_): 3.04 ns in releases 1.0 and
+1.1 and 3.29 ns in release 1.2 at 12.5 ns (run ``r12_figures``), and 1.71 ns
+in release 1.3 at 10 ns (run ``r13_figures``). These are estimates on the
+macros' typical view. If the access grows at ss as the cells' delays do (2.0
+to 2.7 times), each is 0.4 to 0.75 ns less, and the reads may fail below a
+low phase of about 32% of the period in releases 1.0 to 1.2 and about 40% in
+release 1.3. Each 1% of duty error takes 0.125 ns at 12.5 ns and 0.1 ns at
+10 ns.
+
 Measured at ss_100C_1v60 with 5% OCV on extracted wires, every flop and
 macro clock pin counted (``scripts/clock_report.tcl`` on the ECO 1 layout):
 

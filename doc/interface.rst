@@ -400,8 +400,11 @@ The registers are 32 bits wide on APB3 with zero wait states. ``apb_pready``
 is 1 whenever the pclk domain is out of reset. ``apb_prdata`` and
 ``apb_pslverr`` are registered at the edge that ends the setup phase
 (``apb_psel`` high, ``apb_penable`` low) and shown in the access phase, so a
-read returns the register as it was before that edge. A write takes effect
-at the edge that completes the access phase.
+read returns the register as it was before that edge. A transfer that waits
+while ``apb_pready`` is low, as one that starts during ``presetn`` does,
+registers them again at each edge. It returns the values, and a commit in it
+is refused or accepted, as they stand at the edge at which ``apb_pready``
+rises. A write takes effect at the edge that completes the access phase.
 
 Unused bits read 0 and ignore writes. Writes to read-only registers are
 ignored without an error. An access at address 0x034 or above completes with
@@ -534,9 +537,11 @@ frame start at which it has crossed to the clk domain:
   start is loaded at that frame start,
 - one that completes after the frame start is loaded at the next,
 - one in between is loaded at either of the two, and a frame never mixes two
-  configurations. The load raises CONFIG_LOADED. CONTROL.COMMIT reads 1
-from the commit until the clk domain's acknowledge has returned after the
-load, a few cycles of each clock after the frame start.
+  configurations.
+
+The load raises CONFIG_LOADED. CONTROL.COMMIT reads 1 from the commit until
+the clk domain's acknowledge has returned after the load, a few cycles of
+each clock after the frame start, or until ``presetn``.
 
 A write of COMMIT = 1 while CONTROL.COMMIT reads 1 is refused. It completes
 with ``apb_pslverr = 1`` and has no effect, so the registers may then hold
@@ -671,9 +676,9 @@ Either reset can be asserted alone, in the middle of traffic.
 - A commit whose request is still up when ``rst_n`` is released is loaded at
   the next frame start. A commit that the clk side had already loaded, and
   whose handshake was still closing (CONTROL.COMMIT reading 1), is lost
-  with the rest of the clk side's configuration. Software that sees
-  FRAME_COUNT restart or the stream resume after ``rst_n`` should commit
-  again.
+  with the rest of the clk side's configuration. Software that sees the
+  frame number restart at 0 (FRAME_STATUS[7:0] and bits [40:33] of the
+  records) or the stream resume after ``rst_n`` should commit again.
 - The reset sets no IRQ_STATUS bit. An event whose handshake is open when
   ``rst_n`` is asserted may be delivered or lost.
 
@@ -682,7 +687,8 @@ Either reset can be asserted alone, in the middle of traffic.
 - The registers, IRQ_STATUS, IRQ_ENABLE, the report registers and ``irq``
   clear. ``apb_pready`` is low until the release.
 - The clk domain runs on with the configuration it has. A commit that was
-  pending is cancelled unless it was already loaded. A frame start close to
+  pending is cancelled unless it was already loaded. CONTROL.COMMIT reads 0
+  from the release, and a commit is accepted. A frame start close to
   the reset loads either the committed values or nothing, never a mixture.
 - Events raised during the reset, or in flight at its start, are delivered
   after the release. The reset itself sets no bit.

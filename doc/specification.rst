@@ -18,10 +18,11 @@ clock gate and synchronizer wrappers, chosen at build time by file list.
 
 The waveform is the dual ramp-sequence of "Waveform Design with Dual
 Ramp-Sequence for High-Resolution Range-Velocity FMCW Radar" (Section II),
-with a slope ratio of four. The coarse sequence sweeps a quarter of the
-bandwidth with short ramps, so it sees coarse range over the full velocity
-span. The fine sequence sweeps the full bandwidth with ramps four times longer
-and a quarter as many. It resolves range four times finer at the same
+with a modulation-slope reduction factor *K* of four, the same for both
+sequences. The coarse sequence sweeps a quarter of the bandwidth with short
+ramps, so it sees coarse range over the full velocity span. The fine
+sequence sweeps the full bandwidth at the same slope with ramps four times
+longer and a quarter as many. It resolves range four times finer at the same
 velocity resolution, but its unambiguous velocity span is a quarter as wide.
 The coarse Doppler bin of the same target tells which of the four folds the
 fine Doppler bin lies in.
@@ -250,11 +251,48 @@ sequence.
      - 448 + 4,096 + 2,048 = 6,592 (9,408 to spare)
      - 896 + 8,192 + 2,048 = 11,136 (4,864 to spare)
 
-Each step adds a few cycles of pipeline fill and drain (the write-back comes
-7 cycles after the last read). This is the figure that SEQUENCE_CYCLES
-reports, with a limit of 16,000. Note that the coarse sequence at 1 lane
-keeps about 9% in hand, and would keep only 480 cycles (3%) if the CFAR
-paused at each row start. The ``make bench-lanes1`` run measures it.
+At the radar's rate pipeline fill and drain add 53 cycles to a sequence
+and 12 to a range transform (the write-back comes 7 cycles after the last
+read). When the ramps come back to back, as from a source that sends a beat
+every cycle, the last range transform of a sequence also waits for the one
+before, for one transform less one ramp (48 cycles coarse and 320 fine at 2
+lanes, 128 and 768 at 1 lane), and 11 cycles more. Counted from the input
+taking the sequence's last beat to the cube being free, as SEQUENCE_CYCLES
+counts (run ``cycle_budget_5fcbdc8``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Sequence
+     - 2 lanes, radar's rate
+     - 2 lanes, back to back
+     - 1 lane, radar's rate
+     - 1 lane, back to back
+   * - coarse
+     - 8,272 + 53 = 8,325
+     - 8,325 + 48 + 11 = 8,384
+     - 14,496 + 53 = 14,549
+     - 14,549 + 128 + 11 = 14,688
+   * - fine, quiet
+     - 6,592 + 53 = 6,645
+     - 6,645 + 320 + 11 = 6,976
+     - 11,136 + 53 = 11,189
+     - 11,189 + 768 + 11 = 11,968
+   * - RAMP_CYCLES (fine)
+     - 448 + 12 = 460
+     - 460 + 320 + 11 = 791
+     - 896 + 12 = 908
+     - 908 + 768 + 11 = 1,687
+
+The run measured every figure of the table but the fine sequence at the
+radar's rate, which SEQUENCE_CYCLES does not show (it reports the longer
+sequence) and which is derived with the same 53 cycles. SEQUENCE_CYCLES has a
+limit of 16,000 and RAMP_CYCLES one of 2,000. Note that the coarse sequence
+at 1 lane keeps 1,451 cycles (9%) in hand at the radar's rate, and would
+keep only about 430 (3%) if the CFAR paused at each row start. The
+``make bench-lanes1`` run measures it.
+
 Pairing runs beside the fine CFAR and decides each detection in the cycle
 in which the CFAR offers it, so with the output ready it adds no cycles until
 records come faster than the output sends them. The output sends a record
@@ -264,36 +302,40 @@ spread over the frame the walk stays near 2,048 cycles. Where they cluster,
 it grows by about twice the records of the densest stretch less the length
 of that stretch. For example, when run 0 holds every *k* of rows 0 to 7 and
 every fine cell of those rows is detected, the 1,024 records fall in 1,024
-cells and the walk takes 3,067 cycles. The bench measured 7,047 cycles for a
-quiet fine frame at 2 lanes, 455 above the table. With the same fill and
-drain at 1 lane, the fine frame against the 15,900-cycle deadline is:
+cells and the walk takes 3,067 cycles.
+
+A quiet fine frame at one beat per cycle, the fastest input, keeps the cube
+6,976 cycles at 2 lanes and 11,968 at 1 lane (table above). At 1 lane the
+fine frame against the 15,900-cycle deadline is:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Fine frame at 1 lane
+   * - Fine frame at 1 lane, back to back
      - Cycles
      - To spare
    * - quiet
-     - 11,136 + 455 = 11,591
-     - 4,309
+     - 11,968
+     - 3,932
    * - overflow case (507 detections, 257 records)
-     - 11,591, at most 11,591 + 514 = 12,105
-     - 4,309, at least 3,795
-   * - every cell paired (2,048 records)
-     - 11,591 + 2,048 = 13,639
-     - 2,261
+     - 11,968, at most 11,968 + 514 = 12,482
+     - 3,932, at least 3,418
+   * - most records a frame can have (1,280)
+     - at most 11,968 + 2,560 = 14,528
+     - at least 1,372
 
 In the overflow case the records are spread, and 257 records need 514 cycles
 of output, well under the 2,048 of the walk. The ``make bench-lanes1`` run
-``pair_bench`` (``runs/pair_merge.rst``) confirms it: the overflow run now
-passes and ends 12 cycles after the run with an empty frame. The bound
+``pair_bench`` (``runs/pair_merge.rst``) shows it: the overflow run passes
+and ends 12 cycles after the run with an empty frame. The bound
 2,048 + 2 *P* charges every output cycle to the CFAR, as if the FIFO were
-always full. Even with every cell paired it gives 11,591 + 4,096 = 15,687,
-which meets the deadline, so no fine frame is truncated with the output ready
-at either lane count. The output runs after pairing and does not hold the
-cube.
+always full. A fine frame has at most 1,280 records, because each of the 256
+coarse list entries pairs with at most five fine bins of one row, so the
+bound is at most 11,968 + 2 x 1,280 = 14,528 at 1 lane and
+6,976 + 2,560 = 9,536 at 2 lanes. Both meet the deadline, so no fine frame
+is truncated with the output ready at either lane count. The output runs
+after pairing and does not hold the cube.
 
 Radar cube
 ==========
@@ -501,9 +543,9 @@ component. Coefficients (twiddles and windows) are Q2.14, in which 1.0 is
 Every rounding of a real value below is floor(*v* + 0.5), not rounding to
 even.
 
-**Windows.** All windows are symmetric Hann windows,
-*w_N* [*n*] = floor(16384 sin^2(pi (*n* + 0.5) / *N*) + 0.5) for
-*n* = 0 to *N* - 1. The range windows have *N* = 32 (coarse) and 128 (fine),
+**Windows.** All windows are Hann windows sampled at the half-sample
+points, *w_N* [*n*] = floor(16384 sin^2(pi (*n* + 0.5) / *N*) + 0.5) for
+*n* = 0 to *N* - 1, with no zero at either end. The range windows have *N* = 32 (coarse) and 128 (fine),
 the Doppler windows 64 (coarse) and 16 (fine). The input applies the range
 window to sample *n* of each ramp, I' = sat16(mulround(I, *w_K* [*n*])), and
 Q' likewise.
@@ -615,9 +657,10 @@ dropped. COARSE_COUNT counts them all, and LIST_OVERFLOW is raised. The list
 holds four runs, one per fold *q* = *d* >> 4, each sorted by
 (*d* mod 16, *k*). The start of each run is recorded.
 
-**Pairing rule.** Both sequences sample at the same rate and the coarse slope
-is a quarter of the fine one, so a target's coarse beat frequency is a
-quarter of its fine one, and coarse bin *k* lies at fine bin 4 *k*. A
+**Pairing rule.** Both sequences have the same slope and sample at the same
+rate, so a target has the same beat frequency in both. The fine ramp holds
+four times as many samples, so its bins are four times narrower, and coarse
+bin *k* lies at fine bin 4 *k*. A
 target's coarse peak lies at the nearest coarse bin, not at *f* / 4 rounded
 down. A fine detection (*df*, *f*, P) therefore pairs with each kept coarse
 entry that has (*d* & 15) = *df* and \|4 *k* - *f*\| <= 2. Ties take both
@@ -839,7 +882,9 @@ CFAR_FLOOR_FINE and then commits.
    shadow loads the holding copy and ack rises (CONFIG_LOADED).
 4. When the synchronized ack rises, req falls. When the clk side sees req
    fall, ack falls. The request counts as pending until the pclk side sees
-   ack fall.
+   ack fall, or until ``presetn``. The ack synchronizer is not reset, so a
+   commit made after ``presetn`` while the old ack is still high waits for it
+   to fall before req rises.
 
 The holding copy is stable from at least two clk edges before the clk side
 can sample it until the handshake has closed, so its 65 bits (45 in release

@@ -462,3 +462,32 @@ by 1.32 because synthesis at 10 ns used 1,980 more cells, larger ones on the
 long paths. The plan's estimate of about 87 mW (release 1.2's 33.2 mW above
 the macros' 45 mW, times 1.25) is 2.7 mW short of the measured figure, which
 is the tree's share. The figure is an estimate on the macros' typical view.
+
+Cycle budget at the ports
+-------------------------
+
+Run ``cycle_budget_5fcbdc8`` measured the cycle budget of
+``doc/specification.rst`` (Cycle budget) on release 1.3's sources and bench
+at 10 ns, the workload and truncation runs at LANES = 2 and 1. The same runs
+on release 1.0's RTL and bench at 12.5 ns,
+``make bench BENCH_RUNS="+test=workload +test=truncation"`` and the same with
+``make bench-lanes1``, gave the same figures. All four runs pass. Each figure
+counts from the input taking a sequence's last beat, as SEQUENCE_CYCLES
+does::
+
+    LANES = 2  workload    FIGURE sequence_cycles 8325
+                           FIGURE ramp_cycles 460
+               truncation  output ready: fine gap 6976 cycles after the quiet frame
+                           frame 13 drained from the close queue: SEQUENCE_CYCLES 8384,
+                           RAMP_CYCLES 791, coarse tready gap 8384
+    LANES = 1  workload    FIGURE sequence_cycles 14549
+                           FIGURE ramp_cycles 908
+               truncation  output ready: fine gap 11968 cycles after the quiet frame
+                           frame 13 drained from the close queue: SEQUENCE_CYCLES 14688,
+                           RAMP_CYCLES 1687, coarse tready gap 14688
+
+The workload plays the frame at the radar's rate. The truncation run plays
+its frames at one beat per cycle, so the ramps come back to back. No run
+shows the fine sequence at the radar's rate, because SEQUENCE_CYCLES reports
+the longer of the two sequences. The specification derives it with the same
+53 cycles of fill and drain as the coarse sequence.

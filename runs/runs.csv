@@ -90,3 +90,4 @@ ci_b1a4b7a,ci,,,,,,,,b1a4b7a,.ci/run on a clean clone with an empty HOME: ci 10 
 r13_margins,layout,,,,,,,,b1a4b7a,make layout-figures on release 1.3's layout of run signoff_812f3ae at 10 ns: every figure as before; margins at ss (slack over data delay) delay_window 0.26% cfar_window 0.50% lane_coef 1.54% gate enables 1.55% pair_merge 1.98% and 2.6% or more for the rest; worst gate enable at ss u_output.g_entry[7] entry gate from u_cfar.det_range[1] (+0.118 ns); at tt and ff the beat gate from m_axis_tready
 handoff_inputs_812f3ae,handoff,,,,,,,,812f3ae,release 1.3's hand-off inputs of run signoff_812f3ae against run signoff_02b9e3b: final.odb and final.v byte-identical; final.gds equal with its BGNLIB and BGNSTR dates zeroed (558 records); no constraint flow or hand-off script changed since 02b9e3b; make handoff not rerun
 release_r13_812f3ae,signoff,0.185,0.00,0.100,0,0,533708,47149,812f3ae,signoff run manakin_rsp_r13 --release on the build of signoff_812f3ae (19:03 to 19:56 UTC): SIGNOFF PASS 31 checks (bench 16/16 coverage 3/3 mutants 2/2 gatesim 24/24 DRC LVS record included); nothing open
+cycle_budget_5fcbdc8,function,,,,,,,,5fcbdc8,"cycle budget at the ports: release 1.3 sources and bench at 10 ns, +test=workload and +test=truncation at LANES 2 and 1, all pass; same figures from make bench and make bench-lanes1 with BENCH_RUNS=""+test=workload +test=truncation"" (release 1.0 at 12.5 ns); radar rate SEQUENCE_CYCLES 8325 / 14549 and RAMP_CYCLES 460 / 908; back to back coarse 8384 / 14688, quiet fine 6976 / 11968, RAMP_CYCLES 791 / 1687 (LANES 2 / 1)"
